@@ -1,0 +1,85 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
+finding below is a failing case that they worked through. The fix is now part of the plan and the
+specification, and the last column names the test or run that covers it. Results are those of the runs
+named in the runs table (runs/runs.csv) and in the verification notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - n = 7 with both slices of a port busy. A port held for a whole burst (about 29 cycles) gives two
+       slices 58 port cycles in every 32, so a cycle model reached 55 to 64% of the peak at n = 7.
+     - serious
+     - The arbiter interleaves single beats of the two slices round robin, ``attrK_slice`` names the
+       slice, and each slice holds two finished beats.
+     - Bench runs ``test=workload`` (n = 3) and ``test=sustain_n7``, each printing its figure against
+       the goal of 1,800 beats per thousand cycles.
+   * - R2
+     - Two quads of a small triangle go to ``u_slice0`` and none to ``u_slice4``. Strict alternation
+       hands the port to the idle slice, the second burst waits for ever, and the stall spreads back to
+       both input links.
+     - serious
+     - Work-conserving round robin. The turn never passes to a slice with nothing to send.
+     - Bench run ``test=one_slice`` (all quads in the tiles of one slice) and the bench watchdog.
+   * - R3
+     - The north band leaves reset three cycles before the slices. A quad or plane record accepted in
+       that window is lost, its slot count never returns to zero, and the slot is blocked for ever.
+     - serious
+     - One reset tree of fixed depth for the whole core domain, and ``quad_ready`` and
+       ``plane_ready`` held low until every slice returns its reset-done bit.
+     - Bench run ``test=resets`` (a plane record, a quad and a ring access in the first cycle after each
+       reset) and the bench assertion that no transfer is accepted while the block is not ready.
+   * - R4
+     - A quad waits on the link across a core reset that emptied the plane broadcast, is accepted right
+       after the reset and reads planes that were never written.
+     - serious
+     - ``rst_n`` also resets the quad and plane senders, and the sender reloads every slot after a core
+       reset before it sends quads that name it.
+     - Bench run ``test=resets``, whose senders are reset with ``rst_n``, compares every beat after the
+       reset with the reference model.
+   * - R5
+     - A core reset lands between beats 1 and 2 of a burst. A receiver that is not reset takes the next
+       quad's beat 0 as attribute 2 of the old quad.
+     - serious
+     - The shader cores' attribute receivers are reset with ``rst_n``, as the interface specification
+       states.
+     - Bench run ``test=resets`` asserts a core reset between two beats of a burst, with the bench's
+       receivers reset with ``rst_n``.
+   * - R6
+     - A waiting window entry sits behind a clock gate that opens only for allocate, fold or issue. It
+       keeps its state through a reset, issues afterwards and drives a cleared slot counter below zero.
+     - serious
+     - The clock gate wrapper opens its gate while its domain is in reset.
+     - The four-state reset simulation after a reset in mid-traffic, and the bench's check that no slot
+       count seen at the ports goes below zero.
+   * - R7
+     - An idle slice issues quad P of one triangle at once. The adjacent fragment of the next triangle
+       arrives two cycles later, finds no waiting entry and stalls for the whole flight of P.
+     - moderate
+     - A position holds at most one waiting entry and any number in flight. Only an overlap stalls, and
+       a disjoint quad folds into the waiting entry or takes a new one.
+     - The merge-window model, and bench run ``test=folds`` with its fold and stall counters read over
+       the ring.
+   * - R8
+     - At n = 0 eight slices need two quads a cycle and the quad link brings one, and one-quad
+       triangles are limited by the plane link, so the stated peak fails.
+     - moderate
+     - The peak is stated for n of 1 or more and triangles of two quads or more. The workload uses n = 3
+       and triangles of eight quads.
+     - Bench run ``test=sustain_n0``, expecting about 1,000 beats per thousand cycles.
+   * - R9
+     - Four 4-entry port FIFOs and their output registers need 3,864 flip-flops, more than the 3,500
+       cells given to the ports, which puts the top near 15,000 cells.
+     - moderate
+     - A 2-entry FIFO and an output register per port in the south band and an output register per
+       arbiter (about 3,100 flip-flops). The top is estimated at 12,500 cells.
+     - The first synthesis counts cells by unit at both levels against these estimates (runs table).
