@@ -1,0 +1,241 @@
+Attribute ports, texture bus and register ring
+==============================================
+
+Port arbiters
+-------------
+
+Each of the four rows has one arbiter (``qai_port_arb``) in the spine between its two slices. Port K
+takes ``u_sliceK`` as the near slice and ``u_slice(K+4)`` as the far slice. Each slice shows its
+oldest finished beat on ``beat_valid``, ``beat_data`` and ``beat_last``, all from flip-flops, and holds
+two finished beats.
+
+- The arbiter takes one beat a cycle. It raises ``near_take`` or ``far_take`` in a cycle where that
+  slice has a beat and the arbiter has a credit, and the slice drops the beat at that edge.
+- When both slices have a beat, the slice that was not served last wins. A slice with nothing to
+  send never holds the turn, so a lone slice gets every cycle the credits allow (R2).
+- Turns are single beats, so the bursts of the two slices interleave beat by beat and
+  ``attrK_slice`` tells them apart (R1).
+- The taken beat, its last flag and the slice bit go into the arbiter's output register. The data
+  register loads the selected slice in every cycle and only ``out_valid`` is gated by the take, which
+  saves a 192-bit enable.
+
+The take is combinational from the two valids, the credit count and the turn bit, about three gates.
+The slices sit on both sides of the spine with their output stage at the spine-side pins, so
+``beat_valid`` to ``beat_take`` stays short.
+
+South band and credit loop
+--------------------------
+
+The arbiter's output register drives the beat down the spine to the port FIFO (``qai_port_fifo``) in
+the south band, which writes it one cycle later. That cycle is the registered crossing of the spine.
+The FIFO has two entries and feeds the port's output register (``attrK_valid``, ``attrK_data``,
+``attrK_last``, ``attrK_slice``), which ``attrK_ready`` pops. Each entry moved into the output
+register returns one credit to the arbiter through a register, and the arbiter's counter starts at
+two credits.
+
+A beat in the arbiter's register or in the FIFO always holds a credit, so the FIFO cannot overflow.
+One credit goes round this loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - arbiter takes the beat, credit count falls
+   * - 1
+     - FIFO entry written
+   * - 2
+     - entry moves to the output register, ``credit_return`` set
+   * - 3
+     - credit count rises
+   * - 4
+     - earliest next take with this credit
+
+A credit therefore carries one beat in four cycles, and two credits carry one beat in two cycles.
+That is the most a port can need, because each slice makes at most one beat in four cycles. The
+slices' two-beat buffers absorb the short bursts that come from their own pipelines. In the unit
+testbench two slices at one beat in four cycles each move 800 beats in 1,604 cycles.
+
+With ``attrK_ready`` low the output register holds, the FIFO fills, the credits run out, and the
+arbiter stops taking. Each slice then keeps its two beats and stalls its interpolator, and the stall
+reaches the quad link through the slice credits.
+
+The two FIFO entries and the output data register each sit behind a ``qai_clock_gate``, opened by the
+write or the pop, with ``scan_en`` as the test enable. The gate is the only enable of these 580 data
+bits. While a gate is open for reset
+or scan shift the registers load whatever is on their inputs, which nothing reads. ``attr_last`` and
+``attr_slice`` are reset to 0 behind their gate, which opens during reset.
+
+``attrK_ready`` has 625 ps of input delay. It drives only the pop logic, the three gate enables and a
+few control flip-flops, never the 194 data bits, so its fan-out stays small. The FIFO also registers a
+``beat_sent`` pulse for each transfer, which the BEATS counter adds up.
+
+Texture pass-through
+--------------------
+
+``tex_in`` passes to ``tex_out`` through two instances of ``qai_tex_pass``, each one 512-bit register
+with no enable and no reset. Bit i stays bit i.
+
+- ``u_tex_north`` sits in the north band, centred on the spine under the ``tex_in`` pins.
+- ``u_tex_south`` sits in the south band under the ``tex_out`` pins, which have the same x as their
+  ``tex_in`` bits.
+
+The placement scripts find the registers by name (``u_tex_north/stage_q*`` and
+``u_tex_south/stage_q*``). Each pin gets 500 ps outside, so the pin-to-register segments are short,
+and the wire between the stages runs the height of the spine within one full cycle.
+
+Ring node and crossing
+----------------------
+
+``qai_ring_node`` runs on ``ring_clk`` in the north band at the west end and ``qai_regs`` on ``clk``
+beside it. Only three signals cross through two-flop synchronizers (``qai_sync``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Synchronizer
+   * - ``access_req``
+     - ring node
+     - ``u_regs/u_sync_req``
+   * - ``access_ack``
+     - registers
+     - ``u_ring_node/u_sync_ack``
+   * - ``core_ready``
+     - registers
+     - ``u_ring_node/u_sync_ready``
+
+The data of an access cross without synchronizers, because they are held stable while the qualifier
+that the other side samples is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Stable
+     - Read by the other side
+   * - ``u_ring_node``: ``access_write``, ``access_addr``, ``access_wdata``
+     - from one ``ring_clk`` cycle before ``access_req`` rises until the next request is accepted, which
+       is after ``access_ack`` has fallen
+     - at least two ``clk`` cycles after ``access_req`` rises, so at least 12.5 ns after they change
+   * - ``u_regs``: ``access_rdata``, ``access_error``
+     - from the edge where ``access_ack`` rises until the next access
+     - at the third ``ring_clk`` edge after ``access_ack`` rises, so at least 20 ns after they change
+
+A maximum delay of one ``ring_clk`` period (10 ns) on these paths, without clock skew, keeps both
+margins.
+
+An access goes through four phases. Edges R are ``ring_clk`` edges and C are ``clk`` edges.
+
+#. At R0 the node takes the request off the ring, loads the held registers and enters HOLD. At R1
+   ``access_req`` rises.
+#. The core side sees the synchronized request two or three edges later. In the first cycle where it
+   is high, ``access_ack`` is low and the registers are out of reset, the access is done: a write
+   updates its register and a read selects its value. ``access_rdata``, ``access_error`` and
+   ``access_ack`` load at the same C edge.
+#. The node sees the synchronized acknowledge two R edges later, captures the response and lowers
+   ``access_req`` (R4 with an 800 MHz ``clk``). The response leaves in the next empty slot, or in the
+   slot of the next request that starts an access.
+#. The core side lowers ``access_ack`` once it sees the request low. The node returns to idle when
+   it sees the acknowledge low, at R7, and can take the next request at R8.
+
+Any request taken while the node is not idle, or while the synchronized acknowledge is high, is
+answered busy in its own slot. Any other request taken while the synchronized ``core_ready`` is low is
+answered with an error.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset returns the node to idle, lowers ``access_req``, clears a waiting response and empties
+the outgoing slot. The held data registers have no reset, so they stay stable for a core side that is
+still in the middle of the access. The core side finishes on its own: if it saw the request it does
+the access, then lowers the acknowledge when it sees the request low.
+
+The core reacts within four ``clk`` cycles (5 ns), so after a ring reset the acknowledge of an
+abandoned access is low within one ``ring_clk`` cycle. The node still waits for it, answering busy.
+The HOLD cycle guards the case where the acknowledge rises just after a ring reset. A request
+accepted in the first cycle after the reset could otherwise raise ``access_req`` while the
+synchronizer still shows the old acknowledge and capture a response that belongs to the abandoned
+access. With HOLD, the node looks for the acknowledge only from the cycle after ``access_req`` rises,
+by which time the old acknowledge has been sampled low. The unit testbench checks that every captured
+acknowledge was preceded by a low one after ``access_req`` rose.
+
+Core reset
+~~~~~~~~~~
+
+``core_ready`` is a register in ``qai_regs`` that is 1 when the registers are out of reset and every
+slice reports reset done. It falls two cycles after the core reset reaches the registers, so the node
+answers errors from about three ``ring_clk`` cycles after a core reset starts.
+
+``access_ack`` has no reset. It is set by an access and cleared only when the synchronized request is
+low, in reset as well. Clearing it with the core reset would let the core repeat an access done just
+before the reset and change ``access_rdata`` while the ring side, which may already have sampled the
+old acknowledge, captures it. With the acknowledge held,
+an access accepted before a core reset is done exactly once, before the reset or in the first cycle
+after it, and its response is always the data of that access. Because the acknowledge has no reset,
+the ring reset must be applied at power-up, which clears ``access_req`` and with it the acknowledge.
+
+Registers
+~~~~~~~~~
+
+``qai_regs`` decodes the address of the held request in the access cycle. CONTROL holds the tile size
+code (reset 1) and drives ``tile_size_code`` to the steering, which applies it when the block is idle.
+A code of 3 is refused with an error. The event inputs are registered once, reduced to a count per
+cycle (up to 8 for FOLDS and STALLS, up to 4 for BEATS) and added into 32-bit counters. A clear resets
+the counters and the event registers in the same cycle.
+
+Cell estimate
+-------------
+
+Each module was synthesized on its own at SS with RVT and LVT cells, at 1250 ps for the core modules
+and 10000 ps for the ring node, with register polarity kept, no scan and no placement buffers. The
+top instantiates the arbiter and FIFO four times and the texture stage twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module cells (flops)
+     - Top cells (flops)
+     - Plan
+   * - ports: ``qai_port_arb``
+     - 605 (199)
+     - 2,420 (796)
+     -
+   * - ports: ``qai_port_fifo``
+     - 1,005 (590)
+     - 4,020 (2,360)
+     -
+   * - ports total
+     -
+     - 6,440 (3,156)
+     - 5,000 (3,100)
+   * - texture: ``qai_tex_pass``
+     - 1,024 (512)
+     - 2,048 (1,024)
+     - 3,000
+   * - ring: ``qai_ring_node``
+     - 467 (140)
+     - 467 (140)
+     -
+   * - ring: ``qai_regs``
+     - 911 (222)
+     - 911 (222)
+     -
+   * - ring total
+     -
+     - 1,378 (362)
+     - 1,200
+   * - all three units
+     -
+     - 9,866
+     - 9,200
+
+The flip-flop counts match the plan. The ports are 1,440 cells above it because the ASAP7 flip-flops
+have only an inverted output, and synthesis places an inverter behind most of them (1,584 in the
+ports, 1,024 in the texture stages). The plan counted the flip-flops alone. The texture stages stay
+950 below their share before the spine repeaters are added, so the three units together are about
+670 cells, 7%, above the plan. The top's estimate of 12,500 cells should be raised to about 13,200
+unless the other units come in below theirs.
