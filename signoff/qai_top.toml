@@ -1,0 +1,21 @@
+include = "signoff/qai_top.limits.toml"
+design = "designs/qai_top.json"
+
+[files]
+synth = "build/synth/qai_top/qai_top.v"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qai_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qai_top.shift.sdc"]
