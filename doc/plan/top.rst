@@ -1,0 +1,356 @@
+Steering, slot tracking, broadcast and reset
+============================================
+
+The north band takes quads and plane records from their links, each into a 2-entry skid buffer. The
+steering sends each quad down the spine to the slice that owns its screen tile, and the slot tracker
+counts the covered pixels of every slot that are still in the block. A plane record leaves its skid
+buffer only when no pixel of the triangle that it replaces is left, and then goes to all eight plane
+stores through a fixed-latency broadcast. A quad leaves only after every record accepted before it has
+gone to the broadcast. The core reset reaches every register of the domain through a tree of one
+depth, so the block leaves reset at one edge.
+
+The units and their places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Place
+     - Reset input
+   * - ``qai_reset_tree``
+     - ``u_reset_tree``
+     - middle channel
+     - ``rst_n`` pin
+   * - ``qai_steer``
+     - ``u_steer``
+     - north band, output registers in the spine
+     - north and spine, level 2
+   * - ``qai_slot_tracker``
+     - ``u_tracker``
+     - north band
+     - north, level 2
+   * - ``qai_plane_bcast``
+     - ``u_bcast``
+     - north band and spine
+     - spine, level 2
+
+Quad steering
+-------------
+
+``quad_data`` goes straight into the skid buffer, and ``quad_ready`` is a register that is set when the
+buffer will have a free entry after the current edge and the link is enabled. Each entry also keeps
+``plane_seq_snapshot``, the count of plane records accepted up to and including its own cycle. The
+buffer is a two-entry FIFO with head and tail pointers, so the data never shifts.
+
+The slice of the quad at the head is computed from the head registers and the active tile size.
+A tile of 8, 16 or 32 pixels is 4, 8 or 16 quads wide, so the tile column and row are the quad
+column and row shifted right by 2, 3 or 4:
+
+.. code-block:: text
+
+   slice = tile_col[2:0] ^ {tile_row[0], tile_row[2:1]}
+
+Along a tile row the column bits take all eight values, and along a tile column the rotated row bits
+do too, so eight neighbouring tiles in either direction go to eight different slices.
+
+For example, at the reset tile size of 16 pixels a quad at x = 45, y = 19 (pixels 90 and 91 on rows 38
+and 39) has tile column 45 >> 3 = 5 (101b) and tile row 19 >> 3 = 2 (010b). The rotated row is
+{0, 01} = 001b, and 101b ^ 001b = 100b, so the quad goes to ``u_slice4``.
+
+The head leaves when all three of these hold:
+
+- ``plane_release_seq == plane_seq_snapshot``, so every record accepted before the quad, or in the
+  same cycle, has been released to the broadcast.
+- The target slice has a credit, or the quad has no covered pixel.
+- The head entry is valid.
+
+A quad with coverage 0 is discarded when it leaves. It needs no credit and adds no count, but it
+waits for the sequence compare like any other quad and moves ``quad_leave_seq``. A discarded quad that
+passed an older record would move ``quad_leave_seq`` past that record's snapshot, and the record
+would then wait for ever (see the model results below).
+
+Each slice has a 3-bit credit counter that starts at 4, the depth of its input queue. It drops by one
+when a covered quad leaves for that slice, and rises by one for each ``quad_credit`` pulse, which is
+registered once in the north band. An assertion holds the counter at 4 or below.
+
+A leaving quad is registered in the north output stage (one valid bit per slice and one 64-bit data
+register), and then once more in a spine register per slice row. Row r drives ``u_slice(r)`` and
+``u_slice(r+4)``, which share the data and have their own valid bits. The data registers load every
+cycle and have no reset, because a slice samples them only with its valid bit.
+
+Tile size change
+~~~~~~~~~~~~~~~~
+
+The CONTROL register holds the written tile size, and the steering copies it into the active tile size
+only in a cycle where the block is idle:
+
+- the quad skid buffer is empty,
+- no valid bit is set in the north output stage or in the spine stage,
+- every slot count is zero (``counts_zero``, a register of the tracker).
+
+``counts_zero`` is one cycle behind the counts. A quad that leaves at edge e is counted from edge e,
+shows in ``counts_zero`` from edge e + 1, and sits in the output or spine stage during both edges, so
+the stage valid bits cover the lag. Under continuous traffic the block may not become idle, and the
+change then waits. ``tile_pending`` in STATUS shows that.
+
+Slot tracker
+------------
+
+The plane skid buffer works like the quad skid buffer. Each entry keeps ``quad_seq_snapshot``, the
+count of quads accepted before it, not counting one accepted in the same cycle. A record and a quad
+accepted at one edge are thus ordered record first by both snapshots.
+
+The tracker keeps sixteen 12-bit counts, one per slot, of covered pixels that have left the quad skid
+and not yet retired. At the edge where a covered quad leaves the skid, each count adds the number of
+the quad's covered pixels that name its slot (0 to 4). This is the same edge at which ``quad_leave_seq``
+moves, so the release rule never sees the sequence without the pixels.
+
+Retirements take two extra edges. The ``retire_valid`` and ``retire_slot`` outputs of the eight slices
+are registered in the north band, summed per slot (0 to 8) into a second register, and subtracted at
+the next edge. A count that falls late only holds a release back, because it is never below the number
+of pixels of its slot still in the block. An assertion checks that no count goes below zero.
+
+The largest count is about 8 x (4 + 64) x 4 = 2,176 pixels at ``MERGE_DEPTH`` = 64, plus a few quads in
+the spine, so 12 bits hold it.
+
+.. list-table:: Main tracker and steering registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Content
+   * - ``quad_accept_seq_q``, ``quad_leave_seq_q``
+     - 3 + 3
+     - 0
+     - quads accepted and quads that left the skid, modulo 8
+   * - ``plane_accept_seq_q``, ``plane_release_seq_q``
+     - 3 + 3
+     - 0
+     - records accepted and records released, modulo 8
+   * - ``slot_count_q[s]``
+     - 16 x 12
+     - 0
+     - covered pixels of slot s in the block
+   * - ``retire_sum_q[s]``
+     - 16 x 4
+     - 0
+     - retirements of slot s waiting to be subtracted
+   * - ``credit_q[k]``
+     - 8 x 3
+     - 4
+     - free entries of the input queue of ``u_slice(k)``
+
+Release rules
+~~~~~~~~~~~~~
+
+The record at the head of the plane skid is released when both of these hold:
+
+- ``quad_leave_seq == quad_seq_snapshot``, so every quad accepted before it has left the quad skid,
+- the registered count of its slot is zero.
+
+Both are read from registers, so a quad that leaves at the same edge is seen by neither. This cannot
+let a record pass an older quad, because that quad's leave moves ``quad_leave_seq`` only at the edge.
+
+The sender offers a record for slot s only after the last quad of the previous triangle in slot s was
+accepted. Those quads are older than the record. They leave the skid first, their pixels are then in
+the count, and the count reaches zero only after the last of them has retired. At that point no pixel
+reads the old rows any more, and the new record may overwrite them.
+
+The sequence counters are 3 bits wide. Between a snapshot and the counter that it is compared with,
+at most two items can be outstanding (the other skid buffer's depth), so the difference stays below 8.
+Only equality is compared, and the counter never passes the snapshot while the entry waits.
+
+The rules cannot deadlock, for three reasons:
+
+- Every item waits only for items that are strictly older on the two links. A quad waits for older
+  records, and a record waits for older quads and for pixels that have already left the skid.
+- Pixels that have left the skid need nothing from the skid buffers to retire. A slice takes quads
+  against credits, reads only records that were released before the quad left, and retires every
+  pixel once its beats have been taken. The attribute ports must be drained by their receivers.
+- Broadcast writes have no back-pressure.
+
+So the oldest item on the two links can always make progress, once the slices have drained the
+pixels that it waits for.
+
+Plane broadcast
+---------------
+
+A released record is registered in the north band, then once in a spine register per slice row, and
+arrives at ``plane_valid`` and ``plane_data`` of both slices of the row. Inside the slice it goes into
+the plane-store write register and is written into the macros at the next edge. There is no
+back-pressure and no enable, so the latency is fixed.
+
+Counting edges from the cycle in which the record is released (cycle 0, the record leaves at edge 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Record
+     - Earliest quad that waited for it
+   * - 1
+     - north register
+     - ``plane_release_seq`` moves, the quad may leave in cycle 1
+   * - 2
+     - spine register, slice input
+     - north output stage
+   * - 3
+     - slice write register
+     - spine stage
+   * - 4
+     - written into the plane store
+     - slice input queue
+   * - 6 or later
+     -
+     - issue accepted, after the hit check and allocation in the merge window
+   * - 10 or later
+     -
+     - plane-store read of pixel 0, four edges after issue
+
+The record is therefore written at edge 4 and first read at edge 10 or later, which leaves at least 5
+edges of margin, since a read at the write edge would return the old word. The quad path is longer
+than the broadcast by the merge window and the sequencer, which the broadcast does not pass. The top
+testbench is to hold this margin with an assertion, and the smoke testbench does not check it.
+
+Reset tree
+----------
+
+``rst_n`` is synchronized by ``qai_reset_sync`` and then goes through two registered levels in the
+top: one level-1 register, and one level-2 register for each destination (each slice, the north band,
+the spine and the south band). Every destination registers its level-2 input once more, and that
+level-3 register is the reset of all its control registers. Each core-domain register is therefore
+reset exactly five edges after the pin is first sampled low, and leaves reset at the same edge as all
+the others. Synthesis must keep the eleven level-2 registers apart, because they are equal in
+function.
+
+The links open in this order after the level-3 registers release at edge A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - A
+     - every level-3 register releases, in the slices and in the top units
+   * - A + 1
+     - every slice raises ``reset_done``, the steering sets its own done bit
+   * - A + 2
+     - the steering registers the eight ``reset_done`` bits
+   * - A + 3
+     - ``link_enable`` is set
+   * - A + 4
+     - ``quad_ready`` and ``plane_ready`` rise
+
+When the reset is asserted, ``quad_ready`` and ``plane_ready`` are cleared at the edge after the
+level-3 registers go low, the sixth edge that samples the pin low. The slot counts, skid buffers,
+credits and stage valid bits are cleared together. The plane stores keep stale rows, so the sender
+must load every slot again before quads name it. The ring reset has its own synchronizer on
+``ring_clk``.
+
+Slot-and-link model
+-------------------
+
+``model/slot_link.m`` is a Murphi model of the two links, the steering and tracker rules and the
+slices at the smallest size where they collide: two slots, two slices, both 2-entry skid buffers and
+their sequence snapshots, the slot counts with a delayed decrement, the broadcast, and a core reset.
+A sender presents records and quads under the sender rules, and any rule may fire in any order. A
+message that arrives where the state does not expect it is an error (a quad for a full slice queue,
+a retirement that would take a count below zero).
+
+We check these properties.
+
+- Ownership. A broadcast write never lands on a plane-store row while a pixel of the triangle held
+  there is in any slice.
+- Data. Every pixel reads the record of its own triangle, never a stale row, a row left from before a
+  reset, or a record that has not landed yet.
+- Order. A record is released only after every quad accepted before it has left, and a covered quad
+  leaves only after every record accepted before it was released. These are checked against a
+  reference kept apart from the sequence counters.
+- Counts. Each slot count equals the pixels of that slot in the slices plus the retirements not yet
+  subtracted, so it never goes below zero. Each credit count plus the slice queue length is the queue
+  depth.
+- Deadlock. In every state that is not empty some step of the block (not of the sender) is enabled.
+  Every such step moves an item forward, so the block drains once the sender stops.
+
+The model leaves out the following.
+
+- A quad carries two pixels, and its second pixel always names the other slot, because the protocol
+  depends only on the number of pixels per slot. A triangle has one record, so a slot has one
+  plane-store row.
+- A slice is a FIFO of one quad that reads the plane store and retires all its pixels in one step, at
+  any later time. The merge window is checked by its own model.
+- The broadcast holds one record at a time and lands it in the two slices in any order, with a quad
+  that left while it was in flight reading only after it landed. This stands for the fixed latency
+  below the quad path. The RTL pipeline may hold several records, but always in release order.
+- At most two retirements of a slot wait for the decrement.
+- Triangle numbers are kept modulo 2. The first wrong read or write is always against the next or the
+  previous triangle of the slot, which modulo 2 still tells apart.
+- The sequence counters are kept relative to the leave and release counts, because only their equality
+  is compared. The 3-bit width is argued above, not checked.
+- Credits return at once. The register delay of the RTL only holds quads back longer.
+- Tile size changes, the attribute ports and the ring are not modelled.
+
+Earlier versions with two queue entries per slice, three triangle numbers per slot, pixels retiring
+one at a time, a broadcast two records deep or both pixels free to name any slot ran past the
+five-minute limit (17 to 57 million states without finishing), so the model was cut down step by
+step to the sizes above.
+
+It is built and run with the commands below, and the run gave the result shown.
+
+.. code-block:: sh
+
+   rumur --threads 2 --deadlock-detection off --output build/model/slot_link.c model/slot_link.m
+   cc -std=c11 -O2 -mcx16 -o build/model/slot_link build/model/slot_link.c -lpthread
+   ./build/model/slot_link
+
+.. code-block:: text
+
+   Status: No error found.
+   State Space Explored: 7186902 states, 39846165 rules fired in 200s.
+
+No counterexample was found against the rules as specified, once a discarded quad waits for the
+sequence compare. To see each check fail once, we ran the model with one rule changed at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed rule
+     - Failed check
+     - States to the counterexample
+   * - a quad with coverage 0 leaves without the sequence compare
+     - deadlock: the older record's snapshot is passed and never matched
+     - 26
+   * - release without the zero count of the slot
+     - ownership
+     - 8,209
+   * - release without the quad sequence compare
+     - order: a record passes an older quad
+     - 41
+   * - a covered quad leaves without the plane sequence compare
+     - order: a quad passes an older record
+     - 26
+   * - a quad reads before a record released earlier has landed
+     - data
+     - 396
+   * - the sender does not reload after a core reset
+     - data: a row left from before the reset is read
+     - 574
+
+The first case is a directed case of the smoke testbench: the slot 0 records wait behind pixels in
+flight while a quad with coverage 0 arrives, and the block must drain.
+
+Smoke testbench
+---------------
+
+``tb/unit/top_smoke_tb.sv`` is a short test of ``qai_top`` with the RTL slices, in Verilator and in the
+four-state simulator. It holds the core reset, checks that both links stay closed until every slice
+reports reset done, loads two slots with three records each, and sends one quad to each slice, a quad
+with coverage 0 and a two-pixel quad. It then loads slot 0 again while that slot's pixels are in
+flight, with a quad of coverage 0 offered behind the waiting records, and checks every beat. The
+records are linear with A = B = 0, so a beat carries C of its record unchanged, and a record that
+overwrote a row still in use shows up as a wrong value. Last it asserts the core reset in mid-traffic
+and checks that every ready and valid output is low from the sixth edge, that the slot counts are
+cleared, and that the links open again. A release rule without the slot count and a discarded quad
+that skips the sequence compare each make it fail.
