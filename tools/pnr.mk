@@ -1,0 +1,155 @@
+# LAYOUT
+PNR_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PNR_BUILD     ?= $(PNR_ROOT)/build
+PNR_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+PNR_EXE       ?= $(shell command -v laypnr)
+PNR_PLATFORM  ?= $(PNR_BUILD)/platform/asap7_noslvt
+PNR_PYTHON    ?= python3
+
+PNR_SLICE_NETLIST ?= $(PNR_BUILD)/synth/qai_slice/qai_slice.v
+PNR_SLICE_SDC     ?= $(PNR_ROOT)/constraints/qai_slice.flow.sdc $(PNR_ROOT)/constraints/qai_slice.scan.sdc
+PNR_SLICE_WORK    ?= $(PNR_BUILD)/pd2/qai_slice
+PNR_SLICE_RESULTS  = $(PNR_SLICE_WORK)/results/asap7/qai_slice/base
+
+PNR_TOP_NETLIST ?= $(PNR_BUILD)/synth/qai_top/qai_top.v
+PNR_TOP_SDC     ?= $(PNR_ROOT)/constraints/qai_top.flow.sdc $(PNR_ROOT)/constraints/qai_top.scan.sdc
+PNR_TOP_WORK    ?= $(PNR_BUILD)/pd2/qai_top
+PNR_TOP_RESULTS  = $(PNR_TOP_WORK)/results/asap7/qai_top/base
+
+PNR_CELL_LEFS = $(PNR_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(PNR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PNR_PLATFORM)/lef/fakeregfile_64x64.lef \
+                $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef
+
+# The stock flow on the router's own binary. The netlist and SDC are copied in as
+# 1_2_yosys.*, and -o on those keeps the stock flow from redoing synthesis on every call.
+# Since -o also hides a new copy from the later stages, the copy removes 1_synth.odb.
+PNR_ORFS = $(MAKE) -f $(PNR_FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) PLATFORM_DIR=$(PNR_PLATFORM) \
+           QAI_ROOT=$(PNR_ROOT) QAI_BUILD=$(PNR_BUILD) QAI_SDC_MATCH_CHECK=$(PNR_ROOT)/tools/hooks/sdc_matches.tcl
+
+PNR_SLICE_MAKE = $(PNR_ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/qai_slice/config.mk WORK_HOME=$(PNR_SLICE_WORK) \
+                 SYNTH_NETLIST_FILES=$(PNR_SLICE_NETLIST) SDC_FILE=$(PNR_SLICE_RESULTS)/1_2_yosys.sdc \
+                 QAI_FLOORPLAN_MK=$(PNR_SLICE_WORK)/floorplan.mk QAI_SCAN_CHAIN_FILE=$(PNR_SLICE_WORK)/scan_chains.txt
+
+PNR_TOP_MAKE = $(PNR_ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/qai_top/config.mk WORK_HOME=$(PNR_TOP_WORK) \
+               SYNTH_NETLIST_FILES=$(PNR_TOP_NETLIST) SDC_FILE=$(PNR_TOP_RESULTS)/1_2_yosys.sdc \
+               QAI_FLOORPLAN_MK=$(PNR_TOP_WORK)/floorplan.mk QAI_SCAN_CHAIN_FILE=$(PNR_TOP_WORK)/scan_chains.txt \
+               QAI_SLICE_RESULTS=$(PNR_SLICE_RESULTS)
+
+# The stock flow tracks its databases, not the scripts that its hooks source: a stage
+# whose scripts are newer than its database is removed, so that make redoes it and
+# every stage after it.
+define pnr_stale
+	@for script in $(2); do if [ -f $(1) ] && [ $$script -nt $(1) ]; then \
+	  echo "$$script changed: redo $(notdir $(1))"; rm -f $(1); break; fi; done
+endef
+
+PNR_FLOW = $(PNR_ROOT)/flow
+PNR_SLICE_FLOORPLAN_SCRIPTS = $(PNR_FLOW)/qai_slice/config.mk $(PNR_SLICE_WORK)/floorplan.mk $(PNR_FLOW)/qai_slice/macros.tcl
+PNR_SLICE_GRID_SCRIPTS = $(PNR_FLOW)/tapcell.tcl $(PNR_FLOW)/qai_slice/pdn.tcl $(PNR_FLOW)/qai_slice/post_pdn.tcl \
+                         $(PNR_FLOW)/qai_slice/pins.tcl $(PNR_FLOW)/qai_slice/pin_order.txt $(PNR_FLOW)/pins.tcl \
+                         $(PNR_FLOW)/scan/swap.tcl
+PNR_SLICE_PLACE_SCRIPTS = $(PNR_FLOW)/post_global_place.tcl $(PNR_FLOW)/scan/stitch.tcl $(PNR_FLOW)/checks.tcl \
+                          $(PNR_ROOT)/tools/hooks/sdc_matches.tcl
+
+.PHONY: floorplan-slice place-slice abstract-slice picture-slice floorplan-top place-top
+
+$(PNR_SLICE_WORK)/floorplan.mk: $(PNR_SLICE_NETLIST) $(PNR_ROOT)/flow/floorplan.py
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py slice --netlist $(PNR_SLICE_NETLIST) \
+	  $(addprefix --lef ,$(PNR_CELL_LEFS)) -o $@
+
+$(PNR_SLICE_RESULTS)/1_2_yosys.v: $(PNR_SLICE_NETLIST)
+	mkdir -p $(@D)
+	rm -f $(@D)/1_synth.odb
+	cp -p $< $@
+
+# The constraints source their neighbours, so the flow gets a file that sources them in place.
+$(PNR_SLICE_RESULTS)/1_2_yosys.sdc: $(PNR_SLICE_SDC)
+	mkdir -p $(@D)
+	rm -f $(@D)/1_synth.odb
+	printf 'source %s\n' $^ > $@
+
+PNR_SLICE_STAGE = $(PNR_SLICE_MAKE) -o $(PNR_SLICE_RESULTS)/1_2_yosys.v -o $(PNR_SLICE_RESULTS)/1_2_yosys.sdc
+
+floorplan-slice: $(PNR_SLICE_WORK)/floorplan.mk $(PNR_SLICE_RESULTS)/1_2_yosys.v $(PNR_SLICE_RESULTS)/1_2_yosys.sdc
+	$(call pnr_stale,$(PNR_SLICE_RESULTS)/2_1_floorplan.odb,$(PNR_SLICE_FLOORPLAN_SCRIPTS))
+	$(call pnr_stale,$(PNR_SLICE_RESULTS)/2_3_floorplan_tapcell.odb,$(PNR_SLICE_GRID_SCRIPTS))
+	$(PNR_SLICE_STAGE) floorplan
+	$(PNR_SLICE_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/export_layout.tcl RUN_LOG_NAME_STEM=export_floorplan \
+	  QAI_EXPORT_ODB=2_floorplan.odb QAI_EXPORT_SDC=2_floorplan.sdc QAI_EXPORT_REPORT=$(PNR_SLICE_WORK)/floorplan.rpt
+
+place-slice: floorplan-slice
+	$(call pnr_stale,$(PNR_SLICE_RESULTS)/3_3_place_gp.odb,$(PNR_SLICE_PLACE_SCRIPTS))
+	$(PNR_SLICE_STAGE) place
+	$(PNR_SLICE_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/export_layout.tcl RUN_LOG_NAME_STEM=export_place \
+	  QAI_EXPORT_ODB=3_place.odb QAI_EXPORT_SDC=3_place.sdc QAI_EXPORT_REPORT=$(PNR_SLICE_WORK)/place.rpt \
+	  QAI_EXPORT_DEF=$(PNR_SLICE_WORK)/qai_slice_place.def
+	$(PNR_SLICE_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
+	  QAI_EXPORT_ODB=3_place.odb QAI_EXPORT_SDC=3_place.sdc QAI_TIMING_REPORT=$(PNR_SLICE_WORK)/place_timing.rpt
+	$(PNR_SLICE_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_ir.tcl RUN_LOG_NAME_STEM=ir_place \
+	  QAI_EXPORT_ODB=3_place.odb QAI_EXPORT_SDC=3_place.sdc
+
+# The top starts from an early abstract of the placed slice, written again only when
+# the placement is newer.
+abstract-slice: place-slice
+	if [ ! -f $(PNR_SLICE_RESULTS)/qai_slice.lef ] || [ $(PNR_SLICE_RESULTS)/3_place.odb -nt $(PNR_SLICE_RESULTS)/qai_slice.lef ]; then \
+	  $(PNR_SLICE_STAGE) do-generate_abstract ABSTRACT_SOURCE=3_place; fi
+
+picture-slice: $(PNR_SLICE_WORK)/qai_slice_place.def
+	QT_QPA_PLATFORM=offscreen QAI_PICTURE_DEF=$< QAI_PICTURE=$(PNR_SLICE_WORK)/qai_slice_place.png \
+	  QAI_PICTURE_LEFS="$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS)" \
+	  openroad -no_splash -exit $(PNR_FLOW)/picture.tcl
+	$(PNR_PYTHON) $(PNR_FLOW)/palette_png.py $(PNR_SLICE_WORK)/qai_slice_place.png $(PNR_ROOT)/doc/images/qai_slice_place.png
+
+$(PNR_TOP_WORK)/floorplan.mk: $(PNR_SLICE_WORK)/floorplan.mk $(PNR_ROOT)/flow/floorplan.py
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py top --slice-size \
+	  $$(awk '/^export DIE_AREA/ { print $$6, $$7 }' $<) -o $@
+
+$(PNR_TOP_RESULTS)/1_2_yosys.v: $(PNR_TOP_NETLIST)
+	mkdir -p $(@D)
+	rm -f $(@D)/1_synth.odb
+	cp -p $< $@
+
+$(PNR_TOP_RESULTS)/1_2_yosys.sdc: $(PNR_TOP_SDC)
+	mkdir -p $(@D)
+	rm -f $(@D)/1_synth.odb
+	printf 'source %s\n' $^ > $@
+
+PNR_TOP_STAGE = $(PNR_TOP_MAKE) -o $(PNR_TOP_RESULTS)/1_2_yosys.v -o $(PNR_TOP_RESULTS)/1_2_yosys.sdc
+
+PNR_TOP_FLOORPLAN_SCRIPTS = $(PNR_FLOW)/qai_top/config.mk $(PNR_TOP_WORK)/floorplan.mk $(PNR_FLOW)/qai_top/slices.tcl \
+                            $(PNR_SLICE_RESULTS)/qai_slice.lef
+PNR_TOP_GRID_SCRIPTS = $(PNR_FLOW)/qai_top/pdn.tcl $(PNR_FLOW)/qai_top/post_pdn.tcl $(PNR_FLOW)/qai_top/pins.tcl \
+                       $(PNR_FLOW)/qai_top/bands.tcl \
+                       $(wildcard $(PNR_FLOW)/qai_top/pin_order_*.txt) $(PNR_FLOW)/pins.tcl $(PNR_FLOW)/scan/swap.tcl
+PNR_TOP_PLACE_SCRIPTS = $(PNR_SLICE_PLACE_SCRIPTS)
+
+floorplan-top: abstract-slice $(PNR_TOP_WORK)/floorplan.mk $(PNR_TOP_RESULTS)/1_2_yosys.v $(PNR_TOP_RESULTS)/1_2_yosys.sdc
+	$(call pnr_stale,$(PNR_TOP_RESULTS)/2_1_floorplan.odb,$(PNR_TOP_FLOORPLAN_SCRIPTS))
+	$(call pnr_stale,$(PNR_TOP_RESULTS)/2_3_floorplan_tapcell.odb,$(PNR_TOP_GRID_SCRIPTS))
+	$(PNR_TOP_STAGE) floorplan
+	$(PNR_TOP_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/export_layout.tcl RUN_LOG_NAME_STEM=export_floorplan \
+	  QAI_EXPORT_ODB=2_floorplan.odb QAI_EXPORT_SDC=2_floorplan.sdc QAI_EXPORT_REPORT=$(PNR_TOP_WORK)/floorplan.rpt \
+	  QAI_EXPORT_DEF=$(PNR_TOP_WORK)/qai_top_floorplan.def
+
+place-top: floorplan-top
+	$(call pnr_stale,$(PNR_TOP_RESULTS)/3_3_place_gp.odb,$(PNR_TOP_PLACE_SCRIPTS))
+	$(PNR_TOP_STAGE) place
+	$(PNR_TOP_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/export_layout.tcl RUN_LOG_NAME_STEM=export_place \
+	  QAI_EXPORT_ODB=3_place.odb QAI_EXPORT_SDC=3_place.sdc QAI_EXPORT_REPORT=$(PNR_TOP_WORK)/place.rpt \
+	  QAI_EXPORT_DEF=$(PNR_TOP_WORK)/qai_top_place.def
+	$(PNR_TOP_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
+	  QAI_EXPORT_ODB=3_place.odb QAI_EXPORT_SDC=3_place.sdc QAI_TIMING_REPORT=$(PNR_TOP_WORK)/place_timing.rpt
+
+# FLOORPLAN AND SCAN TARGETS
+.PHONY: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice:
+	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_FLOW)/qai_slice/config.mk \
+	  --floorplan-mk $(PNR_SLICE_WORK)/floorplan.mk --limits $(PNR_ROOT)/signoff/qai_slice.limits.toml \
+	  --floorplan $(PNR_SLICE_WORK)/floorplan.rpt --placed $(PNR_SLICE_WORK)/place.rpt
+
+check-floorplan-top:
+	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_FLOW)/qai_top/config.mk \
+	  --floorplan-mk $(PNR_TOP_WORK)/floorplan.mk --limits $(PNR_ROOT)/signoff/qai_top.limits.toml \
+	  --floorplan $(PNR_TOP_WORK)/floorplan.rpt --placed $(PNR_TOP_WORK)/place.rpt
