@@ -1,0 +1,3 @@
+source $::env(QAI_FLOW)/scan/stitch.tcl
+set ::qai_grid_check_args -floorplanning
+source $::env(QAI_FLOW)/checks.tcl

@@ -1,0 +1,54 @@
+QAI_ROOT  ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+QAI_BUILD ?= $(QAI_ROOT)/build
+export QAI_FLOW := $(QAI_ROOT)/flow
+
+# DESIGN
+export DESIGN_NAME     = qai_slice
+export DESIGN_NICKNAME = qai_slice
+export PLATFORM        = asap7
+export PLATFORM_DIR   ?= $(QAI_BUILD)/platform/asap7_noslvt
+export ASAP7_USE_VT   ?= RVT LVT
+export CORNER          = WC
+
+export SYNTH_NETLIST_FILES ?= $(QAI_BUILD)/synth/qai_slice/qai_slice.v
+export SDC_FILE            ?= $(QAI_ROOT)/constraints/qai_slice.flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+export NUM_CORES = 4
+
+# FLOORPLAN
+# DIE_AREA, CORE_AREA, the macro halo and keep-out depths come from flow/floorplan.py.
+QAI_FLOORPLAN_MK ?= $(QAI_BUILD)/pd2/qai_slice/floorplan.mk
+include $(QAI_FLOORPLAN_MK)
+
+export QAI_START_UTILIZATION = 52
+export QAI_PIN_SIDE          = west
+export QAI_PIN_LAYER         = M6
+export QAI_PIN_ORDER         = $(QAI_FLOW)/qai_slice/pin_order.txt
+export QAI_MACRO_ORIENT      = R0
+export QAI_MACROS_ON_ROWS    = 1
+
+export MACRO_PLACEMENT_TCL = $(QAI_FLOW)/qai_slice/macros.tcl
+export TAPCELL_TCL         = $(QAI_FLOW)/tapcell.tcl
+export PDN_TCL             = $(QAI_FLOW)/qai_slice/pdn.tcl
+export POST_PDN_TCL        = $(QAI_FLOW)/qai_slice/post_pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export QAI_SCAN_CHAINS      = 0:clk 1:clk 2:clk 3:clk
+export QAI_SYNC_FIRST_STAGE = *meta_q* *stage_q?0?*
+
+export POST_GLOBAL_PLACE_TCL = $(QAI_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(QAI_FLOW)/checks.tcl
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1

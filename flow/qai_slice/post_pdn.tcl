@@ -1,0 +1,2 @@
+source $::env(QAI_FLOW)/qai_slice/pins.tcl
+source $::env(QAI_FLOW)/scan/swap.tcl

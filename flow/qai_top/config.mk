@@ -1,0 +1,73 @@
+QAI_ROOT  ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+QAI_BUILD ?= $(QAI_ROOT)/build
+export QAI_FLOW := $(QAI_ROOT)/flow
+
+# DESIGN
+export DESIGN_NAME     = qai_top
+export DESIGN_NICKNAME = qai_top
+export PLATFORM        = asap7
+export PLATFORM_DIR   ?= $(QAI_BUILD)/platform/asap7_noslvt
+export ASAP7_USE_VT   ?= RVT LVT
+export CORNER          = WC
+
+export SYNTH_NETLIST_FILES ?= $(QAI_BUILD)/synth/qai_top/qai_top.v
+export SDC_FILE            ?= $(QAI_ROOT)/constraints/qai_top.flow.sdc
+
+# The slice enters as the abstract and timing model written from its placed database,
+# an early view until the slice is routed.
+QAI_SLICE_RESULTS ?= $(QAI_BUILD)/pd2/qai_slice/results/asap7/qai_slice/base
+export ADDITIONAL_LEFS = $(QAI_SLICE_RESULTS)/qai_slice.lef
+export ADDITIONAL_LIBS = $(QAI_SLICE_RESULTS)/qai_slice_typ.lib
+export GDS_ALLOW_EMPTY = fake.* qai_slice
+
+export NUM_CORES = 4
+
+# FLOORPLAN
+# DIE_AREA, CORE_AREA, the slice size, spine, channel and band sizes come from flow/floorplan.py.
+QAI_FLOORPLAN_MK ?= $(QAI_BUILD)/pd2/qai_top/floorplan.mk
+include $(QAI_FLOORPLAN_MK)
+
+export QAI_PIN_ORDER_NORTH = $(QAI_FLOW)/qai_top/pin_order_north.txt
+export QAI_PIN_ORDER_SOUTH = $(QAI_FLOW)/qai_top/pin_order_south.txt
+export QAI_PIN_ORDER_WEST  = $(QAI_FLOW)/qai_top/pin_order_west.txt
+export QAI_PIN_LAYER_NORTH = M5
+export QAI_PIN_LAYER_SOUTH = M5
+export QAI_PIN_LAYER_WEST  = M6
+
+# Units by band and stretch. Steering and the slot tracker work on each other every
+# cycle, so they share the north centre with the first texture stage and the broadcast
+# root, between the quad pins and the plane pins that stand within QAI_INNER_STRETCH of
+# the spine. The ring node and registers sit by the ring pins, and each port FIFO under
+# its port.
+export QAI_INNER_STRETCH = 30
+export QAI_NORTH_WEST_UNITS   ?= u_ring.* u_ring_reset_sync.* u_regs.*
+export QAI_NORTH_CENTRE_UNITS ?= u_tex_north.* u_steer.* u_tracker.* u_bcast.north_*
+export QAI_SOUTH_WEST_UNITS  ?= u_port0.* u_port1.*
+export QAI_SOUTH_SPINE_UNITS ?= u_tex_south.*
+export QAI_SOUTH_EAST_UNITS  ?= u_port2.* u_port3.*
+
+export MACRO_PLACEMENT_TCL = $(QAI_FLOW)/qai_top/slices.tcl
+export TAPCELL_TCL         = $(QAI_FLOW)/tapcell.tcl
+export PDN_TCL             = $(QAI_FLOW)/qai_top/pdn.tcl
+export POST_PDN_TCL        = $(QAI_FLOW)/qai_top/post_pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export QAI_MACROS_ON_ROWS  = 0
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export QAI_SCAN_CHAINS      = 32:clk 33:clk 34:clk 35:ring_clk
+export QAI_SYNC_FIRST_STAGE = *meta_q* *stage_q?0?*
+
+export POST_GLOBAL_PLACE_TCL = $(QAI_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(QAI_FLOW)/checks.tcl
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(QAI_FLOW)/qai_top/routing.tcl
