@@ -1,0 +1,429 @@
+Floorplan, power grid and scan
+==============================
+
+The block is laid out in two levels. One slice master, ``qai_slice``, is floorplanned and placed on
+its own with its three register files. The top, ``qai_top``, places eight copies of it in two columns
+of four around a vertical spine of top logic, with a band of top logic along the north and south
+edges. The west column is the master mirrored about the y axis, so that every slice has its pins on
+the spine side. All sizes below are derived by ``flow/floorplan.py`` from the synthesized netlists and
+written as make settings that the flow reads, so the outline follows the netlist.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The core is sized for the specification's starting utilization of 52%, counted as standard cells plus
+register files over the core area. Taps are left out of that count. The netlist still holds plain
+flops when the outline is fixed, so every flop is counted at the size of the scan flop that replaces
+it (DFFHQNx1 of 1.08 x 0.27 um becomes SDFHx1 of 1.35 x 0.27 um).
+
+- Register files: two fakeregfile_128x64 of 8.36 x 33.6 um and one fakeregfile_64x64 of 8.36 x 28 um,
+  795.9 um2 in all.
+- Core area = (cells + 795.9 um2) / 0.52, as a square rounded up to whole sites (0.054 um) and rows
+  (0.27 um).
+- Die = core plus 2.16 um on every side. 2.16 um is the least common multiple of the row height and
+  the M4 track pitch (0.048 um), so the core origin sits on both grids.
+
+.. list-table:: Slice outline
+   :header-rows: 1
+
+   * - Netlist
+     - Cells with scan (um2)
+     - Core (um)
+     - Die (um)
+     - Starting utilization
+   * - plan's first estimate
+     - 3,400 (without scan)
+     - 89.8 x 89.8
+     - about 92 x 92
+     - 52%
+   * - ``pd2-slice-partial-1`` (stand-in window)
+     - 3,777
+     - 93.80 x 93.96
+     - 98.12 x 98.28
+     - 51.9%
+   * - ``pd2-slice-real-1``
+     - 4,355
+     - 99.58 x 99.63
+     - 103.90 x 103.95
+     - 51.9%
+
+Macros
+~~~~~~
+
+The register files are found by master name and placed by ``flow/qai_slice/macros.tcl``. Their pins
+are all on the macro's left edge on M4, so every macro stays in R0 and faces west. The spine side of
+the master is its west edge.
+
+- The payload store (64x64) sits in the north part of the slice near the spine side, next to the
+  merge window. Its pin edge stands 17.28 um inside the west core edge. That column holds the input
+  queue and the merge window, and it is wider than 14 um so that its rows still get taps.
+- The two plane-store halves (128x64) stack flush with the east core edge, centred on the slice
+  height, 36.72 um apart, with their pins facing the interpolator in the middle of the slice.
+- Every macro origin is on the 2.16 um grid in y (rows and M4 tracks) and on the site grid in x.
+
+Halos and keep-outs
+~~~~~~~~~~~~~~~~~~~
+
+Rows are cut 1.08 um (four rows) around each macro. In front of each pin edge a soft placement
+blockage keeps global placement out, while repair can still put buffers there. It is deep enough for
+five BUFx2 hold buffers (0.0729 um2 each) on every macro input at 60% fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Inputs
+     - Buffer area (um2)
+     - Pin edge (um)
+     - Keep-out depth (um)
+   * - fakeregfile_64x64
+     - 144
+     - 87.5
+     - 28.0
+     - 3.13
+   * - fakeregfile_128x64
+     - 146
+     - 88.7
+     - 33.6
+     - 2.65
+
+Pins
+~~~~
+
+The 409 signal pins are on the spine-side edge of the master (west) on M6, the layer on which the top
+meets them. They are spread evenly, in the order of ``flow/qai_slice/pin_order.txt``, over the M6
+tracks between the core's top and bottom edges, less 1 um at each end. Tracks within two pitches of
+an M6 supply strap are skipped. The order follows the data flow from north to south:
+
+.. list-table:: Slice pin order, north to south
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+   * - quad input and credit
+     - ``quad_valid``, ``quad_data[63:0]``, ``quad_credit``
+     - 66
+   * - plane broadcast
+     - ``plane_valid``, ``plane_data[127:0]``
+     - 129
+   * - clock
+     - ``clk``
+     - 1
+   * - beats and take
+     - ``beat_valid``, ``beat_last``, ``beat_take``, ``beat_data[191:0]``
+     - 195
+   * - retirement
+     - ``retire_valid``, ``retire_slot[3:0]``
+     - 5
+   * - events
+     - ``fold_event``, ``stall_event``
+     - 2
+   * - reset
+     - ``rst_n``, ``reset_done``
+     - 2
+   * - scan
+     - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 9
+
+Quad and plane inputs arrive from the north band and beats leave toward the south band, so this
+order also matches the top. A bus is placed from bit 0 southwards. Because the west column is a
+mirror about the y axis, both slices of a row have every pin at the same height, which keeps the
+arbiter's wiring across the spine straight.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width, pitch (um)
+     - Use
+   * - M1, M2
+     - rails on the rows
+     - 0.018, 0.54
+     - cell supply
+   * - M5
+     - vertical strap pairs
+     - 0.12, 2.16
+     - rails to M6, and down to the register files' M4 bars
+   * - M6
+     - horizontal strap pairs to the die edge
+     - 0.288, 4.32
+     - the slice's supply pins, which the top's M7 straps land on
+
+The specification's static IR drop of 3% per rail is shared as 1.0% inside the slice and 2.0% in the
+top grid, because the two drops add. We estimate the slice's share after placement by
+``flow/report_ir.tcl``, fed at the M6 pins as sign-off feeds a block. It uses a flat 20% toggle rate
+and the register files' Liberty power (13 mW for the three, where the specification assumes 8 mW), so
+the estimate is high. On ``pd2-slice-real-1`` the slice drew 23.7 mW and the worst drop was 0.40% on
+VDD and 0.38% on VSS, well inside the 1.0% share. Sign-off's ``ir`` check at the
+workload's activity is the measure that counts.
+
+Taps
+~~~~
+
+Taps go every 25 um in each row and at both ends of every row piece, which keeps every cell within
+the kit's 30 um. Row pieces beside the macros are at least 14 um long, since shorter pieces get no
+tap.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - slice
+     - W x H
+     - the placed slice's die
+   * - spine
+     - 56
+     - vertical tracks for about 1,350 signals, below
+   * - channels between slices
+     - 10 planned, at most 12
+     - slice rows step by 0.54 um (two cell rows) from the north band down
+   * - north band
+     - 22
+     - input skid buffers, steering, slot tracker, broadcast root, first texture stage, ring node,
+       and the turn of 708 north pins
+   * - south band
+     - 26
+     - port FIFOs and output registers, second texture stage, and the turn of 1,296 south pins
+   * - die width
+     - 2W + 56 + 4.32
+     - rounded up to 2.16
+   * - die height
+     - 22 + 4H + 3 x channel + 26 + 4.32
+     - rounded up to 2.16
+
+With the slice of ``pd2-slice-real-1`` (103.90 x 103.95 um) this gives a die of 270.00 x 501.12 um,
+1.86 times as tall as wide, with channels of 10.53 um (10.48 to 10.55 um once the slices snap to the
+tracks). The plan's first estimate was about 244 x 446 um, from a slice of 92 um.
+
+The spine carries about 1,350 vertical signals: 512 texture bits, 129 plane broadcast bits, 65 quad
+bits and three rows of port beats. M3, M5 and M7 give 1,555, 1,166 and 875 vertical tracks over 56 um
+(pitches 0.036, 0.048 and 0.064 um). The top's M5 strap pairs take about a fifth of M5 and its M7 pairs
+about a third of M7, which leaves about 3,050 tracks, so the spine signals use about 45% of them. The
+rest serves the arbiters, the broadcast registers and their local wiring.
+
+Slices and units
+~~~~~~~~~~~~~~~~
+
+``flow/qai_top/slices.tcl`` finds the eight slices by master name and orders them by the number in
+their instance names: 0 to 3 go down the west column from the north, mirrored (MY), and 4 to 7 down
+the east column in R0. ``place_macro`` snaps each slice onto the routing tracks, so the slice pins
+meet the top's M6 tracks. The slices carry their own rows, so they are held to the manufacturing grid
+and not to the top's rows.
+
+The top's units are found by instance name and placed in regions over the bands, cut under the
+pins that they serve. The patterns stand in ``flow/qai_top/config.mk``, and a pattern that matches
+nothing stops the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Stretch
+     - Units
+   * - north west
+     - west of the north centre
+     - ring node, ring reset synchronizer, registers (``u_ring``, ``u_ring_reset_sync``, ``u_regs``)
+   * - north centre
+     - the spine and 30 um on either side
+     - first texture stage, steering, slot tracker, broadcast root (``u_tex_north``, ``u_steer``,
+       ``u_tracker``, ``u_bcast.north_*``)
+   * - south west
+     - under the west column
+     - port FIFOs 0 and 1 (``u_port0``, ``u_port1``)
+   * - south spine
+     - under the spine
+     - second texture stage (``u_tex_south``)
+   * - south east
+     - under the east column
+     - port FIFOs 2 and 3 (``u_port2``, ``u_port3``)
+
+Synthesis names the top's logic gates after no unit, so only the registers match the patterns. A gate
+then joins a region when every register, gate or macro it touches that has a region has that one,
+and no register it touches is left without one. Three rounds of this take in the logic between a
+unit's registers (6,456 gates). Without it the gates of the event counters in
+``u_regs`` were placed outside their region and a counter missed by 579 ps.
+
+Steering and the slot tracker act on each other every cycle (the count goes up as a quad leaves, and
+a plane record waits on both), so they share the north centre, with the quad pins and the plane pins
+within 30 um of the spine on either side. With steering in the north west and the tracker in the
+north east, 150 um apart, that path missed by 838 ps after placement (run ``pd2-top-real-3``).
+
+Two rules of the global placer shape the regions:
+
+- Cells outside a region may not enter it, and that holds for the buffers that repair adds later.
+  The regions therefore stop 4.32 um short of the die edge, and that strip takes the port buffers.
+  Without it the buffers of the attribute outputs went to the spine, and those outputs missed by
+  1,029 ps.
+- The spine has no region. With regions over both bands and the spine, the placer found no rows for
+  the remaining top logic and stopped. The arbiters and the broadcast pipeline reach the
+  spine through their wiring to both columns.
+
+Pins
+~~~~
+
+The top's pins follow ``flow/qai_top/pin_order_north.txt``, ``pin_order_south.txt`` and
+``pin_order_west.txt``. A line ``@ NAME`` starts a stretch of the edge, and the pins that follow are
+spread evenly over the free tracks of that stretch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Stretch
+     - Ports
+   * - north
+     - M5
+     - 30 um west of the spine
+     - quad link
+   * - north
+     - M5
+     - over the spine
+     - ``tex_in[511:0]``
+   * - north
+     - M5
+     - 30 um east of the spine
+     - plane link
+   * - south
+     - M5
+     - over the west column
+     - attribute ports 0 and 1
+   * - south
+     - M5
+     - over the spine
+     - ``tex_out[511:0]``
+   * - south
+     - M5
+     - over the east column
+     - attribute ports 2 and 3
+   * - west
+     - M6
+     - north band
+     - register ring
+   * - west
+     - M6
+     - middle channel (between rows 1 and 2)
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+   * - west
+     - M6
+     - south band
+     - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+
+The M5 straps stop at the core edge, so the spine stretches of the north and south edges have the
+same free tracks, and ``tex_in[i]`` and ``tex_out[i]`` land at the same x.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's rails and its M5 and M6 straps feed the cells in the bands, channels and spine. M7 strap
+pairs (0.544 um wide, 4.32 um pitch) run over the whole die and take vias down to the slices' M6
+straps. M8 and M9 (1.6 um wide, 21.6 um pitch) form the mesh that the bumps feed, and the M9 straps
+are the top's supply pins. The vias between M6 and M7 use a cut pitch of 0.078 um and those between
+M8 and M9 one of 0.114 um, because the default via arrays break the V6 and V8 spacing rules.
+
+.. list-table:: Layer use
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - slice
+     - M1 to M6 (``MAX_ROUTING_LAYER`` M6)
+     - M1, M2, M5, M6; pins on M6
+   * - top
+     - M1 to M7 in the spine, channels and bands (``MAX_ROUTING_LAYER`` M7); over the slices M7
+       carries power only, which the global router is told by a full M7 adjustment there
+     - M1, M2, M5 to M9; pins on M9
+
+Scan
+----
+
+Synthesis maps every flop to DFFHQN. After the power grid, ``flow/scan/swap.tcl`` replaces each one
+with the SDFH flop of the same drive and Vt and ties its SE pin to ``scan_en``. Any other flop or
+latch stops the flow, since it has no scan twin. SDFH has QN only, so every stage of a chain inverts.
+
+After global placement ``flow/scan/stitch.tcl`` stitches the chains by location. The chains are
+declared as port index and clock (``0:clk`` to ``3:clk`` in the slice, ``32:clk`` to ``34:clk`` and
+``35:ring_clk`` in the top), and each flop goes to a chain of its own clock.
+
+- A clock's flops are cut into horizontal strips of equal count, one a chain, so lengths differ by one
+  flop at most.
+- Each chain runs east along the lower half of its strip and back west along the upper half, snaking
+  through 2 um columns, so it starts and ends near the scan pins.
+- The last flop of a chain is never a synchronizer's first stage (``QAI_SYNC_FIRST_STAGE``).
+- ``scan_out`` is freed from its tie cell and driven by a buffer.
+- ``scan_en`` gets a tree of BUFx4 cells, 24 loads a buffer, taken in chain order so that each buffer
+  drives neighbours.
+
+The chains are written to ``scan_chains.txt`` in the level's build folder: a line ``chain N
+scan_in[N] scan_out[N] LENGTH`` and then the flops from ``scan_in`` to ``scan_out``, one a line. The
+scan shift simulation reads this file.
+
+Checks
+------
+
+Every global and detailed placement runs ``flow/checks.tcl``, and the flow stops on:
+
+- any unconstrained endpoint, unclocked register, loop or unconnected generated clock
+  (``check_setup``),
+- a constraint that matches nothing, found by reading the level's SDC again,
+- a macro that is not fixed, lies outside the core, is off the manufacturing grid (register files:
+  also off the row and site grid) or overlaps another,
+- a supply pin on no net after ``global_connect``, or a supply net that fails ``check_power_grid``,
+- a scan flop without SI or SE, and, after detailed placement, any ``check_placement`` violation.
+
+``scripts/check_floorplan.py`` then holds the exported layout and the flow's settings to the targets:
+the slice's starting utilization within 1 point of 52%, a row halo and a pin-edge keep-out at every
+register file, every pin on the edge and layer of its pin order, the declared macro orientation, the
+declared chains from ``scan_in`` to ``scan_out`` with lengths within one flop per clock,
+``MAX_ROUTING_LAYER`` equal to the specification's top layer, and at the top channels of at most
+12 um. It fails on a missing report section or an unparsed line.
+
+Trial
+-----
+
+The slice and the top were placed from their first synthesized netlists, the top on the early
+abstract of the placed slice. Figures rest on the register files' typical-only Liberty and on ideal
+clocks before the tree, so they are estimates. The top's figures leave out the paths from
+``scan_en`` and through the scan ports and SI pins, which the layout's constraints time at the
+functional period (WNS -2,428 ps with them). Between ``pd2-top-real-5`` and ``-6`` only the shape of
+the pins changed, and the worst functional path moved from +60 to -28 ps, which is the spread to
+expect from placement alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Overflow
+     - Area
+   * - ``pd2-slice-real-1``
+     - detailed placement
+     - +66
+     - 0
+     - 0.099
+     - 51.9% start, 53.7% placed
+   * - ``pd2-top-real-6``
+     - detailed placement
+     - -28
+     - -67
+     - 0.096
+     - slices 86,400 um2, cells 4,268 um2

@@ -1,0 +1,12 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+pd2-slice-pd1stub-1,global placement (stopped FLW-0740),,,,,,
+pd2-slice-pd1stub-2,detailed placement,0.043,0.000,-0.002,0.099,,4591
+pd2-slice-partial-1,detailed placement,0.064,0.000,-0.002,0.099,,4737
+pd2-slice-real-1,detailed placement,0.066,0.000,-0.003,0.099,,5328
+pd2-top-stub-1,global placement (stopped: no rows left outside the regions),,,,,,
+pd2-top-stub-3,detailed placement,,,,0.095,,80776
+pd2-top-trial-1,detailed placement,-2.118,-766.074,-0.010,0.098,,82577
+pd2-top-real-1,detailed placement,-2.678,-1162.651,-0.008,0.098,,
+pd2-top-real-4,detailed placement,-2.495,-1067.597,-0.008,0.098,,81744
+pd2-top-real-5,detailed placement,-2.459,-1244.285,-0.008,0.095,,90940
+pd2-top-real-6,detailed placement,-2.428,-1183.868,-0.009,0.096,,90953
