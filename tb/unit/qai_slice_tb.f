@@ -9,6 +9,7 @@ rtl/qai_delay_line.sv
 rtl/qai_csa_tree.sv
 rtl/qai_mul_csa.sv
 rtl/qai_slice_queue.sv
+rtl/qai_window_order.sv
 rtl/qai_merge_window.sv
 rtl/qai_sequencer.sv
 rtl/qai_plane_store.sv
