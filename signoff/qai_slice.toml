@@ -19,3 +19,35 @@ sdc = ["constraints/qai_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qai_slice.shift.sdc"]
+
+# PORT BUDGETS
+# The slice's ports face registers of the top in the spine. The budgets are derived in the plan's
+# constraints section: 500 ps outside for plain links, and the beat_valid to beat_take round trip
+# through the arbiter shared as 900 ps after beat_valid and 750 ps before beat_take.
+[[timing.port]]
+name = ["beat_take"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["beat_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.9]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
