@@ -1,0 +1,458 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import struct
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import qai_arith  # noqa: E402
+import qai_model  # noqa: E402
+
+VECTOR_MARKER = 0x51414956
+FSUB_MARKER = 0x51414653
+NONE = 0xFFFFFFFF
+SLOTS = 16
+HEADER_WORDS = 16
+SCREEN_QUADS = 1 << 13
+
+PERSPECTIVE, LINEAR, FLAT, FLAT_RESERVED = 0, 1, 2, 3
+
+
+def fp32(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+class Triangle:
+    def __init__(self, index, slot, previous, count, tag, records):
+        self.index = index
+        self.slot = slot
+        self.previous = previous
+        self.count = count
+        self.tag = tag
+        self.records = records
+        self.quads = []
+
+
+class Case:
+    def __init__(self, name, seed, slots=SLOTS, lookahead=None):
+        self.name = name
+        self.lookahead = lookahead
+        self.random = random.Random(seed)
+        self.slots = slots
+        self.triangles = []
+        self.planes = []
+        self.quads = []
+        self.phases = []
+        self.slot_owner = [None] * SLOTS
+        self.next_slot = 0
+        self.phase_start = (0, 0)
+        self.used_positions = set()
+
+    # PLANE RECORDS
+    def plane_values(self, centre, index, mode, special):
+        rnd = self.random
+        cx, cy = centre
+        if index == 0:
+            target = rnd.uniform(0.05, 4.0)
+            slope = target * rnd.uniform(1e-5, 4e-4)
+        else:
+            target = rnd.uniform(-200.0, 200.0)
+            slope = rnd.uniform(0.01, 2.0)
+        a = rnd.choice((-1, 1)) * slope * rnd.random()
+        b = rnd.choice((-1, 1)) * slope * rnd.random()
+        c = target - a * cx - b * cy
+        values = [fp32(a), fp32(b), fp32(c)]
+        if special:
+            kind = rnd.randrange(8)
+            if kind == 0:
+                values[rnd.randrange(3)] = 0x7FC00001 | (rnd.getrandbits(22) << 1)
+            elif kind == 1:
+                values[rnd.randrange(3)] = rnd.choice((0x7F800000, 0xFF800000))
+            elif kind == 2:
+                values[2] = rnd.getrandbits(23) | (rnd.getrandbits(1) << 31)
+            elif kind == 3:
+                values = [0x80000000, 0x00000000, rnd.choice((0x00000000, 0x80000000))]
+            elif kind == 4:
+                values = [fp32(rnd.uniform(-1, 1) * 3e38), fp32(rnd.uniform(-1, 1) * 3e38), fp32(3.3e38)]
+            elif kind == 5:
+                values = [fp32(1e-30), fp32(-1e-30), fp32(rnd.uniform(-1, 1) * 1e-37)]
+            elif kind == 6:
+                values = [fp32(1.0), fp32(-1.0), fp32(-(2.0 * cx - 2.0 * cy))]
+            else:
+                values[0] = rnd.getrandbits(32)
+                values[1] = rnd.getrandbits(32)
+        return values
+
+    def triangle(self, count, tag, centre, modes=None, special_rate=0.0):
+        rnd = self.random
+        slot = self.next_slot
+        self.next_slot = (self.next_slot + 1) % self.slots
+        previous = self.slot_owner[slot]
+        index = len(self.triangles)
+        records = []
+        for attribute in range(count + 1):
+            if modes is not None:
+                mode = modes[attribute]
+            elif attribute == 0:
+                mode = rnd.randrange(4)
+            else:
+                mode = rnd.choice((PERSPECTIVE, PERSPECTIVE, LINEAR, FLAT, FLAT_RESERVED))
+            special = rnd.random() < special_rate
+            a, b, c = self.plane_values(centre, attribute, mode, special)
+            reserved = rnd.getrandbits(23)
+            header = slot | (attribute << 4) | (mode << 7) | (reserved << 9)
+            record = (a, b, c, header)
+            records.append(record)
+            self.planes.append((record, index))
+        triangle = Triangle(index, slot, previous, count, tag, records)
+        self.triangles.append(triangle)
+        self.slot_owner[slot] = index
+        return triangle
+
+    # QUADS
+    def quad(self, triangle, x, y, coverage, gap=0, barrier=False):
+        if triangle is not None:
+            assert coverage != 0
+            assert (x, y) not in triangle.quads
+            triangle.quads.append((x, y))
+            slots = triangle.slot * 0x1111
+            count = triangle.count
+            tag = triangle.tag
+        else:
+            slots = self.random.getrandbits(16)
+            count = self.random.randrange(8)
+            tag = self.random.getrandbits(15)
+            coverage = 0
+        word = x | (y << 13) | (coverage << 26) | (slots << 30) | (count << 46) | (tag << 49)
+        control = gap | (int(barrier) << 16)
+        self.quads.append((word, triangle, control))
+
+    def end_phase(self):
+        end = (len(self.planes), len(self.quads))
+        self.phases.append((self.phase_start[0], end[0], self.phase_start[1], end[1]))
+        self.phase_start = end
+
+    # EXPECTED VALUES
+    def expected(self, triangle, x, y):
+        store = qai_model.PlaneStore()
+        for a, b, c, header in triangle.records:
+            store.write(a | (b << 32) | (c << 64) | (header << 96))
+        return model_pixels(triangle, x, y, store)
+
+    def write(self, path):
+        for triangle in self.triangles:
+            if triangle.previous is not None:
+                older = self.triangles[triangle.previous]
+                last_older = max((i for i, q in enumerate(self.quads) if q[1] is older), default=-1)
+                first_own = min((i for i, q in enumerate(self.quads) if q[1] is triangle), default=len(self.quads))
+                assert last_older < first_own, f"{self.name}: slot reuse out of order at triangle {triangle.index}"
+
+        words = [0] * HEADER_WORDS
+        triangle_base = len(words)
+        plane_first = 0
+        for triangle in self.triangles:
+            previous = NONE if triangle.previous is None else triangle.previous
+            words += [plane_first, len(triangle.records), len(triangle.quads), previous]
+            plane_first += len(triangle.records)
+        plane_base = len(words)
+        for record, owner in self.planes:
+            words += list(record) + [owner]
+        quad_base = len(words)
+        words += [0] * (5 * len(self.quads))
+        phase_base = len(words)
+        for phase in self.phases:
+            words += list(phase)
+        expected_base = len(words)
+        for i, (word, triangle, control) in enumerate(self.quads):
+            offset = 0
+            if triangle is not None:
+                offset = len(words)
+                x = word & 0x1FFF
+                y = (word >> 13) & 0x1FFF
+                for pass_values in self.expected(triangle, x, y):
+                    words += pass_values
+            owner = NONE if triangle is None else triangle.index
+            words[quad_base + 5 * i:quad_base + 5 * i + 5] = [word & 0xFFFFFFFF, word >> 32, owner, control, offset]
+        words.append(VECTOR_MARKER)
+        lookahead = NONE if self.lookahead is None else self.lookahead
+        words[0:12] = [VECTOR_MARKER, len(self.triangles), len(self.planes), len(self.quads), len(self.phases),
+                       triangle_base, plane_base, quad_base, phase_base, expected_base, len(words), lookahead]
+        with open(path, "w") as out:
+            out.write(f"// Generated by tb/gen_cases.py from the reference model (case {self.name}), do not edit.\n")
+            for i in range(0, len(words), 8):
+                out.write(" ".join(f"{w:08x}" for w in words[i:i + 8]) + "\n")
+
+
+def model_pixels(triangle, x, y, planes):
+    """Values of all four pixels of quad (x, y) for passes 0 to n, from the reference model."""
+    descriptor = qai_model.encode_quad(x, y, 0xF, [triangle.slot] * 4, triangle.count, triangle.tag)
+    beats = qai_model.quad_beats(descriptor, planes)
+    values = [[(beats[0] >> (64 + 32 * p)) & 0xFFFFFFFF for p in range(4)]]
+    for beat in beats[1:]:
+        values.append([(beat >> (32 * p)) & 0xFFFFFFFF for p in range(4)])
+    return values
+
+
+# POSITIONS
+def free_position(case, area, slice_wanted=None, code=1):
+    rnd = case.random
+    x0, y0, width, height = area
+    for _ in range(100000):
+        x = x0 + rnd.randrange(width)
+        y = y0 + rnd.randrange(height)
+        if (x, y) in case.used_positions:
+            continue
+        if slice_wanted is not None and qai_model.steer_slice(x, y, code) != slice_wanted:
+            continue
+        case.used_positions.add((x, y))
+        return x, y
+    raise RuntimeError("no free position")
+
+
+def block_positions(case, count=8, code=1, slice_wanted=None):
+    """Quads of one triangle: a block of neighbouring quads at a fresh place on the screen."""
+    rnd = case.random
+    for _ in range(100000):
+        width = min(count, 4)
+        height = (count + width - 1) // width
+        x0 = rnd.randrange(SCREEN_QUADS - width)
+        y0 = rnd.randrange(SCREEN_QUADS - height)
+        cells = [(x0 + i % width, y0 + i // width) for i in range(count)]
+        if any(c in case.used_positions for c in cells):
+            continue
+        if slice_wanted is not None and any(qai_model.steer_slice(cx, cy, code) != slice_wanted for cx, cy in cells):
+            continue
+        case.used_positions.update(cells)
+        return cells
+    raise RuntimeError("no free block")
+
+
+def coverage_of(rnd, full_rate):
+    return 0xF if rnd.random() < full_rate else rnd.randrange(1, 16)
+
+
+def centre_of(cells):
+    return (2 * sum(c[0] for c in cells) / len(cells) + 1, 2 * sum(c[1] for c in cells) / len(cells) + 1)
+
+
+def strip_positions(case, count=8, tile_quads=8):
+    """One quad in each of eight neighbouring tiles of a row, which the steering gives to eight slices."""
+    rnd = case.random
+    for _ in range(100000):
+        x0 = rnd.randrange(SCREEN_QUADS - count * tile_quads)
+        y0 = rnd.randrange(SCREEN_QUADS)
+        cells = [(x0 + tile_quads * i, y0) for i in range(count)]
+        if any(c in case.used_positions for c in cells):
+            continue
+        case.used_positions.update(cells)
+        return cells
+    raise RuntimeError("no free strip")
+
+
+# CASES
+def sustained(name, count, triangles, seed, layout=strip_positions):
+    # Triangle setup runs one triangle ahead of the rasterizer.
+    case = Case(name, seed, lookahead=1)
+    for _ in range(triangles):
+        cells = layout(case)
+        tag = case.random.getrandbits(15)
+        triangle = case.triangle(count, tag, centre_of(cells))
+        for x, y in cells:
+            case.quad(triangle, x, y, coverage_of(case.random, 0.8))
+    case.end_phase()
+    return case
+
+
+def folds(seed):
+    case = Case("folds", seed)
+    rnd = case.random
+    tag = 0x1234
+
+    # Adjacent fragments into an idle slice, the second after the first has issued
+    for step in range(6):
+        x, y = free_position(case, (64 * step, 64, 32, 32))
+        first = case.triangle(3, tag, (2 * x, 2 * y))
+        second = case.triangle(3, tag, (2 * x, 2 * y))
+        case.quad(first, x, y, 0b0011, barrier=True)
+        case.quad(second, x, y, 0b1100, gap=8 + 4 * step)
+    case.end_phase()
+
+    # Disjoint fragments behind a busy slice
+    for target in (0, 5):
+        filler = case.triangle(3, tag, (1000, 1000))
+        for i in range(12):
+            x, y = free_position(case, (0, 512, 256, 256), target)
+            case.quad(filler, x, y, 0xF, barrier=(i == 0))
+        for coverages in ((0b0011, 0b0100, 0b1000), (0b0010, 0b0100), (0b1000, 0b0001), (0b0100, 0b0010, 0b0001)):
+            x, y = free_position(case, (0, 512, 256, 256), target)
+            for coverage in coverages:
+                fragment = case.triangle(3, tag, (2 * x, 2 * y))
+                case.quad(fragment, x, y, coverage)
+    case.end_phase()
+
+    # Overlap, another tag and another count stall
+    for target in (2, 7):
+        filler = case.triangle(3, tag, (1000, 1000))
+        for i in range(10):
+            x, y = free_position(case, (0, 1024, 256, 256), target)
+            case.quad(filler, x, y, 0xF, barrier=(i == 0))
+        pairs = (((3, tag, 0xF), (3, tag, 0b0001)),
+                 ((3, tag, 0b0011), (3, tag ^ 0x55, 0b1100)),
+                 ((3, tag, 0b0011), (2, tag, 0b1100)),
+                 ((1, tag, 0b0101), (1, tag, 0b0111)))
+        for pair in pairs:
+            x, y = free_position(case, (0, 1024, 256, 256), target)
+            for count, fragment_tag, coverage in pair:
+                fragment = case.triangle(count, fragment_tag, (2 * x, 2 * y))
+                case.quad(fragment, x, y, coverage)
+    case.end_phase()
+
+    # Clustered traffic of small draws
+    clustered(case, 70, (2048, 2048, 24, 24), rnd)
+    case.end_phase()
+    return case
+
+
+def clustered(case, triangles, area, rnd, special_rate=0.0, zero_rate=0.0, resume_rate=0.0):
+    draw_left = 0
+    count = 1
+    tag = 0
+    x0, y0, width, height = area
+    for _ in range(triangles):
+        if draw_left == 0:
+            draw_left = rnd.randrange(2, 8)
+            count = rnd.randrange(8)
+            tag = rnd.getrandbits(15)
+        draw_left -= 1
+        triangle_count = 0 if rnd.random() < resume_rate else count
+        quads = rnd.randrange(1, 7)
+        bx = x0 + rnd.randrange(width - 3)
+        by = y0 + rnd.randrange(height - 3)
+        cells = []
+        while len(cells) < quads:
+            cell = (bx + rnd.randrange(3), by + rnd.randrange(3))
+            if cell not in cells:
+                cells.append(cell)
+        triangle = case.triangle(triangle_count, tag, centre_of(cells), special_rate=special_rate)
+        for x, y in cells:
+            if rnd.random() < zero_rate:
+                case.quad(None, x, y, 0)
+            case.quad(triangle, x, y, coverage_of(rnd, 0.3), gap=rnd.choice((0, 0, 0, 0, 3, 20)))
+
+
+def one_slice(seed):
+    case = Case("one_slice", seed)
+    rnd = case.random
+    for target in (0, 5):
+        for _ in range(24):
+            count = rnd.randrange(1, 4)
+            triangle_quads = rnd.randrange(1, 4)
+            cells = [free_position(case, (0, 0, 512, 512), target) for _ in range(triangle_quads)]
+            triangle = case.triangle(count, rnd.getrandbits(15), centre_of(cells))
+            for x, y in cells:
+                case.quad(triangle, x, y, coverage_of(rnd, 0.6))
+        case.end_phase()
+    return case
+
+
+def slot_reuse(seed):
+    case = Case("slot_reuse", seed)
+    rnd = case.random
+    for _ in range(40):
+        cells = [free_position(case, (0, 0, 512, 512), 2) for _ in range(2)]
+        triangle = case.triangle(7, rnd.getrandbits(15), centre_of(cells))
+        for x, y in cells:
+            case.quad(triangle, x, y, coverage_of(rnd, 0.6))
+    case.end_phase()
+    return case
+
+
+def mixed(seed, triangles):
+    case = Case("mixed", seed)
+    rnd = case.random
+    for group in range(triangles // 50):
+        area = (rnd.randrange(0, SCREEN_QUADS - 64), rnd.randrange(0, SCREEN_QUADS - 64), 40, 40)
+        clustered(case, 50, area, rnd, special_rate=0.04, zero_rate=0.01, resume_rate=0.15)
+    case.end_phase()
+    return case
+
+
+def registers(seed):
+    case = Case("registers", seed)
+    rnd = case.random
+    for _ in range(3):
+        for _ in range(40):
+            cells = block_positions(case, 4)
+            triangle = case.triangle(2, rnd.getrandbits(15), centre_of(cells))
+            for x, y in cells:
+                case.quad(triangle, x, y, coverage_of(rnd, 0.7))
+        case.end_phase()
+    return case
+
+
+# SUBTRACTION VECTORS
+def subtraction(seed, count):
+    rnd = random.Random(seed)
+    specials = [0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00001, 0x7F800001,
+                0x00000001, 0x807FFFFF, 0x00800000, 0x80800000, 0x7F7FFFFF, 0xFF7FFFFF, 0x3F800000, 0xBF800000]
+    pairs = [(a, b) for a in specials for b in specials]
+    while len(pairs) < count:
+        kind = rnd.randrange(6)
+        a = rnd.getrandbits(32)
+        if kind == 0:
+            b = rnd.getrandbits(32)
+        elif kind == 1:
+            b = (a & 0xFF800000) | rnd.getrandbits(23)
+        elif kind == 2:
+            b = a ^ (1 << rnd.randrange(23))
+        elif kind == 3:
+            exponent = rnd.randrange(1, 4)
+            a = (a & 0x807FFFFF) | (exponent << 23)
+            b = (rnd.getrandbits(1) << 31) | (rnd.randrange(1, 4) << 23) | rnd.getrandbits(23)
+        elif kind == 4:
+            b = (a & 0x80000000) | (max(0, ((a >> 23) & 0xFF) - rnd.randrange(30)) << 23) | rnd.getrandbits(23)
+        else:
+            a = (a & 0x80FFFFFF) | (0x7E << 24)
+            b = (a ^ 0x80000000) & 0xFF7FFFFF | rnd.getrandbits(23)
+        pairs.append((a, b))
+    words = [FSUB_MARKER, len(pairs)]
+    for a, b in pairs:
+        words += [a, b, qai_arith.sub(a, b)]
+    return words
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--workload-triangles", type=int, default=500)
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    cases = [
+        sustained("workload", 3, args.workload_triangles, 1),
+        sustained("sustain_n7", 7, 150, 2),
+        sustained("sustain_n0", 0, 500, 3),
+        sustained("clustered", 3, 300, 10, block_positions),
+        folds(4),
+        one_slice(5),
+        slot_reuse(6),
+        mixed(7, 400),
+        registers(8),
+    ]
+    for case in cases:
+        case.write(out / f"{case.name}.hex")
+        print(f"{case.name}: {len(case.triangles)} triangles, {len(case.planes)} records, {len(case.quads)} quads")
+
+    words = subtraction(9, 4000)
+    with open(out / "fsub.hex", "w") as handle:
+        handle.write("// Generated by tb/gen_cases.py from the reference model (fp32 subtract), do not edit.\n")
+        for i in range(0, len(words), 8):
+            handle.write(" ".join(f"{w:08x}" for w in words[i:i + 8]) + "\n")
+
+
+if __name__ == "__main__":
+    main()
