@@ -59,10 +59,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 15,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sustain_n7",
+      "+test=sustain_n0",
+      "+test=clustered",
+      "+test=sender_ahead",
+      "+test=folds",
+      "+test=one_slice",
+      "+test=slot_reuse",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=short_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -71,9 +71,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sustain_n7",
+      "+test=sustain_n0",
+      "+test=clustered",
+      "+test=sender_ahead",
+      "+test=folds",
+      "+test=one_slice",
+      "+test=slot_reuse",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=short_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -32,9 +32,11 @@ Clocks, resets and modes
      - ``ring_in_*``, ``ring_out_*``
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring node. Both are active low and can be
-asserted at any time. Each is synchronized in its own domain, so a reset must be held low for at
-least three cycles of its own clock with that clock running. At power-up both resets must be applied
-with both clocks running.
+asserted at any time. Each is synchronized in its own domain and reaches the ports some cycles after
+the pin, so ``rst_n`` must be held low for at least eight ``clk`` cycles and ``ring_rst_n`` for at
+least four ``ring_clk`` cycles, with the clock running. A shorter pulse can end before the ready and
+valid outputs have fallen, and a sender that leaves reset at the pin could then see a stale ready.
+At power-up both resets must be applied with both clocks running.
 
 In ``func`` mode ``scan_en`` is held low. In ``shift`` mode it is high, both clocks run at 100 MHz and
 every register of the block is part of a scan chain, so no output in this specification holds during
@@ -607,9 +609,15 @@ Ring reset
 and any response waiting for a slot. No response is sent for it, but the core may still perform the
 access, so a write may take effect. The core domain and its traffic are not affected.
 
+``ring_rst_n`` is synchronized in the ring domain by two flip-flops, so the node leaves reset at the
+second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and the reset ends there. A word that
+arrives at that edge or earlier is dropped. The requester on the ring is reset by ``ring_rst_n`` through
+a synchronizer of the same depth, so its first request meets a node that is out of reset.
+
 After the reset the node answers busy until it has seen the acknowledge of the abandoned access low,
 one or two ``ring_clk`` cycles in practice, and then accepts requests again. A request in the first
-cycle after a ring reset gets either that busy response or a normal response.
+cycle after a ring reset ends (at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises) gets
+either that busy response or a normal response.
 
 Meeting on one resource
 -----------------------
