@@ -83,7 +83,8 @@ place-slice: floorplan-slice
 	$(PNR_SLICE_STAGE) place
 	$(PNR_SLICE_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/export_layout.tcl RUN_LOG_NAME_STEM=export_place \
 	  QAI_EXPORT_ODB=3_place.odb QAI_EXPORT_SDC=3_place.sdc QAI_EXPORT_REPORT=$(PNR_SLICE_WORK)/place.rpt \
-	  QAI_EXPORT_DEF=$(PNR_SLICE_WORK)/qai_slice_place.def
+	  QAI_EXPORT_DEF=$(PNR_SLICE_WORK)/qai_slice_place.def \
+	  QAI_EXPORT_VERILOG=$(PNR_SLICE_WORK)/qai_slice_place.v
 	$(PNR_SLICE_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
 	  QAI_EXPORT_ODB=3_place.odb QAI_EXPORT_SDC=3_place.sdc QAI_TIMING_REPORT=$(PNR_SLICE_WORK)/place_timing.rpt
 	$(PNR_SLICE_STAGE) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_ir.tcl RUN_LOG_NAME_STEM=ir_place \
