@@ -159,3 +159,7 @@ close $out
 if { [info exists ::env(QAI_EXPORT_DEF)] } {
   write_def $::env(QAI_EXPORT_DEF)
 }
+
+if { [info exists ::env(QAI_EXPORT_VERILOG)] } {
+  write_verilog $::env(QAI_EXPORT_VERILOG)
+}
