@@ -52,7 +52,7 @@ PNR_SLICE_GRID_SCRIPTS = $(PNR_FLOW)/tapcell.tcl $(PNR_FLOW)/qai_slice/pdn.tcl $
 PNR_SLICE_PLACE_SCRIPTS = $(PNR_FLOW)/post_global_place.tcl $(PNR_FLOW)/scan/stitch.tcl $(PNR_FLOW)/checks.tcl \
                           $(PNR_ROOT)/tools/hooks/sdc_matches.tcl
 
-.PHONY: floorplan-slice place-slice abstract-slice picture-slice floorplan-top place-top
+.PHONY: floorplan-slice place-slice abstract-slice picture-slice picture-top floorplan-top place-top
 
 $(PNR_SLICE_WORK)/floorplan.mk: $(PNR_SLICE_NETLIST) $(PNR_ROOT)/flow/floorplan.py
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py slice --netlist $(PNR_SLICE_NETLIST) \
@@ -101,6 +101,14 @@ picture-slice: $(PNR_SLICE_WORK)/qai_slice_place.def
 	  QAI_PICTURE_LEFS="$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS)" \
 	  openroad -no_splash -exit $(PNR_FLOW)/picture.tcl
 	$(PNR_PYTHON) $(PNR_FLOW)/palette_png.py $(PNR_SLICE_WORK)/qai_slice_place.png $(PNR_ROOT)/doc/images/qai_slice_place.png
+
+# The top is drawn at 0.2 um a pixel, so that cells show, and then halved for the README.
+picture-top: $(PNR_TOP_WORK)/qai_top_place.def
+	QT_QPA_PLATFORM=offscreen QAI_PICTURE_DEF=$< QAI_PICTURE=$(PNR_TOP_WORK)/qai_top_place.png \
+	  QAI_PICTURE_LEFS="$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS) $(PNR_SLICE_RESULTS)/qai_slice.lef" \
+	  openroad -no_splash -exit $(PNR_FLOW)/picture.tcl
+	$(PNR_PYTHON) $(PNR_FLOW)/palette_png.py $(PNR_TOP_WORK)/qai_top_place.png $(PNR_TOP_WORK)/qai_top_palette.png
+	convert $(PNR_TOP_WORK)/qai_top_palette.png -resize 55% -colors 16 $(PNR_ROOT)/doc/images/qai_top_place.png
 
 $(PNR_TOP_WORK)/floorplan.mk: $(PNR_SLICE_WORK)/floorplan.mk $(PNR_ROOT)/flow/floorplan.py
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/floorplan.py top --slice-size \
