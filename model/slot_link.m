@@ -9,7 +9,6 @@ const
   SEQ_MOD: 8;
   MAX_PENDING: 2;        -- retired pixels of one slot waiting for the decrement
   MAX_COUNT: 10;         -- every pixel that fits into the slices, and those pending
-  ZERO_WAITS: true;      -- a zero-coverage quad waits for the sequence compare like any other
 
 type
   Slot: scalarset(SLOTS);
@@ -38,7 +37,6 @@ type
   QuadEntry: record
     quad: Quad;
     plane_seq_snapshot: Seq;
-    records_before: SkidCount;   -- reference only: records still in the plane skid at acceptance
   end;
 
   PlaneRecord: record
@@ -48,8 +46,7 @@ type
 
   PlaneEntry: record
     rec: PlaneRecord;
-    quad_seq_snapshot: Seq;
-    quads_before: SkidCount;     -- reference only: quads still in the quad skid at acceptance
+    older_quads: SkidCount;      -- quads accepted before it and still in the quad skid
   end;
 
   SliceEntry: record
@@ -65,8 +62,6 @@ var
   -- QUAD SKID AND STEERING
   quad_skid: array [SkidIndex] of QuadEntry;
   quad_skid_count: SkidCount;
-  quad_accept_seq: Seq;
-  quad_leave_seq: Seq;
   credit: array [Slice] of QueueCount;
 
   -- PLANE SKID AND TRACKER
@@ -103,6 +98,16 @@ begin
     end;
   end;
   return n;
+end;
+
+function names_slot(q: Quad; s: Slot): boolean;
+begin
+  for p: PixelIndex do
+    if q.pixel[p].covered & q.pixel[p].slot = s then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function zero_coverage(q: Quad): boolean;
@@ -178,8 +183,6 @@ procedure clear_block();
 begin
   undefine quad_skid;
   quad_skid_count := 0;
-  quad_accept_seq := 0;
-  quad_leave_seq := 0;
   undefine plane_skid;
   plane_skid_count := 0;
   plane_accept_seq := 0;
@@ -210,38 +213,47 @@ begin
   queue_count[k] := queue_count[k] - 1;
 end;
 
--- The counters are compared only for equality, so the model keeps them relative to the leave
--- and release counters. This removes states that differ only by an offset.
+-- Only the difference between a snapshot and the release counter is used, so the model keeps
+-- the plane counters relative to the release counter. This removes states that differ only by
+-- an offset.
 procedure rebase_sequences();
 begin
   for i: SkidIndex do
-    if i < plane_skid_count then
-      plane_skid[i].quad_seq_snapshot := (plane_skid[i].quad_seq_snapshot + SEQ_MOD - quad_leave_seq) % SEQ_MOD;
-    end;
     if i < quad_skid_count then
       quad_skid[i].plane_seq_snapshot := (quad_skid[i].plane_seq_snapshot + SEQ_MOD - plane_release_seq) % SEQ_MOD;
     end;
   end;
-  quad_accept_seq := (quad_accept_seq + SEQ_MOD - quad_leave_seq) % SEQ_MOD;
-  quad_leave_seq := 0;
   plane_accept_seq := (plane_accept_seq + SEQ_MOD - plane_release_seq) % SEQ_MOD;
   plane_release_seq := 0;
 end;
 
 -- GUARDS
 -- The progress rules use these, and so does the deadlock invariant.
+
+-- The first (snapshot - release count) entries of the plane skid are older than the quad. It
+-- waits only for those whose slot one of its covered pixels names.
+function older_record_needed(e: QuadEntry): boolean;
+begin
+  for j: SkidIndex do
+    if j < (e.plane_seq_snapshot + SEQ_MOD - plane_release_seq) % SEQ_MOD
+       & names_slot(e.quad, plane_skid[j].rec.slot) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function quad_leave_ok(): boolean;
 begin
   return quad_skid_count > 0
-         & (plane_release_seq = quad_skid[0].plane_seq_snapshot
-            | (!ZERO_WAITS & zero_coverage(quad_skid[0].quad)))
+         & !older_record_needed(quad_skid[0])
          & (zero_coverage(quad_skid[0].quad) | credit[quad_skid[0].quad.slice] > 0);
 end;
 
 function plane_release_ok(): boolean;
 begin
   return plane_skid_count > 0
-         & quad_leave_seq = plane_skid[0].quad_seq_snapshot
+         & plane_skid[0].older_quads = 0
          & slot_count[plane_skid[0].rec.slot] = 0
          & !bcast_valid;
 end;
@@ -300,8 +312,7 @@ ruleset s: Slot do
     sender_loaded[s] := true;
     e.rec.slot := s;
     e.rec.gen := sender_gen[s];
-    e.quad_seq_snapshot := quad_accept_seq;
-    e.quads_before := quad_skid_count;
+    e.older_quads := quad_skid_count;
     plane_skid[plane_skid_count] := e;
     plane_skid_count := plane_skid_count + 1;
     plane_accept_seq := seq_next(plane_accept_seq);
@@ -334,11 +345,8 @@ ruleset k: Slice; cover_0: boolean; slot_0: Slot; cover_1: boolean; slot_1: Slot
     end;
     -- A record accepted in the same cycle counts as older, so the snapshot includes it.
     e.plane_seq_snapshot := plane_accept_seq;
-    e.records_before := plane_skid_count;
     quad_skid[quad_skid_count] := e;
     quad_skid_count := quad_skid_count + 1;
-    quad_accept_seq := seq_next(quad_accept_seq);
-    rebase_sequences();
   end;
 end;
 
@@ -351,8 +359,14 @@ var k: Slice;
 var entry: SliceEntry;
 begin
   e := quad_skid[0];
-  -- A discarded quad carries no pixel, so only covered quads must keep link order.
-  assert e.records_before = 0 | zero_coverage(e.quad) "quad left ahead of an older plane record";
+  -- Reference order from the plane side: a record that no longer counts an older quad was
+  -- accepted before the head quad.
+  for j: SkidIndex do
+    if j < plane_skid_count then
+      assert plane_skid[j].older_quads > 0 | !names_slot(e.quad, plane_skid[j].rec.slot)
+        "quad left ahead of an older plane record of its slot";
+    end;
+  end;
 
   if !zero_coverage(e.quad) then
     k := e.quad.slice;
@@ -375,12 +389,11 @@ begin
   end;
   undefine quad_skid[quad_skid_count - 1];
   quad_skid_count := quad_skid_count - 1;
-  quad_leave_seq := seq_next(quad_leave_seq);
-  rebase_sequences();
 
+  -- The quad skid is a FIFO, so a record's older quads are the first to leave.
   for i: SkidIndex do
-    if i < plane_skid_count & plane_skid[i].quads_before > 0 then
-      plane_skid[i].quads_before := plane_skid[i].quads_before - 1;
+    if i < plane_skid_count & plane_skid[i].older_quads > 0 then
+      plane_skid[i].older_quads := plane_skid[i].older_quads - 1;
     end;
   end;
 end;
@@ -394,7 +407,14 @@ rule "plane release"
 var e: PlaneEntry;
 begin
   e := plane_skid[0];
-  assert e.quads_before = 0 "plane record released ahead of an older quad";
+  -- Reference order from the quad side: every quad still in the skid counts this record in its
+  -- snapshot.
+  for i: SkidIndex do
+    if i < quad_skid_count then
+      assert (quad_skid[i].plane_seq_snapshot + SEQ_MOD - plane_release_seq) % SEQ_MOD > 0
+        "plane record released ahead of an older quad";
+    end;
+  end;
 
   bcast_valid := true;
   bcast_record := e.rec;
@@ -411,12 +431,6 @@ begin
   plane_skid_count := plane_skid_count - 1;
   plane_release_seq := seq_next(plane_release_seq);
   rebase_sequences();
-
-  for i: SkidIndex do
-    if i < quad_skid_count & quad_skid[i].records_before > 0 then
-      quad_skid[i].records_before := quad_skid[i].records_before - 1;
-    end;
-  end;
 end;
 
 -- BROADCAST WRITES A PLANE STORE

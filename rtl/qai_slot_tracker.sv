@@ -13,13 +13,14 @@ module qai_slot_tracker
   output logic                plane_accept,       // registered pulse per record accepted
 
   // STEERING
-  input  logic [2:0]          quad_accept_seq,
-  input  logic [2:0]          quad_leave_seq,
+  input  logic [1:0]          quad_waiting,
+  input  logic                quad_leave,
   input  logic                leave_valid,
   input  logic [3:0]          leave_coverage,
   input  logic [15:0]         leave_slots,
   output logic [2:0]          plane_seq_next,
   output logic [2:0]          plane_release_seq,
+  output logic [1:0][3:0]     pending_slot,       // head entry first
   output logic                counts_zero,
 
   // RETIREMENTS
@@ -39,7 +40,7 @@ module qai_slot_tracker
 
   // SKID BUFFER
   logic [1:0][PLANE_W-1:0] entry_data_q;
-  logic [1:0][2:0]         entry_snapshot_q;
+  logic [1:0][1:0]         older_quads_q;
   logic [1:0]              count_q;
   logic                    head_q;
   logic                    tail_q;
@@ -65,11 +66,26 @@ module qai_slot_tracker
     end
   end
 
-  // The snapshot counts quads accepted before this record, not one accepted in the same cycle.
   always_ff @(posedge clk) begin
     if (accept) begin
       entry_data_q[tail_q] <= plane_data;
-      entry_snapshot_q[tail_q] <= quad_accept_seq;
+    end
+  end
+
+  // OLDER QUADS
+  // Younger quads may leave ahead of a waiting record, so each entry counts down its older quads
+  // instead of comparing a leave sequence number, which they would carry past its snapshot.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      older_quads_q <= '0;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (accept && tail_q == 1'(entry)) begin
+          older_quads_q[entry] <= quad_waiting - {1'b0, quad_leave};
+        end else if (quad_leave && older_quads_q[entry] != 2'd0) begin
+          older_quads_q[entry] <= older_quads_q[entry] - 2'd1;
+        end
+      end
     end
   end
 
@@ -131,19 +147,24 @@ module qai_slot_tracker
   end
 
   // SLOT COUNTS
-  // The pixels of a leaving quad are added at the edge where the leave count moves, so the
-  // release rule never sees the leave count without the pixels.
-  logic [15:0][2:0]  leave_sum;
+  // The pixels of a leaving quad are added at the edge where the older-quad counts drop, so the
+  // release rule never sees the quad gone without its pixels. Both next counts are formed ahead of
+  // the leave decision, which arrives late and only selects one of them.
+  logic [15:0][2:0]  head_sum;
+  logic [15:0][11:0] count_stay;
+  logic [15:0][11:0] count_leave;
   logic [15:0][11:0] slot_count_q;
   logic [15:0]       slot_empty;
 
   always_comb begin
     for (int slot = 0; slot < 16; slot++) begin
-      leave_sum[slot] = '0;
+      head_sum[slot] = '0;
       for (int pixel = 0; pixel < 4; pixel++) begin
-        leave_sum[slot] = leave_sum[slot]
-                        + {2'd0, leave_valid & leave_coverage[pixel] & (leave_slots[4*pixel +: 4] == 4'(slot))};
+        head_sum[slot] = head_sum[slot]
+                       + {2'd0, leave_coverage[pixel] & (leave_slots[4*pixel +: 4] == 4'(slot))};
       end
+      count_stay[slot] = slot_count_q[slot] - {8'd0, retire_sum_q[slot]};
+      count_leave[slot] = count_stay[slot] + {9'd0, head_sum[slot]};
     end
   end
 
@@ -152,7 +173,7 @@ module qai_slot_tracker
       slot_count_q <= '0;
     end else begin
       for (int slot = 0; slot < 16; slot++) begin
-        slot_count_q[slot] <= slot_count_q[slot] + {9'd0, leave_sum[slot]} - {8'd0, retire_sum_q[slot]};
+        slot_count_q[slot] <= leave_valid ? count_leave[slot] : count_stay[slot];
       end
     end
   end
@@ -167,13 +188,14 @@ module qai_slot_tracker
   // The head record waits until every quad accepted before it has left the quad skid and no
   // pixel of its slot is left in the block.
   logic [PLANE_W-1:0] head_data;
-  logic [2:0]         head_snapshot;
   logic [3:0]         head_slot;
 
   assign head_data = entry_data_q[head_q];
-  assign head_snapshot = entry_snapshot_q[head_q];
   assign head_slot = head_data[PSLOT_HI:PSLOT_LO];
-  assign release_now = (count_q != 2'd0) & (quad_leave_seq == head_snapshot) & slot_empty[head_slot];
+  assign release_now = (count_q != 2'd0) & (older_quads_q[head_q] == 2'd0) & slot_empty[head_slot];
+
+  assign pending_slot[0] = head_slot;
+  assign pending_slot[1] = entry_data_q[!head_q][PSLOT_HI:PSLOT_LO];
 
   assign release_valid = release_now;
   assign release_data = head_data;
@@ -199,7 +221,7 @@ module qai_slot_tracker
   always_ff @(posedge clk) begin
     if (rst_n_q) begin
       for (int slot = 0; slot < 16; slot++) begin
-        assert ({1'b0, slot_count_q[slot]} + {10'd0, leave_sum[slot]} >= {9'd0, retire_sum_q[slot]});
+        assert ({1'b0, slot_count_q[slot]} + {10'd0, leave_valid ? head_sum[slot] : 3'd0} >= {9'd0, retire_sum_q[slot]});
       end
     end
   end

@@ -25,9 +25,10 @@ module qai_steer
   // SLOT TRACKER
   input  logic [2:0]             plane_seq_next,     // records accepted, this cycle included
   input  logic [2:0]             plane_release_seq,
+  input  logic [1:0][3:0]        pending_slot,       // slots of the plane skid entries, head first
   input  logic                   counts_zero,
-  output logic [2:0]             quad_accept_seq,
-  output logic [2:0]             quad_leave_seq,
+  output logic [1:0]             quad_waiting,       // quads in the skid
+  output logic                   quad_leave,
   output logic                   leave_valid,
   output logic [3:0]             leave_coverage,
   output logic [15:0]            leave_slots,
@@ -113,12 +114,14 @@ module qai_steer
   logic              head_valid;
   logic [3:0]        head_coverage;
   logic              head_zero;
+  logic [15:0]       head_slots;
 
   assign head_data = entry_data_q[head_q];
   assign head_snapshot = entry_snapshot_q[head_q];
   assign head_valid = count_q != 2'd0;
   assign head_coverage = head_data[QCOV_HI:QCOV_LO];
   assign head_zero = head_coverage == 4'd0;
+  assign head_slots = head_data[QSLOT_LO+15:QSLOT_LO];
 
   // TILE MAPPING
   // A tile of 8, 16 or 32 pixels is 4, 8 or 16 quads wide, so the tile column starts at quad
@@ -152,36 +155,47 @@ module qai_steer
 
   assign head_slice = tile_column ^ {tile_row[0], tile_row[2:1]};
 
-  // LEAVE RULE
-  logic [7:0][2:0] credit_q;
-  logic            sequence_clear;
-  logic            credit_available;
+  // OLDER RECORDS
+  // The snapshot minus the release count is the number of records accepted before the head that
+  // are still in the plane skid (0 to 2). They are the first entries of the plane skid, because
+  // a younger record can never be released ahead of the head quad.
+  logic [2:0] older_records;
+  logic [1:0] older_entry;
+  logic [1:0] slot_named;
 
-  assign sequence_clear = plane_release_seq == head_snapshot;
-  assign credit_available = credit_q[head_slice] != 3'd0;
-  assign leave = head_valid & sequence_clear & (head_zero | credit_available);
+  assign older_records = head_snapshot - plane_release_seq;
+  assign older_entry[0] = older_records[1] | older_records[0];
+  assign older_entry[1] = older_records[1];
 
-  // SEQUENCE COUNTERS
-  logic [2:0] quad_accept_seq_q;
-  logic [2:0] quad_leave_seq_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      quad_accept_seq_q <= '0;
-      quad_leave_seq_q <= '0;
-    end else begin
-      quad_accept_seq_q <= quad_accept_seq_q + {2'd0, accept};
-      quad_leave_seq_q <= quad_leave_seq_q + {2'd0, leave};
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      slot_named[entry] = 1'b0;
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        slot_named[entry] = slot_named[entry]
+                          | (head_coverage[pixel] & (head_slots[4*pixel +: 4] == pending_slot[entry]));
+      end
     end
   end
 
-  assign quad_accept_seq = quad_accept_seq_q;
-  assign quad_leave_seq = quad_leave_seq_q;
+  // LEAVE RULE
+  // Only an older record of a slot that the quad names holds it. Quads of the old triangle of a
+  // slot are all older than the record that reloads it, so a younger quad naming that slot needs
+  // the record, and any other quad may pass it.
+  logic [7:0][2:0] credit_q;
+  logic            records_clear;
+  logic            credit_available;
 
-  // The tracker adds the quad's pixels at the same edge as the leave count moves.
+  assign records_clear = !(|(older_entry & slot_named));
+  assign credit_available = credit_q[head_slice] != 3'd0;
+  assign leave = head_valid & records_clear & (head_zero | credit_available);
+
+  assign quad_waiting = count_q;
+  assign quad_leave = leave;
+
+  // The pixels are counted at the same edge as the records' older-quad counts drop.
   assign leave_valid = leave & !head_zero;
   assign leave_coverage = head_coverage;
-  assign leave_slots = head_data[QSLOT_LO+15:QSLOT_LO];
+  assign leave_slots = head_slots;
 
   // CREDITS
   logic [7:0] credit_return_q;

@@ -106,9 +106,10 @@ module qai_top
   logic        quad_accept;
   logic [2:0]  plane_seq_next;
   logic [2:0]  plane_release_seq;
+  logic [1:0][3:0] pending_slot;
   logic        counts_zero;
-  logic [2:0]  quad_accept_seq;
-  logic [2:0]  quad_leave_seq;
+  logic [1:0]  quad_waiting;
+  logic        quad_leave;
   logic        leave_valid;
   logic [3:0]  leave_coverage;
   logic [15:0] leave_slots;
@@ -129,9 +130,10 @@ module qai_top
     .quad_accept       (quad_accept),
     .plane_seq_next    (plane_seq_next),
     .plane_release_seq (plane_release_seq),
+    .pending_slot      (pending_slot),
     .counts_zero       (counts_zero),
-    .quad_accept_seq   (quad_accept_seq),
-    .quad_leave_seq    (quad_leave_seq),
+    .quad_waiting      (quad_waiting),
+    .quad_leave        (quad_leave),
     .leave_valid       (leave_valid),
     .leave_coverage    (leave_coverage),
     .leave_slots       (leave_slots),
@@ -153,13 +155,14 @@ module qai_top
     .plane_ready       (plane_ready),
     .plane_data        (plane_data),
     .plane_accept      (plane_accept),
-    .quad_accept_seq   (quad_accept_seq),
-    .quad_leave_seq    (quad_leave_seq),
+    .quad_waiting      (quad_waiting),
+    .quad_leave        (quad_leave),
     .leave_valid       (leave_valid),
     .leave_coverage    (leave_coverage),
     .leave_slots       (leave_slots),
     .plane_seq_next    (plane_seq_next),
     .plane_release_seq (plane_release_seq),
+    .pending_slot      (pending_slot),
     .counts_zero       (counts_zero),
     .retire_valid      (slice_retire_valid),
     .retire_slot       (slice_retire_slot),
@@ -176,6 +179,42 @@ module qai_top
     .slice_plane_valid (slice_plane_valid),
     .slice_plane_data  (slice_plane_data)
   );
+
+  // BROADCAST AHEAD OF QUADS
+  // Records released and not yet at the slice inputs are counted per slot. No quad naming such a
+  // slot may reach a slice, because the slice writes a record two edges after its input and reads
+  // the first pixel of a quad six or more edges after its own. The broadcast reaches all eight
+  // slices at one edge, so slice 0 stands for them.
+  logic             check_rst_n_q;
+  logic [15:0][1:0] bcast_flight_q;
+
+  always_ff @(posedge clk) begin
+    check_rst_n_q <= north_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!check_rst_n_q) begin
+      bcast_flight_q <= '0;
+    end else begin
+      for (int slot = 0; slot < 16; slot++) begin
+        bcast_flight_q[slot] <= bcast_flight_q[slot]
+                              + {1'b0, release_valid & (release_data[PSLOT_HI:PSLOT_LO] == 4'(slot))}
+                              - {1'b0, slice_plane_valid[0] & (slice_plane_data[0][PSLOT_HI:PSLOT_LO] == 4'(slot))};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_rst_n_q) begin
+      assert (slice_plane_valid == '0 || slice_plane_valid == '1);
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          assert (!(slice_quad_valid[slice] && slice_quad_data[slice][QCOV_LO + pixel]
+                    && bcast_flight_q[slice_quad_data[slice][QSLOT_LO + 4*pixel +: 4]] != 2'd0));
+        end
+      end
+    end
+  end
 
   // SLICES
   qai_slice u_slice0 (

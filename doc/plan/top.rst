@@ -5,8 +5,9 @@ The north band takes quads and plane records from their links, each into a 2-ent
 steering sends each quad down the spine to the slice that owns its screen tile, and the slot tracker
 counts the covered pixels of every slot that are still in the block. A plane record leaves its skid
 buffer only when no pixel of the triangle that it replaces is left, and then goes to all eight plane
-stores through a fixed-latency broadcast. A quad leaves only after every record accepted before it has
-gone to the broadcast. The core reset reaches every register of the domain through a tree of one
+stores through a fixed-latency broadcast. A quad leaves only after every older record of a slot
+that it names has gone to the broadcast, so a record that waits for its slot holds back only the
+quads of the new triangle. The core reset reaches every register of the domain through a tree of one
 depth, so the block leaves reset at one edge.
 
 The units and their places:
@@ -60,15 +61,21 @@ and 39) has tile column 45 >> 3 = 5 (101b) and tile row 19 >> 3 = 2 (010b). The 
 
 The head leaves when all three of these hold:
 
-- ``plane_release_seq == plane_seq_snapshot``, so every record accepted before the quad, or in the
-  same cycle, has been released to the broadcast.
+- No record that is older than the quad and still in the plane skid carries a slot that one of the
+  quad's covered pixels names.
 - The target slice has a credit, or the quad has no covered pixel.
 - The head entry is valid.
 
-A quad with coverage 0 is discarded when it leaves. It needs no credit and adds no count, but it
-waits for the sequence compare like any other quad and moves ``quad_leave_seq``. A discarded quad that
-passed an older record would move ``quad_leave_seq`` past that record's snapshot, and the record
-would then wait for ever (see the model results below).
+The older records are found from the snapshot. ``plane_seq_snapshot - plane_release_seq`` (modulo 8)
+is the number of records accepted before the quad, or in the same cycle, that have not been
+released. It is 0, 1 or 2, and these records are the first entries of the plane skid, because a
+record younger than the quad cannot be released before the quad leaves. The tracker gives the
+slots of its two entries, head first (``pending_slot``), and the steering compares each with the
+four slot fields of the head quad, masked by its coverage. The compare is eight 4-bit equalities
+and an OR, beside the tile and credit select, and adds no stage.
+
+A quad with coverage 0 names no slot, so it waits for no record. It is discarded when it leaves,
+needs no credit and adds no count.
 
 Each slice has a 3-bit credit counter that starts at 4, the depth of its input queue. It drops by one
 when a covered quad leaves for that slice, and rises by one for each ``quad_credit`` pulse, which is
@@ -97,14 +104,22 @@ change then waits. ``tile_pending`` in STATUS shows that.
 Slot tracker
 ------------
 
-The plane skid buffer works like the quad skid buffer. Each entry keeps ``quad_seq_snapshot``, the
-count of quads accepted before it, not counting one accepted in the same cycle. A record and a quad
-accepted at one edge are thus ordered record first by both snapshots.
+The plane skid buffer works like the quad skid buffer. Each entry keeps ``older_quads``, the number
+of quads accepted before it that are still in the quad skid. It is loaded with the quad skid count
+minus a quad leaving at that edge, and drops by one at every later leave until it is zero. The quad
+skid is a FIFO, so the older quads are the first to leave. A quad accepted in the same cycle is not
+counted, so a record and a quad accepted at one edge are ordered record first on both sides.
+
+A sequence snapshot would not do here. Younger quads may leave while a record waits, and many of
+them can pass it during one triangle's flight, so a leave counter would run past the record's
+snapshot and wrap.
 
 The tracker keeps sixteen 12-bit counts, one per slot, of covered pixels that have left the quad skid
 and not yet retired. At the edge where a covered quad leaves the skid, each count adds the number of
-the quad's covered pixels that name its slot (0 to 4). This is the same edge at which ``quad_leave_seq``
-moves, so the release rule never sees the sequence without the pixels.
+the quad's covered pixels that name its slot (0 to 4). This is the same edge at which the records'
+``older_quads`` drop, so the release rule never sees the quad gone without its pixels. The sums are
+formed from the head quad before the leave decision, which only selects between the count with and
+without them.
 
 Retirements take two extra edges. The ``retire_valid`` and ``retire_slot`` outputs of the eight slices
 are registered in the north band, summed per slot (0 to 8) into a second register, and subtracted at
@@ -121,10 +136,10 @@ the spine, so 12 bits hold it.
      - Bits
      - Reset
      - Content
-   * - ``quad_accept_seq_q``, ``quad_leave_seq_q``
-     - 3 + 3
+   * - ``older_quads_q[e]``
+     - 2 x 2
      - 0
-     - quads accepted and quads that left the skid, modulo 8
+     - older quads still in the quad skid, per plane skid entry
    * - ``plane_accept_seq_q``, ``plane_release_seq_q``
      - 3 + 3
      - 0
@@ -147,32 +162,43 @@ Release rules
 
 The record at the head of the plane skid is released when both of these hold:
 
-- ``quad_leave_seq == quad_seq_snapshot``, so every quad accepted before it has left the quad skid,
+- ``older_quads`` of the entry is zero, so every quad accepted before it has left the quad skid,
 - the registered count of its slot is zero.
 
-Both are read from registers, so a quad that leaves at the same edge is seen by neither. This cannot
-let a record pass an older quad, because that quad's leave moves ``quad_leave_seq`` only at the edge.
+Both sides read registers only, so a quad that leaves at an edge is not seen by a release at the
+same edge, and the reverse. This cannot let a record pass an older quad, or a quad pass an older
+record of its slot, because each side moves its counter only at the edge.
 
 The sender offers a record for slot s only after the last quad of the previous triangle in slot s was
 accepted. Those quads are older than the record. They leave the skid first, their pixels are then in
 the count, and the count reaches zero only after the last of them has retired. At that point no pixel
-reads the old rows any more, and the new record may overwrite them.
+reads the old rows any more, and the new record may overwrite them. A younger quad that names s
+belongs to the new triangle and waits for the record. A younger quad that does not name s never
+reads the rows of s, so it may pass. A helper pixel, after a fold too, uses the slot of a covered
+pixel of the same burst, whose count holds that slot's record until the burst retires.
 
-The sequence counters are 3 bits wide. Between a snapshot and the counter that it is compared with,
-at most two items can be outstanding (the other skid buffer's depth), so the difference stays below 8.
-Only equality is compared, and the counter never passes the snapshot while the entry waits.
+The plane sequence counters are 3 bits wide. While a quad waits, no record younger than the quad is
+released, and at most two older ones are in the plane skid, so the snapshot minus the release count
+stays between 0 and 2.
 
 The rules cannot deadlock, for three reasons:
 
-- Every item waits only for items that are strictly older on the two links. A quad waits for older
-  records, and a record waits for older quads and for pixels that have already left the skid.
+- Every item waits only for items that are strictly older on the two links. A quad waits for some
+  of the older records, and a record waits for older quads, for the older record ahead of it in the
+  plane skid, and for pixels that have already left the skid.
 - Pixels that have left the skid need nothing from the skid buffers to retire. A slice takes quads
   against credits, reads only records that were released before the quad left, and retires every
   pixel once its beats have been taken. The attribute ports must be drained by their receivers.
 - Broadcast writes have no back-pressure.
 
 So the oldest item on the two links can always make progress, once the slices have drained the
-pixels that it waits for.
+pixels that it waits for. Narrowing the set that a quad waits for keeps this order, because it only
+removes waits.
+
+A record that waits for its slot still holds the records behind it, and the plane link closes when
+the plane skid is full. The quads of triangles whose records went ahead keep flowing, so the block
+stalls only when the first quad of the new triangle reaches the head before the old triangle has
+retired.
 
 Plane broadcast
 ---------------
@@ -211,8 +237,16 @@ Counting edges from the cycle in which the record is released (cycle 0, the reco
 
 The record is therefore written at edge 4 and first read at edge 10 or later, which leaves at least 5
 edges of margin, since a read at the write edge would return the old word. The quad path is longer
-than the broadcast by the merge window and the sequencer, which the broadcast does not pass. The top
-testbench is to hold this margin with an assertion, and the smoke testbench does not check it.
+than the broadcast by the merge window and the sequencer, which the broadcast does not pass.
+
+An assertion in ``qai_top`` checks the part of this margin that the top controls. It counts, per
+slot, the records that were released and have not yet reached the slice inputs (``bcast_flight_q``,
+2 bits each), and fails when a slice receives a quad with a covered pixel of a slot whose count is
+not zero. A second assertion holds the eight ``plane_valid`` inputs equal, so one count stands for
+every slice. By the table above a record reaches the slice inputs at edge 2 and the earliest quad
+that needs it at edge 3, one cycle inside the limit. The rest of the margin lies in the slice,
+which writes a record two edges after its input and reads the first pixel of a quad six or more
+edges after its input. The counts feed nothing but the assertions, and synthesis removes them.
 
 Reset tree
 ----------
@@ -253,9 +287,9 @@ Slot-and-link model
 -------------------
 
 ``model/slot_link.m`` is a Murphi model of the two links, the steering and tracker rules and the
-slices at the smallest size where they collide: two slots, two slices, both 2-entry skid buffers and
-their sequence snapshots, the slot counts with a delayed decrement, the broadcast, and a core reset.
-A sender presents records and quads under the sender rules, and any rule may fire in any order. A
+slices at the smallest size where they collide. It has two slots, two slices, both 2-entry skid
+buffers with the quads' plane snapshots and the records' older-quad counts, the slot counts with a
+delayed decrement, the broadcast, and a core reset. A sender presents records and quads under the sender rules, and any rule may fire in any order. A
 message that arrives where the state does not expect it is an error (a quad for a full slice queue,
 a retirement that would take a count below zero).
 
@@ -265,9 +299,10 @@ We check these properties.
   there is in any slice.
 - Data. Every pixel reads the record of its own triangle, never a stale row, a row left from before a
   reset, or a record that has not landed yet.
-- Order. A record is released only after every quad accepted before it has left, and a covered quad
-  leaves only after every record accepted before it was released. These are checked against a
-  reference kept apart from the sequence counters.
+- Order. A record is released only after every quad accepted before it has left, and a quad leaves
+  only after every record accepted before it that names one of its slots was released. Each side is
+  checked against the bookkeeping of the other. A release is checked against the snapshots of the
+  quads still in the skid, and a leave against the older-quad counts of the records still there.
 - Counts. Each slot count equals the pixels of that slot in the slices plus the retirements not yet
   subtracted, so it never goes below zero. Each credit count plus the slice queue length is the queue
   depth.
@@ -287,8 +322,8 @@ The model leaves out the following.
 - At most two retirements of a slot wait for the decrement.
 - Triangle numbers are kept modulo 2. The first wrong read or write is always against the next or the
   previous triangle of the slot, which modulo 2 still tells apart.
-- The sequence counters are kept relative to the leave and release counts, because only their equality
-  is compared. The 3-bit width is argued above, not checked.
+- The plane sequence counters are kept relative to the release count, because only the difference
+  is used. The 3-bit width is argued above, not checked.
 - Credits return at once. The register delay of the RTL only holds quads back longer.
 - Tile size changes, the attribute ports and the ring are not modelled.
 
@@ -308,10 +343,13 @@ It is built and run with the commands below, and the run gave the result shown.
 .. code-block:: text
 
    Status: No error found.
-   State Space Explored: 7186902 states, 39846165 rules fired in 200s.
+   State Space Explored: 7186902 states, 40614702 rules fired in 194s.
 
-No counterexample was found against the rules as specified, once a discarded quad waits for the
-sequence compare. To see each check fail once, we ran the model with one rule changed at a time.
+No counterexample was found. The model reaches as many states as it did with the earlier rule, under
+which every quad waited for every older record. A state in which a quad has passed a record of
+another slot was reachable before too, with the two accepted in the other order, so the refined
+rule adds steps between states (40.6 million rules fired against 39.8 million) but no new state.
+To see each check fail once, we ran the model with one rule changed at a time.
 
 .. list-table::
    :header-rows: 1
@@ -319,27 +357,34 @@ sequence compare. To see each check fail once, we ran the model with one rule ch
    * - Changed rule
      - Failed check
      - States to the counterexample
-   * - a quad with coverage 0 leaves without the sequence compare
-     - deadlock: the older record's snapshot is passed and never matched
+   * - a quad waits for no older record
+     - order: a quad passes an older record of its slot
+     - 33
+   * - the same, with the order check taken out
+     - data: a pixel reads the record of another triangle
+     - 112
+   * - a quad compares only the slot of pixel 0
+     - order
+     - 453
+   * - the leave check demands that every older record was released
+     - this check fails, so quads do pass records of other slots
      - 26
    * - release without the zero count of the slot
      - ownership
-     - 8,209
-   * - release without the quad sequence compare
+     - 17,690
+   * - release without the older-quad count
      - order: a record passes an older quad
      - 41
-   * - a covered quad leaves without the plane sequence compare
-     - order: a quad passes an older record
-     - 26
    * - a quad reads before a record released earlier has landed
      - data
-     - 396
+     - 569
    * - the sender does not reload after a core reset
      - data: a row left from before the reset is read
-     - 574
+     - 1,319
 
-The first case is a directed case of the smoke testbench: the slot 0 records wait behind pixels in
-flight while a quad with coverage 0 arrives, and the block must drain.
+The earlier rule also had a deadlock case, in which a quad with coverage 0 passed an older record
+and moved a leave counter past the record's snapshot. The older-quad count cannot be passed, and a
+quad with coverage 0 now waits for no record.
 
 Smoke testbench
 ---------------
@@ -348,9 +393,13 @@ Smoke testbench
 four-state simulator. It holds the core reset, checks that both links stay closed until every slice
 reports reset done, loads two slots with three records each, and sends one quad to each slice, a quad
 with coverage 0 and a two-pixel quad. It then loads slot 0 again while that slot's pixels are in
-flight, with a quad of coverage 0 offered behind the waiting records, and checks every beat. The
+flight. A quad of coverage 0 and a quad of slot 1 are offered behind the waiting records, and the
+slot 1 quad must leave the skid before the first of them is released. Every beat is checked. The
 records are linear with A = B = 0, so a beat carries C of its record unchanged, and a record that
 overwrote a row still in use shows up as a wrong value. Last it asserts the core reset in mid-traffic
 and checks that every ready and valid output is low from the sixth edge, that the slot counts are
-cleared, and that the links open again. A release rule without the slot count and a discarded quad
-that skips the sequence compare each make it fail.
+cleared, and that the links open again.
+
+It fails with the earlier rule (the slot 1 quad left three cycles after the release) and with a
+release rule that ignores the slot count. The broadcast assertion fires when the broadcast is given
+one more register stage.

@@ -126,6 +126,22 @@ module top_smoke_tb;
     end
   end
 
+  // PASSING QUAD
+  // The tag 3 quad names only slot 1 and must leave the skid while the reloaded slot 0 records
+  // still wait for their slot to empty.
+  int pass_leave_cycle = 0;
+  int reload_release_cycle = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_steer.leave_valid && dut.u_steer.head_data[63:49] == 15'd3 && pass_leave_cycle == 0) begin
+      pass_leave_cycle = cycle;
+    end
+    if (dut.u_tracker.release_valid && dut.u_tracker.release_data[95:64] == C_BASE + 32'd256
+        && reload_release_cycle == 0) begin
+      reload_release_cycle = cycle;
+    end
+  end
+
   // RESET GATING
   // The pin passes the synchronizer and three tree levels, so the output registers are reset at
   // the sixth edge that samples it low. From then on the links must be closed.
@@ -207,7 +223,7 @@ module top_smoke_tb;
     expected_bursts++;
 
     // slot 0 reloaded while its pixels are in flight: the records wait for the slot to empty, and
-    // the discarded quad behind them must wait too, or the records never leave
+    // a discarded quad and a slot 1 quad behind them pass
     fork
       begin
         for (int index = 0; index <= N_ATTR; index++) begin
@@ -217,14 +233,20 @@ module top_smoke_tb;
       begin
         repeat (2) @(posedge clk);
         send_quad(13'd16, 13'd16, 4'b0000, 4'd0, 15'd2);
+        send_quad(13'd24, 13'd16, 4'b0110, 4'd1, 15'd3);
       end
     join
     send_quad(13'd40, 13'd16, 4'b0011, 4'd0, 15'd2);
     send_quad(13'd8, 13'd16, 4'b1000, 4'd0, 15'd2);
-    expected_bursts += 2;
+    expected_bursts += 3;
     expected_beats = expected_bursts * (N_ATTR + 1);
 
     wait_drained(2000);
+    if (pass_leave_cycle == 0 || reload_release_cycle == 0 || pass_leave_cycle >= reload_release_cycle) begin
+      $display("ERROR: slot 1 quad left at cycle %0d, slot 0 reload released at cycle %0d",
+               pass_leave_cycle, reload_release_cycle);
+      errors++;
+    end
     if (bursts != expected_bursts || beats != expected_beats) begin
       $display("ERROR: %0d bursts and %0d beats, expected %0d and %0d", bursts, beats, expected_bursts, expected_beats);
       errors++;
