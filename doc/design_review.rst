@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
-finding below is a failing case that they worked through. The fix is now part of the plan and the
-specification, and the last column names the test or run that covers it. Results are those of the runs
-named in the runs table (runs/runs.csv) and in the verification notes.
+finding R1 to R9 is a failing case that they worked through. R10 to R12 were found later by the top
+testbench, and R10 changed the architecture's release rule, so it went through the same review against
+the slot-and-link model. Each fix is now part of the plan and the specification, and the last column
+names the test or run that covers it. Results are those of the runs named in the runs table
+(runs/runs.csv) and in the verification notes.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +85,28 @@ named in the runs table (runs/runs.csv) and in the verification notes.
      - A 2-entry FIFO and an output register per port in the south band and an output register per
        arbiter (about 3,100 flip-flops). The top is estimated at 12,500 cells.
      - The first synthesis counts cells by unit at both levels against these estimates (runs table).
+   * - R10
+     - The plane sender runs as far ahead as its rules allow. A record for a slot whose old triangle
+       is still in flight waits in the plane input buffer, and every younger quad of any slot waits
+       behind it, so the block stalls for a whole triangle flight (479 beats per kcycle).
+     - serious
+     - A quad waits only for older pending records of slots that its covered pixels name. A record
+       waits for the older quads still in the quad input buffer and for its slot's count. Every item
+       still waits only on older ones.
+     - The slot-and-link model (no error) and bench run ``test=sender_ahead``, now 2,000 beats per
+       kcycle.
+   * - R11
+     - ``rst_n`` is low for three cycles. The senders leave reset at the pin while the block's readies,
+       which fall up to seven cycles after the pin, are still high, so a quad and a plane record are
+       accepted and then lost to the late internal reset.
+     - serious
+     - The interface specification requires ``rst_n`` low for at least eight ``clk`` cycles and
+       ``ring_rst_n`` for at least four ``ring_clk`` cycles.
+     - Bench run ``test=short_reset`` at exactly those minimum widths.
+   * - R12
+     - A ring request at the first ``ring_clk`` edge after ``ring_rst_n`` rises gets no response,
+       because the node is still in reset behind its synchronizer.
+     - moderate
+     - The specification states that the node leaves reset at the second edge after the pin rises,
+       and that the requester is reset through a synchronizer of the same depth.
+     - Bench run ``test=resets``, with its first ring request at the third edge.

@@ -381,7 +381,8 @@ The block relies on two rules that the quad and plane sender must keep:
 
 The block holds a plane record for slot s (``plane_ready`` low) until no pixel of the older triangle
 in that slot is left anywhere in the block. A record is held only after it reaches the head of the
-plane input buffer, so records for other slots behind it wait too.
+plane input buffer, so records for other slots behind it wait too. Quads that name no slot of a
+waiting record keep flowing past it.
 
 Tile mapping
 ~~~~~~~~~~~~
@@ -654,8 +655,9 @@ Each slot has a count of covered pixels accepted and not yet retired. A pixel re
 beat of its burst leaves its slice for the port. A plane record for slot s waits at the head of the plane input buffer while
 the count of slot s is not zero, and while a quad accepted before it has not yet left the quad input
 buffer. A quad waits at the head of the quad input buffer while a plane record accepted before it, or
-in the same cycle, has not been released. Every item waits only on older ones, so the links cannot
-deadlock.
+in the same cycle, has not been released and carries a slot that one of the quad's covered pixels
+names. Other quads pass a waiting record, and a quad with coverage 0 waits for none. Every item waits
+only on older ones, so the links cannot deadlock.
 
 Plane-store rows
 ~~~~~~~~~~~~~~~~
@@ -665,8 +667,8 @@ interpolators. The two never meet on one row, because:
 
 - a record for slot s is released only when no pixel of slot s is in the block, so no quad in any
   slice reads the slot's rows while they are written,
-- a quad that names slot s leaves the quad input buffer only after every record accepted before it
-  has been released, and the broadcast reaches every slice sooner than such a quad reaches its first
+- a quad that names slot s leaves the quad input buffer only after every record for slot s accepted
+  before it has been released, and the broadcast reaches every slice sooner than such a quad reaches its first
   plane-store read.
 
 Shared attribute port
