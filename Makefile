@@ -8,14 +8,13 @@ BUILD := build
 PYTHON ?= python3
 THREADS ?= 4
 
-RTL_FILES := $(shell $(PYTHON) scripts/design_files.py designs/qai_top.json files 2>/dev/null)
-
 .PHONY: help
 help:
-	@echo "make test      CI checks: lock, design, bench, flow to global placement, equivalence, early sign-off"
-	@echo "make model     protocol models (Murphi)"
-	@echo "make sim       top testbench, every run, in the simulator"
-	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and own checks"
+	@echo "make test              CI checks: bench, slice through placement, equivalence, early sign-off, own checks"
+	@echo "make model             protocol models (Murphi), outside CI"
+	@echo "make synth-slice       slice netlist; synth-top for the top"
+	@echo "make place-slice       slice through detailed placement; place-top for the top"
+	@echo "make reset-sim         four-state reset simulation; scan-sim-slice and scan-sim-top for the chains"
 
 # PROTOCOL MODELS
 MODELS := slot_link merge_window
@@ -35,3 +34,14 @@ $(BUILD)/model/%.pass: model/%.m
 	grep -v "states explored" $(BUILD)/model/$*.log | tail -12
 	grep -q 'No error found' $(BUILD)/model/$*.log
 	touch $@
+
+# SYNTHESIS, LAYOUT, EQUIVALENCE AND OWN SIMULATIONS
+include tools/synth.mk
+include tools/pnr.mk
+include tools/eqcheck.mk
+include tools/checks.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: test
+test:
+	THREADS=$(THREADS) scripts/ci.sh

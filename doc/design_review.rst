@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
 finding R1 to R9 is a failing case that they worked through. R10 to R12 were found later by the top
-testbench, and R10 changed the architecture's release rule, so it went through the same review against
-the slot-and-link model. Each fix is now part of the plan and the specification, and the last column
+testbench, and R10 changed the architecture's release rule, so that change was checked against the
+slot-and-link model and reviewed again from the requirements, the plan and the specification alone. Each fix is now part of the plan and the specification, and the last column
 names the test or run that covers it. Results are those of the runs named in the runs table
 (runs/runs.csv) and in the verification notes.
 
