@@ -110,3 +110,16 @@ names the test or run that covers it. Results are those of the runs named in the
      - The specification states that the node leaves reset at the second edge after the pin rises,
        and that the requester is reset through a synchronizer of the same depth.
      - Bench run ``test=resets``, with its first ring request at the third edge.
+   * - R13
+     - Review of the R10 change. The specification counted a slot's pixels from quad acceptance and
+       said that a held record keeps ``plane_ready`` low. Read so, a record and a younger quad of the
+       same slot wait for each other (record accepted at edge 3, quad at edge 4), and
+       ``plane_ready`` is high while a record waits in the 2-entry buffer.
+     - serious (specification)
+     - The count starts when a quad leaves the quad input buffer, and a held record waits at the
+       head of that buffer, with ``plane_ready`` low only when it is full. The same review worked the
+       retirement backlog after a port stall (bounded by the 4-quad retirement FIFO and its overflow
+       assertion) and the hit check with one waiting and several in-flight entries at one position
+       (overlap is tested against every matching entry), and found no fault there.
+     - Bench runs ``test=slot_reuse`` and ``test=sender_ahead``. A directed case of a fold that changes
+       the lowest covered pixel's slot while a record of the other slot waits is not yet in the bench.

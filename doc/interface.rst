@@ -379,9 +379,9 @@ The block relies on two rules that the quad and plane sender must keep:
 - A plane record for slot s is presented only after the last quad of the previous triangle in slot s
   has been accepted.
 
-The block holds a plane record for slot s (``plane_ready`` low) until no pixel of the older triangle
-in that slot is left anywhere in the block. A record is held only after it reaches the head of the
-plane input buffer, so records for other slots behind it wait too. Quads that name no slot of a
+The block accepts a plane record for slot s into a 2-entry plane input buffer and holds it at the
+head of that buffer until no pixel of the older triangle in that slot is left in the block. Records
+behind it wait too, and ``plane_ready`` falls only when the buffer is full. Quads that name no slot of a
 waiting record keep flowing past it.
 
 Tile mapping
@@ -651,8 +651,9 @@ burst or two. Both are correct, and the receiver must accept either.
 Slot reuse
 ~~~~~~~~~~
 
-Each slot has a count of covered pixels accepted and not yet retired. A pixel retires when the last
-beat of its burst leaves its slice for the port. A plane record for slot s waits at the head of the plane input buffer while
+Each slot has a count of the covered pixels of quads that have left the quad input buffer and not yet
+retired. A quad still in the quad input buffer is not counted. A pixel retires when the last beat of
+its burst leaves its slice for the port. A plane record for slot s waits at the head of the plane input buffer while
 the count of slot s is not zero, and while a quad accepted before it has not yet left the quad input
 buffer. A quad waits at the head of the quad input buffer while a plane record accepted before it, or
 in the same cycle, has not been released and carries a slot that one of the quad's covered pixels
@@ -665,8 +666,9 @@ Plane-store rows
 A plane-store row is written only by the broadcast of a released record and read only by the
 interpolators. The two never meet on one row, because:
 
-- a record for slot s is released only when no pixel of slot s is in the block, so no quad in any
-  slice reads the slot's rows while they are written,
+- a record for slot s is released only when no pixel of slot s is past the quad input buffer and
+  every quad accepted before the record has left that buffer, so no quad in any slice reads the
+  slot's rows while they are written,
 - a quad that names slot s leaves the quad input buffer only after every record for slot s accepted
   before it has been released, and the broadcast reaches every slice sooner than such a quad reaches its first
   plane-store read.
