@@ -1,0 +1,4 @@
+set qai_mode func
+set qai_scan_en_case 0
+source [file join [file dirname [info script]] qai_top.sdc]
+source [file join [file dirname [info script]] qai_top.scan.sdc]
