@@ -10,3 +10,9 @@ pd2-top-real-1,detailed placement,-2.678,-1162.651,-0.008,0.098,,
 pd2-top-real-4,detailed placement,-2.495,-1067.597,-0.008,0.098,,81744
 pd2-top-real-5,detailed placement,-2.459,-1244.285,-0.008,0.095,,90940
 pd2-top-real-6,detailed placement,-2.428,-1183.868,-0.009,0.096,,90953
+synth-slice-1,synthesis,-0.013,-0.038,-0.023,,,4647
+synth-top-1,synthesis,0.116,0.000,-0.023,,,2579
+synth-slice-2,synthesis,0.042,0.000,-0.023,,,4646
+synth-top-2,synthesis,0.112,0.000,-0.023,,,2592
+synth-slice-depth16,synthesis,0.049,0.000,-0.023,,,4161
+synth-slice-depth64,synthesis,0.092,0.000,-0.023,,,5631
