@@ -19,3 +19,9 @@ sdc = ["constraints/qai_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qai_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
