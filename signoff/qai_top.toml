@@ -12,6 +12,10 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# The slice's views come from its own layout; until then the early run takes its RTL ports.
+[[macro]]
+name = "qai_slice"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qai_top.func.sdc"]
