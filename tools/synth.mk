@@ -46,10 +46,28 @@ SYNTH_CHECK = $(SYNTH_PYTHON) $(SYNTH_ROOT)/scripts/vt_share.py $@ --name $(notd
               && $(SYNTH_PYTHON) $(SYNTH_ROOT)/scripts/unit_cells.py $@ > $(@D)/unit_cells.txt \
               || { cat $(@D)/vt_share.txt; rm -f $@; exit 1; }
 
+# INPUT STAMPS
+# A netlist follows the content of its inputs, not their dates: each stamp holds a hash of the
+# input files and settings and is rewritten only when that hash changes.
+SYNTH_SLICE_INPUTS = $(SYNTH_DIR)/qai_slice.inputs
+SYNTH_TOP_INPUTS = $(SYNTH_DIR)/qai_top.inputs
+
+$(SYNTH_SLICE_INPUTS): synth-force $(SYNTH_STAMP)
+	mkdir -p $(@D)
+	{ cat $(SYNTH_RTL) $(SYNTH_EXTRA_RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) $(SYNTH_STAMP); \
+	  echo "$(SYNTH_SLICE_PARAMETERS)"; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_TOP_INPUTS): synth-force $(SYNTH_STAMP)
+	mkdir -p $(@D)
+	{ cat $(SYNTH_RTL) $(SYNTH_EXTRA_RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) $(SYNTH_SLICE_LIB) $(SYNTH_STAMP); \
+	  echo "$(SYNTH_SLICE_LIB)"; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # SLICE
 synth-slice: $(SYNTH_DIR)/qai_slice/qai_slice.v
 
-$(SYNTH_DIR)/qai_slice/qai_slice.v: $(SYNTH_RTL) $(SYNTH_EXTRA_RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) $(SYNTH_STAMP)
+$(SYNTH_DIR)/qai_slice/qai_slice.v: $(SYNTH_SLICE_INPUTS)
 	mkdir -p $(@D)
 	$(SYNTH_RUN) qai_slice $(@D) $(SYNTH_WORDS) SDC=constraints/qai_slice.flow.sdc \
 	  "PARAMETERS=$(SYNTH_SLICE_PARAMETERS)" > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
@@ -61,8 +79,6 @@ $(SYNTH_DIR)/qai_slice/qai_slice.v: $(SYNTH_RTL) $(SYNTH_EXTRA_RTL) $(SYNTH_SCRI
 # The slice is a black box here. Its pins get the slice's timing view when SYNTH_SLICE_LIB names one.
 # The netlist for layout is flat. A second run keeps the units apart, only to count their cells.
 synth-top: $(SYNTH_DIR)/qai_top/qai_top.v $(SYNTH_DIR)/qai_top_units/unit_cells.txt
-
-SYNTH_TOP_INPUTS = $(SYNTH_RTL) $(SYNTH_EXTRA_RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) $(SYNTH_SLICE_LIB) $(SYNTH_STAMP)
 
 $(SYNTH_DIR)/qai_top/qai_top.v: $(SYNTH_TOP_INPUTS)
 	mkdir -p $(@D)
