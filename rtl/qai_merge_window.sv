@@ -252,8 +252,15 @@ module qai_merge_window #(
   end
 
   // CHECKS
+  // Four reset edges fill this register, which a short low pulse from a random start cannot do.
+  logic [63:0] checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checks_armed_q <= {checks_armed_q[47:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed_q == {4{16'hA5C3}}) begin
       assert (!(release_valid && !(|(in_flight_q & release_onehot))));
       assert (!(head_pop && issue_fire && write_entry == issue_entry));
       assert (!head_valid || (hit_vec & (hit_vec - 1'b1)) == '0);

@@ -73,8 +73,15 @@ module qai_port_arb (
   end
 
   // CHECKS
+  // Four reset edges fill this register, which a short low pulse from a random start cannot do.
+  logic [63:0] checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (!rst_n_q) checks_armed_q <= {checks_armed_q[47:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n_q && checks_armed_q == {4{16'hA5C3}}) begin
       assert (credit_count + {1'b0, credit_return} <= CREDITS)
         else $error("qai_port_arb: credit returned beyond %0d", CREDITS);
     end

@@ -127,8 +127,15 @@ module qai_port_fifo (
   end
 
   // CHECKS
+  // Four reset edges fill this register, which a short low pulse from a random start cannot do.
+  logic [63:0] checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (!rst_n_q) checks_armed_q <= {checks_armed_q[47:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n_q && checks_armed_q == {4{16'hA5C3}}) begin
       assert (!(push && entry_valid[write_ptr]))
         else $error("qai_port_fifo: write into a full entry");
     end

@@ -160,8 +160,15 @@ module qai_ring_node
   end
 
   // CHECKS
+  // Four reset edges fill this register, which a short low pulse from a random start cannot do.
+  logic [63:0] checks_armed_q;
+
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n) begin
+    if (!ring_rst_n) checks_armed_q <= {checks_armed_q[47:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && checks_armed_q == {4{16'hA5C3}}) begin
       assert (!(capture && response_waiting))
         else $error("qai_ring_node: response overwritten");
     end

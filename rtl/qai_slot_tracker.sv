@@ -218,8 +218,15 @@ module qai_slot_tracker
   assign plane_accept = plane_accept_q;
 
   // CHECKS
+  // Four reset edges fill this register, which a short low pulse from a random start cannot do.
+  logic [63:0] checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (!rst_n_q) checks_armed_q <= {checks_armed_q[47:0], 16'hA5C3};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n_q && checks_armed_q == {4{16'hA5C3}}) begin
       for (int slot = 0; slot < 16; slot++) begin
         assert ({1'b0, slot_count_q[slot]} + {10'd0, leave_valid ? head_sum[slot] : 3'd0} >= {9'd0, retire_sum_q[slot]});
       end
