@@ -25,7 +25,14 @@ PNR_CELL_LEFS = $(PNR_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 # 1_2_yosys.*, and -o on those keeps the stock flow from redoing synthesis on every call.
 # Since -o also hides a new copy from the later stages, the copy removes 1_synth.odb.
 PNR_ORFS = $(MAKE) -f $(PNR_FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) PLATFORM_DIR=$(PNR_PLATFORM) \
-           QAI_ROOT=$(PNR_ROOT) QAI_BUILD=$(PNR_BUILD) QAI_SDC_MATCH_CHECK=$(PNR_ROOT)/tools/hooks/sdc_matches.tcl
+           QAI_ROOT=$(PNR_ROOT) QAI_BUILD=$(PNR_BUILD) QAI_MACRO_LEFS=$(PNR_MACRO_LEFS) QAI_SDC_MATCH_CHECK=$(PNR_ROOT)/tools/hooks/sdc_matches.tcl
+
+# The platform's fakeregfile_128x64 draws its M4 supply bars 24 nm from the signal pins
+# on the same tracks, which no wire into those pins can clear. The layout reads a copy
+# with the bars held 96 nm from the edges, as fakeregfile_64x64 draws them.
+PNR_MACRO_LEFS = $(PNR_BUILD)/pd3/macros
+$(PNR_MACRO_LEFS)/fakeregfile_128x64.lef: $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef $(PNR_ROOT)/flow/macro_lef.py
+	$(PNR_PYTHON) $(PNR_ROOT)/flow/macro_lef.py $< --macro fakeregfile_128x64 --clearance 0.096 -o $@
 
 PNR_SLICE_MAKE = $(PNR_ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/qai_slice/config.mk WORK_HOME=$(PNR_SLICE_WORK) \
                  SYNTH_NETLIST_FILES=$(PNR_SLICE_NETLIST) SDC_FILE=$(PNR_SLICE_RESULTS)/1_2_yosys.sdc \
@@ -71,7 +78,8 @@ $(PNR_SLICE_RESULTS)/1_2_yosys.sdc: $(PNR_SLICE_SDC)
 
 PNR_SLICE_STAGE = $(PNR_SLICE_MAKE) -o $(PNR_SLICE_RESULTS)/1_2_yosys.v -o $(PNR_SLICE_RESULTS)/1_2_yosys.sdc
 
-floorplan-slice: $(PNR_SLICE_WORK)/floorplan.mk $(PNR_SLICE_RESULTS)/1_2_yosys.v $(PNR_SLICE_RESULTS)/1_2_yosys.sdc
+floorplan-slice: $(PNR_SLICE_WORK)/floorplan.mk $(PNR_SLICE_RESULTS)/1_2_yosys.v $(PNR_SLICE_RESULTS)/1_2_yosys.sdc \
+                 $(PNR_MACRO_LEFS)/fakeregfile_128x64.lef
 	$(call pnr_stale,$(PNR_SLICE_RESULTS)/2_1_floorplan.odb,$(PNR_SLICE_FLOORPLAN_SCRIPTS))
 	$(call pnr_stale,$(PNR_SLICE_RESULTS)/2_3_floorplan_tapcell.odb,$(PNR_SLICE_GRID_SCRIPTS))
 	$(PNR_SLICE_STAGE) floorplan
@@ -162,3 +170,77 @@ check-floorplan-top:
 	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --config $(PNR_FLOW)/qai_top/config.mk \
 	  --floorplan-mk $(PNR_TOP_WORK)/floorplan.mk --limits $(PNR_ROOT)/signoff/qai_top.limits.toml \
 	  --floorplan $(PNR_TOP_WORK)/floorplan.rpt --placed $(PNR_TOP_WORK)/place.rpt
+
+# CLOCK TREE, ROUTING AND FINISH
+# The later stages of the slice run in a folder of their own from a copy of the placed
+# database. A new placement removes the clock tree stage, and a changed hook removes
+# its own stage, so make goes on from the stage that changed.
+PNR_THREADS             ?= 4
+PNR_SLICE_ROUTE_WORK    ?= $(PNR_BUILD)/pd3/qai_slice
+PNR_SLICE_ROUTE_RESULTS  = $(PNR_SLICE_ROUTE_WORK)/results/asap7/qai_slice/base
+
+# -max_skew keeps the builder from spending skew on timing, so the port registers stay
+# near the mean arrival. -max_slew aims the clock pins at 60 ps at SS, which left them
+# at 43 ps at TT.
+PNR_SLICE_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+
+PNR_SLICE_ROUTE_STAGE = $(PNR_ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/qai_slice/config.mk WORK_HOME=$(PNR_SLICE_ROUTE_WORK) \
+                        SYNTH_NETLIST_FILES=$(PNR_SLICE_NETLIST) SDC_FILE=$(PNR_SLICE_RESULTS)/1_2_yosys.sdc \
+                        QAI_FLOORPLAN_MK=$(PNR_SLICE_WORK)/floorplan.mk QAI_SCAN_CHAIN_FILE=$(PNR_SLICE_WORK)/scan_chains.txt \
+                        QAI_BOTH_CORNERS=1 NUM_CORES=$(PNR_THREADS) CTS_ARGS="$(PNR_SLICE_CTS_ARGS)" \
+                        -o $(PNR_SLICE_ROUTE_RESULTS)/3_place.odb -o $(PNR_SLICE_ROUTE_RESULTS)/3_place.sdc
+
+PNR_SLICE_CTS_SCRIPTS = $(PNR_FLOW)/qai_slice/pre_cts.tcl $(PNR_FLOW)/qai_slice/post_cts.tcl $(PNR_FLOW)/report_clock.tcl \
+                        $(PNR_FLOW)/qai_slice/wire_rc.tcl
+PNR_SLICE_ROUTE_SCRIPTS = $(PNR_FLOW)/report_final.tcl
+
+.PHONY: cts-slice grt-slice route-slice gds-slice
+
+$(PNR_SLICE_RESULTS)/3_place.odb $(PNR_SLICE_RESULTS)/3_place.sdc:
+	$(MAKE) place-slice
+
+$(PNR_SLICE_ROUTE_RESULTS)/3_place.%: $(PNR_SLICE_RESULTS)/3_place.%
+	mkdir -p $(@D)
+	rm -f $(@D)/4_1_cts.odb
+	cp -p $< $@
+
+cts-slice: $(PNR_SLICE_ROUTE_RESULTS)/3_place.odb $(PNR_SLICE_ROUTE_RESULTS)/3_place.sdc
+	$(call pnr_stale,$(PNR_SLICE_ROUTE_RESULTS)/4_1_cts.odb,$(PNR_SLICE_CTS_SCRIPTS))
+	$(PNR_SLICE_ROUTE_STAGE) cts
+
+grt-slice: cts-slice
+	$(PNR_SLICE_ROUTE_STAGE) grt
+
+route-slice: grt-slice
+	$(PNR_SLICE_ROUTE_STAGE) route
+
+gds-slice: route-slice
+	$(call pnr_stale,$(PNR_SLICE_ROUTE_WORK)/logs/asap7/qai_slice/base/6_report.log,$(PNR_SLICE_ROUTE_SCRIPTS))
+	$(PNR_SLICE_ROUTE_STAGE) finish
+
+# HAND-OFF VIEWS
+# One session a corner; see flow/write_views.tcl.
+PNR_SLICE_VIEWS ?= $(PNR_SLICE_ROUTE_WORK)/views
+PNR_VIEW_CORNERS = slow typ fast
+
+.PHONY: views-slice picture-slice-route signoff-slice
+
+views-slice: gds-slice
+	for corner in $(PNR_VIEW_CORNERS); do \
+	  $(PNR_SLICE_ROUTE_STAGE) run RUN_SCRIPT=$(PNR_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    QAI_VIEW_DIR=$(PNR_SLICE_VIEWS) QAI_VIEW_SDC=$(PNR_ROOT)/constraints/qai_slice.view.sdc; \
+	  test -s $(PNR_SLICE_VIEWS)/qai_slice_$$corner.lib; \
+	done
+	cp -p $(PNR_SLICE_ROUTE_RESULTS)/6_final.gds $(PNR_SLICE_VIEWS)/qai_slice.gds
+
+picture-slice-route: $(PNR_SLICE_ROUTE_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen QAI_PICTURE_DEF=$< QAI_PICTURE=$(PNR_SLICE_ROUTE_WORK)/qai_slice_route.png \
+	  QAI_PICTURE_LEFS="$(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_CELL_LEFS)" \
+	  openroad -no_splash -exit $(PNR_FLOW)/picture.tcl
+	$(PNR_PYTHON) $(PNR_FLOW)/palette_png.py $(PNR_SLICE_ROUTE_WORK)/qai_slice_route.png $(PNR_ROOT)/doc/images/qai_slice_route.png
+
+# SIGN-OFF OF THE ROUTED SLICE
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+signoff-slice: gds-slice
+	signoff run $(PNR_ROOT)/signoff/qai_slice.toml --out $(PNR_BUILD)/pd3/so_full $(SIGNOFF_ARGS)
