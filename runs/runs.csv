@@ -16,3 +16,7 @@ synth-slice-2,synthesis,0.042,0.000,-0.023,,,4646
 synth-top-2,synthesis,0.112,0.000,-0.023,,,2592
 synth-slice-depth16,synthesis,0.049,0.000,-0.023,,,4161
 synth-slice-depth64,synthesis,0.092,0.000,-0.023,,,5631
+pd3-slice-route-1,detailed route (648 violations at the plane-store pins),,,,1,648,
+pd3-slice-route-2,detailed route (638 violations at the plane-store pins),,,,4,638,
+pd3-slice-route-3,GDS and sign-off,0.065,0.000,0.007,4,0,5590
+pd3-slice-route-4,GDS and sign-off,0.056,0.000,0.011,0,0,5694

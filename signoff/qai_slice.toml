@@ -3,13 +3,28 @@ design = "designs/qai_slice.json"
 
 [files]
 synth = "build/synth/qai_slice/qai_slice.v"
+def = "build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def"
+gds = "build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.gds"
+
+# SCAN
+# Chains are stitched after global placement. The RTL ties scan_out low and leaves
+# scan_in unread, so the layout rewires both, and scan_en holds every flop in its
+# functional path when compared with the RTL.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The layout reads a copy of the plane store's LEF whose M4 supply bars stop 96 nm short
+# of the pin edge; the platform's bars stop 24 nm from the pins on their tracks.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/pd3/macros/fakeregfile_128x64.lef"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 [[mode]]

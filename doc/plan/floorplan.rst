@@ -60,9 +60,11 @@ the master is its west edge.
 - The payload store (64x64) sits in the north part of the slice near the spine side, next to the
   merge window. Its pin edge stands 17.28 um inside the west core edge. That column holds the input
   queue and the merge window, and it is wider than 14 um so that its rows still get taps.
-- The two plane-store halves (128x64) stack flush with the east core edge, centred on the slice
+- The two plane-store halves (128x64) stack against the east core edge, centred on the slice
   height, 36.72 um apart, with their pins facing the interpolator in the middle of the slice.
-- Every macro origin is on the 2.16 um grid in y (rows and M4 tracks) and on the site grid in x.
+- Every macro origin is on the 2.16 um grid in y (rows and M4 tracks) and on a 0.432 um grid in x,
+  the common multiple of the site (0.054 um) and the M5 pitch (0.048 um), so that every pin lies
+  under an M5 track.
 
 Halos and keep-outs
 ~~~~~~~~~~~~~~~~~~~
@@ -171,6 +173,119 @@ Taps
 Taps go every 25 um in each row and at both ends of every row piece, which keeps every cell within
 the kit's 30 um. Row pieces beside the macros are at least 14 um long, since shorter pieces get no
 tap.
+
+Clock tree
+~~~~~~~~~~
+
+The slice has one clock, ``clk``, which reaches 6,669 scan flops through 84 clock gates and the six
+clock pins of the three register files. The tree is built after placement with a skew bound of
+30 ps and a slew aim of 60 ps at the clock pins. For the estimates before routing, clock wire is
+priced at the M5 value (19 ohm/um) in place of the platform's 51 ohm/um, which overstated insertion
+delay and hold.
+
+The register files are kept out of the tree builder, which would give them a tree of their own,
+clocked well apart from the flops. ``flow/qai_slice/pre_cts.tcl`` takes their clock pins off the
+clock net, and ``post_cts.tcl`` gives each register file a BUFx12f of its own. That buffer is fed
+from the nearest net that drives leaf buffers of the register tree and stands beside the driver of
+that net, so the long wire to the macro hangs on the new buffer and not on the tree:
+
+- Each register file loads its clock with 50 fF, as much as a hundred flops. Hung straight on a leaf,
+  it clocked that leaf's flops and itself up to 190 ps late.
+- A buffer placed beside the macro loaded its feed with up to 100 um of wire and put the port
+  registers of that branch 27 ps behind the mean arrival at sign-off, against 30 ps allowed.
+
+After the tree the constraints are read again with ``clock_tree_built`` set, so the port budgets
+count from the mean clock arrival. Setup and hold are then repaired at SS and FF together, each
+corner with the register files' typical view, with a setup margin of 5 ps and a hold margin of
+15 ps. The hold margin leaves room for the few picoseconds that the top's flat timing takes from
+hold inside a block. Most hold buffers go on the scan paths, where each flop feeds the next one's SI
+pin directly, and on the register-file inputs, in the keep-outs in front of the pin edges.
+
+.. list-table:: Clock tree after routing, run ``pd3-slice-route-4`` (flow's report, extracted)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - mean insertion delay at the flops
+     - 268 ps
+     - 140 ps
+   * - skew over the flops
+     - 14.5 ps
+     - 11.8 ps
+   * - port registers (622), farthest from the mean
+     - 8.4 ps
+     - 5.0 ps
+   * - register-file clock pins, after the mean
+     - 29 to 36 ps
+     - 15 to 26 ps
+
+The register files are clocked up to 36 ps after the flops. The hold buffers at their inputs make up
+for it, and the paths from their read data keep over 850 ps of setup slack at SS.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6 and clocks on M4 to M6. The global router keeps the platform's adjustment
+of 0.25 on M2 to M4 and uses 0.15 on M5 and M6. With 0.25 there the plane broadcast, which crosses
+the payload register file on M6 between the supply straps, left four tracks of overflow. Detailed
+routing had cleared it, but we judge every change at global route, so that stage must close on its
+own. The kit has no antenna rules, so no diodes are inserted. Filler cells, decaps included, fill every
+row after routing. No metal fill is drawn, and sign-off's drc runs without its optional density
+rules.
+
+The plane store's register files (fakeregfile_128x64) draw their M4 supply bars 24 nm from the ends
+of the signal pins on the same tracks, and no wire into such a pin can keep the spacing. The router
+left 648 violations at their pin edges, against none at the payload register file, whose bars stand
+72 nm from the pins. The layout and the sign-off therefore read a run-time copy of that LEF, made by
+``flow/macro_lef.py``, in which the supply bars stand 96 nm from both edges as in fakeregfile_64x64.
+The register files have no layout, so only their abstract changes. A real register file in their
+place must be checked for the same clearance.
+
+.. list-table:: Routing, run ``pd3-slice-route-4`` (sign-off's figures)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - global route overflow
+     - 0
+   * - router violations
+     - 0
+   * - signal wire
+     - 122,780 um on M2 to M6, 251,447 vias
+   * - placed cells, utilization
+     - 31,255, 57.9%
+
+Views
+~~~~~
+
+``make views-slice`` writes the hand-off views of the routed slice into
+``build/pd3/qai_slice/views``. Each timing view is written in a session that loads only its corner,
+because with several corners loaded the fast view would take the slow corner's clock-to-output and
+hide hold misses at the top. The views
+are written from ``qai_slice.view.sdc``, which has no port drivers, so that the top does not count a
+driver twice, and leaves ``scan_en`` free, so that one view holds the arcs of both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``qai_slice.lef``
+     - abstract, pins on M6, every layer up to M6 blocked over the die
+   * - ``qai_slice_slow.lib``, ``qai_slice_typ.lib``, ``qai_slice_fast.lib``
+     - timing views at SS, TT and FF
+   * - ``qai_slice_slow.spef``, ``qai_slice_typ.spef``, ``qai_slice_fast.spef``
+     - extracted parasitics, one file a corner from the kit's single set of rules
+   * - ``qai_slice.v``
+     - final netlist without taps and fillers
+   * - ``qai_slice.sdc``
+     - the views' constraints as resolved after the tree
+   * - ``qai_slice.gds``
+     - layout, register files as empty cells
+
+Timing through the register files rests on their typical-only Liberty, so the views are estimates
+there.
 
 Top
 ---

@@ -13,13 +13,15 @@ export CORNER          = WC
 export SYNTH_NETLIST_FILES ?= $(QAI_BUILD)/synth/qai_slice/qai_slice.v
 export SDC_FILE            ?= $(QAI_ROOT)/constraints/qai_slice.flow.sdc
 
+# The plane store's LEF is a run-time copy with its supply bars clear of the pins.
+QAI_MACRO_LEFS ?= $(QAI_BUILD)/pd3/macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+                         $(QAI_MACRO_LEFS)/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-export NUM_CORES = 4
+export NUM_CORES ?= 4
 
 # FLOORPLAN
 # DIE_AREA, CORE_AREA, the macro halo and keep-out depths come from flow/floorplan.py.
@@ -41,6 +43,9 @@ export POST_PDN_TCL        = $(QAI_FLOW)/qai_slice/post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# Every stage reads the platform's wire values with the clock on M5.
+export LAYER_PARASITICS_FILE = $(QAI_FLOW)/qai_slice/wire_rc.tcl
+
 # PLACEMENT
 export QAI_SCAN_CHAINS      = 0:clk 1:clk 2:clk 3:clk
 export QAI_SYNC_FIRST_STAGE = *meta_q* *stage_q?0?*
@@ -52,3 +57,31 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# CLOCK TREE
+# From the tree on, both corners are loaded, so that hold is repaired at FF with the
+# register files' typical view in each. Placement and its early abstract keep the slow
+# corner alone, because the top reads that abstract as qai_slice_typ.lib.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+ifeq ($(QAI_BOTH_CORNERS),1)
+export CORNERS = slow fast
+endif
+
+export PRE_CTS_TCL            = $(QAI_FLOW)/qai_slice/pre_cts.tcl
+export POST_CTS_TCL           = $(QAI_FLOW)/qai_slice/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export QAI_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export QAI_LAYOUT_SDC        ?= $(QAI_ROOT)/constraints/qai_slice.flow.sdc $(QAI_ROOT)/constraints/qai_slice.scan.sdc
+
+# The register files need about 50 ps of hold at every corner; the margin covers the
+# few picoseconds that extraction and the top's flat timing take from hold.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(QAI_FLOW)/qai_slice/pre_global_route.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(QAI_FLOW)/report_final.tcl

@@ -3,6 +3,9 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set align [expr { round($::env(QAI_ALIGN) * $dbu) }]
 set site [expr { round(0.054 * $dbu) }]
+# The pins are 24 nm squares on the macro's west edge. A macro x on a common multiple
+# of the site and the M5 pitch (0.432 um) puts every pin under an M5 track.
+set column [expr { round(0.432 * $dbu) }]
 set halo [expr { round($::env(MACRO_ROWS_HALO_X) * $dbu) }]
 
 proc instances_of { master_name count } {
@@ -45,7 +48,7 @@ proc keep_out_pin_edge { inst depth } {
 set payload [instances_of fakeregfile_64x64 1]
 set payload_master [$payload getMaster]
 set window_column [expr { round(17.28 * $dbu) }]
-set x [expr { [$core xMin] + $window_column }]
+set x [snap_down [expr { [$core xMin] + $window_column }] $column]
 set y [snap_down [expr { [$core yMax] - [$payload_master getHeight] }] $align]
 place_at $payload $x $y
 keep_out_pin_edge $payload $::env(QAI_KEEPOUT_PAYLOAD)
@@ -55,7 +58,7 @@ keep_out_pin_edge $payload $::env(QAI_KEEPOUT_PAYLOAD)
 # the interpolator in the middle of the slice.
 set planes [instances_of fakeregfile_128x64 2]
 set plane_master [[lindex $planes 0] getMaster]
-set x [expr { [$core xMin] + [snap_down [expr { [$core xMax] - [$core xMin] - [$plane_master getWidth] }] $site] }]
+set x [snap_down [expr { [$core xMax] - [$plane_master getWidth] }] $column]
 set stack [expr { 2 * [$plane_master getHeight] + 2 * $halo }]
 set y [snap_down [expr { ([$core yMin] + [$core yMax] - $stack) / 2 }] $align]
 foreach plane $planes {

@@ -1,0 +1,21 @@
+name,figure,value
+qai_slice,bench_cycles,8460
+qai_slice,bench_measure_end_ns,9190
+qai_slice,bench_measure_start_ns,1190
+qai_slice,bench_quad_attrs_clustered_per_kcycle,1371
+qai_slice,bench_quad_attrs_n0_per_kcycle,1000
+qai_slice,bench_quad_attrs_n7_per_kcycle,2000
+qai_slice,bench_quad_attrs_per_kcycle,2000
+qai_slice,bench_quad_attrs_sender_ahead_per_kcycle,2000
+qai_slice,cell_area_um2,4898.53
+qai_slice,core_area_um2,9915.38
+qai_slice,die_area_um2,10794.4
+qai_slice,excepted_endpoints,0
+qai_slice,exceptions,1
+qai_slice,hold_slack_ns,0.010814
+qai_slice,period_ns,1.25
+qai_slice,power_mw,28.8523
+qai_slice,setup_slack_ns,0.055654
+qai_slice,synth_cells,24927
+qai_slice,timed_endpoints,27580
+qai_slice,wire_length_um,122785
