@@ -43,12 +43,14 @@ PNR_TOP_MAKE = $(PNR_ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/qai_top/config.mk WORK
                QAI_FLOORPLAN_MK=$(PNR_TOP_WORK)/floorplan.mk QAI_SCAN_CHAIN_FILE=$(PNR_TOP_WORK)/scan_chains.txt \
                QAI_SLICE_RESULTS=$(PNR_SLICE_RESULTS)
 
-# The stock flow tracks its databases, not the scripts that its hooks source: a stage
-# whose scripts are newer than its database is removed, so that make redoes it and
-# every stage after it.
+# A stage follows the content of the scripts that its hooks source, not their dates: a hash of
+# them is kept beside the stage's database, and a database whose hash differs is removed, so that
+# make redoes that stage and every stage after it. A database without a hash adopts the current one.
 define pnr_stale
-	@for script in $(2); do if [ -f $(1) ] && [ $$script -nt $(1) ]; then \
-	  echo "$$script changed: redo $(notdir $(1))"; rm -f $(1); break; fi; done
+	@sum=$$(cat $(2) | sha256sum | cut -d' ' -f1); stamp=$(1).inputs; \
+	if [ -f $(1) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" != "$$sum" ]; then \
+	  echo "inputs of $(notdir $(1)) changed: redo"; rm -f $(1); fi; \
+	mkdir -p $(dir $(1)); echo $$sum > $$stamp
 endef
 
 PNR_FLOW = $(PNR_ROOT)/flow
