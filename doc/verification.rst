@@ -32,8 +32,9 @@ Vectors
 ``tb/gen_cases.py`` writes the vector files in ``tests/cases`` from the reference model (``qai_model``
 and ``qai_arith``). Whether a fragment folds into a waiting quad depends on timing, so the files do not
 hold bursts. For each test they hold the plane records with their triangle, the quads with their
-triangle, a gap and a barrier flag, and for every quad the model's values of all four pixels for every
-pass, computed with the planes of that quad's triangle. A helper pixel uses the slot of the lowest
+triangle, a gap, a barrier flag and a hold flag, and for every quad the model's values of all four
+pixels for every pass, computed with the planes of that quad's triangle. The hold flag keeps every
+``attrK_ready`` low from the start of the phase until that quad has been accepted. A helper pixel uses the slot of the lowest
 covered pixel, which always belongs to a triangle with a fragment at that position, so the table of
 that fragment gives its values. The generator is rerun whenever the model or the reciprocal table
 changes.
@@ -63,11 +64,12 @@ NaN itself. Every run first compares it with the model's subtraction on 4,000 ve
 
 Assertions at the ports:
 
-- ``quad_ready`` and ``plane_ready`` are low after ``rst_n`` has been low for eight cycles, and for the
-  first five cycles after it rises, before the slices can report reset done. Every ``attrK_valid``,
-  ``attrK_last`` and ``attrK_slice`` is low in reset.
-- ``ring_out_valid`` is low after ``ring_rst_n`` has been low for four ``ring_clk`` cycles and for the
-  first three after it rises.
+- ``quad_ready`` and ``plane_ready`` are low from the eighth ``clk`` edge at which ``rst_n`` is low, and
+  for the first five cycles after it rises, before the slices can report reset done. Every
+  ``attrK_valid``, ``attrK_last`` and ``attrK_slice`` is low from that same edge on.
+- ``ring_out_valid`` is low from the fourth ``ring_clk`` edge at which ``ring_rst_n`` is low and for the
+  first three edges after it rises. A word sampled at the first or second edge after the release is
+  dropped and never answered.
 - A beat held by back-pressure stays on the port unchanged until it is taken.
 - No beat names a slot whose records 0 to n were not accepted since the last core reset.
 - The bench's count of outstanding covered pixels per slot, raised at quad acceptance and lowered at
@@ -82,9 +84,10 @@ phase has a drain time-out.
 Runs
 ----
 
-The bench has twelve runs, listed in the design description, which together take about 13 s in the
-simulator. Every run first checks the bench's subtraction against the model. The figures are beats per
-thousand ``clk`` cycles over all four ports, measured between 10% and 90% of the run's beats.
+The bench has twelve runs, listed in the design description, which together take 13.5 s in the
+sign-off simulator (``test=folds`` is the longest at 5.0 s). Every run first checks the bench's
+subtraction against the model. The figures are beats per thousand ``clk`` cycles over all four ports,
+measured between 10% and 90% of the run's beats.
 
 .. list-table::
    :header-rows: 1
@@ -107,21 +110,24 @@ thousand ``clk`` cycles over all four ports, measured between 10% and 90% of the
    * - ``test=sustain_n0``
      - as the workload with n = 0
      - R8
-     - pass, 889
+     - pass, 1,000
    * - ``test=clustered``
      - n = 3, each triangle a block of 4 x 2 quads inside one tile, so that a triangle feeds one slice
      - R1
-     - pass, 1,336
+     - pass, 1,371
    * - ``test=sender_ahead``
      - the workload's vectors with the plane sender as far ahead as the sender rules allow
      - R1
-     - pass, 479
+     - pass, 2,000
    * - ``test=folds``
-     - adjacent fragments into an idle slice after the first has issued, disjoint fragments behind a
-       busy slice (three fragments into one quad, a helper slot taken from a later fragment), overlap,
-       other tag and other n, then clustered draws. FOLDS and STALLS are read over the ring.
+     - adjacent fragments into an idle slice after the first has issued, disjoint fragments behind
+       each busy slice (three fragments into one quad, a helper slot taken from a later fragment),
+       overlap, other tag and other n, clustered draws, then sixteen fills of every merge window with
+       single-pixel overlaps on waiting entries and twelve with disjoint fragments of another n. FOLDS
+       and STALLS are read over the ring.
      - R7
-     - pass. Idle slice 0 stall cycles, 12 folds, 595 stall cycles
+     - pass. Idle slice 0 stall cycles, 48 folds (every slice folds), 602 and 388 stall cycles, no
+       fold in the full windows
    * - ``test=one_slice``
      - all quads in the tiles of ``u_slice0``, then of ``u_slice5``
      - R2
@@ -129,52 +135,162 @@ thousand ``clk`` cycles over all four ports, measured between 10% and 90% of the
    * - ``test=slot_reuse``
      - 40 triangles with n = 7 over 16 slots in one slice, records for a slot in use held by the block
      -
-     - pass, 1,057 held cycles
+     - pass, 1,132 held cycles
    * - ``test=backpressure``
      - random ``attrK_ready`` (30% to 90%) with holds of 120 to 400 cycles, n of 0 to 7, special
-       operands, zero coverage, folds and stalls
+       operands, zero coverage, folds and stalls, then eight sets of special planes in every slice, then
+       quads of n = 7 that reach each slice a few cycles apart with ``attrK_ready`` at 25% to 40%
      - R1
      - pass
    * - ``test=resets``
      - three core resets of 8 cycles or more in mid-traffic (one between beats 1 and 2 of a burst, one
        with a ring read in progress), each followed by a plane record, its quad and a ring read in the
-       first cycle after the reset, then a ring reset during a write and a ring read in the first
-       cycle after it
+       first cycle after the reset, then a ring reset of 6 cycles during a write, with writes at the
+       first and second ``ring_clk`` edges after it that must be dropped and a read at the third edge
      - R3, R4, R5, R6
-     - fail, pending
+     - pass
    * - ``test=short_reset``
-     - core resets of 3, 4 and 5 cycles (the specification's minimum and above), each followed by a
-       plane record, a quad and a ring read in the first cycle
+     - three core resets of exactly 8 cycles in mid-traffic, each followed by a plane record, a quad and
+       a ring read in the first cycle, then a ring reset of exactly 4 cycles with the same writes and
+       read as ``test=resets``
      - R3, R4
-     - fail, pending
+     - pass
    * - ``test=registers``
      - ID, reset values, every refused access, busy, tile size 16 to 32 while busy and 32 to 8 when
        idle, counters against the bench's own counts, COUNTER_CLEAR, ring words passed through
      -
      - pass
 
-Every run gives the same result and figure in the four-state simulator, and at ``clk`` periods of 1.0,
-2.0 and 3.3 ns. R9 is a synthesis figure and has no run here.
+Every run gives the same result and figure in the four-state simulator, and in the sign-off simulator
+at ``clk`` periods of 1.0, 2.0 and 3.3 ns. R9 is a synthesis figure and has no run here.
 
-Two runs fail and stand in ``tb/pending``:
-
-- ``test=resets``: a ring read presented at the first ``ring_clk`` edge after ``ring_rst_n`` rises
-  gets no response, and the node passes nothing on for two cycles. The specification (Ring reset)
-  promises a busy or a normal response. The node is still held in reset by its synchronizer in those
-  cycles, so either the node or the specification must change.
-- ``test=short_reset``: with ``rst_n`` low for 3.1 cycles, ``quad_ready`` and ``plane_ready`` are still
-  high in the first two cycles after it rises and ``attr3_valid`` presents a beat of the old burst.
-  The record and the quad taken then are lost in the late internal reset, the stale beat reaches the
-  reset receiver, and the run hangs. The outputs fall only within seven cycles of the falling edge, so
-  the minimum reset width of three cycles cannot keep the links closed. A width of eight cycles or
-  more passes (``test=resets``).
+The figures above come from the sign-off bench check (``signoff run --only design,bench``) on the RTL
+in which a quad waits only for older pending plane records of a slot that it names.
 
 The sustained figures depend on the traffic. The workload spreads every triangle over all eight
-slices and reaches the peak. A triangle that stays in one tile loads one slice at a time, and 16 slots
-are too few to keep all eight busy, which gives 1,336. A plane sender that runs ahead gets a record
-accepted for a slot whose previous triangle is still in flight, and every younger quad then waits
-behind it, which gives 479. At n = 0 each record between quads costs about one cycle of the quad link,
-which gives 889 instead of 1,000.
+slices and reaches the peak of two beats a cycle. A plane sender that runs as far ahead as the sender
+rules allow reaches it too, because a record held for a busy slot no longer stops quads of other
+slots. At n = 0 every quad is one beat, and the quad link, at one quad a cycle, limits the figure to
+1,000. A triangle that stays in one tile loads one slice at a time, and 16 slots are too few to keep
+all eight busy, which gives 1,371.
+
+Reset findings
+--------------
+
+The first version of ``test=resets`` and ``test=short_reset`` failed on the RTL, and the interface
+specification was changed in both places.
+
+- With ``rst_n`` low for 3.1 cycles, then the specification's minimum, ``quad_ready`` and
+  ``plane_ready`` were still high in the first two cycles after it rose, and ``attr3_valid``
+  presented a beat of the old burst. The senders, reset at the pin, had a record and a quad
+  accepted that the late internal reset then dropped, and the stale beat reached the reset receiver.
+  The ready and valid outputs fall only within seven cycles of the falling edge.
+- A ring read presented at the first ``ring_clk`` edge after ``ring_rst_n`` rose got no response,
+  where busy or a normal response was promised. The node is held by its two-flop reset synchronizer
+  until the second edge.
+
+The specification now asks for ``rst_n`` low for at least eight ``clk`` cycles and ``ring_rst_n``
+low for at least four ``ring_clk`` cycles (Clocks, resets and modes). A word that reaches the node at
+the second ``ring_clk`` edge after the release or earlier is dropped, and the requester, reset through
+a synchronizer of the same depth, sends its first request at the third edge (Ring reset).
+
+``test=short_reset`` now applies exactly these minimum widths. Each core reset is sampled low at
+exactly eight ``clk`` edges and the ring reset at exactly four ``ring_clk`` edges, which the bench
+checks before it releases the pin. At the last low edge the ready, valid, last and slice outputs must
+already be low. After each ring reset, two writes of CONTROL reach the node at the first and second
+edges after the release and must get no response and change nothing, and a read of ID at the third
+edge must get busy or its data. Both runs pass.
+
+Coverage and mutants
+--------------------
+
+We ran the sign-off coverage check for the top and for the slice, and the mutant check for the top
+with its default draw, on the twelve runs and the same RTL as the figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Result
+   * - lines, ``qai_top``
+     - 90%
+     - 100% (1,197 of 1,197)
+   * - branches, ``qai_top``
+     - 90%
+     - 99.8% (510 of 511)
+   * - lines, ``qai_slice``
+     - 90%
+     - 100% (771 of 771)
+   * - branches, ``qai_slice``
+     - 90%
+     - 100% (364 of 364)
+   * - mutants, all modules
+     - 26 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 14 of 20
+     - 17 of 20
+
+The one branch not reached is the implicit else of ``if (pop)`` at the output register of
+``qai_port_fifo``. Its clock gate opens only for a pop or in reset while ``scan_en`` is low, so in
+``func`` mode the block never runs with both low.
+
+The first mutant run left eight survivors. Three were answered with new tests:
+
+- ``fold`` stuck at 0 in the merge window of ``u_slice0`` turns folds into stalls, which are legal.
+  ``test=folds`` now sends disjoint fragments behind every busy slice and requires a fold in each.
+- Coverage bit 1 of merge-window entry 18 of ``u_slice7`` stuck at 0 hides an overlap on that pixel.
+  ``test=folds`` now fills every window with the ports held, so that the entries are taken in order,
+  and then sends single-pixel fragments of the same tag and n onto waiting entries 4 to 31, each pixel
+  of each entry once over sixteen fills. A fragment that folds where it must stall shows as a wrong
+  slot and a fragment that never leaves. Twelve more fills leave pixel 3 free and send a fragment
+  there whose n differs from the entry's in one bit, each bit of each entry once.
+- ``~nan_a`` stuck at 0 in the plane evaluation of ``u_slice0`` loses a negative infinite A term.
+  ``test=backpressure`` now sends infinities, NaNs and opposite infinities in each term of a plane in
+  every slice, with a w of 2\ :sup:`-127` that flushes to zero and a ddx that overflows.
+
+A fourth, the test enable of a clock gate stuck at 0, shows only in ``shift`` mode, and the second run
+set it aside. Copies of the RTL under ``build/`` with the coverage bit of entry 5, 18 or 31, or bit 0
+of the n of entry 15, stuck at 0 in every slice fail ``test=folds``, and one with the negative
+infinity lost fails ``test=backpressure``.
+
+These survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 26 (all)
+     - ``read_en`` of the high plane RAM of ``u_slice1`` stuck at 1
+     - The extra read changes the RAM output only in a cycle where ``advance`` is low and the read
+       stage holds a pixel of another record. A copy of the RTL with the read enable forced in the
+       plane store of every slice fails ``test=backpressure``, but the same change in any one slice
+       passes every run, so the bench does not reach that cycle in a given slice.
+   * - 98 (control)
+     - reset input of the clock gate of ``qai_w_store`` entry 3 in ``u_slice3`` stuck inactive
+     - The register behind the gate has no reset and is written by pass 0 before any later pass reads
+       it, so no output changes.
+   * - 103 (control)
+     - ``retire_count_q != 3'd0`` stuck at 1 in the retirement FIFO entries of ``u_slice4``
+     - With the count at zero the read and write pointers are equal, so the entry that the mutant
+       rewrites is overwritten by the next push before it is read. No output changes.
+   * - 108 (control)
+     - reset input of the clock gate of the sequencer's pending row in ``u_slice4`` stuck inactive
+     - The row has no reset and is loaded together with its valid flag, which is reset, so no output
+       changes.
+
+The mutant check of ``qai_slice``, which draws from ``u_slice0`` under the same twelve runs, catches
+24 of 30 over all modules (bar 26) and 18 of 20 in control logic, and stays open. Bit 0 of the n of
+merge-window entry 15 stuck at 0 is caught by the fills with another n. Of the eight survivors, a
+full-window flag and the stale coverage of a reallocated entry only add stalls, which are legal,
+four clock-gate enables and resets only load registers whose values are not used, and the retirement
+count is the one above. Bit 0 of the trailing-zero count of A in the plane evaluation matters only
+when the lowest set bit of the A term lands exactly at its alignment shift, and no run sends that
+case yet.
 
 Check of the checker
 --------------------
@@ -187,7 +303,17 @@ run ended with BENCH FAIL and these lines::
     BENCH FAIL: cycle 360: quad (3366, 2557) pixel 1 attribute 2: 45bcfc4e, expected 45bcfc4f
     BENCH FAIL: cycle 360: quad (3366, 2557) attribute 2: ddx 00000000 ddy 00000000, expected 3a000000 00000000
 
-The two failing runs above were also seen to fail on the RTL for the stated reasons.
+We also ran ``test=short_reset`` on a copy of the bench with the old reset widths and ring request.
+A core reset of three cycles failed again::
+
+    BENCH FAIL: cycle 410: a link ready 1 cycles after rst_n rose, before the block can report ready
+    BENCH FAIL: cycle 411: port 0 slice 1: beat 0 of an n = 7 burst has last = 1
+
+and a ring read at the second edge after the release got no response::
+
+    BENCH FAIL: cycle 2049: ring read in the first cycle after the ring reset got no response
+
+A core reset of seven cycles and a ring reset of three cycles passed on this RTL.
 
 Not covered
 -----------
@@ -202,4 +328,8 @@ Not covered
   function only.
 - The response latency of the ring node (five edges at the earliest) is printed nowhere and not
   asserted.
-- Gate-level runs, coverage and mutants are left to the sign-off command.
+- Merge-window entries 0 to 3 get no single-pixel overlap and no fragment of another n. The first
+  quads of a fill issue at once, and a missed stall behind a quad in flight only gives a second
+  burst, which is legal. The tag of an entry is tested only by the other-tag pairs and the clustered
+  traffic.
+- Gate-level runs are left to the sign-off command.

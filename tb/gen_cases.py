@@ -86,7 +86,7 @@ class Case:
                 values[1] = rnd.getrandbits(32)
         return values
 
-    def triangle(self, count, tag, centre, modes=None, special_rate=0.0):
+    def triangle(self, count, tag, centre, modes=None, special_rate=0.0, planes=None):
         rnd = self.random
         slot = self.next_slot
         self.next_slot = (self.next_slot + 1) % self.slots
@@ -94,14 +94,17 @@ class Case:
         index = len(self.triangles)
         records = []
         for attribute in range(count + 1):
-            if modes is not None:
-                mode = modes[attribute]
-            elif attribute == 0:
-                mode = rnd.randrange(4)
+            if planes is not None:
+                a, b, c, mode = planes[attribute]
             else:
-                mode = rnd.choice((PERSPECTIVE, PERSPECTIVE, LINEAR, FLAT, FLAT_RESERVED))
-            special = rnd.random() < special_rate
-            a, b, c = self.plane_values(centre, attribute, mode, special)
+                if modes is not None:
+                    mode = modes[attribute]
+                elif attribute == 0:
+                    mode = rnd.randrange(4)
+                else:
+                    mode = rnd.choice((PERSPECTIVE, PERSPECTIVE, LINEAR, FLAT, FLAT_RESERVED))
+                special = rnd.random() < special_rate
+                a, b, c = self.plane_values(centre, attribute, mode, special)
             reserved = rnd.getrandbits(23)
             header = slot | (attribute << 4) | (mode << 7) | (reserved << 9)
             record = (a, b, c, header)
@@ -113,7 +116,7 @@ class Case:
         return triangle
 
     # QUADS
-    def quad(self, triangle, x, y, coverage, gap=0, barrier=False):
+    def quad(self, triangle, x, y, coverage, gap=0, barrier=False, hold=False):
         if triangle is not None:
             assert coverage != 0
             assert (x, y) not in triangle.quads
@@ -127,7 +130,7 @@ class Case:
             tag = self.random.getrandbits(15)
             coverage = 0
         word = x | (y << 13) | (coverage << 26) | (slots << 30) | (count << 46) | (tag << 49)
-        control = gap | (int(barrier) << 16)
+        control = gap | (int(barrier) << 16) | (int(hold) << 17)
         self.quads.append((word, triangle, control))
 
     def end_phase(self):
@@ -281,7 +284,7 @@ def folds(seed):
     case.end_phase()
 
     # Disjoint fragments behind a busy slice
-    for target in (0, 5):
+    for target in range(8):
         filler = case.triangle(3, tag, (1000, 1000))
         for i in range(12):
             x, y = free_position(case, (0, 512, 256, 256), target)
@@ -313,7 +316,93 @@ def folds(seed):
     # Clustered traffic of small draws
     clustered(case, 70, (2048, 2048, 24, 24), rnd)
     case.end_phase()
+
+    window_overlaps(case, rnd)
     return case
+
+
+def window_overlaps(case, rnd):
+    """Fill every slice's merge window, then hit single pixels of waiting entries.
+
+    The ports are held until the last quad of the fill is accepted, so the fill takes entries 0 to 31 in order.
+    Each slice then gets one fragment of the same tag and n on one pixel of entry 4j + r (j = 1 to 7), which must
+    stall until that entry has left. With n = 7 an entry takes 32 cycles, so entry 4j + r is still waiting when
+    the fragment for entry 4(j - 1) + r is let through. Sixteen fills give every pixel of entries 4 to 31, and
+    twelve more give every bit of n of those entries with a disjoint fragment.
+    """
+    depth = 32
+    for fill in range(16):
+        offset = fill % 4
+        rotation = fill // 4
+        tag = rnd.getrandbits(15)
+        cells = [[free_position(case, (0, 3072, 1024, 1024), target) for _ in range(depth)] for target in range(8)]
+        centre = (1000, 7000)
+        first = case.triangle(7, tag, centre)
+        second = case.triangle(7, tag, centre)
+        for entry in range(depth):
+            for target in range(8):
+                last = entry == depth - 1 and target == 7
+                case.quad(first, *cells[target][entry], 0xF, barrier=(entry == 0 and target == 0), hold=last)
+        for step in range(1, 8):
+            entry = 4 * step + offset
+            for target in range(8):
+                case.quad(second, *cells[target][entry], 1 << ((step + rotation) % 4))
+        case.end_phase()
+
+    # Fragments on the free pixel of waiting entries whose n differs in one bit, which must stall
+    for fill in range(12):
+        offset = fill % 4
+        rotation = fill // 4
+        tag = rnd.getrandbits(15)
+        cells = [[free_position(case, (0, 3072, 1024, 1024), target) for _ in range(depth)] for target in range(8)]
+        centre = (1000, 7000)
+        first = case.triangle(7, tag, centre)
+        others = [case.triangle(7 ^ (1 << bit), tag, centre) for bit in range(3)]
+        for entry in range(depth):
+            for target in range(8):
+                last = entry == depth - 1 and target == 7
+                case.quad(first, *cells[target][entry], 0b0111, barrier=(entry == 0 and target == 0), hold=last)
+        for step in range(1, 8):
+            entry = 4 * step + offset
+            for target in range(8):
+                case.quad(others[(step + rotation) % 3], *cells[target][entry], 0b1000)
+        case.end_phase()
+
+
+def special_planes(case, rnd):
+    """Special operands in each term of a plane, in every slice, with one quad each."""
+    plus_inf, minus_inf = 0x7F800000, 0xFF800000
+    quiet_nan, signed_nan = 0x7FC00001, 0xFFC00001
+    huge_plus, huge_minus = 0x7F400000, 0xFF400000
+    normal = (0, 0, fp32(0.5), PERSPECTIVE)
+
+    def patterns(x0):
+        return [
+            [normal, (minus_inf, 0, fp32(1.0), LINEAR), (plus_inf, 0, fp32(1.0), LINEAR),
+             (quiet_nan, 0, 0, LINEAR)],
+            [normal, (0, minus_inf, fp32(2.0), PERSPECTIVE), (0, plus_inf, fp32(2.0), LINEAR),
+             (0, minus_inf, plus_inf, LINEAR)],
+            [normal, (fp32(1.0), 0, minus_inf, LINEAR), (0, fp32(1.0), plus_inf, PERSPECTIVE),
+             (0, 0, signed_nan, LINEAR)],
+            [normal, (minus_inf, minus_inf, minus_inf, LINEAR), (plus_inf, 0, minus_inf, LINEAR),
+             (minus_inf, plus_inf, 0, LINEAR)],
+            # w of exactly 2^-127 flushes to zero
+            [(0, 0, 0x7F000000, PERSPECTIVE), (0, 0, fp32(3.0), PERSPECTIVE), (0, 0, fp32(3.0), LINEAR),
+             (fp32(1.0), 0, 0, FLAT)],
+            [(0, 0, 0xFF000000, PERSPECTIVE), (0, 0, fp32(3.0), PERSPECTIVE), (0, 0, 0x00000000, PERSPECTIVE),
+             (0, 0, 0x80000000, LINEAR)],
+            # 1/w of +1 and -1 at pixels 0 and 1, so ddx of a huge perspective value overflows
+            [(fp32(-2.0), 0, fp32(1.0 + 2.0 * x0), PERSPECTIVE), (0, 0, huge_plus, PERSPECTIVE),
+             (0, 0, huge_minus, PERSPECTIVE), (fp32(1e38), 0, 0, LINEAR)],
+            [(0, 0, 0, PERSPECTIVE), (0, 0, fp32(1.0), PERSPECTIVE), (0, 0, 0, PERSPECTIVE),
+             (0, 0, plus_inf, LINEAR)],
+        ]
+
+    for target in range(8):
+        for pattern in range(len(patterns(0.0))):
+            x, y = free_position(case, (6144, 6144, 512, 512), target)
+            triangle = case.triangle(3, rnd.getrandbits(15), (0, 0), planes=patterns(2 * x + 0.5)[pattern])
+            case.quad(triangle, x, y, 0xF)
 
 
 def clustered(case, triangles, area, rnd, special_rate=0.0, zero_rate=0.0, resume_rate=0.0):
@@ -341,6 +430,15 @@ def clustered(case, triangles, area, rnd, special_rate=0.0, zero_rate=0.0, resum
             if rnd.random() < zero_rate:
                 case.quad(None, x, y, 0)
             case.quad(triangle, x, y, coverage_of(rnd, 0.3), gap=rnd.choice((0, 0, 0, 0, 3, 20)))
+
+
+def staggered(case, rnd):
+    """Quads of n = 7 that reach each slice a few cycles apart, so that a stall can fall at any pixel."""
+    for _ in range(64):
+        cells = [free_position(case, (4096, 6144, 512, 512), target) for target in range(8)]
+        triangle = case.triangle(7, rnd.getrandbits(15), centre_of(cells))
+        for x, y in cells:
+            case.quad(triangle, x, y, coverage_of(rnd, 0.5), gap=rnd.randrange(3, 7))
 
 
 def one_slice(seed):
@@ -376,6 +474,10 @@ def mixed(seed, triangles):
     for group in range(triangles // 50):
         area = (rnd.randrange(0, SCREEN_QUADS - 64), rnd.randrange(0, SCREEN_QUADS - 64), 40, 40)
         clustered(case, 50, area, rnd, special_rate=0.04, zero_rate=0.01, resume_rate=0.15)
+    case.end_phase()
+    special_planes(case, rnd)
+    case.end_phase()
+    staggered(case, rnd)
     case.end_phase()
     return case
 

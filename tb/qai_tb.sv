@@ -5,7 +5,7 @@ module qai_tb;
   import qai_tb_fp32::*;
 
   // BENCH CONSTANTS
-  localparam int VECTOR_WORDS = 1 << 18;
+  localparam int VECTOR_WORDS = 1 << 19;
   localparam int FSUB_WORDS = 1 << 14;
   localparam logic [31:0] VECTOR_MARKER = 32'h5141_4956;
   localparam logic [31:0] FSUB_MARKER = 32'h5141_4653;
@@ -13,10 +13,9 @@ module qai_tb;
   localparam logic [4:0] RING_NODE = 5'd12;
   localparam real RING_PERIOD_NS = 10.03;
   localparam int READY_LOW_AFTER_RESET = 5;     // clk edges after rst_n rises with both readies still low
-  localparam int RESET_SETTLE = 8;              // clk edges after rst_n falls until every output is low
-  localparam int RING_RESET_SETTLE = 4;         // ring_clk edges after ring_rst_n falls
-  localparam int RING_READY_LOW = 3;            // ring_clk edges after ring_rst_n rises with ring_out_valid low
-  localparam int RING_SETTLE = 6;               // ring_clk edges after ring_rst_n rises in which a slot may be lost
+  localparam int RESET_SETTLE = 7;              // clk edges after rst_n falls until every output is low
+  localparam int RING_RESET_SETTLE = 3;         // ring_clk edges after ring_rst_n falls until ring_out_valid is low
+  localparam int RING_DROP_EDGES = 3;           // ring_clk edges after ring_rst_n rises that see only dropped slots
   localparam int RING_ABANDON_WINDOW = 40;      // ring_clk edges after ring_rst_n rises in which busy is legal
   localparam int RING_CLOSE_WINDOW = 12;        // ring_clk edges after a response in which its access may still be open
   localparam int CORE_ERROR_WINDOW = 12;        // ring_clk edges after rst_n rises in which an error response is legal
@@ -287,6 +286,7 @@ module qai_tb;
   longint beats_accepted = 0;
   longint folds_seen = 0;
   longint bursts_seen = 0;
+  longint slice_folds [8];
 
   // Sender positions and limits, set by the test sequence between clock edges
   int plane_next = 0;
@@ -302,6 +302,7 @@ module qai_tb;
   int prearm_quad = 0;
 
   // Port behaviour
+  int port_hold_quad = -1;                    // ports not ready until this quad is accepted
   int ready_percent [4] = '{100, 100, 100, 100};
   int ready_hold [4] = '{0, 0, 0, 0};
   int ready_hold_left [4] = '{0, 0, 0, 0};
@@ -431,6 +432,7 @@ module qai_tb;
     if (pending[position].size() == 0) pending.delete(position);
     outstanding -= taken;
     folds_seen += taken - 1;
+    slice_folds[receiver] += taken - 1;
     burst_broken[receiver] = 1'b0;
 
     // Pass 0
@@ -702,7 +704,10 @@ module qai_tb;
       for (int port = 0; port < 4; port++) begin
         logic ready;
 
-        if (ready_hold_left[port] > 0) begin
+        if (quad_next <= port_hold_quad) begin
+          ready = 1'b0;
+        end
+        else if (ready_hold_left[port] > 0) begin
           ready_hold_left[port]--;
           ready = 1'b0;
         end
@@ -823,15 +828,12 @@ module qai_tb;
     else begin
       ring_high_edges++;
       ring_low_edges = 0;
-      if (ring_high_edges <= RING_READY_LOW) begin
+      if (ring_high_edges <= RING_DROP_EDGES) begin
+        // The slot reached the node at or before the second edge after the release, while its
+        // synchronizer still held it in reset, so nothing may come out and no answer may follow.
         assert (out_valid === 1'b0) else fail("ring_out_valid high in the first ring cycles after ring_rst_n rose");
-      end
-      if (ring_high_edges <= RING_SETTLE && out_valid !== 1'b1) begin
-        // The node may still have been in reset and lost this slot. A request of ours that it lost is
-        // never answered, and its wait runs out.
-        if (previous_in_request >= 0 && request_state[previous_in_request] == REQUEST_SENT && accepted_request < 0) begin
-          accepted_request = previous_in_request;
-          request_state[previous_in_request] = REQUEST_ACCEPTED;
+        if (previous_in_request >= 0 && request_state[previous_in_request] == REQUEST_SENT) begin
+          request_state[previous_in_request] = REQUEST_DROPPED;
         end
       end
       else if (previous_in_valid && !request_for_node(previous_in_data)) begin
@@ -1050,6 +1052,13 @@ module qai_tb;
     plane_stop = phase_field(phase, 1);
     quad_next = phase_field(phase, 2);
     quad_stop = phase_field(phase, 3);
+    port_hold_quad = -1;
+    for (int quad = quad_next; quad < quad_stop; quad++) begin
+      logic [31:0] control;
+
+      control = quad_control(quad);
+      if (control[17]) port_hold_quad = quad;
+    end
   endtask
 
   function automatic bit phase_drained();
@@ -1120,9 +1129,9 @@ module qai_tb;
 
   // Reset the core with the senders and receivers, resume at an untouched one-record triangle, and present its
   // record, its quad and a ring read in the first cycle after the reset ends.
-  // The release falls 1 ns after a ring_clk edge, so that a ring request driven at that edge is sampled in
-  // the first ring cycle after the reset. With exact set the pulse lasts the given cycles and starts when
-  // needed, else it starts at once and lasts at least that long.
+  // The release falls about 1 ns after a ring_clk edge, so that a ring request driven at that edge is sampled in
+  // the first ring cycle after the reset. With exact set the pulse starts when needed and exactly the given
+  // number of clk edges sample it low, else it starts at once and lasts at least that long.
   task automatic core_reset_and_resume(input int cycles, input int stop_quad, input bit exact);
     int resume;
     int id;
@@ -1132,10 +1141,16 @@ module qai_tb;
     bit ring_first;
     real pulse;
     real release_ns;
+    real phase;
 
-    pulse = (cycles + 0.1) * period_ns;
+    pulse = cycles * period_ns;
     release_ns = last_ring_edge_ns + RING_PERIOD_NS + 1.0;
     while (release_ns - pulse < $realtime + 0.5) release_ns += RING_PERIOD_NS;
+
+    // Both ends of an exact pulse share one clk phase, which is kept clear of the rising edges.
+    phase = release_ns - period_ns / 2.0;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    if (phase < 0.1 * period_ns || phase > 0.9 * period_ns) release_ns += 0.25 * period_ns;
     if (exact) #(release_ns - pulse - $realtime);
 
     resume = untouched_triangle();
@@ -1159,6 +1174,9 @@ module qai_tb;
     ring_first = accepted_request < 0 && request_driven == request_issued;
     if (ring_first) id = ring_queue(1'b0, 8'h00, 32'd0);
     #(release_ns - $realtime);
+    if (exact ? reset_low_edges != cycles : reset_low_edges < cycles) begin
+      fail($sformatf("core reset sampled low at %0d clk edges, intended %0d", reset_low_edges, cycles));
+    end
     rst_n = 1'b1;
     @(negedge clk);
     prearm_after_reset = 0;
@@ -1177,6 +1195,53 @@ module qai_tb;
     if (value[11:4] != 8'hFF) fail($sformatf("STATUS %h after the core reset does not show every slice ready", value));
     plane_stop = phase_field(0, 1);
     quad_stop = stop_quad;
+  endtask
+
+  // RING RESET
+  // Reset the ring for exactly the given ring_clk cycles while a write of CONTROL is in progress. Two more
+  // writes reach the node at the first and second edges after the release, while its synchronizer still
+  // holds it, and must leave no response and no effect. A read of ID follows at the third edge, the first
+  // cycle after the reset, and must get busy or its data.
+  task automatic ring_reset_in_access(input int cycles);
+    int dropped [2];
+    int probe;
+    logic [47:0] response;
+    logic [31:0] value;
+    bit answered;
+
+    @(negedge ring_clk);
+    void'(ring_queue(1'b1, 8'h01, 32'd1));
+    repeat (2) @(negedge ring_clk);
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    repeat (cycles - 1) @(posedge ring_clk);
+    @(negedge ring_clk);
+    dropped[0] = ring_queue(1'b1, 8'h01, 32'd2);
+    dropped[1] = ring_queue(1'b1, 8'h01, 32'd0);
+    probe = ring_queue(1'b0, 8'h00, 32'd0);
+    @(posedge ring_clk);
+    #1;
+    if (ring_low_edges != cycles) begin
+      fail($sformatf("ring reset sampled low at %0d ring_clk edges, intended %0d", ring_low_edges, cycles));
+    end
+    ring_rst_n = 1'b1;
+
+    ring_wait(probe, 60, response, answered);
+    $display("ring reset of %0d cycles: read at the third edge after the release answered %h", cycles, response);
+    if (!answered) fail("ring read in the first cycle after the ring reset got no response");
+    else if (!(response[47:45] == 3'b110 || response[47:45] == 3'b100 && response[31:0] == 32'h5141_4901)) begin
+      fail($sformatf("ring read in the first cycle after the ring reset answered %h", response));
+    end
+    foreach (dropped[i]) begin
+      if (request_state[dropped[i]] != REQUEST_DROPPED) begin
+        fail($sformatf("write %h at ring edge %0d after the release was not dropped", request_word[dropped[i]], i + 1));
+      end
+    end
+    ring_read(8'h00, value);
+    if (value != 32'h5141_4901) fail($sformatf("ID reads %h after the ring reset", value));
+    ring_read(8'h01, value);
+    if (value != 32'd1) fail($sformatf("CONTROL reads %h after the ring reset, a dropped write took effect", value));
   endtask
 
   // FP32 SUBTRACT CHECK
@@ -1250,14 +1315,17 @@ module qai_tb;
     if (stalls != 0) fail($sformatf("adjacent fragment into an idle slice stalled %0d cycles", stalls));
     if (folds != folds_seen) fail($sformatf("FOLDS %0d, bench saw %0d", folds, folds_seen));
 
-    // Disjoint fragments behind a busy slice fold
+    // Disjoint fragments behind each busy slice fold
     clear_counters();
+    slice_folds = '{default: 0};
     run_phase(1);
     ring_read(8'h06, folds);
     ring_read(8'h07, stalls);
     $display("fragments behind a busy slice: %0d folds, %0d stall cycles", folds, stalls);
     if (folds != folds_seen) fail($sformatf("FOLDS %0d, bench saw %0d", folds, folds_seen));
-    if (folds_seen == 0) fail("no fold seen behind a busy slice");
+    foreach (slice_folds[slice]) begin
+      if (slice_folds[slice] == 0) fail($sformatf("no fold seen behind busy slice %0d", slice));
+    end
 
     // Overlap, other tag and other count stall
     clear_counters();
@@ -1276,6 +1344,18 @@ module qai_tb;
     ring_read(8'h07, stalls);
     $display("clustered traffic: %0d folds, %0d stall cycles", folds, stalls);
     if (folds != folds_seen) fail($sformatf("FOLDS %0d, bench saw %0d", folds, folds_seen));
+    check_counters();
+
+    // Single-pixel overlaps and other n on waiting entries of full windows
+    clear_counters();
+    for (int phase = 4; phase < phase_count; phase++) begin
+      run_phase(phase);
+    end
+    ring_read(8'h06, folds);
+    ring_read(8'h07, stalls);
+    $display("overlaps in full windows: %0d folds, %0d stall cycles", folds, stalls);
+    if (folds != 0 || folds_seen != 0) fail($sformatf("FOLDS %0d, bench saw %0d, in overlaps that must stall", folds, folds_seen));
+    if (stalls == 0) fail("overlaps in full windows caused no stall cycle");
     check_counters();
   endtask
 
@@ -1300,6 +1380,10 @@ module qai_tb;
     ready_percent = '{60, 30, 90, 45};
     ready_hold = '{200, 400, 0, 120};
     run_phase(0);
+    run_phase(1);
+    ready_percent = '{35, 25, 40, 30};
+    ready_hold = '{0, 0, 0, 0};
+    run_phase(2);
     ready_percent = '{100, 100, 100, 100};
     ready_hold = '{0, 0, 0, 0};
     check_counters();
@@ -1352,24 +1436,7 @@ module qai_tb;
 
     // Ring reset alone in mid-access, with traffic running
     repeat (200) @(negedge clk);
-    @(negedge ring_clk);
-    id = ring_queue(1'b1, 8'h01, 32'd1);
-    repeat (2) @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    repeat (3) @(negedge ring_clk);
-    id = ring_queue(1'b0, 8'h00, 32'd0);
-    @(posedge ring_clk);
-    #1;
-    ring_rst_n = 1'b1;
-    ring_wait(id, 60, response, answered);
-    if (!answered) fail("ring read in the first cycle after the ring reset got no response");
-    else if (!(response[47:45] == 3'b110 || response[47:45] == 3'b100 && response[31:0] == 32'h5141_4901)) begin
-      fail($sformatf("ring read in the first cycle after the ring reset answered %h", response));
-    end
-    ring_read(8'h00, value);
-    if (value != 32'h5141_4901) fail($sformatf("ID reads %h after the ring reset", value));
-    ring_read(8'h01, value);
-    if (value != 32'd1) fail($sformatf("CONTROL reads %h after the ring reset", value));
+    ring_reset_in_access(6);
 
     // Ring reset with no access
     ring_rst_n = 1'b0;
@@ -1389,10 +1456,12 @@ module qai_tb;
     ring_background = 1;
     start_phase(0);
     stop_quad = quad_stop;
-    for (int width = 3; width <= 5; width++) begin
-      repeat (300 + 97 * width) @(negedge clk);
-      core_reset_and_resume(width, stop_quad, 1);
+    for (int round = 0; round < 3; round++) begin
+      repeat (300 + 97 * round) @(negedge clk);
+      core_reset_and_resume(8, stop_quad, 1);
     end
+    repeat (200) @(negedge clk);
+    ring_reset_in_access(4);
     wait_drained("traffic after the resets");
     check_counters();
   endtask
