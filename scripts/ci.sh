@@ -30,8 +30,8 @@ step() {
 step unit_tests python3 -m pytest -q model tests
 
 # FUNCTION AT BOTH LEVELS
-step slice_function signoff run signoff/qai_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
-step top_function signoff run signoff/qai_top.toml --only lock,design,bench --out build/signoff/ci_top_function
+step slice_function signoff run signoff/qai_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
+step top_function signoff run signoff/qai_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
 # SLICE THROUGH PLACEMENT
 step platform make platform-check
