@@ -14,13 +14,21 @@ export SYNTH_NETLIST_FILES ?= $(QAI_BUILD)/synth/qai_top/qai_top.v
 export SDC_FILE            ?= $(QAI_ROOT)/constraints/qai_top.flow.sdc
 
 # The slice enters as the abstract and timing model written from its placed database,
-# an early view until the slice is routed.
+# an early view until the slice is routed. The routed slice's views replace them from
+# QAI_SLICE_VIEWS, with a timing view for each corner and the slice's layout.
 QAI_SLICE_RESULTS ?= $(QAI_BUILD)/pd2/qai_slice/results/asap7/qai_slice/base
-export ADDITIONAL_LEFS = $(QAI_SLICE_RESULTS)/qai_slice.lef
-export ADDITIONAL_LIBS = $(QAI_SLICE_RESULTS)/qai_slice_typ.lib
+QAI_SLICE_LEF     ?= $(QAI_SLICE_RESULTS)/qai_slice.lef
+QAI_SLICE_LIB     ?= $(QAI_SLICE_RESULTS)/qai_slice_typ.lib
+export ADDITIONAL_LEFS = $(QAI_SLICE_LEF)
+export ADDITIONAL_LIBS = $(QAI_SLICE_LIB)
+ifneq ($(QAI_SLICE_GDS),)
+export ADDITIONAL_GDS  = $(QAI_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+else
 export GDS_ALLOW_EMPTY = fake.* qai_slice
+endif
 
-export NUM_CORES = 4
+export NUM_CORES ?= 4
 
 # FLOORPLAN
 # DIE_AREA, CORE_AREA, the slice size, spine, channel and band sizes come from flow/floorplan.py.
@@ -70,4 +78,35 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(QAI_FLOW)/qai_top/routing.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(QAI_FLOW)/qai_top/routing.tcl
+export POST_GLOBAL_ROUTE_TCL = $(QAI_FLOW)/qai_top/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(QAI_FLOW)/qai_top/post_route.tcl
+
+# CLOCK TREE
+# From the tree on, both corners are loaded, each with the slice's own view.
+ifeq ($(QAI_BOTH_CORNERS),1)
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(QAI_SLICE_VIEWS)/qai_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(QAI_SLICE_VIEWS)/qai_slice_fast.lib
+endif
+
+export LAYER_PARASITICS_FILE  = $(QAI_FLOW)/qai_top/wire_rc.tcl
+export PRE_CTS_TCL            = $(QAI_FLOW)/qai_top/trunk.tcl
+export POST_CTS_TCL           = $(QAI_FLOW)/qai_top/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export QAI_LAYOUT_SDC        ?= $(QAI_ROOT)/constraints/qai_top.flow.sdc $(QAI_ROOT)/constraints/qai_top.scan.sdc
+
+export QAI_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+export QAI_TRUNK_STEP   = 80
+
+# Register groups of the tree are padded to within the tolerance (ps) of the latest.
+export QAI_PAD_BUFFER        = BUFx4_ASAP7_75t_R
+export QAI_BALANCE_ROUNDS    = 12
+export QAI_BALANCE_TOLERANCE = 12
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 5
+
+# FINISH
+export PRE_FINAL_REPORT_TCL  = $(QAI_FLOW)/qai_top/wire_rc.tcl
+export POST_FINAL_REPORT_TCL = $(QAI_FLOW)/qai_top/report_final.tcl

@@ -9,3 +9,7 @@ foreach inst [$block getInsts] {
       -layer M7 -adjustment 1.0
   }
 }
+
+# The spine's signals that turn into the south band hug the corner of u_slice3, where
+# the platform's 0.25 left one track of overflow. M3 keeps more of its tracks.
+set_global_routing_layer_adjustment M3 0.2

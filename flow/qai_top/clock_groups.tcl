@@ -1,0 +1,113 @@
+# CLOCK GROUPS
+# The registers fall into groups: those of one tap's tree, those behind one clock gate,
+# and those of one row of slices. A group is delayed by a buffer ahead of its tap
+# driver, gate or row driver.
+proc balance_group { net } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    if { [regexp {^clk_tap_[a-z]+[0-9]*_[0-9]+$} [$net getName]] } {
+      return [list [$net getName] "[$net getName]/A" [$net getName]]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return {}
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set name [string map {\\ {}} [$inst getName]]
+      return [list $name "$name/CLK" [$inst getName]]
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+proc balance_latency { pin scene } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  return ""
+}
+
+# A slice clocks its registers later than its pin by the insertion of its timing view
+# (max_clock_tree_path of clk, by the slew at the pin).
+proc slice_insertion_table { lib_file } {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  set start [string first max_clock_tree_path $text $start]
+  if { $start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values] } {
+    utl::error FLW 775 "$lib_file gives no max_clock_tree_path for clk"
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+  if { ![regexp $pattern $text -> slews] } {
+    utl::error FLW 776 "$lib_file has no template $template"
+  }
+  return [list [split $slews ,] [split $values ,]]
+}
+
+proc slice_insertion { table slew } {
+  lassign $table slews values
+  for { set i 1 } { $i < [llength $slews] } { incr i } {
+    if { $slew <= [lindex $slews $i] || $i == [llength $slews] - 1 } {
+      set low [lindex $slews [expr { $i - 1 }]]
+      set high [lindex $slews $i]
+      set share [expr { ($slew - $low) / ($high - $low) }]
+      return [expr { [lindex $values [expr { $i - 1 }]] + $share * ([lindex $values $i] - [lindex $values [expr { $i - 1 }]]) }]
+    }
+  }
+}
+
+proc group_mean { pins scene } {
+  set table [slice_insertion_table $::env(QAI_SLICE_VIEWS)/qai_slice_$scene.lib]
+  set values {}
+  foreach pin $pins {
+    set latency [balance_latency [get_pins $pin] $scene]
+    if { [string match */clk $pin] } {
+      set latency [expr { $latency + [slice_insertion $table [get_property [get_pins $pin] slew_max]] }]
+    }
+    lappend values $latency
+  }
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+# Groups as {name {clock pins}} and where each is padded, as {name {pin instance}}.
+proc clock_groups { } {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set pad_pins [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set net [[$inst findITerm clk] getNet]
+      dict set pad_pins [$net getName] [list "[$net getName]/A" [$net getName]]
+      dict lappend groups [$net getName] "[$inst getName]/clk"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      set group [balance_group [[$inst findITerm CLK] getNet]]
+      if { $group ne {} } {
+        lassign $group name pad_pin pad_inst
+        dict set pad_pins $name [list $pad_pin $pad_inst]
+        if { ![dict exists $groups $name] || [llength [dict get $groups $name]] < 32 } {
+          dict lappend groups $name "[string map {\\ {}} [$inst getName]]/CLK"
+        }
+      }
+    }
+  }
+  return [list $groups $pad_pins]
+}
+
+# A buffer ahead of the pin, placed at its instance.
+proc pad_clock { pin inst_name name } {
+  set block [ord::get_db_block]
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+  lassign [[$block findInst $inst_name] getLocation] x y
+  insert_buffer -buffer_cell $::env(QAI_PAD_BUFFER) -load_pins [get_pins $pin] -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+    -buffer_name $name -net_name ${name}_net
+}

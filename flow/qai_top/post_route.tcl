@@ -1,0 +1,101 @@
+source $::env(QAI_FLOW)/qai_top/clock_groups.tcl
+set block [ord::get_db_block]
+
+# CLOCK GROUPS ON EXTRACTED WIRES
+# The branches to the bands are routed long on the upper layers, and once extracted
+# they come out about 30 ps faster at SS than on the global routes that the tree was
+# balanced on. The groups are measured again on the routed wires, and each early one
+# gets as many buffers as its gap at SS holds, unless it is already the latest at FF.
+# The extracted file is read for each corner, as the final report reads it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) 5_2_route_balance.spef]
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+lassign [clock_groups] groups pad_pins
+set means [dict create]
+foreach scene {slow fast} {
+  dict for {name pins} $groups {
+    dict set means $scene $name [group_mean $pins $scene]
+  }
+}
+set target [tcl::mathfunc::max {*}[dict values [dict get $means slow]]]
+set fast_target [tcl::mathfunc::max {*}[dict values [dict get $means fast]]]
+
+# The delay of one buffer is read off one that the tree step placed.
+set step ""
+foreach inst [$block getInsts] {
+  if { [string match clk_pad_* [$inst getName]] } {
+    set name [$inst getName]
+    set step [expr { [balance_latency [get_pins $name/Y] slow] - [balance_latency [get_pins $name/A] slow] }]
+    break
+  }
+}
+if { $step eq "" || $step <= 0 } {
+  utl::error FLW 777 "no balance buffer of the tree step to measure"
+}
+
+set padded 0
+set changed {}
+dict for {name mean} [dict get $means slow] {
+  set count [expr { int(($target - $mean) / $step + 0.5) }]
+  set fast_mean [dict get $means fast $name]
+  utl::info FLW 778 [format "group %s: %.1f ps at SS, %.1f ps at FF, %d buffers" $name $mean $fast_mean $count]
+  if { $count == 0 || $fast_mean >= $fast_target } {
+    continue
+  }
+  # The trunk's drivers are kept from repair, and let go for the new buffer alone.
+  lassign [dict get $pad_pins $name] pin inst_name
+  set trunk [string match clk_* $inst_name]
+  if { $trunk } {
+    unset_dont_touch [get_cells $inst_name]
+  }
+  for { set i 0 } { $i < $count } { incr i } {
+    lappend changed [[[[$block findInst $inst_name] findITerm [lindex [split $pin /] end]] getNet] getName]
+    pad_clock $pin $inst_name clk_eco_pad_$padded
+    incr padded
+  }
+  if { $trunk } {
+    set_dont_touch [get_cells $inst_name]
+  }
+}
+utl::info FLW 779 [format "%d buffers, one of %.1f ps at SS, to a target of %.1f ps" $padded $step $target]
+
+# ROUTE THE CHANGED NETS
+# Only the new buffers may move. A net that lost its load to a buffer keeps a wire to
+# the old pin, so its wiring is dropped and routed again.
+if { $padded > 0 } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![string match clk_eco_pad_* [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $changed] {
+    set net [$block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+  foreach inst [$block getInsts] {
+    if { [string match clk_eco_pad_* [$inst getName]] } {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
+
+# REPAIR ON EXTRACTED ROUTES
+# A few long port paths (the scan inputs of the west column) are still late once
+# extracted. The router's own repair step stands in a hook of its own.
+source $::env(QAI_ROUTED_REPAIR_HOOK)
