@@ -20,3 +20,16 @@ pd3-slice-route-1,detailed route (648 violations at the plane-store pins),,,,1,6
 pd3-slice-route-2,detailed route (638 violations at the plane-store pins),,,,4,638,
 pd3-slice-route-3,GDS and sign-off,0.065,0.000,0.007,4,0,5590
 pd3-slice-route-4,GDS and sign-off,0.056,0.000,0.011,0,0,5694
+pd4-top-cts-1,clock tree (hold repair at its buffer limit),-0.129,-1.221,-0.029,,,
+pd4-top-cts-3,clock tree (balance target ran away),-0.260,-4.157,-0.110,,,
+pd4-top-cts-4,clock tree,-0.124,-1.960,0.010,,,
+pd4-top-grt-4,global route (13823 crosstalk buffers),-0.119,,,1,,
+pd4-top-grt-5,global route,-0.079,,,1,,
+pd4-top-cts-8,clock tree,-0.088,-0.178,0.009,,,
+pd4-top-grt-11,global route,-0.084,,0.010,0,,
+pd4-top-route-1,GDS,-0.009,-0.009,0.009,0,0,91883
+pd4-top-route-2,GDS,-0.043,-0.043,0.007,0,0,91885
+pd4-top-route-3,GDS (M7 blocked over the slices),-0.044,-0.044,0.010,9,0,91874
+pd4-top-route-4,GDS (inset M7 blockage),-0.076,-0.135,0.009,0,0,91924
+pd4-top-route-5,GDS,-0.073,-0.107,0.011,0,0,91924
+pd4-top-route-6,GDS,-0.043,-0.043,0.012,0,0,91892

@@ -542,3 +542,171 @@ expect from placement alone.
      - -67
      - 0.096
      - slices 86,400 um2, cells 4,268 um2
+
+Top clock, grid and routing
+---------------------------
+
+The top is placed again on the routed slice's views (``qai_slice.lef`` and a Liberty file for
+each corner) and taken through its clock tree, routing and GDS by ``tools/pnr_top.mk``. The
+steps are the flow's, with the hooks in ``flow/qai_top/``.
+
+Clock trunk
+~~~~~~~~~~~
+
+The clock pin is on the west edge in the middle channel, between slice rows 1 and 2, and the
+centre of that channel on the spine lies within 2 um of halfway between the north and south bands.
+``flow/qai_top/trunk.tcl`` builds the trunk from there before the tree builder runs. It finds the
+slices, the bands and the spine from the slice instances and places BUFx16f buffers:
+
+- a root buffer at the clock pin, and one stage along the middle channel to the spine centre,
+- from the centre, a run of three stages up the spine to the north band and an equal run down to
+  the south band, each buffer about 79 um from the last,
+- a run of three stages to the middle of each slice row, for the registers of the spine and
+  channels,
+- a run of two stages to the south band for the twelve clock gates of the port FIFOs, because each
+  gate drives a tree of its own behind it,
+- one stage to each slice row, whose driver feeds the clock pins of both slices of the row.
+
+Every sink then moves to the tap of its place: band registers to their band's tap, clock gates to
+theirs, the other registers to the nearest slice row. The tree builder builds trees only below
+the six register taps, behind the twelve gates and on ``ring_clk``, with a skew bound of 20 ps and
+a slew aim of 60 ps. The gates' own tap stays a plain net of twelve pins. Repair leaves the trunk
+as it is (``set_dont_touch``).
+
+.. list-table:: Clock sinks by tap
+   :header-rows: 1
+
+   * - Tap
+     - Sinks
+     - Place
+   * - north
+     - 1,953 registers
+     - north band
+   * - south
+     - 576 registers
+     - south band
+   * - gates
+     - 12 clock gates (2,328 registers behind them)
+     - south band
+   * - rows 0 to 3
+     - 136, 248, 360 and 550 registers
+     - spine and channels
+   * - slice rows 0 to 3
+     - two slice clock pins each
+     - spine edge of the slices
+   * - ``ring_clk``
+     - 118 registers
+     - north band, west end
+
+Balance against the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice clocks its registers later than its clock pin by the insertion that its timing view gives
+(``max_clock_tree_path`` of ``clk``): 269 to 283 ps at SS and 153 to 158 ps at FF over the slews
+that the pins see. The spine registers exchange data with the slices every cycle, and the slice
+was closed with its inputs changing no earlier than its own mean clock arrival. A slice clocked
+about 100 ps after the top registers that face it, and one clocked about 120 ps before them, each
+ran hold repair into its limit of about 7,300 buffers. The slice pins therefore hang on the shortest runs, and the top's
+registers are delayed to meet the slices' registers.
+
+``flow/qai_top/balance.tcl`` does this after the tree is built, on a first global route. The
+registers fall into groups (one a tap tree, one a clock gate, one a row of slices with the
+insertion of its view added), and the latest group at SS sets the target. Each round gives every
+group that is more than 12 ps early a BUFx4 ahead of its tap driver, gate or row driver, until
+none is early (53 buffers in six rounds).
+
+Once routed, the band branches come out about 30 ps faster at SS than on their global routes,
+because they run long on M7. ``flow/qai_top/post_route.tcl`` therefore measures the groups again
+on the extracted routes, both corners, and pads each group that is early at SS by as many buffers
+as its gap holds, unless it is already the latest at FF (14 buffers), and routes the changed nets.
+
+.. list-table:: Clock at the top's registers, run ``pd4-top-route-6`` (flow's final report, extracted)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - mean insertion delay at the registers
+     - 523 ps
+     - 301 ps
+   * - skew over the registers
+     - 33.6 ps
+     - 28.0 ps
+   * - port registers (2,233), farthest from the mean
+     - 20.4 ps
+     - 10.7 ps
+   * - slice clock pins
+     - 231 to 262 ps
+     - 137 to 154 ps
+   * - ``ring_clk``: insertion, skew
+     - 220 ps, 2.5 ps
+     - 124 ps, 2.6 ps
+
+The slices' registers then lie at 513 to 543 ps at SS, within the spread of the top's own.
+
+These are the layout tool's figures. Sign-off's timer reads the same routes with less delay in
+cells (mean 378 ps at SS) and a wider spread between groups: the rows with long chains of balance
+buffers come out latest there, and it puts one register 69.5 ps from the mean, against 62.5 ps
+allowed. The balance must therefore be judged by sign-off's ``clocks`` check.
+
+The large insertion costs hold at the inputs. An input's delay counts from the arrival at a
+reference register with the early derate, and its capture register has the late one, so each of
+about 700 input ports needs up to 85 ps of hold delay at SS. Hold repair after the tree is given
+room for 40% more buffers than the default 20%, and the top ends with 10,983 hold buffers among
+40,810 cells.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the one of ``flow/qai_top/pdn.tcl`` above. The bumps of each rail stand on every
+second M9 strap of that rail, every 50 um up the die, with the VSS columns between the VDD columns
+and half a pitch higher. That gives 60 VDD and 63 VSS bumps, about 43 to 50 um apart within a rail.
+``flow/qai_top/bumps.tcl`` writes them as sign-off's power sources, three points on the strap under
+each 16 um pad, and estimates the static drop from them at SS with a flat 20% toggle rate and
+each slice at its own sign-off power (28.9 mW).
+
+.. list-table:: Static IR drop estimate, run ``pd4-top-route-6``
+   :header-rows: 1
+
+   * - Rail
+     - Power
+     - Worst drop
+     - Share of 630 mV
+   * - VDD
+     - 243 mW (slices 231 mW)
+     - 8.2 mV
+     - 1.29%
+   * - VSS
+     - 243 mW
+     - 6.1 mV
+     - 0.97%
+
+Both lie inside the top's share of 2.0%. Sign-off's ``ir`` check at the workload's activity is the
+measure that counts.
+
+Routing
+~~~~~~~
+
+The top routes on M2 to M7. Over the slices the global router gets no M7 capacity, and M3 keeps
+0.8 of its tracks (the platform's 0.25 adjustment left one track of overflow where the spine's
+signals turn into the south band at the corner of ``u_slice3``). The incremental routes after
+repair left that track again, so a full global route with congestion rounds follows the repair
+and writes the guides that the detailed router reads. The kit has no antenna rules.
+
+.. list-table:: Routing, run ``pd4-top-route-6``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - global route overflow
+     - 0
+   * - router violations
+     - 0
+   * - signal wire
+     - 863,561 um on M2 to M7, 364,233 vias
+   * - cells (without taps and fillers), area
+     - 40,810, 5,252 um2; 70% of the core with the slices
+
+One net of a repair buffer chain (``net25778``, from the channel between rows 2 and 3 to the south
+band) still crosses ``u_slice3`` on M7. An M7 blockage over the slices removed it, but left two to
+nine tracks of global route overflow at the same corner.
