@@ -38,6 +38,7 @@ $(BUILD)/model/%.pass: model/%.m
 # SYNTHESIS, LAYOUT, EQUIVALENCE AND OWN SIMULATIONS
 include tools/synth.mk
 include tools/pnr.mk
+include tools/pnr_top.mk
 include tools/eqcheck.mk
 include tools/checks.mk
 
@@ -45,3 +46,10 @@ include tools/checks.mk
 .PHONY: test
 test:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command at each level, then the project's own
+# checks. It runs outside CI. Each step runs even when an earlier one fails, and the summary counts them.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

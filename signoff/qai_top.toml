@@ -1,20 +1,27 @@
-include = "signoff/qai_top.limits.toml"
+include = ["signoff/qai_top.limits.toml", "signoff/qai_top.power.toml"]
 design = "designs/qai_top.json"
 
 [files]
 synth = "build/synth/qai_top/qai_top.v"
+def = "build/pd4/qai_top/results/asap7/qai_top/base/6_final.def"
+gds = "build/pd4/qai_top/results/asap7/qai_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The platform's LEF draws its M4 supply bars 24 nm from the signal pins; the layout reads a
+# run-time copy with the bars pulled back, as flow/macro_lef.py writes it.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/pd3/macros/fakeregfile_128x64.lef"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
-# The slice's views come from its own layout; until then the early run takes its RTL ports.
 [[macro]]
 name = "qai_slice"
+lef = "build/pd3/qai_slice/views/qai_slice.lef"
+gds = "build/pd3/qai_slice/views/qai_slice.gds"
+lib = { slow = "build/pd3/qai_slice/views/qai_slice_slow.lib", typical = "build/pd3/qai_slice/views/qai_slice_typ.lib", fast = "build/pd3/qai_slice/views/qai_slice_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -29,3 +36,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously at its pin and enters its own domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are scan flip-flops in the chains, so the reset pins reach no chain of their own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.access_req*", "u_regs.access_ack*", "u_regs.core_ready*"]
+reason = "the four-phase request and acknowledge, and the core-ready flag, each enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_write*", "u_ring.access_addr*", "u_ring.access_wdata*", "u_regs.access_rdata*", "u_regs.access_error*"]
+reason = "request and response words are held stable from before the request (or acknowledge) rises until after it falls, and are read only once the synchronized handshake has arrived"
