@@ -41,6 +41,7 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/eqcheck.mk
 include tools/checks.mk
+include scripts/targets.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: test

@@ -165,3 +165,5 @@ are on the left edge on M4, and their inputs need hold buffers at every corner.
 .. include:: plan/floorplan.rst
 
 .. include:: plan/checks.rst
+
+.. include:: plan/targets.rst

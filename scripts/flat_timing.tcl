@@ -1,0 +1,274 @@
+# SETTINGS
+proc setting { name {default ""} } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  if { $default eq "" } {
+    error "flat_timing: $name is not set"
+  }
+  return $default
+}
+
+proc step { text } {
+  puts "flat_timing: [clock format [clock seconds] -format %T] $text"
+}
+
+proc need_file { path } {
+  if { ![file isfile $path] || [file size $path] == 0 } {
+    error "flat_timing: missing or empty file $path"
+  }
+  return $path
+}
+
+set corner [setting TARGETS_CORNER]
+set mode [setting TARGETS_MODE]
+set check [dict get {SS max FF min} $corner]
+set report_file [setting TARGETS_REPORT]
+set max_unannotated [setting TARGETS_MAX_UNANNOTATED 10]
+set slice_master [setting TARGETS_SLICE_MASTER qai_slice]
+set top_spef [setting TARGETS_TOP_SPEF]
+
+set report [open $report_file w]
+fconfigure $report -buffering line
+puts $report "flat timing [setting TARGETS_TOP qai_top] corner $corner mode $mode check $check"
+
+# LIBERTY
+step "liberty"
+# RVT and LVT only, the groups that the platform loads at each corner.
+set lib_dir [setting TARGETS_LIB_DIR]
+puts $report "\[liberty\]"
+foreach vt {RVT LVT} {
+  foreach group {AO_*_nldm_211120.lib.gz INVBUF_*_nldm_220122.lib.gz OA_*_nldm_211120.lib.gz
+                 SIMPLE_*_nldm_211120.lib.gz SEQ_*_nldm_220123.lib} {
+    set name asap7sc7p5t_[string map [list * ${vt}_$corner] $group]
+    read_liberty [need_file [file join $lib_dir $name]]
+    puts $report $name
+  }
+}
+
+# The register files have a typical view only, so they get 10% instead of 5%.
+set regfile_libs [setting TARGETS_REGFILE_LIBS]
+foreach lib $regfile_libs {
+  read_liberty [need_file $lib]
+  puts $report "[file tail $lib] typical"
+}
+
+# NETLISTS
+step "netlists"
+# The slice goes in as its netlist. Its own Liberty is never read, so a slice
+# instance can only link to the module.
+set top_netlist [need_file [setting TARGETS_TOP_NETLIST]]
+set slice_netlist [need_file [setting TARGETS_SLICE_NETLIST]]
+read_verilog $slice_netlist
+read_verilog $top_netlist
+link_design [setting TARGETS_TOP qai_top]
+puts $report "\[netlists\]"
+puts $report "top $top_netlist"
+puts $report "slice $slice_netlist"
+
+# LINK CHECK
+step "link check"
+# Taps and fillers have no timing view and stay black boxes.
+set physical [setting TARGETS_PHYSICAL_CELLS "TAPCELL_* FILLER*"]
+set slices {}
+set unlinked {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  if { [get_property $cell ref_name] eq $slice_master } {
+    if { ![get_property $cell is_hierarchical] } {
+      lappend unlinked $name
+    }
+    lappend slices $name
+  } elseif { ![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq "" } {
+    set master [get_property $cell ref_name]
+    set known 0
+    foreach pattern $physical {
+      set known [expr { $known || [string match $pattern $master] }]
+    }
+    if { !$known } {
+      lappend unlinked "$name ($master)"
+    }
+  }
+}
+set slices [lsort -dictionary $slices]
+set slice_count [setting TARGETS_SLICE_COUNT 8]
+puts $report "slice instances [llength $slices]: $slices"
+puts $report "unlinked instances [llength $unlinked]"
+if { $unlinked ne {} } {
+  error "flat_timing: unlinked instances: [lrange $unlinked 0 9]"
+}
+if { [llength $slices] != $slice_count } {
+  error "flat_timing: [llength $slices] instances of $slice_master, expected $slice_count"
+}
+
+# PARASITICS
+step "parasitics"
+# The constraints set port loads, and a load set after the parasitics is timed wrongly
+# until they are read again, so the top's file is read once more after the SDC.
+puts $report "\[parasitics\]"
+set slice_spef [need_file [setting TARGETS_SLICE_SPEF]]
+foreach instance $slices {
+  read_spef -path $instance $slice_spef
+  puts $report "$instance $slice_spef"
+}
+if { $top_spef ne "none" } {
+  read_spef [need_file $top_spef]
+  puts $report "top $top_spef"
+} else {
+  puts $report "top none"
+}
+
+# CONSTRAINTS
+step "constraints"
+set ::clock_tree_built 1
+set sdc_file [need_file [file join [setting TARGETS_SDC_DIR] [setting TARGETS_TOP qai_top].$mode.sdc]]
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+if { $top_spef ne "none" } {
+  read_spef $top_spef
+}
+puts $report "\[constraints\]"
+puts $report "sdc $sdc_file"
+puts $report "clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"
+
+foreach lib_cell [get_lib_cells */fakeregfile_*] {
+  set_timing_derate -early 0.90 -cell_delay $lib_cell
+  set_timing_derate -late 1.10 -cell_delay $lib_cell
+}
+
+# ANNOTATION
+step "annotation"
+with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+if { ![info exists unannotated] || ![info exists partial] } {
+  error "flat_timing: no annotation summary"
+}
+set inside 0
+foreach instance $slices {
+  foreach line [split $annotation "\n"] {
+    if { [string match "*$instance/*" $line] } {
+      incr inside
+    }
+  }
+}
+puts $report "\[annotation\]"
+puts $report "unannotated drivers $unannotated"
+puts $report "partially unannotated drivers $partial"
+puts $report "unannotated inside slices $inside"
+puts $report "limit $max_unannotated"
+
+# WORST PATHS
+step "paths"
+set path_count [setting TARGETS_PATH_COUNT 10]
+puts $report "\[paths\]"
+foreach path_end [find_timing_paths -path_delay $check -group_path_count $path_count -sort_by_slack] {
+  puts $report [format "%10.1f  %s  %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
+# SUMMARY
+with_output_to_variable worst [list report_worst_slack -$check -digits 1]
+with_output_to_variable total [list report_tns -$check -digits 1]
+puts $report "\[summary\]"
+puts $report "wns [lindex $worst end]"
+puts $report "tns [lindex $total end]"
+
+# CLOCK ARRIVAL AT PORT REGISTERS
+step "clock arrival"
+# Middle of the early and late rising arrival at a register's clock pin.
+proc arrival { pin } {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  return ""
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+# A clock gate whose enable or SE is held at 1 passes no rising edge in this timer, so
+# in shift mode the registers behind the gates are left untimed. Every flop of the
+# design is rising-edge, so a register without a rising arrival fails the session.
+set top_arrivals {}
+set top_registers 0
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+  if { ![string match u_slice* [get_full_name $pin]] } {
+    incr top_registers
+    set value [arrival $pin]
+    if { $value ne "" } {
+      lappend top_arrivals $value
+    }
+  }
+}
+set unclocked [expr { $top_registers - [llength $top_arrivals] }]
+if { $top_arrivals eq {} } {
+  error "flat_timing: no clock arrival at the top's registers"
+}
+set top_mean [mean $top_arrivals]
+puts $report "\[clock\]"
+puts $report [format "top registers %d mean %.1f" [llength $top_arrivals] $top_mean]
+puts $report "top registers without a rising clock arrival $unclocked"
+
+# Port registers of a slice: those that its data pins reach through logic alone.
+# Clock gates end such paths too, at their enable, but are no registers.
+proc is_flop { cell } {
+  return [regexp {^(DFF|SDF)} [get_property $cell ref_name]]
+}
+
+foreach instance $slices {
+  set inputs {}
+  foreach pin [get_pins $instance/* -filter "direction == input"] {
+    if { ![regexp {/(clk|scan_en)$} [get_full_name $pin]] } {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins $instance/* -filter "direction == output"]
+  set clock_pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if { [string match $instance/* [get_full_name $cell]] && [is_flop $cell] } {
+      dict set clock_pins [get_full_name $cell]/CLK 1
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    set name [get_full_name $pin]
+    if { [string match $instance/*/CLK $name] && [is_flop [get_cells -of_objects $pin]] } {
+      dict set clock_pins $name 1
+    }
+  }
+  set values {}
+  foreach name [dict keys $clock_pins] {
+    set value [arrival [get_pins $name]]
+    if { $value ne "" } {
+      lappend values $value
+    }
+  }
+  if { $values eq {} } {
+    error "flat_timing: no port registers found in $instance"
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts $report [format "%s port registers %d min %.1f max %.1f mean %.1f farthest from the top mean %.1f" \
+    $instance [llength $values] $low $high [mean $values] \
+    [tcl::mathfunc::max [expr { abs($low - $top_mean) }] [expr { abs($high - $top_mean) }]]]
+}
+
+# VERDICT
+set problems {}
+if { $unclocked > 0 } {
+  lappend problems "$unclocked top registers without a rising clock arrival"
+}
+if { $unannotated + $partial > $max_unannotated } {
+  lappend problems "[expr { $unannotated + $partial }] unannotated drivers, at most $max_unannotated"
+}
+puts $report "\[end\]"
+foreach problem $problems {
+  puts $report "problem $problem"
+}
+close $report
+if { $problems ne {} } {
+  error "flat_timing: [join $problems {, }]"
+}

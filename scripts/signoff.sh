@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Release build: both levels to GDS, the sign-off command at each level, and the project's own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/release
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/${name}.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), see $logs/${name}.log"
+    tail -n 15 "$logs/${name}.log" | sed 's/^/      /'
+  fi
+}
+
+# SLICE
+step slice_views make views-slice
+step slice_signoff signoff run signoff/qai_slice.toml --out build/signoff/qai_slice
+
+# TOP
+step top_gds make gds-top
+step top_signoff signoff run signoff/qai_top.toml --out build/signoff/qai_top
+
+# OWN CHECKS
+step scan_shift_slice make scan-sim-slice
+step scan_shift_top make scan-sim-top
+step reset_simulation make reset-sim
+step flat_timing make flat-timing
+step targets make check-targets
+
+echo "signoff: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "signoff: failed steps: ${failures[*]}"
+  exit 1
+fi

@@ -1,0 +1,61 @@
+# FLAT TIMING AND TARGETS
+TARGETS_ROOT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TARGETS_BUILD  ?= $(TARGETS_ROOT)/build/targets
+TARGETS_PYTHON ?= python3
+TARGETS_STA    ?= sta
+TARGETS_THREADS ?= 2
+
+# Inputs of the flat sessions
+TARGETS_LIB_DIR       ?= $(TARGETS_ROOT)/build/platform/asap7_noslvt/lib/NLDM
+TARGETS_REGFILE_LIBS  ?= $(TARGETS_LIB_DIR)/fakeregfile_64x64.lib $(TARGETS_LIB_DIR)/fakeregfile_128x64.lib
+TARGETS_SLICE_VIEWS   ?= $(TARGETS_ROOT)/build/pd3/qai_slice/views
+TARGETS_SLICE_NETLIST ?= $(TARGETS_SLICE_VIEWS)/qai_slice.v
+TARGETS_SLICE_SPEF_SS ?= $(TARGETS_SLICE_VIEWS)/qai_slice_slow.spef
+TARGETS_SLICE_SPEF_FF ?= $(TARGETS_SLICE_VIEWS)/qai_slice_fast.spef
+TARGETS_TOP_WORK      ?= $(TARGETS_ROOT)/build/pd4/qai_top
+TARGETS_TOP_RESULTS   ?= $(TARGETS_TOP_WORK)/results/asap7/qai_top/base
+TARGETS_TOP_NETLIST   ?= $(TARGETS_TOP_RESULTS)/6_final.v
+TARGETS_TOP_SPEF_SS   ?= $(TARGETS_TOP_RESULTS)/6_final.spef
+TARGETS_TOP_SPEF_FF   ?= $(TARGETS_TOP_RESULTS)/6_final.spef
+TARGETS_MAX_UNANNOTATED ?= 10
+
+TARGETS_FLAT_DIR   = $(TARGETS_BUILD)/flat
+TARGETS_FLAT_RUNS  = SS_func SS_shift FF_func FF_shift
+TARGETS_FLAT_FILES = $(addprefix $(TARGETS_FLAT_DIR)/,$(addsuffix .rpt,$(TARGETS_FLAT_RUNS)))
+
+.PHONY: flat-timing check-targets
+
+# One corner a session, so that no view mixes the slow and fast clock arrivals. The
+# sessions are phony and run again on each call, since their inputs come from other builds.
+flat-timing: $(addprefix flat-timing-,$(TARGETS_FLAT_RUNS))
+
+flat-timing-%:
+	mkdir -p $(TARGETS_FLAT_DIR)
+	TARGETS_LIB_DIR=$(TARGETS_LIB_DIR) TARGETS_REGFILE_LIBS="$(TARGETS_REGFILE_LIBS)" \
+	TARGETS_TOP_NETLIST=$(TARGETS_TOP_NETLIST) TARGETS_SLICE_NETLIST=$(TARGETS_SLICE_NETLIST) \
+	TARGETS_TOP_SPEF=$(TARGETS_TOP_SPEF_$(word 1,$(subst _, ,$*))) \
+	TARGETS_SLICE_SPEF=$(TARGETS_SLICE_SPEF_$(word 1,$(subst _, ,$*))) \
+	TARGETS_SDC_DIR=$(TARGETS_ROOT)/constraints TARGETS_MAX_UNANNOTATED=$(TARGETS_MAX_UNANNOTATED) \
+	$(TARGETS_PYTHON) $(TARGETS_ROOT)/scripts/flat_timing.py --corner $(word 1,$(subst _, ,$*)) \
+	  --mode $(word 2,$(subst _, ,$*)) --sta $(TARGETS_STA) --threads $(TARGETS_THREADS) --report $(TARGETS_FLAT_DIR)/$*.rpt
+
+# Inputs of the target check
+TARGETS_SLICE_WORK      ?= $(TARGETS_ROOT)/build/pd2/qai_slice
+TARGETS_SLICE_FLOORPLAN ?= $(TARGETS_SLICE_WORK)/floorplan.rpt
+TARGETS_TOP_LAYOUT      ?= $(TARGETS_ROOT)/build/pd2/qai_top/place.rpt
+TARGETS_TOP_FLOORPLAN_MK ?= $(TARGETS_ROOT)/build/pd2/qai_top/floorplan.mk
+TARGETS_SLICE_CLOCK     ?= $(TARGETS_ROOT)/build/pd3/qai_slice/reports/asap7/qai_slice/base/6_final_clock.rpt
+TARGETS_TOP_CLOCK       ?= $(TARGETS_TOP_WORK)/reports/asap7/qai_top/base/6_final_clock.rpt
+TARGETS_SLICE_SIGNOFF   ?= $(TARGETS_ROOT)/build/pd3/so_full/report.json
+TARGETS_TOP_SIGNOFF     ?= $(TARGETS_ROOT)/build/signoff/qai_top/report.json
+
+check-targets:
+	$(TARGETS_PYTHON) $(TARGETS_ROOT)/scripts/check_targets.py \
+	  --slice-netlist $(TARGETS_SLICE_NETLIST) --top-netlist $(TARGETS_TOP_NETLIST) \
+	  --slice-config $(TARGETS_ROOT)/flow/qai_slice/config.mk --slice-floorplan-mk $(TARGETS_SLICE_WORK)/floorplan.mk \
+	  --slice-limits $(TARGETS_ROOT)/signoff/qai_slice.limits.toml --slice-floorplan $(TARGETS_SLICE_FLOORPLAN) \
+	  --top-config $(TARGETS_ROOT)/flow/qai_top/config.mk --top-floorplan-mk $(TARGETS_TOP_FLOORPLAN_MK) \
+	  --top-limits $(TARGETS_ROOT)/signoff/qai_top.limits.toml --top-layout $(TARGETS_TOP_LAYOUT) \
+	  --slice-signoff $(TARGETS_SLICE_SIGNOFF) --top-signoff $(TARGETS_TOP_SIGNOFF) \
+	  --slice-clock $(TARGETS_SLICE_CLOCK) --top-clock $(TARGETS_TOP_CLOCK) \
+	  --flat $(TARGETS_FLAT_FILES)

@@ -1,0 +1,1 @@
+export CORE_AREA = 0 0 10 10

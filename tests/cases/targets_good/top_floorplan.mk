@@ -1,0 +1,1 @@
+export DIE_AREA = 0 0 120 230
