@@ -123,3 +123,46 @@ names the test or run that covers it. Results are those of the runs named in the
        (overlap is tested against every matching entry), and found no fault there.
      - Bench runs ``test=slot_reuse`` and ``test=sender_ahead``. A directed case of a fold that changes
        the lowest covered pixel's slot while a record of the other slot waits is not yet in the bench.
+
+Results
+-------
+
+The runs below are those of the sign-off command's bench check at both levels (twelve runs, every one
+passing) and of the project's own checks, on the RTL frozen in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Run
+     - Result
+   * - R1
+     - ``test=workload``, ``test=sustain_n7``
+     - 2,000 and 2,000 beats per kcycle, pass
+   * - R2
+     - ``test=one_slice``
+     - pass, no watchdog stop
+   * - R3, R4, R5
+     - ``test=resets``
+     - pass, every beat after each reset equal to the model
+   * - R6
+     - ``make reset-sim`` (four-state, slice and top, three reset points each)
+     - pass, window, FIFO and pipeline state cleared
+   * - R7
+     - ``test=folds`` and the merge-window model
+     - pass, folds into an idle slice with no stall; model without error
+   * - R8
+     - ``test=sustain_n0``
+     - 1,000 beats per kcycle, pass
+   * - R9
+     - synthesis by unit
+     - top 16,733 cells against 12,500, merge window 6,408 against 4,500 (above the estimates)
+   * - R10
+     - ``test=sender_ahead`` and the slot-and-link model
+     - 2,000 beats per kcycle, pass; model without error
+   * - R11, R12
+     - ``test=short_reset``, ``test=resets``
+     - pass at the minimum widths
+   * - R13
+     - ``test=slot_reuse``
+     - pass
