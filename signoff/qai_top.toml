@@ -3,7 +3,7 @@ design = "designs/qai_top.json"
 
 [files]
 synth = "build/synth/qai_top/qai_top.v"
-def = "build/pd4/qai_top/results/asap7/qai_top/base/6_final.def"
+def = "build/pd4/qai_top/results/asap7/qai_top/base/6_eco.def"
 gds = "build/pd4/qai_top/results/asap7/qai_top/base/6_final.gds"
 
 [[macro]]
