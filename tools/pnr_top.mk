@@ -71,6 +71,14 @@ gds-top: route-top
 	$(call pnr_stale,$(PNR_TOP_ROUTE_LOGS)/6_report.log,$(PNR_TOP_FINISH_SCRIPTS) $(PNR_TOP_ROUTE_RESULTS)/5_2_route.odb)
 	$(PNR_TOP_ROUTE_STAGE) finish
 
+# NAME ECO
+# A scripted stage on the routed database: instances that share a net's name are renamed, and
+# sign-off reads the DEF and netlist written here. The GDS is unchanged, since it holds no names.
+.PHONY: eco-top
+eco-top: gds-top
+	$(PNR_TOP_ROUTE_STAGE) run RUN_SCRIPT=$(PNR_FLOW)/qai_top/eco_names.tcl RUN_LOG_NAME_STEM=eco_names
+	test -s $(PNR_TOP_ROUTE_RESULTS)/6_eco.def
+
 # BUMPS AND STATIC IR DROP
 # Writes the bump sources for sign-off and estimates the drop from them. Each slice
 # draws its own sign-off power (run pd3-slice-route-4, at the workload's activity).
