@@ -84,8 +84,8 @@ phase has a drain time-out.
 Runs
 ----
 
-The bench has twelve runs, listed in the design description, which together take 13.5 s in the
-sign-off simulator (``test=folds`` is the longest at 5.0 s). Every run first checks the bench's
+The bench has twelve runs, listed in the design description, which together take 14.0 s in the
+sign-off simulator (``test=folds`` is the longest at 5.7 s). Every run first checks the bench's
 subtraction against the model. The figures are beats per thousand ``clk`` cycles over all four ports,
 measured between 10% and 90% of the run's beats.
 
@@ -123,11 +123,12 @@ measured between 10% and 90% of the run's beats.
      - adjacent fragments into an idle slice after the first has issued, disjoint fragments behind
        each busy slice (three fragments into one quad, a helper slot taken from a later fragment),
        overlap, other tag and other n, clustered draws, then sixteen fills of every merge window with
-       single-pixel overlaps on waiting entries and twelve with disjoint fragments of another n. FOLDS
-       and STALLS are read over the ring.
+       single-pixel overlaps on waiting entries and twelve with disjoint fragments of another n, then
+       two fills of entries 0 to 3 with a disjoint fragment on each reallocated entry. FOLDS and STALLS
+       are read over the ring.
      - R7
      - pass. Idle slice 0 stall cycles, 48 folds (every slice folds), 602 and 388 stall cycles, no
-       fold in the full windows
+       fold in the full windows, 0 stall cycles on the reallocated entries
    * - ``test=one_slice``
      - all quads in the tiles of ``u_slice0``, then of ``u_slice5``
      - R2
@@ -139,7 +140,9 @@ measured between 10% and 90% of the run's beats.
    * - ``test=backpressure``
      - random ``attrK_ready`` (30% to 90%) with holds of 120 to 400 cycles, n of 0 to 7, special
        operands, zero coverage, folds and stalls, then eight sets of special planes in every slice, then
-       quads of n = 7 that reach each slice a few cycles apart with ``attrK_ready`` at 25% to 40%
+       quads of n = 7 that reach each slice a few cycles apart with ``attrK_ready`` at 25% to 40%, and
+       four planes in every slice whose sum at pixel 0 is an exact tie that a false jam bit of the A
+       term would break
      - R1
      - pass
    * - ``test=resets``
@@ -283,14 +286,46 @@ These survive:
      - The row has no reset and is loaded together with its valid flag, which is reset, so no output
        changes.
 
-The mutant check of ``qai_slice``, which draws from ``u_slice0`` under the same twelve runs, catches
-24 of 30 over all modules (bar 26) and 18 of 20 in control logic, and stays open. Bit 0 of the n of
-merge-window entry 15 stuck at 0 is caught by the fills with another n. Of the eight survivors, a
-full-window flag and the stale coverage of a reallocated entry only add stalls, which are legal,
-four clock-gate enables and resets only load registers whose values are not used, and the retirement
-count is the one above. Bit 0 of the trailing-zero count of A in the plane evaluation matters only
-when the lowest set bit of the A term lands exactly at its alignment shift, and no run sends that
-case yet.
+The mutant check of ``qai_slice`` draws from ``u_slice0`` under the same twelve runs. Its first runs
+caught 24 of 30 over all modules (bar 26), and two of the survivors were answered with new tests:
+
+- Bit 2 of the coverage of merge-window entry 3 kept from the entry's previous allocation (mutant 21)
+  gives a false overlap, which only adds stalls. ``test=folds`` now fills entries 0 to 3 of every
+  window twice with the ports held. In the second fill entry e leaves pixel (e + 3) mod 4 free and then
+  gets a fragment of the same tag and n there, which must fold or allocate, so STALLS must stay at 0.
+- Bit 0 of the trailing-zero count of A stuck at 0 (mutant 22, at bit 9 of the count chain, so only
+  for significands with 11 or more trailing zeros) sets a false jam bit when the lowest set bit of the
+  A term lands one place above the jam bit. ``test=backpressure`` now sends planes at x = 0 whose
+  pixel 0 sum is an exact tie on that place, because B cancels C down to 2\ :sup:`25` or 2\ :sup:`26`
+  window units. Every slice gets four, with either sign of A and with 1 to 9 and 11 to 21 trailing
+  zeros. The planes were checked against a scratch copy of the model's evaluation with the count
+  changed, which gives another pixel 0 value for all 32 planes (16 with the change only from bit 9).
+
+The rerun of the slice's mutant check catches both, with these lines::
+
+    BENCH FAIL: cycle 49719: disjoint fragments on reallocated entries stalled 316 cycles
+    BENCH FAIL: cycle 17111: quad (0, 7429) pixel 0 attribute 1: 33000e8b, expected 33000e8a
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``qai_slice`` mutants
+     - Bar
+     - Before
+     - After
+   * - all modules
+     - 26 of 30
+     - 24 of 30
+     - 26 of 30
+   * - control logic
+     - 14 of 20
+     - 18 of 20
+     - 18 of 20
+
+Bit 0 of the n of merge-window entry 15 stuck at 0 is caught by the fills with another n. Of the six
+remaining survivors, a full-window flag only adds stalls, which are legal, four clock-gate enables and
+resets only load registers whose values are not used, and the retirement count is the one above. The
+coverage figures and the mutant check of ``qai_top`` above were not rerun with these two tests.
 
 Check of the checker
 --------------------
@@ -328,8 +363,8 @@ Not covered
   function only.
 - The response latency of the ring node (five edges at the earliest) is printed nowhere and not
   asserted.
-- Merge-window entries 0 to 3 get no single-pixel overlap and no fragment of another n. The first
-  quads of a fill issue at once, and a missed stall behind a quad in flight only gives a second
-  burst, which is legal. The tag of an entry is tested only by the other-tag pairs and the clustered
-  traffic.
+- Merge-window entries 0 to 3 get no single-pixel overlap and no fragment of another n, only the
+  disjoint fragments after reallocation. The first quads of a fill issue at once, and a missed stall
+  behind a quad in flight only gives a second burst, which is legal. The tag of an entry is tested
+  only by the other-tag pairs and the clustered traffic.
 - Gate-level runs are left to the sign-off command.

@@ -318,7 +318,33 @@ def folds(seed):
     case.end_phase()
 
     window_overlaps(case, rnd)
+    reused_entries(case, rnd)
     return case
+
+
+def reused_entries(case, rnd):
+    """Refill entries 0 to 3 of every window, then send one disjoint fragment onto each.
+
+    The first fill leaves every coverage bit of those entries set. In the second, entry e covers every pixel but
+    (e + 3) % 4 and then gets a fragment on that pixel, which must fold or allocate and never stall.
+    """
+    tag = rnd.getrandbits(15)
+    centre = (1000, 7000)
+    for fill in range(2):
+        cells = [[free_position(case, (0, 3072, 1024, 1024), target) for _ in range(4)] for target in range(8)]
+        first = case.triangle(3, tag, centre)
+        second = case.triangle(3, tag, centre)
+        for entry in range(4):
+            for target in range(8):
+                free_pixel = 1 << ((entry + 3) % 4)
+                coverage = 0xF if fill == 0 else 0xF ^ free_pixel
+                last = entry == 3 and target == 7
+                case.quad(first, *cells[target][entry], coverage, barrier=(entry == 0 and target == 0), hold=last)
+        if fill == 1:
+            for entry in range(4):
+                for target in range(8):
+                    case.quad(second, *cells[target][entry], 1 << ((entry + 3) % 4))
+        case.end_phase()
 
 
 def window_overlaps(case, rnd):
@@ -405,6 +431,41 @@ def special_planes(case, rnd):
             case.quad(triangle, x, y, 0xF)
 
 
+def jam_ties(case, rnd):
+    """Planes whose pixel 0 sum is an exact tie that only the jam bit of the A term can break.
+
+    The quad sits at x = 0, so pixel 0 has X = 1. A has t trailing zeros (t odd, 1 to 21) and is placed 35 + t
+    binades below C, so its lowest set bit lands one place above the jam bit. B cancels C down to 2^25 or 2^26
+    window units, which puts the guard bit on that same place, and bit 1 of A's odd part is 0, so a false jam
+    bit always changes the rounded result.
+    """
+    for target in range(8):
+        for sign_a in (0, 1):
+            for zeros in (rnd.randrange(1, 10, 2), rnd.randrange(11, 22, 2)):
+                while True:
+                    y = rnd.randrange(4096, SCREEN_QUADS)
+                    if (0, y) not in case.used_positions and qai_model.steer_slice(0, y, 1) == target:
+                        break
+                case.used_positions.add((0, y))
+                centre_y = 4 * y + 1
+                residue = 16 if sign_a else 8
+                base = (-residue * pow(centre_y, -1, 1 << 15)) % (1 << 15)
+                while True:
+                    sig_b = base + (rnd.randrange(1 << 9) << 15)
+                    sig_c = (sig_b * centre_y + residue) >> 15
+                    if (1 << 23) <= sig_b < (1 << 24) and (1 << 23) <= sig_c < (1 << 24):
+                        break
+                exp_c = rnd.randrange(120, 140)
+                odd = (1 << (23 - zeros)) | (rnd.getrandbits(21 - zeros) << 2) | 1
+                sig_a = odd << zeros
+                a = (sign_a << 31) | ((exp_c - 35 - zeros) << 23) | (sig_a & 0x7FFFFF)
+                b = (1 << 31) | ((exp_c - 14) << 23) | (sig_b & 0x7FFFFF)
+                c = (exp_c << 23) | (sig_c & 0x7FFFFF)
+                planes = [(0, 0, fp32(1.0), PERSPECTIVE), (a, b, c, LINEAR)]
+                triangle = case.triangle(1, rnd.getrandbits(15), (0, 0), planes=planes)
+                case.quad(triangle, 0, y, 0xF)
+
+
 def clustered(case, triangles, area, rnd, special_rate=0.0, zero_rate=0.0, resume_rate=0.0):
     draw_left = 0
     count = 1
@@ -478,6 +539,7 @@ def mixed(seed, triangles):
     special_planes(case, rnd)
     case.end_phase()
     staggered(case, rnd)
+    jam_ties(case, rnd)
     case.end_phase()
     return case
 

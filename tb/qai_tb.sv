@@ -1348,7 +1348,7 @@ module qai_tb;
 
     // Single-pixel overlaps and other n on waiting entries of full windows
     clear_counters();
-    for (int phase = 4; phase < phase_count; phase++) begin
+    for (int phase = 4; phase < phase_count - 2; phase++) begin
       run_phase(phase);
     end
     ring_read(8'h06, folds);
@@ -1356,6 +1356,17 @@ module qai_tb;
     $display("overlaps in full windows: %0d folds, %0d stall cycles", folds, stalls);
     if (folds != 0 || folds_seen != 0) fail($sformatf("FOLDS %0d, bench saw %0d, in overlaps that must stall", folds, folds_seen));
     if (stalls == 0) fail("overlaps in full windows caused no stall cycle");
+    check_counters();
+
+    // Disjoint fragments on reallocated entries 0 to 3
+    run_phase(phase_count - 2);
+    clear_counters();
+    run_phase(phase_count - 1);
+    ring_read(8'h06, folds);
+    ring_read(8'h07, stalls);
+    $display("fragments on reallocated entries: %0d folds, %0d stall cycles", folds, stalls);
+    if (stalls != 0) fail($sformatf("disjoint fragments on reallocated entries stalled %0d cycles", stalls));
+    if (folds != folds_seen) fail($sformatf("FOLDS %0d, bench saw %0d", folds, folds_seen));
     check_counters();
   endtask
 
