@@ -71,8 +71,10 @@ top_budget input $other_ps {scan_en rst_n}
 
 # CORE RESET
 # rst_n is asserted asynchronously and feeds only the reset synchronizer, which gives it
-# two cycles to settle. The bound is the port budget plus 625 ps on the die.
-set reset_bound [expr {$other_ps + 625}]
+# two cycles to settle. The bound is the port budget plus 625 ps on the die, counted from the
+# mean clock arrival like the budget itself, because -ignore_clock_latency drops the capture
+# latency but not the latency of the budget's reference pin.
+set reset_bound [expr {$other_ps + 625 + [mean_clock_arrival clk]}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

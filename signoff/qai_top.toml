@@ -45,12 +45,6 @@ modes = ["func"]
 reason = "each reset is asserted asynchronously at its pin and enters its own domain through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are scan flip-flops in the chains, so the reset pins reach no chain of their own"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.access_req*", "u_regs.access_ack*", "u_regs.core_ready*"]
 reason = "the four-phase request and acknowledge, and the core-ready flag, each enter the other domain through a two-flop synchronizer"
