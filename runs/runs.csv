@@ -33,3 +33,4 @@ pd4-top-route-3,GDS (M7 blocked over the slices),-0.044,-0.044,0.010,9,0,91874
 pd4-top-route-4,GDS (inset M7 blockage),-0.076,-0.135,0.009,0,0,91924
 pd4-top-route-5,GDS,-0.073,-0.107,0.011,0,0,91924
 pd4-top-route-6,GDS,-0.043,-0.043,0.012,0,0,91892
+top-signoff-1,sign-off (rst_n and crossing fixes checked by a partial run),0.009,0.000,0.008,0,,
