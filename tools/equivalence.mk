@@ -30,7 +30,7 @@ EQ_LIB_LIST = $(subst $(eq_space),$(eq_comma)$(eq_space),$(foreach lib,$(EQ_LIBS
 EQ_REF_LIBS = $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
               $(EQ_LIB_DIR)/fakeregfile_64x64.lib $(EQ_LIB_DIR)/fakeregfile_128x64.lib
 
-.PHONY: eqcheck-slice eqcheck-top
+.PHONY: equiv-slice equiv-top
 
 # The checker refuses paths through links and inputs beside its job, so it runs in the
 # resolved folder with its inputs one level below. Scan outputs come off both designs,
@@ -50,9 +50,9 @@ define eq_run
 	{ $(EQ_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -E 'Verdict' eqcheck.out; exit $$status; }
 endef
 
-eqcheck-slice: $(EQ_SLICE_NETLIST)
+equiv-slice: $(EQ_SLICE_NETLIST)
 	$(call eq_run,qai_slice,$(abspath $(EQ_SLICE_NETLIST)),$(abspath $(EQ_SLICE_HINTS)),'clk',on,)
 
 # Two clocks: the control rule is off, so glitches and the ring crossing are left to the timing exceptions.
-eqcheck-top: $(EQ_TOP_NETLIST)
+equiv-top: $(EQ_TOP_NETLIST)
 	$(call eq_run,qai_top,$(abspath $(EQ_TOP_NETLIST)),$(abspath $(EQ_TOP_HINTS)),'clk'$(eq_comma) 'ring_clk',off,--blackbox qai_slice)
