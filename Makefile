@@ -39,7 +39,7 @@ $(BUILD)/model/%.pass: model/%.m
 include tools/synth.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
 include scripts/targets.mk
 

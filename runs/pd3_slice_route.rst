@@ -147,7 +147,7 @@ database rebuilt from the final scripts gave the same figures and passed it:
 The row is removed. ``--only gatesim,mutants`` then gave ``gatesim`` 24 of 24 and left ``mutants``
 open, the one item that stands between the slice and an OPEN verdict.
 
-The routed netlist of ``-4`` was proved equal to the RTL (``make eqcheck-slice`` on ``6_final.v``,
+The routed netlist of ``-4`` was proved equal to the RTL (``make equiv-slice`` on ``6_final.v``,
 exit 0, 31 s).
 
 Run ``-4`` also raised the hold margin from 10 to 15 ps, which cost about 1,300 buffers, so that hold

@@ -38,7 +38,7 @@ step platform make platform-check
 step slice_synthesis make synth-slice SYNTH_THREADS="$threads"
 step slice_placement make place-slice
 step slice_floorplan make check-floorplan-slice
-step slice_equivalence make eqcheck-slice EQ_THREADS="$threads" EQ_SLICE_NETLIST=build/pd2/qai_slice/qai_slice_place.v
+step slice_equivalence make equiv-slice EQ_THREADS="$threads" EQ_SLICE_NETLIST=build/pd2/qai_slice/qai_slice_place.v
 step slice_early signoff run signoff/qai_slice.toml --early build/pd2/qai_slice/qai_slice_place.def --out build/signoff/ci_slice_early
 
 # TOP
