@@ -17,6 +17,12 @@ SYNTH_SCRIPT     = $(SYNTH_ROOT)/tools/synth.tcl
 SYNTH_STAMP      = $(SYNTH_PLATFORM)/.inputs.sha256
 SYNTH_SDC_FILES  = $(wildcard $(SYNTH_ROOT)/constraints/*.sdc)
 
+# The slice's netlist follows only the files of the slice, so that a change at the top
+# leaves the slice's layout standing.
+SYNTH_SLICE_FILES ?= $(addprefix $(SYNTH_ROOT)/,$(shell $(SYNTH_PYTHON) -c \
+                     "import json; print(' '.join(json.load(open('$(SYNTH_ROOT)/designs/qai_slice.json'))['files']))"))
+SYNTH_SLICE_SDC_FILES = $(wildcard $(SYNTH_ROOT)/constraints/qai_slice*.sdc)
+
 # Set for a trial only, as in SYNTH_SLICE_PARAMETERS=MERGE_DEPTH=16.
 SYNTH_SLICE_PARAMETERS ?=
 # The slice's timing view from its layout, once there is one.
@@ -54,7 +60,8 @@ SYNTH_TOP_INPUTS = $(SYNTH_DIR)/qai_top.inputs
 
 $(SYNTH_SLICE_INPUTS): synth-force $(SYNTH_STAMP)
 	mkdir -p $(@D)
-	{ cat $(SYNTH_RTL) $(SYNTH_EXTRA_RTL) $(SYNTH_SCRIPT) $(SYNTH_SDC_FILES) $(SYNTH_STAMP); \
+	test -n "$(SYNTH_SLICE_FILES)"
+	{ cat $(SYNTH_SLICE_FILES) $(SYNTH_EXTRA_RTL) $(SYNTH_SCRIPT) $(SYNTH_SLICE_SDC_FILES) $(SYNTH_STAMP); \
 	  echo "$(SYNTH_SLICE_PARAMETERS)"; } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
