@@ -39,6 +39,22 @@ source $::env(QAI_REPAIR_HOOK)
 # early and late derates of the long tree differ by about 55 ps. The default cap of
 # 20% more buffers stopped hold repair short of that.
 repair_timing_helper -max_buffer_percent 40
+
+# PORT BUFFERS
+# Setup repair after global routing once removed the buffer of an input port with the hold
+# buffer ahead of it, so the first cell behind each port and the driver of each output are kept.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+
 detailed_placement
 check_placement -verbose
 global_route
