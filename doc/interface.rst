@@ -605,15 +605,18 @@ node accepted before it saw the core reset is completed:
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` resets the ring node alone. ``ring_out_valid`` is 0 within three ``ring_clk`` cycles after
-``ring_rst_n`` falls, and words that arrive while the node is in reset are dropped. A ring reset abandons the access in progress
-and any response waiting for a slot. No response is sent for it, but the core may still perform the
-access, so a write may take effect. The core domain and its traffic are not affected.
+``ring_rst_n`` resets the ring node alone. It is synchronized in the ring domain by two flip-flops,
+so the node enters reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls and
+leaves it at the second rising edge after ``ring_rst_n`` rises. The reset ends there.
 
-``ring_rst_n`` is synchronized in the ring domain by two flip-flops, so the node leaves reset at the
-second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and the reset ends there. A word that
-arrives at that edge or earlier is dropped. The requester on the ring is reset by ``ring_rst_n`` through
-a synchronizer of the same depth, so its first request meets a node that is out of reset.
+In reset the node stays one register stage. Every full slot is passed on one cycle later as in
+normal operation, except that a read or write request for node 12 leaves as a busy response. The ring
+has no ready, so no word that arrives while the node is in reset is lost, and a request sent then is
+answered and can be repeated.
+
+A ring reset abandons the access in progress and any response waiting for a slot. No response is sent
+for it, but the core may still perform the access, so a write may take effect. The core domain and
+its traffic are not affected.
 
 After the reset the node answers busy until it has seen the acknowledge of the abandoned access low,
 one or two ``ring_clk`` cycles in practice, and then accepts requests again. A request in the first

@@ -134,9 +134,16 @@ module qai_ring_node
   end
 
   // OUTGOING SLOT
+  // In reset the node stays a register stage. Words in transit pass, and a request for this node
+  // is answered busy, because the ring has no ready and a dropped request would never be answered.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
+      ring_out_valid <= ring_in_valid;
+      if (is_request) begin
+        ring_out_data <= {RING_BUSY, RING_NODE, in_addr, 32'd0};
+      end else begin
+        ring_out_data <= ring_in_data;
+      end
       response_waiting <= 1'b0;
     end else begin
       if (is_request && busy) begin

@@ -148,8 +148,11 @@ answered with an error.
 Ring reset
 ~~~~~~~~~~
 
-A ring reset returns the node to idle, lowers ``access_req``, clears a waiting response and empties
-the outgoing slot. The held data registers have no reset, so they stay stable for a core side that is
+A ring reset returns the node to idle, lowers ``access_req`` and clears a waiting response. The
+outgoing slot register is not cleared. In reset it still takes every incoming word, and turns a
+request for node 12 into a busy response. The ring has no ready, so a node that dropped words in reset
+would lose requests and words in transit whenever its synchronizer released it later than its
+neighbours. The held data registers have no reset, so they stay stable for a core side that is
 still in the middle of the access. The core side finishes on its own: if it saw the request it does
 the access, then lowers the acknowledge when it sees the request low.
 
