@@ -74,7 +74,12 @@ top_budget input $other_ps {scan_en rst_n}
 # two cycles to settle. The bound is the port budget plus 625 ps on the die, counted from the
 # mean clock arrival like the budget itself, because -ignore_clock_latency drops the capture
 # latency but not the latency of the budget's reference pin.
-set reset_bound [expr {$other_ps + 625 + [mean_clock_arrival clk]}]
+# With both corners loaded, as in the layout's sessions, the slow corner's mean is taken, because
+# the bound is a setup check.
+if {[catch {mean_clock_arrival clk} clock_mean]} {
+  set clock_mean [mean_clock_arrival clk slow]
+}
+set reset_bound [expr {$other_ps + 625 + $clock_mean}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
