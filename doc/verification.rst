@@ -67,9 +67,10 @@ Assertions at the ports:
 - ``quad_ready`` and ``plane_ready`` are low from the eighth ``clk`` edge at which ``rst_n`` is low, and
   for the first five cycles after it rises, before the slices can report reset done. Every
   ``attrK_valid``, ``attrK_last`` and ``attrK_slice`` is low from that same edge on.
-- ``ring_out_valid`` is low from the fourth ``ring_clk`` edge at which ``ring_rst_n`` is low and for the
-  first three edges after it rises. A word sampled at the first or second edge after the release is
-  dropped and never answered.
+- The bench models the two-flop synchronizer of ``ring_rst_n``. At every ``ring_clk`` edge from the
+  third after the pin falls to the second after it rises, the node is in reset, and the slot that
+  entered one cycle earlier must leave unchanged, except that a request for node 12 leaves as a busy
+  response with its address. An access in progress when the node enters reset gets no answer.
 - A beat held by back-pressure stays on the port unchanged until it is taken.
 - No beat names a slot whose records 0 to n were not accepted since the last core reset.
 - The bench's count of outstanding covered pixels per slot, raised at quad acceptance and lowered at
@@ -84,10 +85,11 @@ phase has a drain time-out.
 Runs
 ----
 
-The bench has twelve runs, listed in the design description, which together take 14.0 s in the
-sign-off simulator (``test=folds`` is the longest at 5.7 s). Every run first checks the bench's
-subtraction against the model. The figures are beats per thousand ``clk`` cycles over all four ports,
-measured between 10% and 90% of the run's beats.
+The bench has twelve runs, listed in the design description, which together take 14.2 s in the
+sign-off simulator (``test=folds`` is the longest at 5.1 s, ``test=resets`` takes 1.7 s). The
+sign-off command allows no more runs, so the directed tests below run inside existing ones. Every run
+first checks the bench's subtraction against the model. The figures are beats per thousand ``clk``
+cycles over all four ports, measured between 10% and 90% of the run's beats.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +136,8 @@ measured between 10% and 90% of the run's beats.
      - R2
      - pass
    * - ``test=slot_reuse``
-     - 40 triangles with n = 7 over 16 slots in one slice, records for a slot in use held by the block
+     - 40 triangles with n = 7 over 16 slots in one slice, records for a slot in use held by the block,
+       then the plane input buffer test below
      -
      - pass, 1,132 held cycles
    * - ``test=backpressure``
@@ -149,13 +152,15 @@ measured between 10% and 90% of the run's beats.
      - three core resets of 8 cycles or more in mid-traffic (one between beats 1 and 2 of a burst, one
        with a ring read in progress), each followed by a plane record, its quad and a ring read in the
        first cycle after the reset, then a ring reset of 6 cycles during a write, with writes at the
-       first and second ``ring_clk`` edges after it that must be dropped and a read at the third edge
+       first and second ``ring_clk`` edges after it that must be answered busy and a read at the third
+       edge, then three ring resets of 6 cycles with every slot full and a core reset at every offset
+       of a ring read (below)
      - R3, R4, R5, R6
      - pass
    * - ``test=short_reset``
      - three core resets of exactly 8 cycles in mid-traffic, each followed by a plane record, a quad and
        a ring read in the first cycle, then a ring reset of exactly 4 cycles with the same writes and
-       read as ``test=resets``
+       read as ``test=resets``, and three more with every slot full
      - R3, R4
      - pass
    * - ``test=registers``
@@ -193,16 +198,115 @@ specification was changed in both places.
   until the second edge.
 
 The specification now asks for ``rst_n`` low for at least eight ``clk`` cycles and ``ring_rst_n``
-low for at least four ``ring_clk`` cycles (Clocks, resets and modes). A word that reaches the node at
-the second ``ring_clk`` edge after the release or earlier is dropped, and the requester, reset through
-a synchronizer of the same depth, sends its first request at the third edge (Ring reset).
+low for at least four ``ring_clk`` cycles (Clocks, resets and modes). The ring has no ready, so a word
+dropped in reset would be lost, and the node now stays a register stage in reset. It passes words in
+transit and answers requests for node 12 busy up to the second ``ring_clk`` edge after the release
+(Ring reset).
 
 ``test=short_reset`` now applies exactly these minimum widths. Each core reset is sampled low at
 exactly eight ``clk`` edges and the ring reset at exactly four ``ring_clk`` edges, which the bench
 checks before it releases the pin. At the last low edge the ready, valid, last and slice outputs must
 already be low. After each ring reset, two writes of CONTROL reach the node at the first and second
-edges after the release and must get no response and change nothing, and a read of ID at the third
+edges after the release and must be answered busy and change nothing, and a read of ID at the third
 edge must get busy or its data. Both runs pass.
+
+Directed hazard tests
+---------------------
+
+Three directed tests look at moments where a plane record, a ring word or read data could be taken
+at the wrong time. The same bench runs on the netlists at sign-off, where internal names are gone, so
+these tests see the ports only. The exact check of the core's read data against ``access_ack`` is
+made in the reset simulation, which reads ``u_regs`` by name (Reset, texture pass-through and scan
+checks). The figures below come from ``signoff run --only bench,coverage``, and
+``+test=plane_buffer_hazard`` runs the first test alone.
+
+Plane record behind an old pixel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``plane_buffer_hazard`` runs at the end of ``test=slot_reuse`` with its own vectors
+(``tests/cases/plane_hazard.hex``):
+
+- A quad of slot 5 with one covered pixel and n = 7 goes to ``u_slice0`` while ``attr0_ready`` is
+  held low, so the pixel stays in the block.
+- Both records of the next triangle in slot 5 are accepted. Together they fill the plane input
+  buffer, so ``plane_ready`` stays low until the first of them is released.
+- A quad of slot 9 goes to ``u_slice2`` and must leave completely while the records wait.
+- The quad of the new triangle in slot 5 goes to the idle ``u_slice1``. It is accepted and must show
+  no beat for 300 cycles.
+- ``attr0_ready`` is released. ``plane_ready`` must rise only after that, and the scoreboard checks
+  the eight beats of the old quad against the old planes and the two beats of the new quad against
+  the new ones.
+
+.. list-table:: ``plane_buffer_hazard``
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` cycle
+   * - both new records of slot 5 accepted, old pixel held
+     - 3,067
+   * - quad of slot 9 retired
+     - 3,121
+   * - new quad of slot 5 accepted
+     - 3,123
+   * - ``attr0_ready`` released
+     - 3,423
+   * - ``plane_ready`` high again
+     - 3,444
+
+Ring reset with every slot full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_reset_requests`` runs three times at the end of ``test=resets`` (6 cycles of ``ring_rst_n``)
+and of ``test=short_reset`` (4 cycles). The node takes a read of ID at the edge before the pin
+falls, so an access is in progress when the reset starts. Every slot from the first edge after the
+fall to the third edge after the release is full. The slots take in turn a request for node 12 (a
+read of ID or a write of CONTROL with its current value), a word for node 7 and a read response that
+names node 12, and the three rounds rotate this order, so every edge sees every kind. Each request
+must be answered busy, except that one at the third edge after the release may get its normal
+response. The monitor checks every other word, the read in progress must get no answer, and a read
+of ID must then return ID.
+
+.. list-table:: Three rounds in each run
+   :header-rows: 1
+
+   * - Run
+     - Requests
+     - Busy
+     - Normal response
+     - Other words
+     - Of these in reset
+   * - ``test=resets``
+     - 9
+     - 8
+     - 1
+     - 18
+     - 12
+   * - ``test=short_reset``
+     - 7
+     - 6
+     - 1
+     - 14
+     - 8
+
+The read at the third edge after each ``ring_reset_in_access`` is kept, and answered with ID in both
+runs.
+
+Core reset during a ring read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_reset_during_read`` runs at the end of ``test=resets``. After a read is taken at a
+``ring_clk`` edge, ``rst_n`` falls 0 to 47 ``clk`` cycles later, one read for each offset, and stays
+low for at least eight cycles. The offsets reach past the response, which leaves about 40 cycles
+after the read is taken. The bench cannot see whether the core performed the read before the reset,
+so:
+
+- a read of ID must return ID at every offset, which a cleared or mixed ``access_rdata`` breaks,
+- for QUADS the bench first sends 5 + offset quads with coverage 0, reads at every third offset, and
+  accepts that count, or 0 when the core performed the read after the reset. Once an offset gives
+  the count, every later one must too.
+
+ID was exact at all 48 offsets. QUADS returned its count at 13 offsets from 9 cycles on, and 0 at
+offsets 0, 3 and 6.
 
 Coverage and mutants
 --------------------
@@ -218,10 +322,10 @@ with its default draw, on the twelve runs and the same RTL as the figures above.
      - Result
    * - lines, ``qai_top``
      - 90%
-     - 100% (1,197 of 1,197)
+     - 100% (1,201 of 1,201)
    * - branches, ``qai_top``
      - 90%
-     - 99.8% (510 of 511)
+     - 99.8% (512 of 513)
    * - lines, ``qai_slice``
      - 90%
      - 100% (771 of 771)
@@ -234,6 +338,10 @@ with its default draw, on the twelve runs and the same RTL as the figures above.
    * - mutants, control logic
      - 14 of 20
      - 17 of 20
+
+The top's line and branch figures come from ``signoff run --only bench,coverage`` with the directed
+tests above, on the RTL whose ring node passes words in reset. The slice figures and the mutant
+counts were not repeated on it.
 
 The one branch not reached is the implicit else of ``if (pop)`` at the output register of
 ``qai_port_fifo``. Its clock gate opens only for a pop or in reset while ``scan_en`` is low, so in
@@ -350,6 +458,29 @@ and a ring read at the second edge after the release got no response::
 
 A core reset of seven cycles and a ring reset of three cycles passed on this RTL.
 
+Each directed hazard test was run on a scratch copy of the RTL with one fault, and each failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Test
+     - Fault in the copy
+     - First failing line
+   * - ``plane_buffer_hazard``
+     - the steering never holds a quad for an older record
+     - ``BENCH FAIL: cycle 255: quad (228, 155) pixel 0: w 3e892739, expected 3f154a95``
+   * - ``plane_buffer_hazard``
+     - a quad waits for every older record, whatever its slots
+     - ``BENCH FAIL: cycle 2160: quad of slot 9 held behind the record of slot 5``
+   * - ``ring_reset_requests`` and ``ring_reset_in_access``
+     - the ring node as it was before it passed words in reset
+     - ``BENCH FAIL: cycle 2109: ring slot in reset: out valid 0, in valid 1 one cycle earlier``
+   * - ``core_reset_during_read``
+     - ``access_rdata`` cleared by the core reset
+     - ``BENCH FAIL: cycle 8821: read of ID with a core reset 6 cycles after it was taken answered
+       8c0000000000``
+
 Not covered
 -----------
 
@@ -361,6 +492,12 @@ Not covered
   it only through the values of a quad presented with its record, which pass.
 - Timing of the crossings. The simulation has no metastability, so the ring crossing is checked for
   function only.
+- A request at the first or second ``ring_clk`` edge after ``ring_rst_n`` falls while no access is in
+  progress. The node still takes it, and the reset then abandons it without an answer. The ring
+  reset tests keep an access in progress at those edges.
+- Whether the core performed a ring read before a core reset. At the ports a read of QUADS that the
+  core performed after the reset also returns 0, so that value is accepted at early offsets. The
+  reset simulation makes the exact check.
 - The response latency of the ring node (five edges at the earliest) is printed nowhere and not
   asserted.
 - Merge-window entries 0 to 3 get no single-pixel overlap and no fragment of another n, only the

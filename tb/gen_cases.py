@@ -86,10 +86,11 @@ class Case:
                 values[1] = rnd.getrandbits(32)
         return values
 
-    def triangle(self, count, tag, centre, modes=None, special_rate=0.0, planes=None):
+    def triangle(self, count, tag, centre, modes=None, special_rate=0.0, planes=None, slot=None):
         rnd = self.random
-        slot = self.next_slot
-        self.next_slot = (self.next_slot + 1) % self.slots
+        if slot is None:
+            slot = self.next_slot
+            self.next_slot = (self.next_slot + 1) % self.slots
         previous = self.slot_owner[slot]
         index = len(self.triangles)
         records = []
@@ -529,6 +530,36 @@ def slot_reuse(seed):
     return case
 
 
+def plane_hazard(seed):
+    """One pixel of an old triangle of slot 5 for slice 0, the next triangle of slot 5 for slice 1 and a
+    triangle of slot 9 for slice 2.
+
+    The new triangle has two records, so that both wait in the plane input buffer and fill it.
+    """
+    case = Case("plane_hazard", seed)
+    rnd = case.random
+    old_cell = free_position(case, (0, 0, 256, 256), 0)
+    new_cell = free_position(case, (0, 0, 256, 256), 1)
+    other_cell = free_position(case, (0, 0, 256, 256), 2)
+    other = case.triangle(2, rnd.getrandbits(15), centre_of([other_cell]), slot=9)
+    old = case.triangle(7, rnd.getrandbits(15), centre_of([old_cell]), slot=5)
+    new = case.triangle(1, rnd.getrandbits(15), centre_of([new_cell]), slot=5)
+    case.quad(old, *old_cell, 0b0100)
+    case.quad(other, *other_cell, 0xF)
+    case.quad(new, *new_cell, 0xF)
+    case.end_phase()
+    return case
+
+
+def empty_quads(seed, count):
+    case = Case("empty_quads", seed)
+    for _ in range(count):
+        x, y = free_position(case, (0, 0, 1024, 1024))
+        case.quad(None, x, y, 0)
+    case.end_phase()
+    return case
+
+
 def mixed(seed, triangles):
     case = Case("mixed", seed)
     rnd = case.random
@@ -606,6 +637,8 @@ def main():
         slot_reuse(6),
         mixed(7, 400),
         registers(8),
+        plane_hazard(11),
+        empty_quads(12, 600),
     ]
     for case in cases:
         case.write(out / f"{case.name}.hex")

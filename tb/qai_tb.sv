@@ -14,8 +14,6 @@ module qai_tb;
   localparam real RING_PERIOD_NS = 10.03;
   localparam int READY_LOW_AFTER_RESET = 5;     // clk edges after rst_n rises with both readies still low
   localparam int RESET_SETTLE = 7;              // clk edges after rst_n falls until every output is low
-  localparam int RING_RESET_SETTLE = 3;         // ring_clk edges after ring_rst_n falls until ring_out_valid is low
-  localparam int RING_DROP_EDGES = 3;           // ring_clk edges after ring_rst_n rises that see only dropped slots
   localparam int RING_ABANDON_WINDOW = 40;      // ring_clk edges after ring_rst_n rises in which busy is legal
   localparam int RING_CLOSE_WINDOW = 12;        // ring_clk edges after a response in which its access may still be open
   localparam int CORE_ERROR_WINDOW = 12;        // ring_clk edges after rst_n rises in which an error response is legal
@@ -303,6 +301,7 @@ module qai_tb;
 
   // Port behaviour
   int port_hold_quad = -1;                    // ports not ready until this quad is accepted
+  logic [3:0] port_stopped = '0;              // ports held not ready by a directed test
   int ready_percent [4] = '{100, 100, 100, 100};
   int ready_hold [4] = '{0, 0, 0, 0};
   int ready_hold_left [4] = '{0, 0, 0, 0};
@@ -313,6 +312,9 @@ module qai_tb;
   int first_ready_edge = -1;
   longint idle_edges = 0;
   longint held_record_cycles = 0;
+  bit plane_ready_watch = 0;
+  longint plane_ready_rise = -1;
+  longint port_beats [4] = '{0, 0, 0, 0};
   logic [3:0] last_valid_stalled = '0;
   logic [191:0] last_stalled_data [4];
   logic [3:0] last_stalled_last = '0;
@@ -654,7 +656,10 @@ module qai_tb;
         last_stalled_data[port] = attr_data[port];
         last_stalled_last[port] = attr_last[port];
         last_stalled_slice[port] = attr_slice[port];
-        if (attr_valid[port] && attr_ready[port]) take_beat(port);
+        if (attr_valid[port] && attr_ready[port]) begin
+          port_beats[port]++;
+          take_beat(port);
+        end
       end
       if (measure_from_beats >= 0 && measure_start_cycle < 0 && beats_accepted >= measure_from_beats) begin
         measure_start_cycle = cycle;
@@ -666,6 +671,7 @@ module qai_tb;
       end
 
       // Plane link
+      if (plane_ready_watch && plane_ready === 1'b1 && plane_ready_rise < 0) plane_ready_rise = cycle;
       if (plane_presenting && !plane_ready && slot_pixels[plane_record(plane_next)[99:96]] > 0) begin
         held_record_cycles++;
       end
@@ -704,7 +710,7 @@ module qai_tb;
       for (int port = 0; port < 4; port++) begin
         logic ready;
 
-        if (quad_next <= port_hold_quad) begin
+        if (port_stopped[port] || quad_next <= port_hold_quad) begin
           ready = 1'b0;
         end
         else if (ready_hold_left[port] > 0) begin
@@ -722,14 +728,15 @@ module qai_tb;
       end
     end
 
-    // Progress watchdog
-    if (rst_n && (quad_valid && quad_ready || plane_valid && plane_ready || |(attr_valid & attr_ready))) begin
+    // Progress watchdog, counting only cycles with work outstanding
+    if (rst_n && (quad_valid && quad_ready || plane_valid && plane_ready || |(attr_valid & attr_ready)) ||
+        !(outstanding != 0 || quad_presenting || plane_presenting || burst_any_active())) begin
       idle_edges = 0;
     end
     else begin
       idle_edges++;
     end
-    if (idle_edges > STALL_LIMIT && (outstanding != 0 || quad_presenting || plane_presenting || burst_any_active())) begin
+    if (idle_edges > STALL_LIMIT) begin
       fail($sformatf("no transfer for %0d cycles with %0d fragments outstanding, quad %0d and plane %0d presented",
                      STALL_LIMIT, outstanding, quad_presenting ? quad_next : -1, plane_presenting ? plane_next : -1));
       $display("BENCH FAIL: watchdog");
@@ -752,14 +759,15 @@ module qai_tb;
   end
 
   // RING SIDE
-  typedef enum logic [2:0] {REQUEST_QUEUED, REQUEST_SENT, REQUEST_ACCEPTED, REQUEST_DONE, REQUEST_DROPPED} request_state_t;
+  typedef enum logic [2:0] {REQUEST_QUEUED, REQUEST_SENT, REQUEST_ACCEPTED, REQUEST_DONE, REQUEST_ABANDONED} request_state_t;
 
   localparam int REQUEST_SLOTS = 64;
   logic [47:0] request_word [REQUEST_SLOTS];
   request_state_t request_state [REQUEST_SLOTS];
   logic [47:0] response_word [REQUEST_SLOTS];
   int request_issued = 0;
-  int request_driven = 0;
+  logic [47:0] slot_words [$];                // words to drive, one a ring cycle
+  int slot_requests [$];                      // their request numbers, -1 for a word in transit
   int accepted_request = -1;
   bit ring_background = 0;
   int ring_low_edges = 0;
@@ -774,6 +782,14 @@ module qai_tb;
   int driven_request = -1;
   longint passed_words = 0;
   longint busy_seen = 0;
+  longint reset_passed_words = 0;
+  longint reset_busy_seen = 0;
+
+  // The node sees ring_rst_n through two flops, so it acts in reset from the third edge after the
+  // pin falls to the second edge after it rises.
+  logic [1:0] ring_sync_model = 2'b00;
+  bit node_in_reset = 1;
+  bit node_was_in_reset = 1;
 
   function automatic bit request_for_node(input logic [47:0] word);
     return word[47:46] == 2'b00 && word[44:40] == RING_NODE;
@@ -813,115 +829,130 @@ module qai_tb;
     if (!rst_n) core_reset_ring_edges = 0;
     else core_reset_ring_edges++;
 
+    node_was_in_reset = node_in_reset;
+    node_in_reset = !ring_sync_model[1];
+    ring_sync_model = {ring_sync_model[0], ring_rst_n};
     if (!ring_rst_n) begin
       ring_low_edges++;
       ring_high_edges = 0;
-      if (ring_low_edges > RING_RESET_SETTLE) begin
-        assert (out_valid === 1'b0) else fail("ring_out_valid high while ring_rst_n is asserted");
-      end
-      if (accepted_request >= 0) request_state[accepted_request] = REQUEST_DROPPED;
-      accepted_request = -1;
-      if (previous_in_request >= 0 && request_state[previous_in_request] == REQUEST_SENT) begin
-        request_state[previous_in_request] = REQUEST_DROPPED;
-      end
     end
     else begin
       ring_high_edges++;
       ring_low_edges = 0;
-      if (ring_high_edges <= RING_DROP_EDGES) begin
-        // The slot reached the node at or before the second edge after the release, while its
-        // synchronizer still held it in reset, so nothing may come out and no answer may follow.
-        assert (out_valid === 1'b0) else fail("ring_out_valid high in the first ring cycles after ring_rst_n rose");
-        if (previous_in_request >= 0 && request_state[previous_in_request] == REQUEST_SENT) begin
-          request_state[previous_in_request] = REQUEST_DROPPED;
-        end
-      end
-      else if (previous_in_valid && !request_for_node(previous_in_data)) begin
-        if (!(out_valid === 1'b1 && out_data === previous_in_data)) begin
-          fail($sformatf("ring word %h for node %0d did not pass unchanged (out valid %b data %h)",
-                         previous_in_data, previous_in_data[44:40], out_valid, out_data));
-        end
-        passed_words++;
-      end
-      else begin
-        bit same_slot_answer;
+    end
 
-        same_slot_answer = 0;
-        if (out_valid === 1'b1) begin
-          if (out_data[47] != 1'b1 || out_data[44:40] != RING_NODE) begin
-            fail($sformatf("ring slot carries %h, not a response of node %0d", out_data, RING_NODE));
-          end
-          else if (out_data[47:45] == 3'b110 || out_data[47:45] == 3'b111 && previous_in_request >= 0 &&
-                   request_state[previous_in_request] == REQUEST_SENT && accepted_request < 0) begin
-            // Busy, and an error for a core in reset, answer the request of the same slot
-            if (previous_in_request < 0 || request_state[previous_in_request] != REQUEST_SENT) begin
-              fail($sformatf("busy response %h in a slot that held no request", out_data));
-            end
-            else begin
-              if (out_data[31:0] != 32'd0) fail($sformatf("busy or error response %h carries data", out_data));
-              if (out_data[45] && core_reset_ring_edges > CORE_ERROR_WINDOW) begin
-                fail($sformatf("error response to request %h in its own slot with the core out of reset",
-                               request_word[previous_in_request]));
-              end
-              if (!out_data[45] && accepted_request < 0 && ring_high_edges > RING_ABANDON_WINDOW &&
-                  ring_cycle - last_response_edge > RING_CLOSE_WINDOW) begin
-                fail($sformatf("busy response to %h with no access in progress", request_word[previous_in_request]));
-              end
-              if (!out_data[45]) busy_seen++;
-              if (out_data[39:32] != request_word[previous_in_request][39:32]) begin
-                fail($sformatf("response %h does not carry the address of request %h", out_data,
-                               request_word[previous_in_request]));
-              end
-              response_word[previous_in_request] = out_data;
-              request_state[previous_in_request] = REQUEST_DONE;
-              same_slot_answer = 1;
-            end
+    if (node_was_in_reset) begin
+      // The first edges only flush the reset synchronizer at power-up.
+      if (ring_cycle > 3 && out_valid !== previous_in_valid) begin
+        fail($sformatf("ring slot in reset: out valid %b, in valid %b one cycle earlier", out_valid, previous_in_valid));
+      end
+      else if (previous_in_valid && request_for_node(previous_in_data)) begin
+        if (out_data !== {3'b110, RING_NODE, previous_in_data[39:32], 32'd0}) begin
+          fail($sformatf("request %h in ring reset answered %h, expected busy", previous_in_data, out_data));
+        end
+        if (previous_in_request >= 0 && request_state[previous_in_request] == REQUEST_SENT) begin
+          response_word[previous_in_request] = out_data;
+          request_state[previous_in_request] = REQUEST_DONE;
+        end
+        reset_busy_seen++;
+      end
+      else if (previous_in_valid) begin
+        if (out_data !== previous_in_data) begin
+          fail($sformatf("ring word %h in ring reset left as %h", previous_in_data, out_data));
+        end
+        reset_passed_words++;
+      end
+    end
+    else if (previous_in_valid && !request_for_node(previous_in_data)) begin
+      if (!(out_valid === 1'b1 && out_data === previous_in_data)) begin
+        fail($sformatf("ring word %h for node %0d did not pass unchanged (out valid %b data %h)",
+                       previous_in_data, previous_in_data[44:40], out_valid, out_data));
+      end
+      passed_words++;
+    end
+    else begin
+      bit same_slot_answer;
+
+      same_slot_answer = 0;
+      if (out_valid === 1'b1) begin
+        if (out_data[47] != 1'b1 || out_data[44:40] != RING_NODE) begin
+          fail($sformatf("ring slot carries %h, not a response of node %0d", out_data, RING_NODE));
+        end
+        else if (out_data[47:45] == 3'b110 || out_data[47:45] == 3'b111 && previous_in_request >= 0 &&
+                 request_state[previous_in_request] == REQUEST_SENT && accepted_request < 0) begin
+          // Busy, and an error for a core in reset, answer the request of the same slot
+          if (previous_in_request < 0 || request_state[previous_in_request] != REQUEST_SENT) begin
+            fail($sformatf("busy response %h in a slot that held no request", out_data));
           end
           else begin
-            // Read data, write acknowledge or refusal of the access in progress
-            if (accepted_request < 0) begin
-              fail($sformatf("response %h with no access in progress", out_data));
+            if (out_data[31:0] != 32'd0) fail($sformatf("busy or error response %h carries data", out_data));
+            if (out_data[45] && core_reset_ring_edges > CORE_ERROR_WINDOW) begin
+              fail($sformatf("error response to request %h in its own slot with the core out of reset",
+                             request_word[previous_in_request]));
             end
-            else begin
-              if (out_data[47:45] == 3'b111 && !request_refused(request_word[accepted_request])) begin
-                fail($sformatf("error response to legal request %h", request_word[accepted_request]));
-              end
-              if (out_data[47:45] != 3'b100 && out_data[31:0] != 32'd0) begin
-                fail($sformatf("response %h carries data", out_data));
-              end
-              if (out_data[39:32] != request_word[accepted_request][39:32]) begin
-                fail($sformatf("response %h does not carry the address of request %h", out_data,
-                               request_word[accepted_request]));
-              end
-              response_word[accepted_request] = out_data;
-              request_state[accepted_request] = REQUEST_DONE;
-              accepted_request = -1;
-              last_response_edge = ring_cycle;
+            if (!out_data[45] && accepted_request < 0 && ring_high_edges > RING_ABANDON_WINDOW &&
+                ring_cycle - last_response_edge > RING_CLOSE_WINDOW) begin
+              fail($sformatf("busy response to %h with no access in progress", request_word[previous_in_request]));
             end
+            if (!out_data[45]) busy_seen++;
+            if (out_data[39:32] != request_word[previous_in_request][39:32]) begin
+              fail($sformatf("response %h does not carry the address of request %h", out_data,
+                             request_word[previous_in_request]));
+            end
+            response_word[previous_in_request] = out_data;
+            request_state[previous_in_request] = REQUEST_DONE;
+            same_slot_answer = 1;
           end
         end
-        if (previous_in_valid && previous_in_request >= 0 && !same_slot_answer &&
-            request_state[previous_in_request] == REQUEST_SENT) begin
-          if (accepted_request >= 0) begin
-            fail($sformatf("request %h was taken while access %h was still in progress",
-                           request_word[previous_in_request], request_word[accepted_request]));
+        else begin
+          // Read data, write acknowledge or refusal of the access in progress
+          if (accepted_request < 0) begin
+            fail($sformatf("response %h with no access in progress", out_data));
           end
-          accepted_request = previous_in_request;
-          request_state[previous_in_request] = REQUEST_ACCEPTED;
+          else begin
+            if (out_data[47:45] == 3'b111 && !request_refused(request_word[accepted_request])) begin
+              fail($sformatf("error response to legal request %h", request_word[accepted_request]));
+            end
+            if (out_data[47:45] != 3'b100 && out_data[31:0] != 32'd0) begin
+              fail($sformatf("response %h carries data", out_data));
+            end
+            if (out_data[39:32] != request_word[accepted_request][39:32]) begin
+              fail($sformatf("response %h does not carry the address of request %h", out_data,
+                             request_word[accepted_request]));
+            end
+            response_word[accepted_request] = out_data;
+            request_state[accepted_request] = REQUEST_DONE;
+            accepted_request = -1;
+            last_response_edge = ring_cycle;
+          end
         end
       end
+      if (previous_in_valid && previous_in_request >= 0 && !same_slot_answer &&
+          request_state[previous_in_request] == REQUEST_SENT) begin
+        if (accepted_request >= 0) begin
+          fail($sformatf("request %h was taken while access %h was still in progress",
+                         request_word[previous_in_request], request_word[accepted_request]));
+        end
+        accepted_request = previous_in_request;
+        request_state[previous_in_request] = REQUEST_ACCEPTED;
+      end
+    end
+
+    // A reset abandons the access in progress and any response still waiting for a slot.
+    if (node_in_reset) begin
+      if (accepted_request >= 0) request_state[accepted_request] = REQUEST_ABANDONED;
+      accepted_request = -1;
     end
 
     // Next slot
     previous_in_valid = ring_in_valid;
     previous_in_data = ring_in_data;
     previous_in_request = driven_request;
-    if (request_driven < request_issued) begin
+    if (slot_words.size() != 0) begin
       ring_in_valid <= 1'b1;
-      ring_in_data <= request_word[request_driven % REQUEST_SLOTS];
-      request_state[request_driven % REQUEST_SLOTS] = REQUEST_SENT;
-      driven_request = request_driven % REQUEST_SLOTS;
-      request_driven++;
+      ring_in_data <= slot_words.pop_front();
+      driven_request = slot_requests.pop_front();
+      if (driven_request >= 0) request_state[driven_request] = REQUEST_SENT;
     end
     else if (ring_background && random_next() % 4 == 0) begin
       ring_in_valid <= 1'b1;
@@ -943,23 +974,31 @@ module qai_tb;
     request_word[id] = {2'b00, write, RING_NODE, address, write ? data : 32'd0};
     request_state[id] = REQUEST_QUEUED;
     request_issued++;
+    slot_words.push_back(request_word[id]);
+    slot_requests.push_back(id);
     return id;
   endfunction
 
-  // Wait for the answer; a request that the node could not see (it was in reset) is dropped.
+  // Queue a word that is no request for this node; the monitor checks that it passes.
+  function automatic void ring_queue_word(input logic [47:0] word);
+    slot_words.push_back(word);
+    slot_requests.push_back(-1);
+  endfunction
+
+  // Wait for the answer; an access that a ring reset abandons gets none.
   task automatic ring_wait(input int id, input int timeout_cycles, output logic [47:0] response, output bit answered);
     int waited;
 
     waited = 0;
-    while (request_state[id] != REQUEST_DONE && request_state[id] != REQUEST_DROPPED && waited < timeout_cycles) begin
+    while (request_state[id] != REQUEST_DONE && request_state[id] != REQUEST_ABANDONED && waited < timeout_cycles) begin
       @(negedge ring_clk);
       waited++;
     end
     answered = request_state[id] == REQUEST_DONE;
     response = response_word[id];
-    if (!answered && request_state[id] != REQUEST_DROPPED) begin
+    if (!answered && request_state[id] != REQUEST_ABANDONED) begin
       if (request_state[id] == REQUEST_ACCEPTED && accepted_request == id) accepted_request = -1;
-      request_state[id] = REQUEST_DROPPED;
+      request_state[id] = REQUEST_ABANDONED;
     end
   endtask
 
@@ -1171,7 +1210,7 @@ module qai_tb;
     // A request queued here goes on the ring at the edge before the release. It is left out while another
     // access is in progress, whose answer it could not be told from.
     #(release_ns - 3.0 - $realtime);
-    ring_first = accepted_request < 0 && request_driven == request_issued;
+    ring_first = accepted_request < 0 && slot_words.size() == 0;
     if (ring_first) id = ring_queue(1'b0, 8'h00, 32'd0);
     #(release_ns - $realtime);
     if (exact ? reset_low_edges != cycles : reset_low_edges < cycles) begin
@@ -1197,13 +1236,88 @@ module qai_tb;
     quad_stop = stop_quad;
   endtask
 
+  // CORE RESET DURING A RING READ
+  // Read a register and assert rst_n for at least eight clk cycles, starting the given number of clk cycles
+  // after the ring edge at which the node takes the read.
+  task automatic read_across_core_reset(input logic [7:0] address, input int offset, output logic [47:0] response);
+    int id;
+    bit answered;
+
+    while (accepted_request >= 0 || slot_words.size() != 0) @(negedge ring_clk);
+    repeat (12) @(negedge ring_clk);
+    id = ring_queue(1'b0, address, 32'd0);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #(offset * period_ns);
+    rst_n = 1'b0;
+    repeat (9) @(negedge clk);
+    rst_n = 1'b1;
+    ring_wait(id, 100, response, answered);
+    if (!answered) begin
+      fail($sformatf("read of %h with a core reset %0d cycles after it was taken got no response", address, offset));
+      response = '0;
+    end
+    while (quad_ready !== 1'b1) @(negedge clk);
+  endtask
+
+  // The core answers an access that it performed before the reset, and performs one that it had not yet
+  // seen after the reset. ID reads the same either way, so its data must be exact. QUADS reads the count
+  // before the reset or 0, and once an offset gives the count every later one must too.
+  task automatic core_reset_during_read(input int last_offset);
+    logic [47:0] response;
+    int exact;
+    int counted;
+    int cleared;
+    int first_counted;
+    longint expected;
+
+    exact = 0;
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      read_across_core_reset(8'h00, offset, response);
+      if (response[47:45] != 3'b100 || response[31:0] != 32'h5141_4901) begin
+        fail($sformatf("read of ID with a core reset %0d cycles after it was taken answered %h", offset, response));
+      end
+      else begin
+        exact++;
+      end
+    end
+
+    load_vectors("tests/cases/empty_quads.hex");
+    plane_next = 0;
+    plane_stop = 0;
+    quad_next = 0;
+    counted = 0;
+    cleared = 0;
+    first_counted = -1;
+    for (int offset = 0; offset <= last_offset; offset += 3) begin
+      quad_stop = quad_next + 5 + offset;
+      while (quad_next < quad_stop || quad_presenting) @(negedge clk);
+      repeat (20) @(negedge clk);
+      expected = quads_accepted;
+      read_across_core_reset(8'h04, offset, response);
+      if (response[47:45] == 3'b100 && response[31:0] == expected[31:0]) begin
+        counted++;
+        if (first_counted < 0) first_counted = offset;
+      end
+      else if (response[47:45] == 3'b100 && response[31:0] == 32'd0 && first_counted < 0) begin
+        cleared++;
+      end
+      else begin
+        fail($sformatf("read of QUADS (%0d) with a core reset %0d cycles after it was taken answered %h", expected,
+                       offset, response));
+      end
+    end
+    $display("core reset during a read: ID exact at %0d of %0d offsets; QUADS counted at %0d offsets from %0d cycles, performed after the reset at %0d",
+             exact, last_offset + 1, counted, first_counted, cleared);
+  endtask
+
   // RING RESET
   // Reset the ring for exactly the given ring_clk cycles while a write of CONTROL is in progress. Two more
   // writes reach the node at the first and second edges after the release, while its synchronizer still
-  // holds it, and must leave no response and no effect. A read of ID follows at the third edge, the first
-  // cycle after the reset, and must get busy or its data.
+  // holds it in reset, and must be answered busy and change nothing. A read of ID follows at the third
+  // edge, the first cycle after the reset, and must get busy or its data.
   task automatic ring_reset_in_access(input int cycles);
-    int dropped [2];
+    int refused [2];
     int probe;
     logic [47:0] response;
     logic [31:0] value;
@@ -1217,8 +1331,8 @@ module qai_tb;
     ring_rst_n = 1'b0;
     repeat (cycles - 1) @(posedge ring_clk);
     @(negedge ring_clk);
-    dropped[0] = ring_queue(1'b1, 8'h01, 32'd2);
-    dropped[1] = ring_queue(1'b1, 8'h01, 32'd0);
+    refused[0] = ring_queue(1'b1, 8'h01, 32'd2);
+    refused[1] = ring_queue(1'b1, 8'h01, 32'd0);
     probe = ring_queue(1'b0, 8'h00, 32'd0);
     @(posedge ring_clk);
     #1;
@@ -1233,15 +1347,97 @@ module qai_tb;
     else if (!(response[47:45] == 3'b110 || response[47:45] == 3'b100 && response[31:0] == 32'h5141_4901)) begin
       fail($sformatf("ring read in the first cycle after the ring reset answered %h", response));
     end
-    foreach (dropped[i]) begin
-      if (request_state[dropped[i]] != REQUEST_DROPPED) begin
-        fail($sformatf("write %h at ring edge %0d after the release was not dropped", request_word[dropped[i]], i + 1));
+    foreach (refused[i]) begin
+      if (request_state[refused[i]] != REQUEST_DONE || response_word[refused[i]][47:45] != 3'b110) begin
+        fail($sformatf("write %h at ring edge %0d after the release was not answered busy (%h)",
+                       request_word[refused[i]], i + 1, response_word[refused[i]]));
       end
     end
     ring_read(8'h00, value);
     if (value != 32'h5141_4901) fail($sformatf("ID reads %h after the ring reset", value));
     ring_read(8'h01, value);
-    if (value != 32'd1) fail($sformatf("CONTROL reads %h after the ring reset, a dropped write took effect", value));
+    if (value != 32'd1) fail($sformatf("CONTROL reads %h after the ring reset, a refused write took effect", value));
+  endtask
+
+  // Reset the ring for exactly the given ring_clk cycles, starting one edge after the node took a read, and
+  // fill every slot from the first edge after the fall to the third edge after the release. The slots take
+  // in turn a request for this node, a word for node 7 and a read response that names this node, starting
+  // at the given rotation. Every request is answered busy, the one at the third edge after the release busy
+  // or normally, and the read in progress gets no answer.
+  task automatic ring_reset_requests(input int cycles, input int rotation);
+    int pending;
+    int slots;
+    int requests [$];
+    int request_slot [$];
+    longint passed_before;
+    int busy_count;
+    int normal_count;
+    logic [47:0] response;
+    logic [31:0] value;
+    bit answered;
+
+    while (accepted_request >= 0 || slot_words.size() != 0) @(negedge ring_clk);
+    repeat (12) @(negedge ring_clk);
+    passed_before = reset_passed_words;
+
+    // Slots from the read in progress to the third edge after the release
+    slots = cycles + 3;
+    pending = ring_queue(1'b0, 8'h00, 32'd0);
+    for (int slot = 0; slot < slots; slot++) begin
+      case ((slot + rotation) % 3)
+        0: begin
+          requests.push_back(ring_queue(slot % 2 == 1, slot % 2 == 1 ? 8'h01 : 8'h00, 32'd1));
+          request_slot.push_back(slot);
+        end
+        1: ring_queue_word({3'b000 | 3'(slot % 2), 5'd7, 8'(slot), 32'hC0DE_0000 | 32'(slot)});
+        default: ring_queue_word({3'b100, RING_NODE, 8'(slot), 32'h5EED_0000 | 32'(slot)});
+      endcase
+    end
+
+    // The read is taken at the edge before the fall
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #1;
+    if (ring_low_edges != cycles) begin
+      fail($sformatf("ring reset sampled low at %0d ring_clk edges, intended %0d", ring_low_edges, cycles));
+    end
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    // Answers
+    busy_count = 0;
+    normal_count = 0;
+    foreach (requests[i]) begin
+      ring_wait(requests[i], 60, response, answered);
+      if (!answered) begin
+        fail($sformatf("request %h at ring edge %0d after the fall got no response", request_word[requests[i]],
+                       request_slot[i] + 1));
+      end
+      else if (response[47:45] == 3'b110) begin
+        busy_count++;
+      end
+      else if (request_slot[i] == slots - 1 &&
+               (request_word[requests[i]][45] ? response[47:45] == 3'b101 :
+                response[47:45] == 3'b100 && response[31:0] == 32'h5141_4901)) begin
+        normal_count++;
+      end
+      else begin
+        fail($sformatf("request %h at ring edge %0d after the fall answered %h", request_word[requests[i]],
+                       request_slot[i] + 1, response));
+      end
+    end
+    if (request_state[pending] != REQUEST_ABANDONED) begin
+      fail($sformatf("read in progress at the ring reset ended as %s with %h", request_state[pending].name(),
+                     response_word[pending]));
+    end
+    ring_read(8'h00, value);
+    if (value != 32'h5141_4901) fail($sformatf("ID reads %h after the ring reset", value));
+    $display("ring reset of %0d cycles, rotation %0d: %0d requests, %0d busy, %0d answered normally, %0d other words, %0d passed in reset",
+             cycles, rotation, requests.size(), busy_count, normal_count, slots - requests.size(),
+             reset_passed_words - passed_before);
   endtask
 
   // FP32 SUBTRACT CHECK
@@ -1386,6 +1582,100 @@ module qai_tb;
     check_counters();
   endtask
 
+  // A record for slot 5 waits in the plane input buffer behind an old pixel of slot 5 that port 0 holds in
+  // slice 0. A quad of slot 9 must pass it, and a quad of the new triangle of slot 5 must wait for it. The
+  // new triangle has two records, so plane_ready stays low until the head record is released.
+  task automatic test_plane_buffer_hazard();
+    int other;
+    int old;
+    int renewed;
+    int old_quad;
+    int other_quad;
+    int new_quad;
+    longint start;
+    longint records_cycle;
+    longint other_done_cycle;
+    longint new_accept_cycle;
+    longint release_cycle;
+    longint old_beats;
+    longint new_beats;
+
+    load_vectors("tests/cases/plane_hazard.hex");
+    other = 0;
+    old = 1;
+    renewed = 2;
+    old_quad = first_quad_of(old, 0);
+    other_quad = first_quad_of(other, 0);
+    new_quad = first_quad_of(renewed, 0);
+
+    // Old pixel held in slice 0
+    @(negedge clk);
+    port_stopped = 4'b0001;
+    port_hold_quad = -1;
+    plane_next = triangle_plane_first(other);
+    plane_stop = triangle_plane_first(renewed);
+    quad_next = old_quad;
+    quad_stop = old_quad + 1;
+    start = cycle;
+    while (!(quad_next == quad_stop && !quad_presenting && plane_next == plane_stop && !plane_presenting &&
+             attr_valid[0] === 1'b1)) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail("old quad of slot 5 did not reach port 0");
+        return;
+      end
+    end
+    old_beats = port_beats[0];
+    new_beats = port_beats[1];
+
+    // Both records of the new triangle accepted
+    plane_stop = triangle_plane_first(renewed) + triangle_plane_count(renewed);
+    while (plane_next < plane_stop || plane_presenting) @(negedge clk);
+    records_cycle = cycle;
+    repeat (4) @(negedge clk);
+    plane_ready_watch = 1;
+    plane_ready_rise = -1;
+    if (port_beats[0] != old_beats || slot_pixels[5] != 1) begin
+      fail($sformatf("old pixel of slot 5 left before the new records were accepted (%0d beats, %0d pixels)",
+                     port_beats[0] - old_beats, slot_pixels[5]));
+    end
+
+    // A quad of slot 9 is not held
+    quad_stop = other_quad + 1;
+    while (quad_next < quad_stop || quad_presenting || slot_pixels[9] != 0 || burst_active[2]) begin
+      @(negedge clk);
+      if (cycle - records_cycle > 2000) begin
+        fail("quad of slot 9 held behind the record of slot 5");
+        return;
+      end
+    end
+    other_done_cycle = cycle;
+
+    // The new quad of slot 5 is accepted and waits
+    quad_stop = new_quad + 1;
+    while (quad_next < quad_stop || quad_presenting) @(negedge clk);
+    new_accept_cycle = cycle;
+    repeat (300) @(negedge clk);
+    if (port_beats[1] != new_beats || burst_active[1]) fail("quad of the new triangle of slot 5 left before the old pixel");
+    if (plane_ready_rise >= 0) begin
+      fail($sformatf("plane_ready rose at cycle %0d with the old pixel of slot 5 still held", plane_ready_rise));
+    end
+
+    // Release port 0
+    release_cycle = cycle;
+    port_stopped = 4'b0000;
+    wait_drained("plane buffer hazard");
+    plane_ready_watch = 0;
+    if (plane_ready_rise < release_cycle) fail("plane_ready did not rise after the old pixel left");
+    if (port_beats[0] - old_beats != 8 || port_beats[1] - new_beats != 2) begin
+      fail($sformatf("%0d beats of the old quad and %0d of the new one, expected 8 and 2", port_beats[0] - old_beats,
+                     port_beats[1] - new_beats));
+    end
+    $display("plane buffer hazard: records accepted at cycle %0d, slot 9 quad done at %0d, new quad accepted at %0d, port 0 released at %0d, plane_ready high at %0d, %0d and %0d beats checked",
+             records_cycle, other_done_cycle, new_accept_cycle, release_cycle, plane_ready_rise,
+             port_beats[0] - old_beats, port_beats[1] - new_beats);
+  endtask
+
   task automatic test_backpressure();
     load_vectors("tests/cases/mixed.hex");
     ready_percent = '{60, 30, 90, 45};
@@ -1455,8 +1745,16 @@ module qai_tb;
     ring_rst_n = 1'b1;
     ring_read(8'h00, value);
 
+    // Requests, words in transit and responses in every slot of a ring reset
+    for (int rotation = 0; rotation < 3; rotation++) begin
+      ring_reset_requests(6, rotation);
+    end
+
     wait_drained("traffic after the resets");
     check_counters();
+
+    // Core reset at every point of a ring read
+    core_reset_during_read(47);
   endtask
 
   // Resets of the shortest width that the specification allows
@@ -1473,6 +1771,9 @@ module qai_tb;
     end
     repeat (200) @(negedge clk);
     ring_reset_in_access(4);
+    for (int rotation = 0; rotation < 3; rotation++) begin
+      ring_reset_requests(4, rotation);
+    end
     wait_drained("traffic after the resets");
     check_counters();
   endtask
@@ -1595,7 +1896,11 @@ module qai_tb;
       "clustered": sustained("tests/cases/clustered.hex", "quad_attrs_clustered_per_kcycle", 0);
       "folds": test_folds();
       "one_slice": test_one_slice();
-      "slot_reuse": test_slot_reuse();
+      "slot_reuse": begin
+        test_slot_reuse();
+        test_plane_buffer_hazard();
+      end
+      "plane_buffer_hazard": test_plane_buffer_hazard();
       "backpressure": test_backpressure();
       "resets": test_resets();
       "short_reset": test_short_reset();

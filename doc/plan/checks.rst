@@ -38,8 +38,20 @@ The top testbench runs these steps:
    and every beat must belong to a quad sent after the reset, with ``attrK_last`` on the last beat of
    its burst and the burst's position in beat 0. The block must then drain completely.
 #. A ring read of ``ID`` is started and ``ring_rst_n`` alone is asserted for four ring cycles while
-   it is pending. The ring node must be idle afterwards, the core links must stay open, and a new
-   read must return ``ID`` (after busy responses, if the abandoned access is still acknowledged).
+   it is pending. Once the node is in reset, a read request for node 12 must leave as a busy
+   response and a write for node 3 must pass unchanged. The ring node must be idle afterwards, the
+   core links must stay open, and a new read must return ``ID`` (after busy responses, if the
+   abandoned access is still acknowledged).
+#. After a core reset that clears the counters, twelve reads of ``QUADS`` follow, each after
+   offset + 3 quads with coverage 0. ``rst_n`` is asserted for eight cycles at offsets of 0, 1, 2, 4,
+   6, 8, 12, 16, 20, 24, 28 and 32 ``clk`` cycles after ``u_regs.access_ack`` rises. The response
+   leaves on ``ring_out_data`` 33 cycles after the rise, so the offsets cover the whole capture. Each
+   response must be a read response carrying exactly the ``access_rdata`` of the rise, which must
+   equal the quads sent.
+
+Throughout the run, ``u_regs.access_rdata`` and ``u_regs.access_error`` must be known and unchanged
+at every falling edge of ``clk`` while ``access_ack`` is high, because the ring side captures them
+some ring cycles after the rise.
 
 The slice testbench does the same for one slice with its synchronous ``rst_n`` and without the
 ring, with the reset after 2, 8 and 20 beats. ``beat_last`` of a slice is checked only with ``beat_valid``, because it is loaded from the
@@ -69,7 +81,8 @@ datapath and holds X until the first beat.
 
 The simulation shows that no control output or listed register is unknown after a reset from an
 unknown state, that a core reset in mid-traffic leaves no stale quad, beat, credit or count behind,
-and that a ring reset alone leaves the core running. It does not compare beat values with the
+that a ring reset alone leaves the core running, and that a core reset while the ring side captures
+read data does not change the data that the ring returns. It does not compare beat values with the
 model (the top testbench does), it does not look at registers outside the table, and it runs one
 traffic pattern with three reset points.
 
@@ -142,7 +155,8 @@ The runs below were made on the current RTL, its synthesized top and the placed 
      - ``make reset-sim-top``
      - PASS at all three points. The core reset came with 4, 27 and 81 beats taken and 40, 42 and
        18 bursts open. After it, 124 beats and 10 folds each time, and the block drained. The ring
-       reset during a read left the core links open, and the next read returned ``ID``.
+       reset during a read left the core links open, and the next read returned ``ID``. All twelve
+       reads across a core reset returned the count that the core had read.
    * - pass-through, synthesized top
      - ``scripts/check_passthrough.py build/synth/qai_top/qai_top.v``
      - PASS, 512 bits, two flops each, even inversion
@@ -176,6 +190,18 @@ Each check was also run once on a bad input, and each failed. The reset runs use
    * - ``reset-sim-top``
      - the clock gate wrapper not opened during reset
      - ``RESET ERROR 230000 attr_last = 0011, expected 0`` (after the mid-traffic reset)
+   * - ``reset-sim-top``
+     - the ring node as it was before it passed words in reset
+     - ``RESET ERROR 613000 ring_out_valid = 0, expected 1``
+   * - ``reset-sim-top``
+     - ``access_rdata`` cleared by the core reset
+     - ``RESET ERROR 810000 access_rdata 00000000 access_error 0 with access_ack high, before
+       00000003 0``
+   * - ``reset-sim-top``
+     - bit 4 of ``access_rdata`` forced to its inverse from three cycles after the first rise of
+       ``access_ack`` until it falls (a copy of the testbench)
+     - ``RESET ERROR 516000 access_rdata 51414911 access_error 0 with access_ack high, before
+       51414901 0``
    * - ``scan-sim-slice``
      - ``SI`` of the 700th flop of chain 2 tied low in the netlist of an earlier slice placement
      - ``SCAN ERROR chain 2 edge 1385: scan_out = 1, expected 0``, and the chain check reports

@@ -319,6 +319,27 @@ module qai_reset_tb;
     end
   end
 
+  // REGISTER ACKNOWLEDGE
+  // The ring side captures access_rdata and access_error some ring cycles after access_ack rises, so both
+  // must hold, and be known, for as long as the acknowledge is high, core reset or not.
+  logic        ack_before = 1'b0;
+  logic [31:0] rdata_before;
+  logic        error_before;
+
+  always @(negedge clk) begin
+    if (watch_outputs && dut.u_regs.access_ack === 1'b1) begin
+      if ($isunknown({dut.u_regs.access_rdata, dut.u_regs.access_error}) ||
+          ack_before === 1'b1 && {dut.u_regs.access_rdata, dut.u_regs.access_error} !== {rdata_before, error_before}) begin
+        failures++;
+        $display("RESET ERROR %0t access_rdata %h access_error %b with access_ack high, before %h %b", $time,
+                 dut.u_regs.access_rdata, dut.u_regs.access_error, rdata_before, error_before);
+      end
+    end
+    ack_before = dut.u_regs.access_ack;
+    rdata_before = dut.u_regs.access_rdata;
+    error_before = dut.u_regs.access_error;
+  end
+
   // TOP UNITS
   task automatic check_top_clear();
     `EXPECT_VALUE(dut.u_reset_tree.level1_q, 1'b1)
@@ -513,6 +534,76 @@ module qai_reset_tb;
     end
   endtask
 
+  // CORE RESET WHILE THE RING SIDE CAPTURES READ DATA
+  // Quads with coverage 0 count in QUADS and leave no burst.
+  task automatic send_empty_quads(int count);
+    for (int number = 0; number < count; number++) begin
+      @(negedge clk);
+      quad_valid = 1'b1;
+      quad_data = {15'(number), 3'd0, 16'h5555, 4'b0000, 13'(number), 13'(number)};
+      @(posedge clk);
+      while (quad_ready !== 1'b1)
+        @(posedge clk);
+    end
+    @(negedge clk);
+    quad_valid = 1'b0;
+  endtask
+
+  // Words leaving the ring, with the clk cycle of the ring edge that sampled them
+  bit          collect_ring = 1'b0;
+  logic [47:0] ring_words [$];
+  int          ring_word_cycles [$];
+
+  always @(negedge ring_clk) begin
+    if (collect_ring && ring_out_valid === 1'b1) begin
+      ring_words.push_back(ring_out_data);
+      ring_word_cycles.push_back(cycle);
+    end
+  end
+
+  // Read QUADS and assert rst_n for eight clk cycles, the given number of cycles after the core raises
+  // access_ack. The counters start from a core reset, so the core reads the quads just sent, and the
+  // response must carry exactly that.
+  task automatic read_quads_across_reset(int offset, output int window);
+    logic [31:0] value;
+    int          rise_cycle;
+    int          waited;
+
+    wait_core_ready(100);
+    send_empty_quads(offset + 3);
+    repeat (20) @(negedge clk);
+    ring_words.delete();
+    ring_word_cycles.delete();
+    collect_ring = 1'b1;
+    fork
+      ring_request(RING_READ, REG_QUADS, 32'd0);
+    join_none
+    @(posedge dut.u_regs.access_ack);
+    #0.1;
+    rise_cycle = cycle;
+    value = dut.u_regs.access_rdata;
+    repeat (offset) @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    waited = 0;
+    while (ring_words.size() == 0 && waited < 40) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    repeat (4) @(negedge ring_clk);
+    collect_ring = 1'b0;
+    window = ring_words.size() == 0 ? -1 : ring_word_cycles[0] - rise_cycle;
+    if (value !== 32'(offset + 3) || ring_words.size() != 1 ||
+        ring_words[0] !== {RING_READ_DATA, 5'd12, REG_QUADS, value}) begin
+      failures++;
+      $display("RESET ERROR %0t core reset %0d cycles after access_ack rose: core read %h, %0d ring words, first %h",
+               $time, offset, value, ring_words.size(), ring_words.size() == 0 ? 48'hx : ring_words[0]);
+    end
+  endtask
+
   // The core reset comes once this many beats have been taken (+reset_after=N).
   int reset_after = 24;
 
@@ -582,7 +673,21 @@ module qai_reset_tb;
     ring_request(RING_READ, REG_ID, 32'd0);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    repeat (4) @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
+
+    // The node is in reset from the third edge. It answers a request for itself busy and passes
+    // any other word.
+    ring_in_valid = 1'b1;
+    ring_in_data = {RING_READ, 5'd12, REG_ID, 32'd0};
+    @(negedge ring_clk);
+    `EXPECT_VALUE(ring_out_valid, 1'b1)
+    `EXPECT_VALUE(ring_out_data, {RING_BUSY, 5'd12, REG_ID, 32'd0})
+    ring_in_data = {RING_WRITE, 5'd3, REG_CONTROL, 32'h0000_1234};
+    @(negedge ring_clk);
+    `EXPECT_VALUE(ring_out_valid, 1'b1)
+    `EXPECT_VALUE(ring_out_data, {RING_WRITE, 5'd3, REG_CONTROL, 32'h0000_1234})
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
     ring_rst_n = 1'b1;
     repeat (3) @(negedge ring_clk);
     check_ring_clear();
@@ -590,9 +695,32 @@ module qai_reset_tb;
     ring_read_id("after the ring reset");
     $display("RESET ring reset checked at %0t, %0d errors", $time, failures);
 
+    // CORE RESET AFTER THE ACKNOWLEDGE OF A READ
+    begin
+      int offsets [12];
+      int window;
+      int shortest;
+      int longest;
+      offsets = '{0, 1, 2, 4, 6, 8, 12, 16, 20, 24, 28, 32};
+      shortest = 1000;
+      longest = 0;
+      rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+      foreach (offsets[i]) begin
+        read_quads_across_reset(offsets[i], window);
+        if (window > longest)
+          longest = window;
+        if (window < shortest)
+          shortest = window;
+      end
+      $display("RESET core reset after access_ack at 12 offsets up to 32 cycles, responses %0d to %0d cycles after the rise, %0d errors",
+               shortest, longest, failures);
+    end
+
     if (failures == 0) begin
-      $display("RESET PASS qai_top: %0d beats and %0d folds after the core reset, ring reset alone", beats_taken,
-               folds);
+      $display("RESET PASS qai_top: %0d beats and %0d folds after the core reset, ring reset alone, core resets after a read",
+               beats_taken, folds);
       $finish;
     end
     $fatal(1, "RESET FAIL qai_top: %0d errors", failures);

@@ -109,21 +109,35 @@ module qai_ring_node_tb;
 
   // RING MONITOR
   logic [47:0] seen [$];
-  int          ring_reset_cycles = 0;
+  logic        reset_before = 1'b0;
+  logic        in_valid_before = 1'b0;
+  logic [47:0] in_data_before = 48'd0;
+  int          reset_slots = 0;
+  int          reset_busy = 0;
 
+  // In reset the node stays a register stage. A request for it leaves busy, any other word unchanged.
   always @(posedge ring_clk) begin
+    logic [47:0] expected;
+
     if (ring_out_valid) begin
       seen.push_back(ring_out_data);
     end
-    if (ring_rst_n) begin
-      ring_reset_cycles = 0;
-    end else begin
-      ring_reset_cycles++;
-      if (ring_reset_cycles > 1 && ring_out_valid) begin
-        $error("ring_out_valid high in ring reset");
+    if (reset_before) begin
+      expected = in_data_before;
+      if (in_data_before[44:40] == NODE && in_data_before[47:46] == 2'b00) begin
+        expected = {RING_BUSY, NODE, in_data_before[39:32], 32'd0};
+        reset_busy += in_valid_before;
+      end
+      if (ring_out_valid !== in_valid_before || in_valid_before && ring_out_data !== expected) begin
+        $error("slot %b %012h in ring reset left as %b %012h", in_valid_before, in_data_before, ring_out_valid,
+               ring_out_data);
         errors++;
       end
+      reset_slots += in_valid_before;
     end
+    reset_before = !ring_rst_n;
+    in_valid_before = ring_in_valid;
+    in_data_before = ring_in_data;
   end
 
   // ABANDONED ACKNOWLEDGE CHECKS
@@ -442,6 +456,47 @@ module qai_ring_node_tb;
     if (first_busy == 0 || first_data == 0) begin
       $error("ring reset: first request after it not answered both ways");
       errors++;
+    end
+
+    // Ring reset with a request in progress and every slot full: requests for this node, words for
+    // node 7 and responses that name this node, in turn.
+    begin
+      logic [47:0] passing [$];
+      int          found;
+
+      seen.delete();
+      reset_slots = 0;
+      send_slot(1'b1, {RING_READ, NODE, REG_ID, 32'd0});
+      for (int slot = 0; slot < 9; slot++) begin
+        case (slot % 3)
+          0: send_slot(1'b1, {RING_WRITE, NODE, REG_CONTROL, 32'd3});
+          1: begin
+            send_slot(1'b1, {RING_READ, 5'd7, 8'(slot), 32'(slot)});
+            passing.push_back(ring_in_data);
+          end
+          default: begin
+            send_slot(1'b1, {RING_READ_DATA, NODE, 8'(slot), 32'hABCD_0000 | 32'(slot)});
+            passing.push_back(ring_in_data);
+          end
+        endcase
+        ring_rst_n = !(slot >= 1 && slot < 7);
+      end
+      send_slot(1'b0, 48'd0);
+      repeat (20) send_slot(1'b0, 48'd0);
+      found = 0;
+      foreach (passing[i]) begin
+        foreach (seen[j]) begin
+          if (seen[j] == passing[i]) found++;
+        end
+      end
+      $display("ring reset with full slots: %0d slots in reset, %0d requests answered busy, %0d of %0d words passed",
+               reset_slots, reset_busy, found, passing.size());
+      if (reset_slots != 6 || reset_busy == 0 || found != passing.size()) begin
+        $error("ring reset with full slots: %0d slots in reset, %0d busy answers, %0d of %0d words passed", reset_slots,
+               reset_busy, found, passing.size());
+        errors++;
+      end
+      read_retry(REG_CONTROL, data, refusals);
     end
 
     // Ring reset with the request held while the core is in reset.
