@@ -606,15 +606,17 @@ Ring reset
 ~~~~~~~~~~
 
 ``ring_rst_n`` resets the ring node alone. It is synchronized in the ring domain by two flip-flops,
-so the node enters reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls and
-leaves it at the second rising edge after ``ring_rst_n`` rises. The reset ends there.
+so the node treats the words that it samples at the rising edges of ``ring_clk`` from the third edge
+after ``ring_rst_n`` falls to the second edge after it rises as a node in reset. The reset ends at that
+second edge, and the third edge after the rise is the first of normal operation.
 
 In reset the node stays one register stage. Every full slot is passed on one cycle later as in
 normal operation, except that a read or write request for node 12 leaves as a busy response. The ring
 has no ready, so no word that arrives while the node is in reset is lost, and a request sent then is
 answered and can be repeated.
 
-A ring reset abandons the access in progress and any response waiting for a slot. No response is sent
+A ring reset abandons the access in progress and any response waiting for a slot, including an access
+that a request at the first or second edge after ``ring_rst_n`` falls has started. No response is sent
 for it, but the core may still perform the access, so a write may take effect. The core domain and
 its traffic are not affected.
 

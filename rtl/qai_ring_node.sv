@@ -67,7 +67,7 @@ module qai_ring_node
   // An abandoned access can leave the acknowledge high after a ring reset, so a new
   // access waits until the synchronized acknowledge is seen low.
   assign busy = (state != IDLE) || ack_sync;
-  assign accept = is_request && !busy && core_ready_sync;
+  assign accept = is_request && !busy && core_ready_sync && ring_rst_n;
   assign capture = (state == REQUEST) && ack_sync;
 
   // HANDSHAKE
