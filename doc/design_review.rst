@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each
 finding R1 to R9 is a failing case that they worked through. R10 to R12 were found later by the top
 testbench, and R10 changed the architecture's release rule, so that change was checked against the
-slot-and-link model and reviewed again from the requirements, the plan and the specification alone. Each fix is now part of the plan and the specification, and the last column
+slot-and-link model and reviewed again from the requirements, the plan and the specification alone.
+R14 to R16 came from a second reading of the plan against the requirements, after the RTL freeze.
+Each was first made into a directed test on the design as it stood. Only R15 failed, and its fix
+changed the ring node and the specification. Each fix is now part of the plan and the specification, and the last column
 names the test or run that covers it. Results are those of the runs named in the runs table
 (runs/runs.csv) and in the verification notes.
 
@@ -123,6 +126,31 @@ names the test or run that covers it. Results are those of the runs named in the
        (overlap is tested against every matching entry), and found no fault there.
      - Bench runs ``test=slot_reuse`` and ``test=sender_ahead``. A directed case of a fold that changes
        the lowest covered pixel's slot while a record of the other slot waits is not yet in the bench.
+   * - R14
+     - ``plane_ready`` is registered, so records wait in an input buffer. Slot 5 keeps one old pixel
+       behind a low ``attr0_ready``, a new record for slot 5 is buffered, and a new quad naming slot 5
+       reaches an idle slice and reads the old triangle's plane.
+     - serious
+     - None needed. The R10 rule already holds a quad behind every older buffered record of a slot
+       that its covered pixels name, until that record enters the broadcast.
+     - Directed case ``plane_buffer_hazard``, run at the end of ``test=slot_reuse``.
+   * - R15
+     - The ring has no ready. A request or a word in transit that reaches the node while its
+       synchronizer still holds it in reset is dropped, and the requester waits for ever. R12 relied on
+       the requester leaving reset no earlier, which two synchronizers do not guarantee.
+     - serious
+     - In reset the node stays a register stage. Words in transit pass, and a request for node 12
+       leaves as a busy response, which the requester repeats. The port list of the plan is kept.
+     - Directed case ``ring_reset_requests`` in ``test=resets`` and ``test=short_reset``, the ring
+       node's unit testbench and ``make reset-sim``.
+   * - R16
+     - A core reset asserted after the core has raised the acknowledge of a ring read, while the ring
+       side is still synchronizing it, clears the read data that the ring then captures.
+     - serious
+     - None needed. The acknowledge has no core reset and falls only with the request, and the read
+       data load only when an access starts, so both hold until the ring side has captured them.
+     - Directed case ``core_reset_during_read`` in ``test=resets``, and twelve reads across a core
+       reset with an assertion on the held data in ``make reset-sim``.
 
 Results
 -------
@@ -166,3 +194,14 @@ passing) and of the project's own checks, on the RTL frozen in the README.
    * - R13
      - ``test=slot_reuse``
      - pass
+   * - R14
+     - ``test=slot_reuse`` (``plane_buffer_hazard``)
+     - pass, the new quad accepted before the record's release and held until it, and its beats equal
+       to the new plane
+   * - R15
+     - ``test=resets``, ``test=short_reset`` (``ring_reset_requests``), ``make reset-sim``
+     - pass after the fix, every request in reset answered busy and every other word passed; the node
+       as it was before fails both
+   * - R16
+     - ``test=resets`` (``core_reset_during_read``), ``make reset-sim``
+     - pass, every read across a core reset answered with the data that the core read
