@@ -95,6 +95,16 @@ if { $padded > 0 } {
   }
 }
 
+# CONSTRAINTS ON THE ROUTED TREE
+# The port budgets count from the register nearest the mean clock arrival. The tree stage chose
+# it before the balance above, and one 20 ps early at SS gave every input path 26 ps more slack
+# than sign-off found, so it is chosen again on the routed tree.
+set ::clock_tree_built 1
+foreach sdc $::env(QAI_LAYOUT_SDC) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+
 # REPAIR ON EXTRACTED ROUTES
 # A few long port paths (the scan inputs of the west column) are still late once
 # extracted. The router's own repair step stands in a hook of its own.
