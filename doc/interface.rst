@@ -203,13 +203,19 @@ loaded with 4 fF. In ``shift`` mode every port has 4 ns in and out.
      - west, south band
      - 625 ps
 
-Every output comes straight from a register. ``quad_ready`` and ``plane_ready`` never depend on the
+Every output but ``scan_out`` comes straight from a register. ``quad_ready`` and ``plane_ready`` never depend on the
 data presented in the same cycle.
 
 Scan chains 4k to 4k + 3 run through slice ``u_slicek`` (k = 0 to 7), and chains 32 to 35 through the
 top's own registers, 32 to 34 on ``clk`` and 35 on ``ring_clk``. The scan flip-flops have an inverted
 output only, so each chain inverts. Chain lengths come from the stitched netlist. In the RTL every
 ``scan_out`` bit is 0.
+
+The slices' chains run up to 560 um between a slice and the scan pins, further than a ``func``
+cycle allows. An AND gate with ``scan_en`` therefore sits on each of them at the top, on
+``scan_in[31:0]`` towards the slice and on ``scan_out[31:0]``. While ``scan_en`` is low these
+``scan_out`` bits are 0 and the slices see 0 on their scan inputs, so the ports carry no path in
+``func`` mode. Chains 32 to 35 are not gated.
 
 Data formats
 ------------

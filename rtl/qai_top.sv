@@ -81,6 +81,16 @@ module qai_top
     .rst_sync_n (ring_rst_sync_n)
   );
 
+  // SCAN PORTS OF THE SLICES
+  // Slice chains run up to 560 um between a slice and the scan pins, longer than a func cycle
+  // allows. Outside shift the slices' scan inputs and these scan outputs are held low, so the
+  // long wires carry no path in func mode and the outputs stay quiet.
+  logic [31:0] slice_scan_in;
+  logic [31:0] slice_scan_out;
+
+  assign slice_scan_in = scan_in[31:0] & {32{scan_en}};
+  assign scan_out[31:0] = slice_scan_out & {32{scan_en}};
+
   // SLICE SIGNALS
   logic [7:0]                 slice_quad_valid;
   logic [7:0][QUAD_W-1:0]     slice_quad_data;
@@ -228,8 +238,8 @@ module qai_top
     .clk          (clk),
     .rst_n        (slice_rst_n[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     (scan_out[3:0]),
+    .scan_in      (slice_scan_in[3:0]),
+    .scan_out     (slice_scan_out[3:0]),
     .quad_valid   (slice_quad_valid[0]),
     .quad_data    (slice_quad_data[0]),
     .quad_credit  (slice_quad_credit[0]),
@@ -250,8 +260,8 @@ module qai_top
     .clk          (clk),
     .rst_n        (slice_rst_n[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     (scan_out[7:4]),
+    .scan_in      (slice_scan_in[7:4]),
+    .scan_out     (slice_scan_out[7:4]),
     .quad_valid   (slice_quad_valid[1]),
     .quad_data    (slice_quad_data[1]),
     .quad_credit  (slice_quad_credit[1]),
@@ -272,8 +282,8 @@ module qai_top
     .clk          (clk),
     .rst_n        (slice_rst_n[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
-    .scan_out     (scan_out[11:8]),
+    .scan_in      (slice_scan_in[11:8]),
+    .scan_out     (slice_scan_out[11:8]),
     .quad_valid   (slice_quad_valid[2]),
     .quad_data    (slice_quad_data[2]),
     .quad_credit  (slice_quad_credit[2]),
@@ -294,8 +304,8 @@ module qai_top
     .clk          (clk),
     .rst_n        (slice_rst_n[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
-    .scan_out     (scan_out[15:12]),
+    .scan_in      (slice_scan_in[15:12]),
+    .scan_out     (slice_scan_out[15:12]),
     .quad_valid   (slice_quad_valid[3]),
     .quad_data    (slice_quad_data[3]),
     .quad_credit  (slice_quad_credit[3]),
@@ -316,8 +326,8 @@ module qai_top
     .clk          (clk),
     .rst_n        (slice_rst_n[4]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[19:16]),
-    .scan_out     (scan_out[19:16]),
+    .scan_in      (slice_scan_in[19:16]),
+    .scan_out     (slice_scan_out[19:16]),
     .quad_valid   (slice_quad_valid[4]),
     .quad_data    (slice_quad_data[4]),
     .quad_credit  (slice_quad_credit[4]),
@@ -338,8 +348,8 @@ module qai_top
     .clk          (clk),
     .rst_n        (slice_rst_n[5]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[23:20]),
-    .scan_out     (scan_out[23:20]),
+    .scan_in      (slice_scan_in[23:20]),
+    .scan_out     (slice_scan_out[23:20]),
     .quad_valid   (slice_quad_valid[5]),
     .quad_data    (slice_quad_data[5]),
     .quad_credit  (slice_quad_credit[5]),
@@ -360,8 +370,8 @@ module qai_top
     .clk          (clk),
     .rst_n        (slice_rst_n[6]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[27:24]),
-    .scan_out     (scan_out[27:24]),
+    .scan_in      (slice_scan_in[27:24]),
+    .scan_out     (slice_scan_out[27:24]),
     .quad_valid   (slice_quad_valid[6]),
     .quad_data    (slice_quad_data[6]),
     .quad_credit  (slice_quad_credit[6]),
@@ -382,8 +392,8 @@ module qai_top
     .clk          (clk),
     .rst_n        (slice_rst_n[7]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[31:28]),
-    .scan_out     (scan_out[31:28]),
+    .scan_in      (slice_scan_in[31:28]),
+    .scan_out     (slice_scan_out[31:28]),
     .quad_valid   (slice_quad_valid[7]),
     .quad_data    (slice_quad_data[7]),
     .quad_credit  (slice_quad_credit[7]),

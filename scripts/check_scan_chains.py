@@ -39,8 +39,19 @@ def read_chains(path):
 
 
 # TRACING
-# Walks back through buffers and inverters. A pin of a block without a model (a slice in the
-# top) ends the walk as ("block", instance, pin, bit).
+# Walks back through buffers, inverters and scan gates. A pin of a block without a model (a
+# slice in the top) ends the walk as ("block", instance, pin, bit).
+def scan_gate_input(design, master, pins):
+    """The data input of a two-input AND whose other input is scan_en, else None."""
+    if not master.startswith("AND2x") or set(pins) != {"A", "B", "Y"}:
+        return None
+    for data, enable in (("A", "B"), ("B", "A")):
+        found, inversions = source(design, pins[enable])
+        if found == ("net", design.find("scan_en")) and inversions % 2 == 0:
+            return pins[data]
+    return None
+
+
 def source(design, net):
     inversions = 0
     seen = set()
@@ -69,11 +80,15 @@ def source(design, net):
             continue
         if kind == "flop":
             return ("flop", path, pin), inversions + (pin == "QN")
+        data = scan_gate_input(design, master, pins)
+        if data is not None:
+            net = data
+            continue
         return ("cell", path, master), inversions
 
 
 def reaches_block_input(design, net, instance, pin, bit):
-    """True when the net, through buffers only, feeds bit `bit` of `pin` on `instance`."""
+    """True when the net, through buffers and scan gates only, feeds bit `bit` of `pin` on `instance`."""
     frontier = [design.find(net)]
     seen = set()
     while frontier:
@@ -87,6 +102,8 @@ def reaches_block_input(design, net, instance, pin, bit):
                 return True
         for (master, path, pins), load_pin in design.loads.get(net, []):
             if cell_kind(master) == "buffer" and load_pin == "A":
+                frontier.append(design.find(pins["Y"]))
+            elif load_pin in ("A", "B") and scan_gate_input(design, master, pins) == pins[load_pin]:
                 frontier.append(design.find(pins["Y"]))
     return False
 

@@ -74,3 +74,19 @@ def test_unlisted_flop_fails(tmp_path):
 def test_length_mismatch_fails(tmp_path):
     code, output = run(tmp_path, chains=CHAINS.replace("scan_out[0] 2", "scan_out[0] 3"))
     assert code == 1
+
+
+def test_scan_gate_passes(tmp_path):
+    netlist = NETLIST.replace(".A(q2), .Y(scan_out[1])", ".A(q2), .Y(gated)").replace(
+        "endmodule", "  wire gated;\n  AND2x2_ASAP7_75t_R gate (.A(gated), .B(se), .Y(scan_out[1]));\nendmodule")
+    code, output = run(tmp_path, netlist=netlist)
+    assert code == 0, output
+    assert "chain 1: 1 flops, inverting" in output
+
+
+def test_gate_on_other_signal_fails(tmp_path):
+    netlist = NETLIST.replace(".A(q2), .Y(scan_out[1])", ".A(q2), .Y(gated)").replace(
+        "endmodule", "  wire gated;\n  AND2x2_ASAP7_75t_R gate (.A(gated), .B(d[0]), .Y(scan_out[1]));\nendmodule")
+    code, output = run(tmp_path, netlist=netlist)
+    assert code == 1
+    assert "scan_out[1] comes from" in output
