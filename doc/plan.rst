@@ -119,6 +119,11 @@ output, so every chain inverts. Each slice has four chains, passed to top ports 
 ports 4k to 4k + 3), and the top has four of its own on ports 32 to 35, three on ``clk`` and one on
 ``ring_clk``. No chain ends on the first stage of a synchronizer.
 
+The scan pins sit on the west edge at the south band, up to 560 um from the far slices. That wire
+takes about 400 ps at SS, more than the 625 ps ``func`` budget leaves after the slice's own
+clock-to-output, so the top gates the slices' scan inputs and ``scan_out[31:0]`` with ``scan_en``.
+In ``func`` those paths are then constant, and in ``shift`` they have the 10 ns period.
+
 Pipeline stages, window entries and FIFOs are clock gated through one wrapper around the kit's ICG
 cell. Its test enable is ``scan_en``, and it opens while its domain is in reset, so that gated
 registers take the synchronous reset.
