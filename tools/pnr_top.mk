@@ -25,6 +25,10 @@ PNR_TOP_ROUTE_MAKE = $(PNR_ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/qai_top/config.m
 PNR_TOP_ROUTE_STAGE = $(PNR_TOP_ROUTE_MAKE) QAI_BOTH_CORNERS=1 \
                       -o $(PNR_TOP_ROUTE_RESULTS)/3_place.odb -o $(PNR_TOP_ROUTE_RESULTS)/3_place.sdc
 
+# The early abstract of the placed slice plays no part here.
+PNR_TOP_ROUTE_FLOORPLAN_SCRIPTS = $(filter-out $(PNR_SLICE_RESULTS)/qai_slice.lef,$(PNR_TOP_FLOORPLAN_SCRIPTS)) \
+                                  $(PNR_TOP_VIEWS)/qai_slice.lef
+
 PNR_TOP_VIEW_FILES = $(PNR_TOP_VIEWS)/qai_slice.lef $(PNR_TOP_VIEWS)/qai_slice_slow.lib \
                      $(PNR_TOP_VIEWS)/qai_slice_fast.lib $(PNR_TOP_VIEWS)/qai_slice.gds
 PNR_TOP_CTS_SCRIPTS = $(PNR_FLOW)/qai_top/trunk.tcl $(PNR_FLOW)/qai_top/post_cts.tcl $(PNR_FLOW)/qai_top/balance.tcl \
@@ -50,7 +54,7 @@ $(PNR_TOP_ROUTE_RESULTS)/1_2_yosys.sdc: $(PNR_TOP_SDC)
 
 place-top-views: $(PNR_TOP_WORK)/floorplan.mk $(PNR_TOP_ROUTE_RESULTS)/1_2_yosys.v $(PNR_TOP_ROUTE_RESULTS)/1_2_yosys.sdc \
                  $(PNR_TOP_VIEW_FILES)
-	$(call pnr_stale,$(PNR_TOP_ROUTE_RESULTS)/2_1_floorplan.odb,$(PNR_TOP_FLOORPLAN_SCRIPTS) $(PNR_TOP_VIEWS)/qai_slice.lef)
+	$(call pnr_stale,$(PNR_TOP_ROUTE_RESULTS)/2_1_floorplan.odb,$(PNR_TOP_ROUTE_FLOORPLAN_SCRIPTS))
 	$(call pnr_stale,$(PNR_TOP_ROUTE_RESULTS)/2_3_floorplan_tapcell.odb,$(PNR_TOP_GRID_SCRIPTS))
 	$(call pnr_stale,$(PNR_TOP_ROUTE_RESULTS)/3_3_place_gp.odb,$(PNR_TOP_PLACE_SCRIPTS))
 	$(PNR_TOP_ROUTE_MAKE) place
