@@ -26,7 +26,6 @@ set check [dict get {SS max FF min} $corner]
 set report_file [setting TARGETS_REPORT]
 set max_unannotated [setting TARGETS_MAX_UNANNOTATED 10]
 set slice_master [setting TARGETS_SLICE_MASTER qai_slice]
-set top_spef [setting TARGETS_TOP_SPEF]
 
 set report [open $report_file w]
 fconfigure $report -buffering line
@@ -68,8 +67,8 @@ puts $report "slice $slice_netlist"
 
 # LINK CHECK
 step "link check"
-# Taps and fillers have no timing view and stay black boxes.
-set physical [setting TARGETS_PHYSICAL_CELLS "TAPCELL_* FILLER*"]
+# Taps, fillers and decaps have no timing view and stay black boxes.
+set physical [setting TARGETS_PHYSICAL_CELLS "TAPCELL_* FILLER* DECAP*"]
 set slices {}
 set unlinked {}
 foreach cell [get_cells *] {
@@ -103,20 +102,16 @@ if { [llength $slices] != $slice_count } {
 
 # PARASITICS
 step "parasitics"
+# Each level's SPEF ends at the slice pins, and the timer joins no networks across a
+# hierarchy, so the session reads one file in which the runner has already joined them.
 # The constraints set port loads, and a load set after the parasitics is timed wrongly
-# until they are read again, so the top's file is read once more after the SDC.
+# until they are read again, so the file is read once more after the SDC.
 puts $report "\[parasitics\]"
-set slice_spef [need_file [setting TARGETS_SLICE_SPEF]]
-foreach instance $slices {
-  read_spef -path $instance $slice_spef
-  puts $report "$instance $slice_spef"
-}
-if { $top_spef ne "none" } {
-  read_spef [need_file $top_spef]
-  puts $report "top $top_spef"
-} else {
-  puts $report "top none"
-}
+set spef [need_file [setting TARGETS_SPEF]]
+read_spef $spef
+puts $report "top [setting TARGETS_TOP_SPEF]"
+puts $report "slice [setting TARGETS_SLICE_SPEF]"
+puts $report "nets joined across slice edges [setting TARGETS_JOINED_NETS]"
 
 # CONSTRAINTS
 step "constraints"
@@ -124,9 +119,7 @@ set ::clock_tree_built 1
 set sdc_file [need_file [file join [setting TARGETS_SDC_DIR] [setting TARGETS_TOP qai_top].$mode.sdc]]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-if { $top_spef ne "none" } {
-  read_spef $top_spef
-}
+read_spef $spef
 puts $report "\[constraints\]"
 puts $report "sdc $sdc_file"
 puts $report "clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"
@@ -139,24 +132,71 @@ foreach lib_cell [get_lib_cells */fakeregfile_*] {
 # ANNOTATION
 step "annotation"
 with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-if { ![info exists unannotated] || ![info exists partial] } {
+if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
+     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count] } {
   error "flat_timing: no annotation summary"
 }
-set inside 0
-foreach instance $slices {
-  foreach line [split $annotation "\n"] {
-    if { [string match "*$instance/*" $line] } {
-      incr inside
+set listed {}
+set partial {}
+set kind ""
+foreach line [split $annotation "\n"] {
+  if { [regexp {^Found \d+ (partially )?unannotated} $line -> word] } {
+    set kind [expr { $word eq "" ? "whole" : "partial" }]
+  } elseif { [regexp {^ (\S+)$} $line -> pin] } {
+    if { $kind eq "whole" } {
+      lappend listed $pin
+    } else {
+      lappend partial $pin
     }
   }
 }
+if { [llength $listed] != $unannotated_count || [llength $partial] != $partial_count } {
+  error "flat_timing: annotation list does not match its counts"
+}
+
+# A driver whose fanout ends on its own cell has no wire to extract and starts no timed
+# path (dangling buffers, unused adder carries, spare register-file bits), so it is not counted.
+# An input port counts as its own cell.
+proc has_load { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set pin [get_ports $name]
+    set own $name
+  } else {
+    set own [get_full_name [get_cells -of_objects $pin]]/
+  }
+  foreach other [get_fanout -from $pin -flat -pin_levels 1] {
+    set other_name [get_full_name $other]
+    if { $other_name ne $name && [string first $own $other_name] != 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set unannotated {}
+set unloaded {}
+foreach pin $listed {
+  if { [has_load $pin] } {
+    lappend unannotated $pin
+  } else {
+    lappend unloaded $pin
+  }
+}
 puts $report "\[annotation\]"
-puts $report "unannotated drivers $unannotated"
-puts $report "partially unannotated drivers $partial"
-puts $report "unannotated inside slices $inside"
+puts $report "unannotated drivers [llength $unannotated]"
+puts $report "partially unannotated drivers [llength $partial]"
+puts $report "unannotated drivers without a load [llength $unloaded]"
 puts $report "limit $max_unannotated"
+foreach pin $unannotated {
+  puts $report "  unannotated $pin"
+}
+foreach pin $partial {
+  puts $report "  partial $pin"
+}
+foreach pin $unloaded {
+  puts $report "  no load $pin"
+}
 
 # WORST PATHS
 step "paths"
@@ -261,8 +301,9 @@ set problems {}
 if { $unclocked > 0 } {
   lappend problems "$unclocked top registers without a rising clock arrival"
 }
-if { $unannotated + $partial > $max_unannotated } {
-  lappend problems "[expr { $unannotated + $partial }] unannotated drivers, at most $max_unannotated"
+set incomplete [expr { [llength $unannotated] + [llength $partial] }]
+if { $incomplete > $max_unannotated } {
+  lappend problems "$incomplete unannotated drivers, at most $max_unannotated"
 }
 puts $report "\[end\]"
 foreach problem $problems {

@@ -6,17 +6,23 @@ TARGETS_STA    ?= sta
 TARGETS_THREADS ?= 2
 
 # Inputs of the flat sessions
+# The parasitics are those that sign-off extracts for each level and corner, from the same
+# layout that it times. The top's are written from the renamed database, so they go with the
+# netlist of the naming ECO and not with 6_final.v.
 TARGETS_LIB_DIR       ?= $(TARGETS_ROOT)/build/platform/asap7_noslvt/lib/NLDM
 TARGETS_REGFILE_LIBS  ?= $(TARGETS_LIB_DIR)/fakeregfile_64x64.lib $(TARGETS_LIB_DIR)/fakeregfile_128x64.lib
 TARGETS_SLICE_VIEWS   ?= $(TARGETS_ROOT)/build/pd3/qai_slice/views
 TARGETS_SLICE_NETLIST ?= $(TARGETS_SLICE_VIEWS)/qai_slice.v
-TARGETS_SLICE_SPEF_SS ?= $(TARGETS_SLICE_VIEWS)/qai_slice_slow.spef
-TARGETS_SLICE_SPEF_FF ?= $(TARGETS_SLICE_VIEWS)/qai_slice_fast.spef
+TARGETS_SLICE_PARASITICS ?= $(TARGETS_ROOT)/build/signoff/qai_slice/parasitics
+TARGETS_SLICE_SPEF_SS ?= $(TARGETS_SLICE_PARASITICS)/SS.spef
+TARGETS_SLICE_SPEF_FF ?= $(TARGETS_SLICE_PARASITICS)/FF.spef
 TARGETS_TOP_WORK      ?= $(TARGETS_ROOT)/build/pd4/qai_top
 TARGETS_TOP_RESULTS   ?= $(TARGETS_TOP_WORK)/results/asap7/qai_top/base
 TARGETS_TOP_NETLIST   ?= $(TARGETS_TOP_RESULTS)/6_final.v
-TARGETS_TOP_SPEF_SS   ?= $(TARGETS_TOP_RESULTS)/6_final.spef
-TARGETS_TOP_SPEF_FF   ?= $(TARGETS_TOP_RESULTS)/6_final.spef
+TARGETS_FLAT_TOP_NETLIST ?= $(TARGETS_TOP_RESULTS)/6_eco.v
+TARGETS_TOP_PARASITICS ?= $(TARGETS_ROOT)/build/signoff/qai_top/parasitics
+TARGETS_TOP_SPEF_SS   ?= $(TARGETS_TOP_PARASITICS)/SS.spef
+TARGETS_TOP_SPEF_FF   ?= $(TARGETS_TOP_PARASITICS)/FF.spef
 TARGETS_MAX_UNANNOTATED ?= 10
 
 TARGETS_FLAT_DIR   = $(TARGETS_BUILD)/flat
@@ -32,7 +38,7 @@ flat-timing: $(addprefix flat-timing-,$(TARGETS_FLAT_RUNS))
 flat-timing-%:
 	mkdir -p $(TARGETS_FLAT_DIR)
 	TARGETS_LIB_DIR=$(TARGETS_LIB_DIR) TARGETS_REGFILE_LIBS="$(TARGETS_REGFILE_LIBS)" \
-	TARGETS_TOP_NETLIST=$(TARGETS_TOP_NETLIST) TARGETS_SLICE_NETLIST=$(TARGETS_SLICE_NETLIST) \
+	TARGETS_TOP_NETLIST=$(TARGETS_FLAT_TOP_NETLIST) TARGETS_SLICE_NETLIST=$(TARGETS_SLICE_NETLIST) \
 	TARGETS_TOP_SPEF=$(TARGETS_TOP_SPEF_$(word 1,$(subst _, ,$*))) \
 	TARGETS_SLICE_SPEF=$(TARGETS_SLICE_SPEF_$(word 1,$(subst _, ,$*))) \
 	TARGETS_SDC_DIR=$(TARGETS_ROOT)/constraints TARGETS_MAX_UNANNOTATED=$(TARGETS_MAX_UNANNOTATED) \

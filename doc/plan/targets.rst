@@ -16,18 +16,20 @@ Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` runs in the timer (``sta``) and takes one corner a session, so that no
-clock arrival mixes the slow and fast corners. ``scripts/flat_timing.py`` starts the session, reads its
-report back and prints the summary. Each session reads:
+clock arrival mixes the slow and fast corners. ``scripts/flat_timing.py`` prepares the parasitics,
+starts the session, reads its report back and prints the summary. Each session reads only the files
+of its own corner:
 
 - the RVT and LVT Liberty of the corner from the platform copy without SLVT, and the register files'
   typical Liberty with a derate of 10% early and late on those cells,
-- the top's final netlist and the slice's final netlist, linked so that every ``qai_slice`` instance
-  is the slice netlist. The slice's own Liberty view is never read,
-- the top's SPEF, and the slice's SPEF of the corner once for each instance (``read_spef -path
-  u_sliceK``),
+- the top's netlist after the naming ECO (``6_eco.v``) and the slice's final netlist, linked so that
+  every ``qai_slice`` instance is the slice netlist. The slice's own Liberty view is never read. Taps,
+  fillers and decaps have no timing view and stay black boxes,
+- one flat SPEF that joins the two levels, made from the sign-off command's parasitics of each level
+  at that corner (``build/signoff/LEVEL/parasitics/CORNER.spef``),
 - the top's SDC for the mode (``qai_top.func.sdc`` or ``qai_top.shift.sdc``), with clocks
-  propagated. The top's SPEF is read again after the SDC, because the port loads that the SDC sets are
-  timed wrongly until then.
+  propagated. The SPEF is read before the SDC, whose port budgets need the clock arrival, and again
+  after it, because the port loads that the SDC sets are timed wrongly until then.
 
 .. list-table::
    :header-rows: 1
@@ -42,12 +44,45 @@ report back and prints the summary. Each session reads:
      - hold at FF
      - ``build/targets/flat/FF_MODE.rpt``
 
-The report holds the files read, the slice instances, the count of unannotated drivers, the ten worst
-paths of every path group (slack, start, end), WNS and TNS, and the clock arrival at the port registers
-of each slice. A session fails on a missing or empty input file, on any instance that is not linked
-(taps and fillers aside, which have no timing view), on a count of slice instances other than eight,
-on more than 10 unannotated or partly annotated drivers, on a negative WNS and on a missing report
-section.
+We take the sign-off command's parasitics rather than the flow's. They are extracted from the same
+layout and with the same via resistance as the slack of each level's own sign-off run, so the flat
+figures can be set beside those. The top's file is extracted from the renamed database, whose names
+match ``6_eco.v``. The flow's ``6_final.spef`` of the top still gives each trunk buffer the name of
+the net it drives, and the timer then reads that net's nodes as pins of the buffer. There is one
+file for each corner, so a session never loads the other corner's parasitics. ASAP7 has a single RC set,
+so sign-off's files for SS, FF and TT are the same.
+
+Joining the levels
+~~~~~~~~~~~~~~~~~~
+
+Each level's SPEF stops at the slice pins. Read with ``read_spef -path``, the slice's port nets and
+the top's nets become separate networks on either side of a pin, and the timer joins none across
+the hierarchy. A driver then sees only the loads on its own side. ``flat_timing.py`` therefore writes
+one SPEF for the session (``build/targets/flat/CORNER_MODE.spef``, deleted when the session ends):
+
+- every slice net is copied once for each instance, under the instance's path,
+- every top net that reaches a slice pin is merged with the port net behind that pin, and the
+  former pin becomes an internal node,
+- a merged net takes the name of its top net, even where a slice cell drives it, because the timer
+  looks up a driver's parasitics on the highest net that the driver reaches.
+
+The report holds the files read, the slice instances, the annotation counts with every driver that
+is not fully annotated by name, the ten worst paths of every path group (slack, start, end), WNS and
+TNS, and the clock arrival at the port registers of each slice. A session fails on:
+
+- a missing or empty input file, or a SPEF older than the netlist of its level, since it may then
+  belong to another layout,
+- SPEF files that cannot be merged (other units or delimiters, a node that is neither a port nor on
+  a net, a line that is not parsed),
+- any warning of the timer about the merged SPEF, which marks a name that the netlists lack,
+- any instance that is not linked, and a count of slice instances other than eight,
+- more than 10 drivers that have a load and are unannotated or partly annotated,
+- a negative WNS, a top register without a rising clock arrival, and a missing report section.
+
+A driver whose fanout ends on its own cell is reported as ``no load`` and not counted. It has no wire
+to extract and starts no timed path. On the final layouts these are 245 ``rebuffer`` cells of the top
+that drive nothing, the unused ``CON`` outputs of adder cells (20 in the top, 36 in each slice) and
+30 spare output bits of each slice's ``u_plane_store.u_ram_high`` register file.
 
 The port registers of a slice are the registers that its data pins reach through logic alone, with
 ``clk`` and ``scan_en`` left out. For each slice the session reports how far the arrival of the clock at
@@ -109,85 +144,99 @@ no tool needed.
 Runs
 ----
 
-The scripts were first run before the top was routed, on a stand-in for the top's netlist written by
-the router from the top's global-route database (``build/pd4``, with its clock tree), without a top
-SPEF. The slice was the routed slice of ``pd3-slice-route-4`` with its views
-(``build/pd3/qai_slice/views``). Every session of that run failed, as it must, on about 43,700
-unannotated drivers, so its figures are estimates. Without the top's wires the clock arrives at the
-top's registers some 230 ps earlier at SS than in the flow's own report, so the latency figures of
-that run mean nothing.
-
-.. list-table:: ``make flat-timing`` on the stand-in, no top SPEF
-   :header-rows: 1
-
-   * - Session
-     - WNS (ps)
-     - TNS (ps)
-     - Worst path
-   * - ``SS_func``
-     - +37.5
-     - 0
-     - ``attr1_ready`` to ``u_port1.attr_slice``
-   * - ``SS_shift``
-     - +169.8
-     - 0
-     - ``rst_n`` to the reset synchronizer
-   * - ``FF_func``
-     - -25.6
-     - -503.5
-     - ``u_reset_tree.slice_q[4]`` to the SI pin of ``u_bcast.row_data_q[133]``
-   * - ``FF_shift``
-     - -25.6
-     - -415.7
-     - as ``FF_func``
-
-Inside the slices the worst setup path at SS was ``u_plane_eval.term_c_3[1]`` to
-``u_plane_eval.total_4[47]`` at +51.0 ps in every copy, against +55.7 ps for the slice alone in its
-sign-off run. The hold misses lie on scan paths of the top, whose wires were not annotated.
-
-In ``shift`` the timer found a rising clock arrival at only 3,823 of the top's 6,151 ``clk``
-registers. The 2,328 others sit behind clock gates whose SE pin the mode holds at 1, and this timer
-passes no rising edge through such a gate, so those registers are untimed in both shift sessions.
-The sessions now fail on any top register without a rising arrival.
-
-The top's final netlist and SPEF (``build/pd4``, routed) arrived in time for the two functional
-sessions, ``make flat-timing-SS_func flat-timing-FF_func``. Both failed the annotation check and are
-not a sign-off of the flat timing:
+The first sessions ran on the flow's SPEF of each level, with the slice's file read once for each
+instance by ``read_spef -path``. A stand-in for the top without its SPEF left about 43,700 drivers
+unannotated. On the routed top (``6_final.v`` and ``6_final.spef``) 793 drivers were still
+unannotated and 3,058 partly annotated, and the timer dropped 5,759 lines of the top's SPEF:
 
 .. code-block:: text
 
-   SS func setup: WNS 40.8 ps, TNS 0.0 ps
-         40.8  u_tracker.head_q$_DFF_P_/QN -> u_tracker.slot_count_q[167]$_DFF_P_/D
-         51.0  u_slice0/u_plane_eval.term_c_3[1]$_DFF_P_/QN -> u_slice0/u_plane_eval.total_4[47]$_DFF_P_/D
-   FF func hold: WNS 8.8 ps, TNS 0.0 ps
-          8.8  tex_in[114] -> u_tex_north.stage_q[114]$_DFF_P_/D
+   Warning 1652: 6_final.spef line 3376741, pin clk_tap_gates_2:85 not found.
    problem 3851 unannotated drivers, at most 10
 
-.. list-table:: ``make flat-timing`` on the final netlists and SPEF, ``func``
+There were three causes:
+
+- The timer keeps the two sides of a slice pin apart. Every net that crosses a slice edge was
+  therefore partly annotated, 3,058 nets in all: each driver saw only the wire on its own side.
+- The 26 trunk buffers of the top carry the names of the nets they drive. The timer reads a node
+  such as ``clk_tap_gates_2:85`` as a pin of the buffer, so the top's clock trunk lost its wires and
+  the clock reached the top's registers about 150 ps early at SS.
+- 793 drivers have no load at all. They are still listed, but no longer counted.
+
+The sessions now read the sign-off command's parasitics with the ECO netlist, in one merged SPEF
+(see `Joining the levels`_). The top of this run is the database of ``top-signoff-1``, whose
+sign-off layout is the same as ``6_eco.def``. The slice is ``pd3-slice-route-4``, with the parasitics
+of its latest sign-off run, whose layout matches ``6_final.def``.
+
+.. list-table:: ``make flat-timing``, ``func``, before and after the merge
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
-   * - WNS, TNS
-     - +40.8 ps, 0 (setup)
-     - +8.8 ps, 0 (hold)
+     - Before
+     - After
    * - unannotated, partly annotated drivers
      - 793, 3,058
-     - 793, 3,058
-   * - mean clock arrival at the top's 6,151 ``clk`` registers
-     - 379.7 ps
-     - 201.5 ps
-   * - slice port registers, farthest from that mean
-     - 26.0 ps (``u_slice0``, ``u_slice3``, ``u_slice4``, ``u_slice7``)
-     - 14.2 ps
+     - 0, 0 (793 without a load)
+   * - setup at SS, WNS and TNS
+     - +40.8 ps, 0
+     - +42.8 ps, 0
+   * - hold at FF, WNS and TNS
+     - +8.8 ps, 0
+     - -14.7 ps, -1,674.7 ps
+   * - mean clock arrival at the top's 6,151 ``clk`` registers, SS and FF
+     - 379.7 ps, 201.5 ps
+     - 527.4 ps, 304.9 ps
+   * - slice port registers, farthest from that mean, SS and FF
+     - 26.0 ps, 14.2 ps
+     - 62.4 ps, 41.7 ps (``u_slice6``)
 
-Of the drivers that were not fully annotated, 3,816 lie in the slices, about 477 a copy, which is
-close to the number of nets that cross a slice's edge. Each SPEF holds only its own side of such a
-net. The flow's clock report of the routed top puts the mean arrival at the top's registers at
-523.2 ps at SS, 143 ps later than this session, which points to unannotated nets on the top's clock
-tree. Until both are explained, the flat figures above are estimates and the sessions rightly fail.
-The shift sessions were not run on the final top.
+The mean arrival at SS now agrees with the flow's clock report of the routed top (523.2 ps).
+
+.. list-table:: ``make flat-timing`` after the merge
+   :header-rows: 1
+
+   * - Session
+     - WNS, TNS (ps)
+     - Worst path
+     - Result
+   * - ``SS_func``
+     - +42.8, 0
+     - ``scan_in[16]`` to the SI pin of ``u_slice4/u_out_stage.beat_data[150]``
+     - pass
+   * - ``FF_func``
+     - -14.7, -1,674.7
+     - ``tex_in[114]`` to ``u_tex_north.stage_q[114]``
+     - fail, hold
+   * - ``SS_shift``
+     - +360.2, 0
+     - ``u_ring.access_addr[5]`` to ``u_regs.access_rdata[20]``
+     - fail, 2,328 top registers without a rising clock
+   * - ``FF_shift``
+     - -3.9, -16.1
+     - ``tex_in[114]`` to ``u_tex_north.stage_q[114]``
+     - fail, hold and the same 2,328 registers
+
+Inside the slices the worst setup path at SS is ``u_plane_eval.term_c_3[1]`` to
+``u_plane_eval.total_4[47]`` at +55.7 ps in every copy, the same figure as the slice's own sign-off
+run. Each session took 12 to 14 minutes with two threads, of which about one minute goes to merging
+the SPEF files and 2 GB of memory to the timer.
+
+Two results of the merged sessions are open:
+
+- Hold at FF fails on the texture inputs (``tex_in`` to ``u_tex_north.stage_q``), down to -14.7 ps,
+  where the top's sign-off run had +7.5 ps. In the flat session ``at_mean_arrival`` takes the mean
+  over every register, the slices' included (282.0 ps at FF, against 304.9 ps for the top's own
+  registers), and picks a slice register (``u_slice1/u_out_stage.beat_data[63]``, 260.5 ps) as the
+  reference pin. The input budgets then start earlier than in the top's sign-off run, which counts
+  the top's registers only, and ``u_tex_north`` sits at the far end of the north trunk (330.1 ps).
+  Which mean the budgets should follow is a question for the constraints.
+- The slices' registers are clocked 32 to 62 ps earlier at SS than the top's own registers (22 to
+  42 ps at FF), which is more than the 30 ps of ``port_clock/flat``. Before the merge, the top's clock
+  arrived early for lack of its trunk wires, which hid this difference.
+
+In ``shift`` the timer finds a rising clock arrival at only 3,823 of the top's 6,151 ``clk``
+registers. The 2,328 others sit behind clock gates whose SE pin the mode holds at 1, and this timer
+passes no rising edge through such a gate, so those registers are untimed in both shift sessions.
 
 ``make check-targets`` on the final netlists of both levels, the layout reports of ``pd2-slice-real-1``
 and ``pd2-top-real-6``, the slice's sign-off run of ``pd3-slice-route-4`` (``build/pd3/so_full``) and the
@@ -229,7 +278,11 @@ Both final netlists are written without taps and fillers.
 The checks were each seen to fail once on a bad input. A session given a slice SPEF that does not
 exist stopped at the parasitics with ``missing or empty file``. A session given a slice netlist
 without the ``qai_slice`` module stopped at the link check with all eight slice instances unlinked.
-The target check failed on the missing ``ir`` figure of the top above.
+A session given the top's SPEF with every hundredth net removed (432 nets) failed with
+``problem 422 unannotated drivers, at most 10``, and the other 10 nets have no load. The merge
+itself fails on the bad inputs in ``tests/test_targets.py`` (other units, a node on no net, an
+unknown port node, an unparsed line, no slice pin, a SPEF older than its netlist). The target check
+failed on the missing ``ir`` figure of the top above.
 
 Not checked
 -----------
@@ -241,6 +294,10 @@ Not checked
 - In ``shift`` the registers behind clock gates get no rising clock in this timer, so the shift
   sessions fail and the flat shift timing of those registers is not known. Each level's sign-off run
   times them on its own.
+- The age check only compares file dates. A sign-off run on an older layout that ends after the
+  flow has written a new netlist is not caught, unless names differ.
+- The merged sessions ran on a copy of the routed top of ``top-signoff-1``, not on
+  the top that is being rebuilt.
 - The sum of the IR drops waits for a sign-off run of the top that reaches its ``ir`` check.
 - The channel widths come from the top's placement report (``build/pd2/qai_top/place.rpt``), because
   the routed top writes no such report. The slices are placed by the same script in both.
