@@ -52,7 +52,7 @@ TARGETS_TOP_LAYOUT      ?= $(TARGETS_ROOT)/build/pd2/qai_top/place.rpt
 TARGETS_TOP_FLOORPLAN_MK ?= $(TARGETS_ROOT)/build/pd2/qai_top/floorplan.mk
 TARGETS_SLICE_CLOCK     ?= $(TARGETS_ROOT)/build/pd3/qai_slice/reports/asap7/qai_slice/base/6_final_clock.rpt
 TARGETS_TOP_CLOCK       ?= $(TARGETS_TOP_WORK)/reports/asap7/qai_top/base/6_final_clock.rpt
-TARGETS_SLICE_SIGNOFF   ?= $(TARGETS_ROOT)/build/pd3/so_full/report.json
+TARGETS_SLICE_SIGNOFF   ?= $(TARGETS_ROOT)/build/signoff/qai_slice/report.json
 TARGETS_TOP_SIGNOFF     ?= $(TARGETS_ROOT)/build/signoff/qai_top/report.json
 
 check-targets:
