@@ -151,6 +151,15 @@ names the test or run that covers it. Results are those of the runs named in the
        data load only when an access starts, so both hold until the ring side has captured them.
      - Directed case ``core_reset_during_read`` in ``test=resets``, and twelve reads across a core
        reset with an assertion on the held data in ``make reset-sim``.
+   * - R17
+     - Found by the top's sign-off, not by the review. The slices' scan chains reach the scan pins at
+       the south-west corner over up to 560 um of wire, about 400 ps at SS. In ``func`` the 625 ps port
+       budget of ``scan_in`` and ``scan_out`` then leaves too little, and ``scan_in[17]`` missed by
+       3.4 ps while ``scan_out[19]`` reached -26.7 ps in the layout's own timing.
+     - moderate
+     - The top gates the slices' scan inputs and ``scan_out[31:0]`` with ``scan_en``, so these ports
+       carry no path in ``func`` and the scan outputs stay low. Shift is unchanged.
+     - Top sign-off slack in ``func`` and ``shift``, ``make scan-sim-top`` and the chain check.
 
 Results
 -------
@@ -205,3 +214,6 @@ passing) and of the project's own checks, on the RTL frozen in the README.
    * - R16
      - ``test=resets`` (``core_reset_during_read``), ``make reset-sim``
      - pass, every read across a core reset answered with the data that the core read
+   * - R17
+     - top-signoff-2, ``make scan-sim-top`` on the routed top
+     - pass, setup +80.2 ps at SS in ``func``, 36 chains shifted through the gates

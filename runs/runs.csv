@@ -34,3 +34,11 @@ pd4-top-route-4,GDS (inset M7 blockage),-0.076,-0.135,0.009,0,0,91924
 pd4-top-route-5,GDS,-0.073,-0.107,0.011,0,0,91924
 pd4-top-route-6,GDS,-0.043,-0.043,0.012,0,0,91892
 top-signoff-1,sign-off (rst_n and crossing fixes checked by a partial run),0.009,0.000,0.008,0,,
+pd4-top-route-7,GDS (port buffers kept; ring node passes words in reset),0.020,0.000,0.011,0,0,
+top-partial-2,sign-off slack and electrical (scan_in[17] to u_slice4),-0.003,-0.003,,,,
+pd4-top-route-8,GDS (port budgets' reference chosen again on the routed tree),-0.027,-0.027,0.011,0,0,
+pd4-top-route-9,GDS (routed repair with extra rounds; scan_out[19] still short),-0.025,-0.025,,,,
+pd4-top-route-10,GDS (slice scan ports gated with scan_en),0.064,0.000,0.011,0,0,
+slice-signoff-4,sign-off of the slice (whole run: PASS),0.056,0.000,0.011,0,0,
+top-partial-5,sign-off slack and electrical,0.080,0.000,0.010,,,
+flat-2,flat timing of the routed top and slices (hold at FF fails on tex_in),0.056,0.000,-0.014,,,

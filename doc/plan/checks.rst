@@ -117,7 +117,8 @@ and a chain list (one header line per chain with its length, then the scan flops
    driven by the previous flop's ``QN`` (or by ``scan_in``) through buffers only, every scan flop is
    on exactly one chain, every ``SE`` comes from ``scan_en``, and the inversion parity equals the
    chain length, because every SDFH stage inverts. At the top, ``scan_in[4k+3:4k]`` must reach
-   ``u_slicek`` and its ``scan_out`` must drive ``scan_out[4k+3:4k]``,
+   ``u_slicek`` and its ``scan_out`` must drive ``scan_out[4k+3:4k]``, through buffers and the AND
+   gates whose other input comes from ``scan_en``,
 #. generate ``qai_scan_tb`` with ``tb/scan/make_scan_bench.py`` and run it in the simulator with the
    kit's cell models and no timing checks, from an unknown state.
 
@@ -171,6 +172,11 @@ The runs below were made on the current RTL, its synthesized top and the placed 
      - ``make scan-sim-top``
      - PASS, 36 chains. The top's own chains hold 2,054, 2,054 and 2,055 flops on ``clk`` and 118 on
        ``ring_clk``, 6,281 in all, and chains 0 to 31 pass through the eight slice netlists.
+   * - scan, routed top with the scan gates
+     - ``make scan-sim-top`` on the top of ``pd4-top-route-10`` (``6_eco.def`` and its chain list)
+       and the routed slice of ``pd3-slice-route-4``
+     - PASS, 36 chains. The top's own chains hold 2,050, 2,050 and 2,051 flops on ``clk`` and 118 on
+       ``ring_clk``, and chains 0 to 31 pass through the scan gates and the eight slice netlists.
 
 Each check was also run once on a bad input, and each failed. The reset runs used
 ``CHECKS_RTL_DIR`` to point the testbenches at the broken copy.

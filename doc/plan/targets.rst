@@ -192,7 +192,7 @@ of its latest sign-off run, whose layout matches ``6_final.def``.
 
 The mean arrival at SS now agrees with the flow's clock report of the routed top (523.2 ps).
 
-.. list-table:: ``make flat-timing`` after the merge
+.. list-table:: ``make flat-timing`` on the signed-off layouts (run flat-2: top of ``pd4-top-route-10``, sign-off parasitics of top-signoff-2 and slice-signoff-4)
    :header-rows: 1
 
    * - Session
@@ -200,39 +200,42 @@ The mean arrival at SS now agrees with the flow's clock report of the routed top
      - Worst path
      - Result
    * - ``SS_func``
-     - +42.8, 0
-     - ``scan_in[16]`` to the SI pin of ``u_slice4/u_out_stage.beat_data[150]``
+     - +55.7, 0
+     - ``u_sliceK/u_plane_eval.term_c_3[1]`` to ``u_sliceK/u_plane_eval.total_4[47]``, inside
+       every slice
      - pass
    * - ``FF_func``
-     - -14.7, -1,674.7
-     - ``tex_in[114]`` to ``u_tex_north.stage_q[114]``
-     - fail, hold
+     - -13.5, -1,105.4
+     - ``tex_in[264]`` to ``u_tex_north.stage_q[264]``
+     - fail, hold on ``tex_in`` only
    * - ``SS_shift``
-     - +360.2, 0
-     - ``u_ring.access_addr[5]`` to ``u_regs.access_rdata[20]``
+     - +349.3, 0
+     - ``u_ring.access_addr[4]`` to ``u_regs.access_rdata[17]``
      - fail, 2,328 top registers without a rising clock
    * - ``FF_shift``
-     - -3.9, -16.1
-     - ``tex_in[114]`` to ``u_tex_north.stage_q[114]``
+     - -2.7, -45.1
+     - ``tex_in[264]`` to ``u_tex_north.stage_q[264]``
      - fail, hold and the same 2,328 registers
 
-Inside the slices the worst setup path at SS is ``u_plane_eval.term_c_3[1]`` to
-``u_plane_eval.total_4[47]`` at +55.7 ps in every copy, the same figure as the slice's own sign-off
-run. Each session took 12 to 14 minutes with two threads, of which about one minute goes to merging
-the SPEF files and 2 GB of memory to the timer.
+The worst setup path at SS is inside the slices, at the slice's own sign-off figure, so the paths
+across the slice edges have more slack than that. Every loaded driver is annotated in all four
+sessions. Each session took 12 to 14 minutes with two threads, of which about one minute goes to
+merging the SPEF files and 2 GB of memory to the timer.
 
-Two results of the merged sessions are open:
+Two results are open:
 
-- Hold at FF fails on the texture inputs (``tex_in`` to ``u_tex_north.stage_q``), down to -14.7 ps,
-  where the top's sign-off run had +7.5 ps. In the flat session ``at_mean_arrival`` takes the mean
-  over every register, the slices' included (282.0 ps at FF, against 304.9 ps for the top's own
-  registers), and picks a slice register (``u_slice1/u_out_stage.beat_data[63]``, 260.5 ps) as the
-  reference pin. The input budgets then start earlier than in the top's sign-off run, which counts
-  the top's registers only, and ``u_tex_north`` sits at the far end of the north trunk (330.1 ps).
-  Which mean the budgets should follow is a question for the constraints.
-- The slices' registers are clocked 32 to 62 ps earlier at SS than the top's own registers (22 to
-  42 ps at FF), which is more than the 30 ps of ``port_clock/flat``. Before the merge, the top's clock
-  arrived early for lack of its trunk wires, which hid this difference.
+- Hold at FF fails on the texture inputs alone (``tex_in`` to ``u_tex_north.stage_q``), down to
+  -13.5 ps, where the top's sign-off run has +10.1 ps. In the flat session ``at_mean_arrival`` takes
+  the mean over every register, the slices' included, and picks a slice register as the reference
+  pin. The input budgets then start earlier than in the top's sign-off run, which counts the top's
+  registers only, and ``u_tex_north`` sits at the far end of the north trunk. Which mean the budgets
+  should follow in a flat view is a question for the constraints.
+- The slices' port registers are clocked 41 to 65 ps earlier at SS than the top's own registers (23 to
+  44 ps at FF), more than the 30 ps of ``port_clock/flat``. The middle rows (``u_slice1``, ``u_slice2``,
+  ``u_slice5``, ``u_slice6``) are about 20 ps earlier than the outer ones. The top's tree balances the
+  slice clock pins with the insertion delay of the slice's timing view. That the view's insertion
+  delay is longer than the slices' trees in the flat view is the likely cause, but it has not been
+  checked.
 
 In ``shift`` the timer finds a rising clock arrival at only 3,823 of the top's 6,151 ``clk``
 registers. The 2,328 others sit behind clock gates whose SE pin the mode holds at 1, and this timer
