@@ -42,3 +42,5 @@ pd4-top-route-10,GDS (slice scan ports gated with scan_en),0.064,0.000,0.011,0,0
 slice-signoff-4,sign-off of the slice (whole run: PASS),0.056,0.000,0.011,0,0,
 top-partial-5,sign-off slack and electrical,0.080,0.000,0.010,,,
 flat-2,flat timing of the routed top and slices (hold at FF fails on tex_in),0.056,0.000,-0.014,,,
+top-signoff-2,sign-off of the top (whole run: FAIL on levels; slice view GDS an older copy),0.080,0.000,0.010,0,0,
+top-signoff-3,sign-off of the top (whole run: PASS),0.080,0.000,0.010,0,0,
