@@ -242,8 +242,8 @@ registers. The 2,328 others sit behind clock gates whose SE pin the mode holds a
 passes no rising edge through such a gate, so those registers are untimed in both shift sessions.
 
 ``make check-targets`` on the final netlists of both levels, the layout reports of ``pd2-slice-real-1``
-and ``pd2-top-real-6``, the slice's sign-off run of ``pd3-slice-route-4`` (``build/pd3/so_full``) and the
-flow's clock reports after routing gave:
+and ``pd2-top-real-6``, the whole sign-off runs slice-signoff-4 and top-signoff-3, the flow's clock
+reports after routing and the flat reports of flat-2 gave 17 targets met and 4 failed:
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +252,10 @@ flow's clock reports after routing gave:
      - Figure
      - Result
    * - SLVT cells
-     - 0 in the slice (31,255 cells), 0 in the top (40,810)
+     - 0 in the slice (31,255 cells), 0 in the top (39,775)
      - pass
    * - RVT share
-     - slice 95.0%, top 96.1%
+     - slice 95.0%, top 97.8%
      - pass
    * - starting utilization of the slice
      - 51.86%
@@ -267,14 +267,16 @@ flow's clock reports after routing gave:
      - 512 bits, two stages each
      - pass
    * - IR drop
-     - slice 0.48%, top not measured
-     - fail, no sign-off run of the top with its ``ir`` check
+     - slice 0.48%, top 1.42%, together 1.90% against 3%
+     - pass
    * - port registers, each level
-     - slice 8.4 ps at SS and 5.0 ps at FF, top 20.4 ps and 10.7 ps (``clk``), 1.6 ps (``ring_clk``)
+     - slice 8.4 ps at SS and 5.0 ps at FF, top 18.4 ps and 11.0 ps (``clk``), 1.3 ps and 1.5 ps
+       (``ring_clk``)
      - pass
    * - port registers, flat
-     - 26.0 ps at SS and 14.2 ps at FF, from sessions that failed their annotation check
-     - fail, incomplete session
+     - ``u_slice5`` 65.2 ps from the top's mean at SS and 43.5 ps at FF in ``func`` (71.0 ps and
+       43.9 ps in the incomplete shift sessions)
+     - fail, all four sessions
 
 Both final netlists are written without taps and fillers.
 
@@ -299,8 +301,5 @@ Not checked
   times them on its own.
 - The age check only compares file dates. A sign-off run on an older layout that ends after the
   flow has written a new netlist is not caught, unless names differ.
-- The merged sessions ran on a copy of the routed top of ``top-signoff-1``, not on
-  the top that is being rebuilt.
-- The sum of the IR drops waits for a sign-off run of the top that reaches its ``ir`` check.
 - The channel widths come from the top's placement report (``build/pd2/qai_top/place.rpt``), because
   the routed top writes no such report. The slices are placed by the same script in both.
