@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.038]
+
+# OUTLINE
+# The slice outline given by 52% starting utilization, set at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 10800

@@ -98,3 +98,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_quad_attrs_per_kcycle"
 min = 1800
+
+# OUTLINE
+# The top outline that the slices at 52% starting utilization, the channels, spine and
+# bands give, set at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 135400
