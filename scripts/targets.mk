@@ -65,3 +65,20 @@ check-targets:
 	  --slice-signoff $(TARGETS_SLICE_SIGNOFF) --top-signoff $(TARGETS_TOP_SIGNOFF) \
 	  --slice-clock $(TARGETS_SLICE_CLOCK) --top-clock $(TARGETS_TOP_CLOCK) \
 	  --flat $(TARGETS_FLAT_FILES)
+
+# Inputs of the cell classes
+# Each level's layout goes with the netlist of its own synthesis, which tells the
+# synthesized instances by name.
+TARGETS_CELLS_DEF_qai_slice     ?= $(TARGETS_ROOT)/build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def
+TARGETS_CELLS_NETLIST_qai_slice ?= $(TARGETS_ROOT)/build/synth/qai_slice/qai_slice.v
+TARGETS_CELLS_DEF_qai_top       ?= $(TARGETS_TOP_RESULTS)/6_eco.def
+TARGETS_CELLS_NETLIST_qai_top   ?= $(TARGETS_ROOT)/build/synth/qai_top/qai_top.v
+
+.PHONY: cell-classes
+
+cell-classes: cell-classes-qai_slice cell-classes-qai_top
+
+cell-classes-%:
+	mkdir -p $(TARGETS_BUILD)
+	$(TARGETS_PYTHON) $(TARGETS_ROOT)/scripts/cell_classes.py --level $* --def $(TARGETS_CELLS_DEF_$*) \
+	  --netlist $(TARGETS_CELLS_NETLIST_$*) --json $(TARGETS_BUILD)/cells_$*.json | tee $(TARGETS_BUILD)/cells_$*.txt
