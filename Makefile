@@ -15,6 +15,7 @@ help:
 	@echo "make synth-slice       slice netlist; synth-top for the top"
 	@echo "make place-slice       slice through detailed placement; place-top for the top"
 	@echo "make reset-sim         four-state reset simulation; scan-sim-slice and scan-sim-top for the chains"
+	@echo "make pin-tables        doc/pin_order.rst from the pin-order files"
 
 # PROTOCOL MODELS
 MODELS := slot_link merge_window
@@ -47,6 +48,12 @@ include scripts/targets.mk
 .PHONY: test
 test:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# DOCUMENTS
+# The pin tables are generated, and tests/test_pin_tables.py fails on a stale copy.
+.PHONY: pin-tables
+pin-tables:
+	$(PYTHON) scripts/pin_tables.py -o doc/pin_order.rst
 
 # SIGN-OFF
 # Every level from the checkout to GDS, the sign-off command at each level, then the project's own
