@@ -35,3 +35,29 @@ if { $corner eq "slow" } {
   write_verilog -remove_cells [find_physical_only_masters] $views/$name.v
   write_sdc $views/$name.sdc
 }
+
+# CLOCK INSERTION
+# The top balances each slice clock pin against its own registers, so it needs the mean
+# arrival at the port registers, not the latest register of the view's clock tree path.
+# The table gives it by the slew at the clock pin, measured as the top's tree drives it.
+set ::env(QAI_CLOCK_STAGE) views_$corner
+source $::env(QAI_FLOW)/report_clock.tcl
+set scene [[lindex [sta::scenes] 0] name]
+set insertion [open $views/$::env(DESIGN_NAME)_$corner.clock w]
+puts $insertion "# slew_ps port_registers mean_ps min_ps max_ps"
+foreach slew {5 10 20 40 80} {
+  set_input_transition $slew [get_ports clk]
+  set values {}
+  dict for {cell flag} $port_cells {
+    set latency [rising_latency [get_pins "[string map {\\ {}} $cell]/CLK"] $scene]
+    if { $latency ne "" } {
+      lappend values $latency
+    }
+  }
+  if { [llength $values] == 0 } {
+    utl::error FLW 790 "no clock arrival at the port registers"
+  }
+  puts $insertion [format "%d %d %.2f %.2f %.2f" $slew [llength $values] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+close $insertion

@@ -33,38 +33,43 @@ proc balance_latency { pin scene } {
   return ""
 }
 
-# A slice clocks its registers later than its pin by the insertion of its timing view
-# (max_clock_tree_path of clk, by the slew at the pin).
-proc slice_insertion_table { lib_file } {
-  set file [open $lib_file]
-  set text [read $file]
+# A slice clocks its port registers later than its pin by the mean insertion that its views
+# session measured at each corner, by the slew at the pin. The views' max_clock_tree_path
+# is the latest register's late path and put the slices about 45 ps late at SS.
+proc slice_insertion_table { path } {
+  if { ![file readable $path] } {
+    utl::error FLW 775 "$path is missing"
+  }
+  set file [open $path]
+  set rows {}
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    if { ![regexp {^(\d+) (\d+) ([-0-9.]+) } $line -> slew count mean] } {
+      utl::error FLW 776 "$path: unparsed line: $line"
+    }
+    lappend rows [list $slew $mean]
+  }
   close $file
-  set start [string first {pin("clk")} $text]
-  set start [string first max_clock_tree_path $text $start]
-  if { $start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values] } {
-    utl::error FLW 775 "$lib_file gives no max_clock_tree_path for clk"
+  if { [llength $rows] < 2 } {
+    utl::error FLW 782 "$path holds fewer than two rows"
   }
-  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
-  if { ![regexp $pattern $text -> slews] } {
-    utl::error FLW 776 "$lib_file has no template $template"
-  }
-  return [list [split $slews ,] [split $values ,]]
+  return $rows
 }
 
 proc slice_insertion { table slew } {
-  lassign $table slews values
-  for { set i 1 } { $i < [llength $slews] } { incr i } {
-    if { $slew <= [lindex $slews $i] || $i == [llength $slews] - 1 } {
-      set low [lindex $slews [expr { $i - 1 }]]
-      set high [lindex $slews $i]
-      set share [expr { ($slew - $low) / ($high - $low) }]
-      return [expr { [lindex $values [expr { $i - 1 }]] + $share * ([lindex $values $i] - [lindex $values [expr { $i - 1 }]]) }]
+  for { set i 1 } { $i < [llength $table] } { incr i } {
+    lassign [lindex $table [expr { $i - 1 }]] low low_value
+    lassign [lindex $table $i] high high_value
+    if { $slew <= $high || $i == [llength $table] - 1 } {
+      return [expr { $low_value + ($slew - $low) / double($high - $low) * ($high_value - $low_value) }]
     }
   }
 }
 
 proc group_mean { pins scene } {
-  set table [slice_insertion_table $::env(QAI_SLICE_VIEWS)/qai_slice_$scene.lib]
+  set table [slice_insertion_table $::env(QAI_SLICE_VIEWS)/qai_slice_$scene.clock]
   set values {}
   foreach pin $pins {
     set latency [balance_latency [get_pins $pin] $scene]

@@ -70,8 +70,17 @@ foreach row {0 1 2 3} y $row_ys {
 }
 
 # The port FIFOs' clock gates each drive a tree of their own below the gate, so they
-# take a run one stage shorter than the band's registers.
-dict set taps gates [trunk_run clk_tap_gates $spine_x $centre_y $spine_x $south_y [expr { $stages - 1 }] $centre]
+# take a run one stage shorter than the band's registers. Their net spans the south band
+# from the west edge, so the run ends midway between the outermost gates, where the
+# farthest gate is nearest.
+set gate_xs {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [lindex [$inst getLocation] 1] < $south_edge } {
+    lappend gate_xs [lindex [$inst getLocation] 0]
+  }
+}
+set gates_x [expr { ([tcl::mathfunc::min {*}$gate_xs] + [tcl::mathfunc::max {*}$gate_xs]) / 2 }]
+dict set taps gates [trunk_run clk_tap_gates $spine_x $centre_y $gates_x $south_y [expr { $stages - 1 }] $centre]
 
 # SLICE CLOCK PINS
 # A slice clocks its own registers about 270 ps (SS) after its pin, so each row of
