@@ -75,13 +75,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export QAI_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export QAI_LAYOUT_SDC        ?= $(QAI_ROOT)/constraints/qai_slice.flow.sdc $(QAI_ROOT)/constraints/qai_slice.scan.sdc
 
-# The register files need about 50 ps of hold at every corner; the margin covers the
-# few picoseconds that extraction and the top's flat timing take from hold.
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 5
+# The register files' clocks lead the mean by about two tree levels, so that their 50 ps
+# of hold is met by the launching registers' own clock-to-output.
+export QAI_REGFILE_CLOCK_LEAD = 60
+
+# Hold repair may use the kit's delay cells, which the platform's don't-use list bars.
+export QAI_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Hold is repaired again on the extracted routes, so the margin covers what the flat top
+# takes from hold inside a slice (up to 6 ps) and the 0.6 ps by which the routed slice's
+# final report read hold better than sign-off.
+export QAI_HOLD_MARGIN    = 8
+export HOLD_SLACK_MARGIN  = $(QAI_HOLD_MARGIN)
+export QAI_SETUP_MARGIN   = 5
+export SETUP_SLACK_MARGIN = $(QAI_SETUP_MARGIN)
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(QAI_FLOW)/qai_slice/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(QAI_FLOW)/qai_slice/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(QAI_FLOW)/qai_slice/post_route.tcl
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(QAI_FLOW)/report_final.tcl

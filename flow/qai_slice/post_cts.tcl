@@ -99,10 +99,59 @@ foreach sdc $::env(QAI_LAYOUT_SDC) {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# REGISTER FILE CLOCK ARRIVAL
+# A register file asks 50 ps of hold on every input, and its inputs have over 600 ps of
+# setup slack, so its clock is placed ahead of the registers that feed it. Hung from a
+# leaf feed it came 29 to 36 ps after the mean at SS, which cost about 430 hold buffers.
+# Each buffer moves up the tree, one level at a time, while that brings its pins nearer
+# to the target ahead of the mean.
+proc rising_arrival { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  utl::error FLW 763 "$pin has no rising clock arrival"
+}
+
+set latencies {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend latencies [rising_arrival [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]]
+  }
+}
+set target [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] - $::env(QAI_REGFILE_CLOCK_LEAD) }]
+dict for {inst_name pins} $macros {
+  set buffer [$block findInst "clkbuf_regfile_[string map {. _} $inst_name]"]
+  set pin "$inst_name/[lindex $pins 0]"
+  set gap [expr { [rising_arrival [get_pins $pin]] - $target }]
+  while { $gap > 0 } {
+    set feed [[$buffer findITerm A] getNet]
+    set feed_driver [[$feed getFirstOutput] getInst]
+    set parent [[$feed_driver findITerm A] getNet]
+    if { $parent eq "NULL" || [llength [$parent getBTerms]] > 0 } {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    estimate_parasitics -placement
+    set next_gap [expr { [rising_arrival [get_pins $pin]] - $target }]
+    if { abs($next_gap) >= abs($gap) } {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set gap $next_gap
+  }
+  utl::info FLW 764 [format "%s clocked %.1f ps from the target, %.1f ps ahead of the mean at SS" $inst_name $gap \
+    [expr { $::env(QAI_REGFILE_CLOCK_LEAD) - $gap }]]
+}
 report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+source $::env(QAI_FLOW)/repair.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -78,7 +78,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL  = $(QAI_FLOW)/qai_top/routing.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(QAI_FLOW)/qai_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(QAI_FLOW)/qai_top/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(QAI_FLOW)/qai_top/post_route.tcl
 
@@ -104,8 +104,15 @@ export QAI_PAD_BUFFER        = BUFx4_ASAP7_75t_R
 export QAI_BALANCE_ROUNDS    = 12
 export QAI_BALANCE_TOLERANCE = 12
 
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 5
+# Hold repair may use the kit's delay cells, which the platform's don't-use list bars.
+export QAI_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# The routed top's final report read hold 0.7 ps worse than sign-off (10.8 against
+# 10.1 ps at FF), so the margin keeps that and about 4 ps for the flat view.
+export QAI_HOLD_MARGIN    = 5
+export HOLD_SLACK_MARGIN  = $(QAI_HOLD_MARGIN)
+export QAI_SETUP_MARGIN   = 5
+export SETUP_SLACK_MARGIN = $(QAI_SETUP_MARGIN)
 
 # FINISH
 export PRE_FINAL_REPORT_TCL  = $(QAI_FLOW)/qai_top/wire_rc.tcl

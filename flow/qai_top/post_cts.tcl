@@ -38,6 +38,7 @@ source $::env(QAI_REPAIR_HOOK)
 # Each of the 700 or so input ports needs about 80 ps of hold delay at SS, because the
 # early and late derates of the long tree differ by about 55 ps. The default cap of
 # 20% more buffers stopped hold repair short of that.
+source $::env(QAI_FLOW)/repair.tcl
 repair_timing_helper -max_buffer_percent 40
 
 # PORT BUFFERS
