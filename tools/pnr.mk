@@ -190,10 +190,13 @@ PNR_SLICE_ROUTE_STAGE = $(PNR_ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/qai_slice/con
                         SYNTH_NETLIST_FILES=$(PNR_SLICE_NETLIST) SDC_FILE=$(PNR_SLICE_RESULTS)/1_2_yosys.sdc \
                         QAI_FLOORPLAN_MK=$(PNR_SLICE_WORK)/floorplan.mk QAI_SCAN_CHAIN_FILE=$(PNR_SLICE_WORK)/scan_chains.txt \
                         QAI_BOTH_CORNERS=1 NUM_CORES=$(PNR_THREADS) CTS_ARGS="$(PNR_SLICE_CTS_ARGS)" \
+                        QAI_ROUTED_REPAIR_HOOK=$(PNR_ROOT)/tools/hooks/slice_routed_repair.tcl \
                         -o $(PNR_SLICE_ROUTE_RESULTS)/3_place.odb -o $(PNR_SLICE_ROUTE_RESULTS)/3_place.sdc
 
 PNR_SLICE_CTS_SCRIPTS = $(PNR_FLOW)/qai_slice/pre_cts.tcl $(PNR_FLOW)/qai_slice/post_cts.tcl $(PNR_FLOW)/report_clock.tcl \
-                        $(PNR_FLOW)/qai_slice/wire_rc.tcl
+                        $(PNR_FLOW)/qai_slice/wire_rc.tcl $(PNR_FLOW)/qai_slice/config.mk $(PNR_FLOW)/repair.tcl \
+                        $(PNR_FLOW)/qai_slice/pre_global_route.tcl $(PNR_FLOW)/qai_slice/post_route.tcl \
+                        $(PNR_ROOT)/tools/hooks/slice_routed_repair.tcl
 PNR_SLICE_ROUTE_SCRIPTS = $(PNR_FLOW)/report_final.tcl
 
 .PHONY: cts-slice grt-slice route-slice gds-slice
@@ -232,6 +235,7 @@ views-slice: gds-slice
 	  $(PNR_SLICE_ROUTE_STAGE) run RUN_SCRIPT=$(PNR_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 	    QAI_VIEW_DIR=$(PNR_SLICE_VIEWS) QAI_VIEW_SDC=$(PNR_ROOT)/constraints/qai_slice.view.sdc; \
 	  test -s $(PNR_SLICE_VIEWS)/qai_slice_$$corner.lib; \
+	  test -s $(PNR_SLICE_VIEWS)/qai_slice_$$corner.clock; \
 	done
 	cp -p $(PNR_SLICE_ROUTE_RESULTS)/6_final.gds $(PNR_SLICE_VIEWS)/qai_slice.gds
 

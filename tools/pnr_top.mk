@@ -30,13 +30,14 @@ PNR_TOP_ROUTE_FLOORPLAN_SCRIPTS = $(filter-out $(PNR_SLICE_RESULTS)/qai_slice.le
                                   $(PNR_TOP_VIEWS)/qai_slice.lef
 
 PNR_TOP_VIEW_FILES = $(PNR_TOP_VIEWS)/qai_slice.lef $(PNR_TOP_VIEWS)/qai_slice_slow.lib \
-                     $(PNR_TOP_VIEWS)/qai_slice_fast.lib $(PNR_TOP_VIEWS)/qai_slice.gds
+                     $(PNR_TOP_VIEWS)/qai_slice_fast.lib $(PNR_TOP_VIEWS)/qai_slice.gds \
+                     $(PNR_TOP_VIEWS)/qai_slice_slow.clock $(PNR_TOP_VIEWS)/qai_slice_fast.clock
 PNR_TOP_CTS_SCRIPTS = $(PNR_FLOW)/qai_top/trunk.tcl $(PNR_FLOW)/qai_top/post_cts.tcl $(PNR_FLOW)/qai_top/balance.tcl \
                       $(PNR_FLOW)/qai_top/clock_groups.tcl \
                       $(PNR_FLOW)/qai_top/routing.tcl \
                       $(PNR_FLOW)/qai_top/report_clock.tcl $(PNR_FLOW)/qai_top/wire_rc.tcl \
-                      $(PNR_ROOT)/tools/hooks/top_repair.tcl
-PNR_TOP_GRT_SCRIPTS = $(PNR_FLOW)/qai_top/post_global_route.tcl
+                      $(PNR_ROOT)/tools/hooks/top_repair.tcl $(PNR_FLOW)/qai_top/config.mk $(PNR_FLOW)/repair.tcl
+PNR_TOP_GRT_SCRIPTS = $(PNR_FLOW)/qai_top/post_global_route.tcl $(PNR_FLOW)/qai_top/pre_global_route.tcl
 PNR_TOP_ROUTE_SCRIPTS = $(PNR_FLOW)/qai_top/post_route.tcl $(PNR_ROOT)/tools/hooks/top_routed_repair.tcl
 PNR_TOP_FINISH_SCRIPTS = $(PNR_FLOW)/qai_top/report_final.tcl
 
@@ -60,7 +61,8 @@ place-top-views: $(PNR_TOP_WORK)/floorplan.mk $(PNR_TOP_ROUTE_RESULTS)/1_2_yosys
 	$(PNR_TOP_ROUTE_MAKE) place
 
 cts-top: place-top-views
-	$(call pnr_stale,$(PNR_TOP_ROUTE_RESULTS)/4_1_cts.odb,$(PNR_TOP_CTS_SCRIPTS) $(PNR_TOP_ROUTE_RESULTS)/3_place.odb)
+	$(call pnr_stale,$(PNR_TOP_ROUTE_RESULTS)/4_1_cts.odb,$(PNR_TOP_CTS_SCRIPTS) $(PNR_TOP_ROUTE_RESULTS)/3_place.odb \
+	  $(PNR_TOP_VIEWS)/qai_slice_slow.clock $(PNR_TOP_VIEWS)/qai_slice_fast.clock)
 	$(PNR_TOP_ROUTE_STAGE) cts
 
 grt-top: cts-top
