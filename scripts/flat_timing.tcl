@@ -116,8 +116,25 @@ puts $report "nets joined across slice edges [setting TARGETS_JOINED_NETS]"
 # CONSTRAINTS
 step "constraints"
 set ::clock_tree_built 1
-set sdc_file [need_file [file join [setting TARGETS_SDC_DIR] [setting TARGETS_TOP qai_top].$mode.sdc]]
-read_sdc $sdc_file
+set sdc_dir [setting TARGETS_SDC_DIR]
+set top [setting TARGETS_TOP qai_top]
+if { $mode eq "shift" } {
+  # A clock gate whose SE is held at 1 passes no rising edge in this timer, so the shift
+  # session leaves scan_en free, as the layout does. Every register is then clocked, and
+  # the shift paths are timed with the capture paths. scan_en itself is 1 for the whole of
+  # shift mode, which the sign-off's shift mode states by case analysis, so no path starts
+  # at it here. Its changes between shift and capture are bounded by the shift period in
+  # the layout's constraints and are not timed here.
+  set qai_mode shift
+  set qai_scan_en_case free
+  set sdc_file "[need_file [file join $sdc_dir $top.sdc]] [need_file [file join $sdc_dir $top.scan.sdc]] (scan_en free)"
+  source [file join $sdc_dir $top.sdc]
+  source [file join $sdc_dir $top.scan.sdc]
+  set_false_path -from [get_ports scan_en]
+} else {
+  set sdc_file [need_file [file join $sdc_dir $top.$mode.sdc]]
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 read_spef $spef
 puts $report "\[constraints\]"
@@ -259,6 +276,28 @@ proc is_flop { cell } {
 }
 
 foreach instance $slices {
+  set pin_arrival ""
+  foreach pin [get_pins -quiet -of_objects [get_nets $instance/clk]] {
+    if { [string match $instance/*/* [get_full_name $pin]] && [get_property $pin direction] eq "input" } {
+      set pin_arrival [arrival $pin]
+      break
+    }
+  }
+  set inner {}
+  foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+    if { [string match $instance/* [get_full_name $pin]] } {
+      set value [arrival $pin]
+      if { $value ne "" } {
+        lappend inner $value
+      }
+    }
+  }
+  if { $pin_arrival eq "" || $inner eq {} } {
+    error "flat_timing: no clock arrival at $instance"
+  }
+  puts $report [format "%s clock pin %.1f registers %d min %.1f max %.1f mean %.1f insertion %.1f" $instance $pin_arrival \
+    [llength $inner] [tcl::mathfunc::min {*}$inner] [tcl::mathfunc::max {*}$inner] [mean $inner] [expr { [mean $inner] - $pin_arrival }]]
+
   set inputs {}
   foreach pin [get_pins $instance/* -filter "direction == input"] {
     if { ![regexp {/(clk|scan_en)$} [get_full_name $pin]] } {
