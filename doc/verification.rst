@@ -85,9 +85,10 @@ phase has a drain time-out.
 Runs
 ----
 
-The bench has twelve runs, listed in the design description, which together take 14.2 s in the
-sign-off simulator (``test=folds`` is the longest at 5.1 s, ``test=resets`` takes 1.7 s). The
-sign-off command allows no more runs, so the directed tests below run inside existing ones. Every run
+The bench has twelve runs, listed in the design description, which together take 5.0 s in the
+sign-off simulator, the sum of the simulator's wall times in mut-top-5 below (``test=folds`` is the
+longest at 1.3 s, ``test=one_slice`` takes 0.8 s). The sign-off command allows no more runs, so the
+directed tests below run inside existing ones. Every run
 first checks the bench's subtraction against the model. The figures are beats per thousand ``clk``
 cycles over all four ports, measured between 10% and 90% of the run's beats.
 
@@ -132,7 +133,8 @@ cycles over all four ports, measured between 10% and 90% of the run's beats.
      - pass. Idle slice 0 stall cycles, 48 folds (every slice folds), 602 and 388 stall cycles, no
        fold in the full windows, 0 stall cycles on the reallocated entries
    * - ``test=one_slice``
-     - all quads in the tiles of ``u_slice0``, then of ``u_slice5``
+     - all quads in the tiles of ``u_slice0``, then of ``u_slice5``, then 64 rounds that leave one
+       free entry in full merge windows (below)
      - R2
      - pass
    * - ``test=slot_reuse``
@@ -145,9 +147,9 @@ cycles over all four ports, measured between 10% and 90% of the run's beats.
        operands, zero coverage, folds and stalls, then eight sets of special planes in every slice, then
        quads of n = 7 that reach each slice a few cycles apart with ``attrK_ready`` at 25% to 40%, and
        four planes in every slice whose sum at pixel 0 is an exact tie that a false jam bit of the A
-       term would break
+       term would break, then quads merged from four slots behind held ports, run at 35% (below)
      - R1
-     - pass
+     - pass, 384 folds in the merged quads
    * - ``test=resets``
      - three core resets of 8 cycles or more in mid-traffic (one between beats 1 and 2 of a burst, one
        with a ring read in progress), each followed by a plane record, its quad and a ring read in the
@@ -311,8 +313,11 @@ offsets 0, 3 and 6.
 Coverage and mutants
 --------------------
 
-We ran the sign-off coverage check for the top and for the slice, and the mutant check for the top
-with its default draw, on the twelve runs and the same RTL as the figures above.
+We ran the sign-off coverage and mutant checks for the top and for the slice with their default
+draws, on the twelve runs and the same RTL as the figures above. The figures come from the runs
+mut-slice-5 and mut-top-5 (``signoff run signoff/qai_slice.toml --only design,bench,coverage,mutants
+--out build/mut/slice_new`` and the same for ``qai_top`` into ``build/mut/top_new``), which include the
+two directed cases of this section.
 
 .. list-table::
    :header-rows: 1
@@ -332,22 +337,30 @@ with its default draw, on the twelve runs and the same RTL as the figures above.
    * - branches, ``qai_slice``
      - 90%
      - 100% (364 of 364)
-   * - mutants, all modules
+   * - mutants, ``qai_top``, all modules
      - 26 of 30
-     - 29 of 30
-   * - mutants, control logic
+     - 30 of 30
+   * - mutants, ``qai_top``, control logic
      - 14 of 20
-     - 17 of 20
-
-The top's line and branch figures come from ``signoff run --only bench,coverage`` with the directed
-tests above, on the RTL whose ring node passes words in reset. The slice figures and the mutant
-counts were not repeated on it.
+     - 18 of 20
+   * - mutants, ``qai_slice``, all modules
+     - 26 of 30
+     - 27 of 30
+   * - mutants, ``qai_slice``, control logic
+     - 14 of 20
+     - 18 of 20
 
 The one branch not reached is the implicit else of ``if (pop)`` at the output register of
 ``qai_port_fifo``. Its clock gate opens only for a pop or in reset while ``scan_en`` is low, so in
 ``func`` mode the block never runs with both low.
 
-The first mutant run left eight survivors. Three were answered with new tests:
+The check of ``qai_top`` puts each mutant into one instance. The check of ``qai_slice`` runs the same
+top-level bench, so its mutant is in all eight slices.
+
+Earlier survivors
+~~~~~~~~~~~~~~~~~
+
+The first mutant run of the top left eight survivors. Three were answered with new tests:
 
 - ``fold`` stuck at 0 in the merge window of ``u_slice0`` turns folds into stalls, which are legal.
   ``test=folds`` now sends disjoint fragments behind every busy slice and requires a fold in each.
@@ -366,36 +379,7 @@ set it aside. Copies of the RTL under ``build/`` with the coverage bit of entry 
 of the n of entry 15, stuck at 0 in every slice fail ``test=folds``, and one with the negative
 infinity lost fails ``test=backpressure``.
 
-These survive:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 40 48
-
-   * - Mutant
-     - Change
-     - Why no run catches it
-   * - 26 (all)
-     - ``read_en`` of the high plane RAM of ``u_slice1`` stuck at 1
-     - The extra read changes the RAM output only in a cycle where ``advance`` is low and the read
-       stage holds a pixel of another record. A copy of the RTL with the read enable forced in the
-       plane store of every slice fails ``test=backpressure``, but the same change in any one slice
-       passes every run, so the bench does not reach that cycle in a given slice.
-   * - 98 (control)
-     - reset input of the clock gate of ``qai_w_store`` entry 3 in ``u_slice3`` stuck inactive
-     - The register behind the gate has no reset and is written by pass 0 before any later pass reads
-       it, so no output changes.
-   * - 103 (control)
-     - ``retire_count_q != 3'd0`` stuck at 1 in the retirement FIFO entries of ``u_slice4``
-     - With the count at zero the read and write pointers are equal, so the entry that the mutant
-       rewrites is overwritten by the next push before it is read. No output changes.
-   * - 108 (control)
-     - reset input of the clock gate of the sequencer's pending row in ``u_slice4`` stuck inactive
-     - The row has no reset and is loaded together with its valid flag, which is reset, so no output
-       changes.
-
-The mutant check of ``qai_slice`` draws from ``u_slice0`` under the same twelve runs. Its first runs
-caught 24 of 30 over all modules (bar 26), and two of the survivors were answered with new tests:
+The first runs of the slice caught 24 of 30 over all modules, and two more survivors were answered:
 
 - Bit 2 of the coverage of merge-window entry 3 kept from the entry's previous allocation (mutant 21)
   gives a false overlap, which only adds stalls. ``test=folds`` now fills entries 0 to 3 of every
@@ -409,31 +393,212 @@ caught 24 of 30 over all modules (bar 26), and two of the survivors were answere
   zeros. The planes were checked against a scratch copy of the model's evaluation with the count
   changed, which gives another pixel 0 value for all 32 planes (16 with the change only from bit 9).
 
-The rerun of the slice's mutant check catches both, with these lines::
+The rerun of the slice's mutant check caught both, with these lines::
 
     BENCH FAIL: cycle 49719: disjoint fragments on reallocated entries stalled 316 cycles
     BENCH FAIL: cycle 17111: quad (0, 7429) pixel 0 attribute 1: 33000e8b, expected 33000e8a
 
+Survivors
+~~~~~~~~~
+
+We reran both checks on the same RTL before adding the cases below (``--only design,bench,mutants``,
+logs in ``build/mut/slice_base`` and ``build/mut/top_base``). They left these survivors. The top's
+mutant 103, the same change as the slice's mutant 90, was set aside by the check and redrawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Mutant
+     - Change
+     - Answer
+   * - slice 1 (all)
+     - ``free[12]`` stuck at 0 in ``free_any`` of the merge window
+     - ``test=one_slice``, a full window with one free entry (below)
+   * - top 26 (all)
+     - ``read_en`` of the high plane RAM of ``u_slice1`` stuck at 1
+     - ``test=backpressure``, plane reads in a stall (below)
+   * - slice 90 (control)
+     - ``retire_count_q != 3'd0`` stuck at 1 in the retirement FIFO entries
+     - proved equivalent
+   * - slice 2 (all)
+     - the clock gate of stage 1 of ``u_deriv`` opens on every cycle with ``advance`` high
+     - no output with a meaning changes (below)
+   * - slice 30 (all)
+     - the clock gate of stage 2 of ``u_plane_eval`` opens on every cycle with ``advance`` high
+     - as slice 2
+   * - slice 16 (all)
+     - the reset input of the clock gate of ``qai_w_store`` entry 3 inverted, so the gate is open in
+       every cycle out of reset, and in reset only for a write
+     - as slice 2
+   * - slice 95 (control)
+     - the reset input of the clock gate of the pixel 0 value ``base_q`` in ``u_deriv`` stuck inactive
+     - as slice 2
+   * - top 98 (control)
+     - the reset input of the clock gate of ``qai_w_store`` entry 3 in ``u_slice3`` stuck inactive
+     - as slice 2
+   * - top 108 (control)
+     - the reset input of the clock gate of the sequencer's pending row in ``u_slice4`` stuck inactive
+     - as slice 2
+
+Full window with one free entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slice mutant 1 leaves entry 12 out of the test for a free entry. A window whose only free entry is
+entry 12 then holds its queue head instead of allocating, until a second entry is released. A full
+window is not a stall event and the quad is only delayed, so the mutant shows only in the cycles in
+which the quad link takes quads.
+
+``test=one_slice`` now ends with 64 rounds from ``tests/cases/one_free_entry.hex``, one for each entry
+e of the four slices on one side of the ports (0 to 3, then 4 to 7), one slice on each port. The
+window allocates its lowest free entry, so a round sets up the free entry as follows.
+
+- With the ports held, each slice takes quads on entries 0 to e. The quads on entries 0 and e have
+  n = 7, the others n = 0.
+- The ports run until the bench has taken the burst of the quad on entry e - 1, and stop in the next
+  cycle.
+- 31 quads take every other entry, the first of them with n = 7.
+- The ports run until the burst of the quad on entry e has been taken. Entry e is now the only free
+  entry in each window. A held port still takes three beats, and the quads of n = 7 have eight, so
+  none of them can leave early.
+- Each slice gets five more quads, and three go to slices of the other side. Only if each slice
+  allocates entry e does its input queue drain, and the quad link must take all 23 within 1,000
+  cycles with the ports still held.
+
+A probe in a scratch copy of the bench read the windows before the last step and found exactly entry
+e free in each of the four slices in all 64 rounds. The rounds add 13,632 quads and about 0.8 s to
+the run. The mutant stops the quad link in the rounds of entry 12::
+
+    BENCH FAIL: cycle 8699: windows with only entry 12 free took no quad: quad 2270 of 2275 not accepted
+
+Plane reads in a stall
+~~~~~~~~~~~~~~~~~~~~~~
+
+Top mutant 26 ties the read enable of the high plane RAM of ``u_slice1`` to 1. While ``advance`` is
+low, the RAM reads again at the address of the pixel that the sequencer has just issued, so the pixel
+in the read stage takes that pixel's C and mode. The four pixels of a pass of an ordinary quad read
+one row, so this shows only for a stall between two passes or in a merged quad whose pixels name
+different slots, and the twelve runs never stalled ``u_slice1`` at such a pixel.
+
+``test=backpressure`` now ends with the plane reads in a stall, from ``tests/cases/read_stall.hex``.
+Every slice gets twelve filler quads and then 16 positions, each with four single-pixel fragments of
+one tag and n = 3 from four triangles in four slots. The ports are held until the last fragment has
+been accepted, so every fragment folds into a waiting entry, and the bench requires all 384 folds.
+Each pixel of the merged quads then reads other rows than the pixel before it, and the ports run at
+35%, so the pipelines stall at every kind of pixel. The mutant fails at a merged quad of
+``u_slice1``::
+
+    BENCH FAIL: cycle 19044: quad (195, 149) pixel 2: w 3f1ada11, expected 3f442907
+
+mut-slice-5 and mut-top-5 catch both mutants with the lines above. Scratch copies of the RTL with the
+mutant put in by hand fail with the same lines, and the unchanged RTL passes.
+
+Survivors that change no output with a meaning
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slice mutant 90 rewrites the retirement FIFO entry at the read pointer while the count is zero. The
+read and write pointers are then equal, so the next push overwrites the entry before it is read, and
+``retire_valid``, ``retire_slot`` and the pop all depend on a nonzero count. A formal comparison of
+``qai_out_stage`` with the mutant proves every output equal in every cycle.
+
+The other six change when registers without a reset load. Slice mutants 2, 30 and 16 open a clock
+gate more often, and slice mutant 95 and top mutants 98 and 108 no longer open one in reset. In each
+case valid work reads the register only after a load that both versions make alike.
+
+- Slice 2 and 30. The registers of stage 1 of the derivative unit and of stage 2 of the plane
+  evaluation also load with ``advance`` high and no pixel entering. Only the next stage reads them,
+  at the first edge with ``advance`` high after a valid pixel has entered, and no extra load falls
+  between the two edges.
+- Slice 16. Entry 3 of the w store follows ``recip_value`` one cycle late. A later pass reads entry 3
+  as its pixel 3 leaves the reciprocal's delay line. The reciprocal's last stage loads only for
+  pass 0, and every pass 0 pixel that follows pixel 3 of the quad's own pass 0 belongs to the next
+  quad, which is behind the reading pixel, so the entry holds the value that pass 0 wrote. Reads by
+  pass 0 itself go only into products that ``use_product`` discards.
+- Slice 95. ``base_q`` keeps its old value through a reset. The output stage keeps a difference only
+  for pixels 1 and 2 of passes 1 to n, and each of these follows pixel 0 of its own pass, which loads
+  ``base_q`` in both versions.
+- Top 98. Entry 3 of the w store in ``u_slice3`` keeps its old value through a reset. Pass 0 writes it
+  before any later pass reads it.
+- Top 108. The pending row of the sequencer in ``u_slice4`` keeps its old value through a reset. It is
+  read at ``quad_push`` and into the current quad only after ``issue_row_valid`` has loaded it
+  together with ``pending_valid_q``, which has a reset.
+
+These six are still not equivalent in the check's sense, which compares every output in every cycle.
+While the block is in reset every clock gate of the pipeline opens, so the stages shift their
+contents, a changed one included, towards the beat registers and the port FIFOs, and a changed value
+can reach ``attrK_data`` while ``attrK_valid`` is low. The interface gives that data no meaning, so
+no run may check it, and the six remain survivors.
+
+The formal comparisons ran in SymbiYosys with the PDR engine, in ``build/mut/formal``. Each puts the
+original unit and a copy with the mutant side by side on the same inputs, registered on ``clk`` as in
+the slice, with the clock-gate latch modelled and every register at zero at the start. ``scan_en`` is
+held at 0, as sign-off holds it, except for the output stage, where it is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 38 20
+
+   * - Mutant
+     - Unit
+     - Compared
+     - Result
+   * - slice 90
+     - ``qai_out_stage``
+     - every output in every cycle
+     - proved (172 s)
+   * - check
+     - ``qai_out_stage`` with ``retire_valid`` made without the count
+     - every output in every cycle
+     - counterexample
+   * - slice 2, 30
+     - ``qai_delay_line`` with the gate of stage 1 or 2 opened on every advance
+     - ``out_valid`` in every cycle, ``out_data`` while ``out_valid`` is high
+     - proved (1 s each)
+   * - slice 2, 30
+     - the same
+     - ``out_data`` in every cycle
+     - counterexample, a word loaded without a pixel and shifted out during a reset
+   * - top 108
+     - ``qai_sequencer``
+     - every output in every cycle, ``quad_descriptor`` and ``quad_entry`` while ``quad_push`` is high
+     - proved (4 s)
+   * - top 108
+     - the same
+     - every output in every cycle
+     - counterexample, the pending row after a reset
+   * - slice 2
+     - ``qai_deriv``
+     - ``out_valid`` in every cycle, the other outputs while it is high
+     - no result in 30 minutes
+
+The delay-line result carries over to the derivative unit and the plane evaluation because their
+stages load in the same way and the registers of each stage are read only by the next stage. Slice 16
+and 95 and top 98 rest on the written arguments above. All six were also put into every slice of
+scratch copies of the RTL, and each copy passes the twelve runs.
+
 .. list-table::
    :header-rows: 1
 
-   * - ``qai_slice`` mutants
+   * - Mutants
      - Bar
-     - Before
-     - After
-   * - all modules
+     - Before (``slice_base``, ``top_base``)
+     - After (mut-slice-5, mut-top-5)
+   * - ``qai_slice``, all modules
      - 26 of 30
-     - 24 of 30
-     - 26 of 30
-   * - control logic
+     - 26 of 30 (1 proved equivalent)
+     - 27 of 30 (1 proved equivalent)
+   * - ``qai_slice``, control logic
      - 14 of 20
-     - 18 of 20
-     - 18 of 20
-
-Bit 0 of the n of merge-window entry 15 stuck at 0 is caught by the fills with another n. Of the six
-remaining survivors, a full-window flag only adds stalls, which are legal, four clock-gate enables and
-resets only load registers whose values are not used, and the retirement count is the one above. The
-coverage figures and the mutant check of ``qai_top`` above were not rerun with these two tests.
+     - 18 of 20 (2 proved equivalent)
+     - 18 of 20 (2 proved equivalent)
+   * - ``qai_top``, all modules
+     - 26 of 30
+     - 29 of 30 (1 proved equivalent, 1 set aside)
+     - 30 of 30 (1 proved equivalent, 1 set aside)
+   * - ``qai_top``, control logic
+     - 14 of 20
+     - 18 of 20 (1 set aside)
+     - 18 of 20 (1 set aside)
 
 Check of the checker
 --------------------
@@ -504,4 +669,6 @@ Not covered
   disjoint fragments after reallocation. The first quads of a fill issue at once, and a missed stall
   behind a quad in flight only gives a second burst, which is legal. The tag of an entry is tested
   only by the other-tag pairs and the clustered traffic.
+- ``attrK_data`` while ``attrK_valid`` is low, which the interface leaves without meaning. Six
+  surviving mutants change only that data (Coverage and mutants).
 - Gate-level runs are left to the sign-off command.

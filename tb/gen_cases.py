@@ -551,6 +551,69 @@ def plane_hazard(seed):
     return case
 
 
+def read_stall(seed):
+    """Quads folded from four single-pixel fragments of four slots, behind twelve fillers in every slice.
+
+    Each pixel of such a quad reads other plane-store rows than the pixel before it, so a read taken while the
+    pipeline is stalled gives a pixel the planes of the next one. The ports are held until the last fragment is
+    accepted, so every fragment folds into a waiting entry.
+    """
+    case = Case("read_stall", seed)
+    rnd = case.random
+    tag = rnd.getrandbits(15)
+    filler = case.triangle(3, rnd.getrandbits(15), (1000, 1000))
+    fragments = [case.triangle(3, tag, (512, 512)) for _ in range(4)]
+    for target in range(8):
+        for i in range(12):
+            x, y = free_position(case, (0, 0, 256, 256), target)
+            case.quad(filler, x, y, 0xF, barrier=(target == 0 and i == 0))
+    positions = 16
+    cells = [[free_position(case, (0, 0, 256, 256), target) for _ in range(positions)] for target in range(8)]
+    for position in range(positions):
+        for target in range(8):
+            for pixel in range(4):
+                last = position == positions - 1 and target == 7 and pixel == 3
+                case.quad(fragments[pixel], *cells[target][position], 1 << pixel, hold=last)
+    case.end_phase()
+    return case
+
+
+def one_free_entry(seed):
+    """Rounds that leave one entry e free in a full window, for every entry of every window.
+
+    A round serves the four slices of one row side, 0 to 3 or 4 to 7, one on each port, in three phases:
+    quads on entries 0 to e, then 31 quads that take every other entry, then five quads for each slice and
+    three for slices of the other side. The bench releases the ports between the phases until the quad on
+    entry e - 1, then the one on entry e, has left. The quads on entry 0, on entry e and on the lowest entry of
+    the second phase have n = 7, so that the three beats that the port holds never finish one of them.
+    """
+    case = Case("one_free_entry", seed)
+    rnd = case.random
+    depth = 32
+    short = case.triangle(0, rnd.getrandbits(15), (4096, 4096))
+    long = case.triangle(7, rnd.getrandbits(15), (4096, 4096))
+    area = (0, 0, 4096, 4096)
+    for side in range(2):
+        targets = [4 * side + port for port in range(4)]
+        others = [4 * (1 - side) + port for port in range(3)]
+        for entry in range(depth):
+            for index in range(entry + 1):
+                for target in targets:
+                    case.quad(long if index in (0, entry) else short, *free_position(case, area, target), 0xF)
+            case.end_phase()
+            for index in range(depth - 1):
+                for target in targets:
+                    case.quad(long if index == 0 else short, *free_position(case, area, target), 0xF)
+            case.end_phase()
+            for index in range(5):
+                for target in targets:
+                    case.quad(short, *free_position(case, area, target), 0xF)
+            for target in others:
+                case.quad(short, *free_position(case, area, target), 0xF)
+            case.end_phase()
+    return case
+
+
 def empty_quads(seed, count):
     case = Case("empty_quads", seed)
     for _ in range(count):
@@ -639,6 +702,8 @@ def main():
         registers(8),
         plane_hazard(11),
         empty_quads(12, 600),
+        read_stall(13),
+        one_free_entry(14),
     ]
     for case in cases:
         case.write(out / f"{case.name}.hex")

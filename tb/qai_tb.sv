@@ -302,6 +302,7 @@ module qai_tb;
   // Port behaviour
   int port_hold_quad = -1;                    // ports not ready until this quad is accepted
   logic [3:0] port_stopped = '0;              // ports held not ready by a directed test
+  int stop_after_quad [4] = '{-1, -1, -1, -1}; // hold the port once this quad's burst has left it
   int ready_percent [4] = '{100, 100, 100, 100};
   int ready_hold [4] = '{0, 0, 0, 0};
   int ready_hold_left [4] = '{0, 0, 0, 0};
@@ -341,6 +342,14 @@ module qai_tb;
     end
     burst_active[receiver] = 1'b0;
     bursts_seen++;
+
+    // Ready for the next cycle is set after the beats of this edge, so the port stops at once.
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      if (descriptor[26 + pixel] && burst_owner[receiver][pixel] == stop_after_quad[receiver % 4]) begin
+        port_stopped[receiver % 4] = 1'b1;
+        stop_after_quad[receiver % 4] = -1;
+      end
+    end
   endtask
 
   task automatic start_burst(input int receiver, input logic [191:0] data, input logic last);
@@ -1572,6 +1581,101 @@ module qai_tb;
       run_phase(phase);
     end
     check_counters();
+    test_one_free_entry();
+    check_counters();
+  endtask
+
+  // A FULL WINDOW WITH ONE FREE ENTRY
+  // Release the ports and wait until each has stopped after the burst of its own quad.
+  task automatic release_until_stopped(input int stop_quad [4], input string what);
+    longint start;
+
+    @(negedge clk);
+    for (int port = 0; port < 4; port++) begin
+      stop_after_quad[port] = stop_quad[port];
+      port_stopped[port] = stop_quad[port] < 0;
+    end
+    start = cycle;
+    while (port_stopped != 4'hF) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: ports %b still running", what, ~port_stopped));
+        stop_after_quad = '{-1, -1, -1, -1};
+        port_stopped = 4'hF;
+      end
+    end
+  endtask
+
+  // Send the quads of a phase with the ports held and wait until the last one is accepted.
+  task automatic send_held(input int phase, input int timeout, output bit accepted);
+    longint start;
+
+    @(negedge clk);
+    port_hold_quad = -1;
+    plane_next = phase_field(phase, 0);
+    plane_stop = phase_field(phase, 1);
+    quad_next = phase_field(phase, 2);
+    quad_stop = phase_field(phase, 3);
+    start = cycle;
+    accepted = 1;
+    while (quad_next < quad_stop || quad_presenting || plane_next < plane_stop || plane_presenting) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        accepted = 0;
+        return;
+      end
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
+  // Each round takes the four slices of one side, one on each port. The quads on entries 0 to e - 1 leave,
+  // while the one on entry e stays. 31 quads then take every other entry, and once the quad on entry e has
+  // left, entry e is the only free one. A held port still takes three beats, so the quads on entry 0, on entry
+  // e and on the lowest entry of the refill have n = 7, and none of them can leave before its port is
+  // released. A further quad for each slice must take entry e, so that its input queue drains and the link
+  // accepts five quads for each slice and three for the other side.
+  task automatic one_free_round(input int entry, input int phase);
+    int early [4];
+    int late [4];
+    bit accepted;
+
+    port_stopped = 4'hF;
+    early = '{-1, -1, -1, -1};
+    late = '{-1, -1, -1, -1};
+    for (int quad = phase_field(phase, 2); quad < phase_field(phase, 3); quad++) begin
+      int port;
+
+      port = slice_of(field_x(quad_word(quad)), field_y(quad_word(quad)), tile_code) % 4;
+      early[port] = late[port];
+      late[port] = quad;
+    end
+
+    // Entries 0 to e, then entries 0 to e - 1 leave
+    send_held(phase, 2000, accepted);
+    if (!accepted) fail($sformatf("round of entry %0d: quads on entries 0 to %0d not accepted", entry, entry));
+    release_until_stopped(early, $sformatf("round of entry %0d, entries below it", entry));
+
+    // Every other entry, then entry e leaves
+    send_held(phase + 1, 2000, accepted);
+    if (!accepted) fail($sformatf("round of entry %0d: quads on the other entries not accepted", entry));
+    release_until_stopped(late, $sformatf("round of entry %0d, the entry itself", entry));
+
+    // Only entry e is free
+    send_held(phase + 2, 1000, accepted);
+    if (!accepted) begin
+      fail($sformatf("windows with only entry %0d free took no quad: quad %0d of %0d not accepted", entry,
+                     quad_next, quad_stop));
+    end
+    port_stopped = 4'h0;
+    wait_drained($sformatf("round of entry %0d", entry));
+  endtask
+
+  task automatic test_one_free_entry();
+    load_vectors("tests/cases/one_free_entry.hex");
+    for (int round = 0; round < phase_count / 3; round++) begin
+      one_free_round(round % 32, 3 * round);
+    end
+    $display("windows with one free entry: %0d rounds", phase_count / 3);
   endtask
 
   task automatic test_slot_reuse();
@@ -1685,9 +1789,25 @@ module qai_tb;
     ready_percent = '{35, 25, 40, 30};
     ready_hold = '{0, 0, 0, 0};
     run_phase(2);
+    test_read_stall();
     ready_percent = '{100, 100, 100, 100};
     ready_hold = '{0, 0, 0, 0};
     check_counters();
+  endtask
+
+  // Quads folded from one pixel of each of four slots, so that each pixel reads other plane-store rows than the
+  // pixel before it, with the ports at 35% so that the pipeline stalls at every pixel. All fragments must fold.
+  task automatic test_read_stall();
+    longint folds_before;
+
+    load_vectors("tests/cases/read_stall.hex");
+    ready_percent = '{35, 35, 35, 35};
+    folds_before = folds_seen;
+    run_phase(0);
+    $display("plane reads in stalls: %0d folds", folds_seen - folds_before);
+    if (folds_seen - folds_before != 3 * 16 * 8) begin
+      fail($sformatf("%0d folds of single-pixel fragments, expected %0d", folds_seen - folds_before, 3 * 16 * 8));
+    end
   endtask
 
   task automatic test_resets();
