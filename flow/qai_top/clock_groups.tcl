@@ -109,10 +109,13 @@ proc clock_groups { } {
 }
 
 # A buffer ahead of the pin, placed at its instance.
-proc pad_clock { pin inst_name name } {
+proc pad_clock { pin inst_name name {cell ""} } {
   set block [ord::get_db_block]
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   lassign [[$block findInst $inst_name] getLocation] x y
-  insert_buffer -buffer_cell $::env(QAI_PAD_BUFFER) -load_pins [get_pins $pin] -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
+  if { $cell eq "" } {
+    set cell $::env(QAI_PAD_BUFFER)
+  }
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
     -buffer_name $name -net_name ${name}_net
 }

@@ -2,72 +2,66 @@ source $::env(QAI_FLOW)/qai_top/clock_groups.tcl
 set block [ord::get_db_block]
 
 # CLOCK GROUPS ON EXTRACTED WIRES
-# The branches to the bands are routed long on the upper layers, and once extracted
-# they come out about 30 ps faster at SS than on the global routes that the tree was
-# balanced on. The groups are measured again on the routed wires, and each early one
-# gets as many buffers as its gap at SS holds, unless it is already the latest at FF.
-# The extracted file is read for each corner, as the final report reads it.
+# Every group comes out 30 to 50 ps faster at SS once extracted than on the global routes
+# that the tree was balanced on, the outer slice rows and the long band branches most.
+# The groups are measured again on the routed wires, round by round, and each one that
+# is early against the latest gets one small buffer ahead of its driver, unless it is
+# already the latest at FF. The tree step's buffers took 60 ps each here, which left
+# groups up to 30 ps early. The extracted file is read for each corner, as the final
+# report reads it.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file join $::env(RESULTS_DIR) 5_2_route_balance.spef]
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-
-lassign [clock_groups] groups pad_pins
-set means [dict create]
-foreach scene {slow fast} {
-  dict for {name pins} $groups {
-    dict set means $scene $name [group_mean $pins $scene]
+set padded 0
+set target ""
+for { set round 0 } { $round < $::env(QAI_ROUTED_BALANCE_ROUNDS) } { incr round } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
-}
-set target [tcl::mathfunc::max {*}[dict values [dict get $means slow]]]
-set fast_target [tcl::mathfunc::max {*}[dict values [dict get $means fast]]]
 
-# The delay of one buffer is read off one that the tree step placed.
-set step ""
-foreach inst [$block getInsts] {
-  if { [string match clk_pad_* [$inst getName]] } {
-    set name [$inst getName]
-    set step [expr { [balance_latency [get_pins $name/Y] slow] - [balance_latency [get_pins $name/A] slow] }]
+  lassign [clock_groups] groups pad_pins
+  set means [dict create]
+  foreach scene {slow fast} {
+    dict for {name pins} $groups {
+      dict set means $scene $name [group_mean $pins $scene]
+    }
+  }
+  if { $target eq "" } {
+    set target [tcl::mathfunc::max {*}[dict values [dict get $means slow]]]
+    set fast_target [tcl::mathfunc::max {*}[dict values [dict get $means fast]]]
+  }
+
+  set changed {}
+  dict for {name mean} [dict get $means slow] {
+    set fast_mean [dict get $means fast $name]
+    set early [expr { $mean < $target - $::env(QAI_BALANCE_TOLERANCE) && $fast_mean < $fast_target }]
+    utl::info FLW 778 [format "round %d: group %s %.1f ps at SS, %.1f ps at FF%s" $round $name $mean $fast_mean \
+      [expr { $early ? ", one buffer" : "" }]]
+    if { !$early } {
+      continue
+    }
+    # The trunk's drivers are kept from repair, and let go for the new buffer alone.
+    lassign [dict get $pad_pins $name] pin inst_name
+    set trunk [string match clk_* $inst_name]
+    if { $trunk } {
+      unset_dont_touch [get_cells $inst_name]
+    }
+    lappend changed [[[[$block findInst $inst_name] findITerm [lindex [split $pin /] end]] getNet] getName]
+    pad_clock $pin $inst_name clk_eco_pad_$padded $::env(QAI_ROUTED_PAD_BUFFER)
+    incr padded
+    if { $trunk } {
+      set_dont_touch [get_cells $inst_name]
+    }
+  }
+  utl::info FLW 779 [format "round %d: %d buffers, to a target of %.1f ps at SS" $round [llength $changed] $target]
+  if { $changed eq {} } {
     break
   }
-}
-if { $step eq "" || $step <= 0 } {
-  utl::error FLW 777 "no balance buffer of the tree step to measure"
-}
 
-set padded 0
-set changed {}
-dict for {name mean} [dict get $means slow] {
-  set count [expr { int(($target - $mean) / $step + 0.5) }]
-  set fast_mean [dict get $means fast $name]
-  utl::info FLW 778 [format "group %s: %.1f ps at SS, %.1f ps at FF, %d buffers" $name $mean $fast_mean $count]
-  if { $count == 0 || $fast_mean >= $fast_target } {
-    continue
-  }
-  # The trunk's drivers are kept from repair, and let go for the new buffer alone.
-  lassign [dict get $pad_pins $name] pin inst_name
-  set trunk [string match clk_* $inst_name]
-  if { $trunk } {
-    unset_dont_touch [get_cells $inst_name]
-  }
-  for { set i 0 } { $i < $count } { incr i } {
-    lappend changed [[[[$block findInst $inst_name] findITerm [lindex [split $pin /] end]] getNet] getName]
-    pad_clock $pin $inst_name clk_eco_pad_$padded
-    incr padded
-  }
-  if { $trunk } {
-    set_dont_touch [get_cells $inst_name]
-  }
-}
-utl::info FLW 779 [format "%d buffers, one of %.1f ps at SS, to a target of %.1f ps" $padded $step $target]
-
-# ROUTE THE CHANGED NETS
-# Only the new buffers may move. A net that lost its load to a buffer keeps a wire to
-# the old pin, so its wiring is dropped and routed again.
-if { $padded > 0 } {
+  # ROUTE THE CHANGED NETS
+  # Only the new buffers may move. A net that lost its load to a buffer keeps a wire to
+  # the old pin, so its wiring is dropped and routed again.
   set locked {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" && ![string match clk_eco_pad_* [$inst getName]] } {
@@ -88,12 +82,13 @@ if { $padded > 0 } {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-  foreach inst [$block getInsts] {
-    if { [string match clk_eco_pad_* [$inst getName]] } {
-      set_dont_touch [get_cells [$inst getName]]
-    }
+}
+foreach inst [$block getInsts] {
+  if { [string match clk_eco_pad_* [$inst getName]] } {
+    set_dont_touch [get_cells [$inst getName]]
   }
 }
+utl::info FLW 784 "$padded balance buffers on the routed tree"
 
 # CONSTRAINTS ON THE ROUTED TREE
 # The port budgets count from the register nearest the mean clock arrival. The tree stage chose
