@@ -23,7 +23,10 @@ if {$qai_scan_en_case eq "free"} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written without drivers, which the chip would otherwise count twice.
+if {![info exists qai_port_drivers] || $qai_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

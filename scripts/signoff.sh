@@ -30,6 +30,7 @@ step slice_signoff signoff run signoff/qai_slice.toml --out build/signoff/qai_sl
 
 # TOP
 step top_gds make eco-top
+step handoff make handoff
 step top_signoff signoff run signoff/qai_top.toml --out build/signoff/qai_top
 
 # OWN CHECKS
@@ -38,7 +39,7 @@ step scan_shift_top make scan-sim-top CHECKS_BUILD=build/checks_final \
   SCAN_TOP_DEF=build/pd4/qai_top/results/asap7/qai_top/base/6_eco.def SCAN_TOP_CHAINS=build/pd4/qai_top/scan_chains.txt \
   SCAN_SLICE_DEF=build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def SCAN_SLICE_LEF=build/pd3/qai_slice/views/qai_slice.lef
 step reset_simulation make reset-sim
-step flat_timing make flat-timing
+step flat_timing make -j4 flat-timing TARGETS_THREADS=2
 step targets make check-targets
 
 echo "signoff: $passed passed, $failed failed"

@@ -17,11 +17,13 @@ name = "fakeregfile_128x64"
 lef = "build/pd3/macros/fakeregfile_128x64.lef"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# The slice is read through the hand-off's copies of its views (make handoff), the files that
+# chip integration gets.
 [[macro]]
 name = "qai_slice"
-lef = "build/pd3/qai_slice/views/qai_slice.lef"
-gds = "build/pd3/qai_slice/views/qai_slice.gds"
-lib = { slow = "build/pd3/qai_slice/views/qai_slice_slow.lib", typical = "build/pd3/qai_slice/views/qai_slice_typ.lib", fast = "build/pd3/qai_slice/views/qai_slice_fast.lib" }
+lef = "build/handoff/qai_slice/qai_slice.lef"
+gds = "build/handoff/qai_slice/qai_slice.gds"
+lib = { slow = "build/handoff/qai_slice/qai_slice_slow.lib", typical = "build/handoff/qai_slice/qai_slice_typ.lib", fast = "build/handoff/qai_slice/qai_slice_fast.lib" }
 
 [[mode]]
 name = "func"
