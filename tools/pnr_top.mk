@@ -85,6 +85,31 @@ eco-top: gds-top
 	$(PNR_TOP_ROUTE_STAGE) run RUN_SCRIPT=$(PNR_FLOW)/qai_top/eco_names.tcl RUN_LOG_NAME_STEM=eco_names
 	test -s $(PNR_TOP_ROUTE_RESULTS)/6_eco.def
 
+# HAND-OFF VIEWS
+# One session a corner on the naming ECO's database, which matches the netlist that is
+# handed off, with the slice's view of that corner alone; see flow/write_views.tcl.
+# The config lists only the slow and fast libraries, so the typical list is given here.
+# Its $$ leaves TC_NLDM_LIB_FILES for the flow's make to expand.
+PNR_TOP_VIEWS_OUT ?= $(PNR_TOP_ROUTE_WORK)/views
+PNR_TOP_VIEW_SDC  ?= $(PNR_ROOT)/constraints/qai_top.view.sdc
+
+.PHONY: views-top
+views-top: eco-top
+	for corner in $(PNR_VIEW_CORNERS); do \
+	  $(PNR_TOP_ROUTE_STAGE) run RUN_SCRIPT=$(PNR_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    QAI_SLICE_LIB=$(PNR_TOP_VIEWS)/qai_slice_$$corner.lib \
+	    'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(PNR_TOP_VIEWS)/qai_slice_typ.lib' \
+	    QAI_VIEW_DIR=$(PNR_TOP_VIEWS_OUT) QAI_VIEW_SDC=$(PNR_TOP_VIEW_SDC) QAI_VIEW_ODB=6_eco.odb \
+	    QAI_VIEW_NETLIST=0 QAI_VIEW_CLOCKS="clk ring_clk" QAI_VIEW_CLOCK_REPORT=$(PNR_FLOW)/qai_top/report_clock.tcl; \
+	  test -s $(PNR_TOP_VIEWS_OUT)/qai_top_$$corner.lib; \
+	  test -s $(PNR_TOP_VIEWS_OUT)/qai_top_$$corner.clock; \
+	done
+	test -s $(PNR_TOP_VIEWS_OUT)/qai_top.sdc
+	if grep -m1 set_driving_cell $(PNR_TOP_VIEWS_OUT)/qai_top.sdc; then \
+	  echo "the top's views were written with port drivers"; exit 1; fi
+	cp -p $(PNR_TOP_ROUTE_RESULTS)/6_final.gds $(PNR_TOP_VIEWS_OUT)/qai_top.gds
+	cp -p $(PNR_TOP_ROUTE_RESULTS)/6_eco.v $(PNR_TOP_VIEWS_OUT)/qai_top.v
+
 # BUMPS AND STATIC IR DROP
 # Writes the bump sources for sign-off and estimates the drop from them. Each slice
 # draws its own sign-off power (run pd3-slice-route-4, at the workload's activity).
