@@ -185,43 +185,56 @@ delay and hold.
 
 The register files are kept out of the tree builder, which would give them a tree of their own,
 clocked well apart from the flops. ``flow/qai_slice/pre_cts.tcl`` takes their clock pins off the
-clock net, and ``post_cts.tcl`` gives each register file a BUFx12f of its own. That buffer is fed
-from the nearest net that drives leaf buffers of the register tree and stands beside the driver of
-that net, so the long wire to the macro hangs on the new buffer and not on the tree:
+clock net, and ``post_cts.tcl`` gives each register file a BUFx12f of its own, which stands beside
+the driver of its feed net, so the long wire to the macro hangs on the new buffer and not on the
+tree. Each register file loads its clock with 50 fF, as much as a hundred flops: hung straight on a
+leaf, it clocked that leaf's flops and itself up to 190 ps late.
 
-- Each register file loads its clock with 50 fF, as much as a hundred flops. Hung straight on a leaf,
-  it clocked that leaf's flops and itself up to 190 ps late.
-- A buffer placed beside the macro loaded its feed with up to 100 um of wire and put the port
-  registers of that branch 27 ps behind the mean arrival at sign-off, against 30 ps allowed.
+A register file asks 50 ps of hold on every input at every corner, while its inputs have over
+600 ps of setup slack at SS. Its clock is therefore placed ahead of the registers that feed it, by
+design. The feed starts at the nearest net that drives leaf buffers, and the buffer's input moves
+up the tree one level at a time while that brings the clock pins nearer to a target 60 ps ahead of
+the mean arrival at SS. At FF the lead is smaller, because the macro's long clock wire does not
+scale with the cells. Fed from a leaf net, the register files were clocked 29 to 36 ps after the
+mean, and their inputs took 432 hold buffers. Their read paths gain the lead as setup slack.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so the port budgets
 count from the mean clock arrival. Setup and hold are then repaired at SS and FF together, each
-corner with the register files' typical view, with a setup margin of 5 ps and a hold margin of
-15 ps. The hold margin leaves room for the few picoseconds that the top's flat timing takes from
-hold inside a block. Most hold buffers go on the scan paths, where each flop feeds the next one's SI
-pin directly, and on the register-file inputs, in the keep-outs in front of the pin edges.
+corner with the register files' typical view. Setup repair runs first, and hold repair then may
+use the kit's delay cells HB1xp67 to HB4xp67 (``flow/repair.tcl``), which the platform's don't-use
+list bars with every ``*xp*`` cell. One delay cell then stands where hold repair strung two or
+three BUFx2 cells. On the global routes only ends that miss hold are repaired (a margin just under
+0, so that ends that meet narrowly are not padded), and the routed slice is repaired once more on
+its extracted wires (``flow/qai_slice/post_route.tcl``). The setup margin is 5 ps. The hold margin
+of 8 ps covers the 0.6 ps by which the routed slice's final report read hold better than sign-off,
+and the 4 to 6 ps that the top's flat timing takes from hold inside a block. Most hold cells go on
+the scan paths, where each flop feeds the next one's SI pin directly.
 
-.. list-table:: Clock tree after routing, run ``pd3-slice-route-4`` (flow's report, extracted)
+.. list-table:: Clock tree after routing, run ``pd5-slice-5`` (flow's report, extracted)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - mean insertion delay at the flops
-     - 268 ps
-     - 140 ps
+     - 270 ps
+     - 141 ps
    * - skew over the flops
-     - 14.5 ps
-     - 11.8 ps
+     - 19.6 ps
+     - 14.6 ps
    * - port registers (622), farthest from the mean
-     - 8.4 ps
-     - 5.0 ps
-   * - register-file clock pins, after the mean
-     - 29 to 36 ps
-     - 15 to 26 ps
+     - 7.9 ps
+     - 5.4 ps
+   * - register-file clock pins, ahead of the mean
+     - 58 to 68 ps
+     - 20 to 32 ps
+   * - mean insertion from the clock pin to the port registers at 10 ps of pin slew
+       (``qai_slice_<corner>.clock`` of the views)
+     - 232 ps
+     - 129 ps
 
-The register files are clocked up to 36 ps after the flops. The hold buffers at their inputs make up
-for it, and the paths from their read data keep over 850 ps of setup slack at SS.
+The last row differs from the first because the slice's own sign-off drives its clock pin through
+a BUFx2 and the port's wire, while the top drives it from a BUFx16f beside the pin.
 
 Routing
 ~~~~~~~
@@ -564,7 +577,8 @@ slices, the bands and the spine from the slice instances and places BUFx16f buff
 - a run of three stages to the middle of each slice row, for the registers of the spine and
   channels,
 - a run of two stages to the south band for the twelve clock gates of the port FIFOs, because each
-  gate drives a tree of its own behind it,
+  gate drives a tree of its own behind it, ending midway between the outermost gates, since the
+  gates' net spans the band from the west edge,
 - one stage to each slice row, whose driver feeds the clock pins of both slices of the row.
 
 Every sink then moves to the tap of its place: band registers to their band's tap, clock gates to
@@ -601,60 +615,81 @@ as it is (``set_dont_touch``).
 Balance against the slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slice clocks its registers later than its clock pin by the insertion that its timing view gives
-(``max_clock_tree_path`` of ``clk``): 269 to 283 ps at SS and 153 to 158 ps at FF over the slews
-that the pins see. The spine registers exchange data with the slices every cycle, and the slice
-was closed with its inputs changing no earlier than its own mean clock arrival. A slice clocked
-about 100 ps after the top registers that face it, and one clocked about 120 ps before them, each
-ran hold repair into its limit of about 7,300 buffers. The slice pins therefore hang on the shortest runs, and the top's
-registers are delayed to meet the slices' registers.
+The spine registers exchange data with the slices every cycle, and the slice was closed with its
+inputs changing no earlier than its own mean clock arrival, so the top's registers must be clocked
+with the slices' port registers. A slice clocks them later than its clock pin by its own
+insertion, which its views session measures at each corner on the routed slice: the mean arrival
+at the 622 port registers, for pin slews of 5 to 80 ps, in ``qai_slice_<corner>.clock`` beside the
+Liberty views. At the slews that the top's row drivers give, that is 232 to 236 ps at SS and 129 ps
+at FF.
 
-``flow/qai_top/balance.tcl`` does this after the tree is built, on a first global route. The
-registers fall into groups (one a tap tree, one a clock gate, one a row of slices with the
-insertion of its view added), and the latest group at SS sets the target. Each round gives every
-group that is more than 12 ps early a BUFx4 ahead of its tap driver, gate or row driver, until
-none is early (53 buffers in six rounds).
+Until ``pd5-top-3`` the balance took the views' ``max_clock_tree_path`` instead, the late arrival
+at the latest register with the slice's own port driver, 270 to 283 ps at SS. The slices were then
+counted about 45 ps late, and in the flat view of the signed-off layouts their port registers lay
+41 to 65 ps before the top's mean at SS and 23 to 44 ps at FF. The flat port-budget reference then
+fell on a slice register, which cost 13.5 ps of hold on the texture inputs.
 
-Once routed, the band branches come out about 30 ps faster at SS than on their global routes,
-because they run long on M7. ``flow/qai_top/post_route.tcl`` therefore measures the groups again
-on the extracted routes, both corners, and pads each group that is early at SS by as many buffers
-as its gap holds, unless it is already the latest at FF (14 buffers), and routes the changed nets.
+``flow/qai_top/balance.tcl`` balances after the tree is built, on a first global route. The
+registers fall into groups (one a tap tree, one a clock gate, one a row of slices with the slices'
+own insertion added), and the latest slice row at SS sets the target. Each round gives every group
+that is more than 12 ps early a BUFx4 ahead of its tap driver, gate or row driver, until none is
+early. The port FIFOs' gated groups read 35 to 45 ps later on the global routes than once extracted,
+so they no longer set the target.
 
-.. list-table:: Clock at the top's registers, run ``pd4-top-route-6`` (flow's final report, extracted)
+Once routed, every group comes out 30 to 50 ps faster at SS than on its global route, the outer
+slice rows and the long band branches most. ``flow/qai_top/post_route.tcl`` therefore measures the
+groups again on the extracted routes, at both corners, and in up to four rounds gives each group
+that is more than 12 ps early at SS a BUFx2 ahead of its driver, unless it is already the latest at
+FF, and routes the changed nets. The tree step's BUFx4 took about 60 ps each there, which had left
+groups up to 30 ps early.
+
+.. list-table:: Clock at the top's registers (flow's final report, extracted)
    :header-rows: 1
 
    * - Figure
-     - SS
+     - ``pd4-top-route-10``, SS
+     - FF
+     - ``pd5-top-6``, SS
      - FF
    * - mean insertion delay at the registers
-     - 523 ps
+     - 524 ps
      - 301 ps
+     - 496 ps
+     - 287 ps
    * - skew over the registers
-     - 33.6 ps
-     - 28.0 ps
-   * - port registers (2,233), farthest from the mean
-     - 20.4 ps
-     - 10.7 ps
+     - 40.3 ps
+     - 34.9 ps
+     - 31.9 ps
+     - 22.8 ps
+   * - port registers (2,235), farthest from the mean
+     - 18.4 ps
+     - 11.0 ps
+     - 12.3 ps
+     - 10.9 ps
    * - slice clock pins
-     - 231 to 262 ps
-     - 137 to 154 ps
+     - 231 to 253 ps
+     - 137 to 156 ps
+     - 247 to 265 ps
+     - 151 to 157 ps
    * - ``ring_clk``: insertion, skew
-     - 220 ps, 2.5 ps
-     - 124 ps, 2.6 ps
+     - 218 ps, 2.7 ps
+     - 124 ps, 2.8 ps
+     - 217 ps, 2.1 ps
+     - 124 ps, 2.3 ps
 
-The slices' registers then lie at 513 to 543 ps at SS, within the spread of the top's own.
+The top's insertion is what the slices need. A slice pin is reached in three trunk stages (the
+root at the pin, the middle channel to the spine centre, and the row driver) in 247 to 265 ps at
+SS, and the slice adds its own 232 to 236 ps to its port registers, so the slices' port registers
+sit at about 480 to 500 ps. Every top group is padded to meet them. Before the balance, the tap
+trees of the spine rows reach their registers in 335 to 430 ps and the bands and the gated groups
+in 450 to 545 ps on the global routes. A lower insertion would need a shorter tree inside the slice
+or a faster path to its pin, since the top's groups are already padded up to the slices.
 
-These are the layout tool's figures. Sign-off's timer reads the same routes with less delay in
-cells (mean 378 ps at SS) and a wider spread between groups: the rows with long chains of balance
-buffers come out latest there, and it puts one register 69.5 ps from the mean, against 62.5 ps
-allowed. The balance must therefore be judged by sign-off's ``clocks`` check.
-
-The large insertion costs hold at the inputs. An input's delay counts from the arrival at a
-reference register with the early derate, and its capture register has the late one, so each of
-about 700 input ports needs up to 85 ps of hold delay at SS. Hold repair after the tree is given
-room for 40% more buffers than the default 20%, and the top ends with 10,983 hold buffers among
-40,810 cells.
-
+The insertion still costs hold at the ports. An input's delay counts from the arrival at a
+reference register with the early derate, and its capture register has the late one, and the two
+share no clock path, so each input needs about 10% of the insertion plus the skew between the two
+registers as hold delay at FF. Hold repair after the tree is given room for 40% more buffers than
+the default 20%.
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
