@@ -44,3 +44,20 @@ top-partial-5,sign-off slack and electrical,0.080,0.000,0.010,,,
 flat-2,flat timing of the routed top and slices (hold at FF fails on tex_in),0.056,0.000,-0.014,,,
 top-signoff-2,sign-off of the top (whole run: FAIL on levels; slice view GDS an older copy),0.080,0.000,0.010,0,0,
 top-signoff-3,sign-off of the top (whole run: PASS),0.080,0.000,0.010,0,0,
+pd5-base-slice,GDS of the slice rebuilt from eb8381e (sign-off slack as slice-signoff-4),0.051,0.000,0.010,0,0,
+pd5-base-top,GDS of the top rebuilt from eb8381e (sign-off slack as top-signoff-3),0.064,0.000,0.011,0,0,
+flat-3,flat timing of pd5-base (hold at FF fails on tex_in; shift with scan_en free),0.056,0.000,-0.014,,,
+pd5-slice-1,GDS (register-file clocks ahead of the mean; delay cells for hold after the tree),0.081,0.000,0.008,0,,
+pd5-slice-2,GDS (delay cells on global routes too; plane inputs lose hold once routed),0.081,0.000,0.003,0,,
+pd5-slice-3,GDS (routed repair; hold margin 8 ps),0.082,0.000,0.009,0,,
+pd5-top-3,GDS (slices balanced by their own mean insertion; delay cells; hold margin 5 ps),0.072,0.000,0.010,0,,
+flat-4,flat timing of pd5-top-3 on pd5-slice-3,0.092,0.000,0.002,,,
+pd5-slice-4,GDS (hold margin 0 on global routes),0.082,0.000,0.009,0,,
+pd5-top-4,GDS (hold margin 0 on global routes),0.062,0.000,0.006,0,,
+pd5-slice-5,GDS (hold margin just under 0 on global routes),0.083,0.000,0.009,0,0,
+pd5-top-5,GDS (latest slice row as the tree step's target; gates' run ends between the outermost gates),0.064,0.000,0.006,0,0,
+flat-5,flat timing of pd5-top-5 (north slice row 33.2 ps after the top's mean at SS),0.087,0.000,0.005,,,
+pd5-top-6,GDS (routed balance in rounds with BUFx2 pads),0.083,0.000,0.006,0,0,
+flat-6,flat timing of pd5-top-6 on pd5-slice-5 (all sessions pass),0.092,0.000,0.003,,,
+slice-signoff-5,sign-off of pd5-slice-5 (whole run: PASS),0.094,0.000,0.008,0,0,
+top-signoff-4,sign-off of pd5-top-6 on pd5-slice-5 (whole run: PASS),0.098,0.000,0.005,0,0,

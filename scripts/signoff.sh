@@ -26,12 +26,12 @@ step() {
 
 # SLICE
 step slice_views make views-slice
-step slice_signoff signoff run signoff/qai_slice.toml --out build/signoff/qai_slice
+step slice_signoff signoff run signoff/qai_slice.toml --release --out build/signoff/qai_slice
 
 # TOP
 step top_gds make eco-top
 step handoff make handoff
-step top_signoff signoff run signoff/qai_top.toml --out build/signoff/qai_top
+step top_signoff signoff run signoff/qai_top.toml --release --out build/signoff/qai_top
 
 # OWN CHECKS
 step scan_shift_slice make scan-sim-slice
@@ -40,7 +40,9 @@ step scan_shift_top make scan-sim-top CHECKS_BUILD=build/checks_final \
   SCAN_SLICE_DEF=build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def SCAN_SLICE_LEF=build/pd3/qai_slice/views/qai_slice.lef
 step reset_simulation make reset-sim
 step flat_timing make -j4 flat-timing TARGETS_THREADS=2
+step top_floorplan_report make place-top
 step targets make check-targets
+step cell_classes make cell-classes
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
