@@ -61,3 +61,5 @@ pd5-top-6,GDS (routed balance in rounds with BUFx2 pads),0.083,0.000,0.006,0,0,
 flat-6,flat timing of pd5-top-6 on pd5-slice-5 (all sessions pass),0.092,0.000,0.003,,,
 slice-signoff-5,sign-off of pd5-slice-5 (whole run: PASS),0.094,0.000,0.008,0,0,
 top-signoff-4,sign-off of pd5-top-6 on pd5-slice-5 (whole run: PASS),0.098,0.000,0.005,0,0,
+targets-6,make check-targets on pd5-slice-5 and pd5-top-6 with flat-6 (21 met),,,,,,
+closure-1,make signoff from a clean checkout of 18f6b22 (9 of 12 steps; levels and flat timing after a late GDS merge),0.098,0.000,0.005,0,0,

@@ -24,13 +24,15 @@ step() {
   fi
 }
 
-# SLICE
+# LAYOUTS AND HAND-OFF
+# The stock flow merges a GDS again on every call of its finish stage, with a new date in the
+# file, so every build comes before the sign-off runs, which then judge the GDS that is handed off.
 step slice_views make views-slice
-step slice_signoff signoff run signoff/qai_slice.toml --release --out build/signoff/qai_slice
-
-# TOP
 step top_gds make eco-top
 step handoff make handoff
+
+# SIGN-OFF
+step slice_signoff signoff run signoff/qai_slice.toml --release --out build/signoff/qai_slice
 step top_signoff signoff run signoff/qai_top.toml --release --out build/signoff/qai_top
 
 # OWN CHECKS
