@@ -289,6 +289,47 @@ itself fails on the bad inputs in ``tests/test_targets.py`` (other units, a node
 unknown port node, an unparsed line, no slice pin, a SPEF older than its netlist). The target check
 failed on the missing ``ir`` figure of the top above.
 
+Flat timing after the clock and hold work
+-----------------------------------------
+
+The open results above had one cause. The top balanced each slice clock pin with the slice's
+``max_clock_tree_path``, the late arrival at its latest register with its own port driver, which
+counted every slice about 45 ps late. The top now balances with the slice's mean insertion at its
+port registers, measured at each corner in the views session, and balances the routed tree again
+in small steps (run record *Clock between the levels and hold buffering*). The shift sessions
+leave ``scan_en`` free at the clock gates, as the layout does, so every register is timed.
+
+.. list-table:: ``make flat-timing`` on pd5-top-6 and pd5-slice-5 (run flat-6, sign-off parasitics of top-signoff-4 and slice-signoff-5)
+   :header-rows: 1
+
+   * - Session
+     - WNS (ps)
+     - Worst path
+     - Slices' port registers from the top's mean
+     - Result
+   * - ``SS_func``
+     - +92.0
+     - inside every slice, at the slice's own figure
+     - at most 12.2 ps
+     - pass
+   * - ``FF_func``
+     - +3.2
+     - ``tex_in[142]`` to ``u_tex_north.stage_q[142]``
+     - at most 12.9 ps
+     - pass
+   * - ``SS_shift``
+     - +328.2
+     - ``u_ring.access_addr[5]`` to ``u_regs.access_rdata[18]``
+     - at most 12.2 ps
+     - pass, every register clocked
+   * - ``FF_shift``
+     - +3.2
+     - ``tex_in[142]`` to ``u_tex_north.stage_q[142]``
+     - at most 12.9 ps
+     - pass, every register clocked
+
+``make check-targets`` on the same layouts met all 21 targets.
+
 Not checked
 -----------
 
@@ -296,9 +337,8 @@ Not checked
   are estimates.
 - Flat timing covers setup at SS and hold at FF only. Hold at SS, setup at FF and the typical corner
   are left to each level's sign-off run.
-- In ``shift`` the registers behind clock gates get no rising clock in this timer, so the shift
-  sessions fail and the flat shift timing of those registers is not known. Each level's sign-off run
-  times them on its own.
+- The shift sessions leave ``scan_en`` free and take no path from it, so its change between shift
+  and capture is bounded only by the layout's constraints.
 - The age check only compares file dates. A sign-off run on an older layout that ends after the
   flow has written a new netlist is not caught, unless names differ.
 - The channel widths come from the top's placement report (``build/pd2/qai_top/place.rpt``), because
