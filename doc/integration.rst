@@ -734,6 +734,6 @@ Limitations and what was not checked
 - Power was measured at TT for one workload, and leakage at SS was not measured.
 - The top's timing model leaves out the path exceptions with ``-through`` or ``-to`` (the crossing
   bounds and the setup false path to ``scan_out[31:0]``), as the layout tool warns when it writes it.
-- The placed-instance count stays above the plan: about 267,000 without tap and end cells against
-  about 219,000, of which about 22,000 are hold buffers and 11,000 the top's setup repair buffers on
-  its long wires (run record *Clock between the levels and hold buffering*).
+- The placed-instance count stays above the plan: about 267,200 standard cells without tap and end
+  cells against about 219,000, of which about 22,000 are hold buffers and 11,000 the top's setup
+  repair buffers on its long wires (run record *Clock between the levels and hold buffering*).

@@ -227,19 +227,20 @@ Each cause got its own fix:
      - 269
      - 0
      - 0
-   * - placed, tap and end cells apart
-     - 31,258
-     - 28,912
-     - 39,783
-     - 35,897
+   * - placed standard cells, tap and end cells apart
+     - 31,255
+     - 28,909
+     - 39,775
+     - 35,889
    * - tap and end cells
      - 1,462
      - 1,462
      - 9,778
      - 9,778
 
-Over the eight slices and the top, the placed instances without tap and end cells fall from 289,847
-to 267,193, against about 219,000 in the plan (214,769 synthesized, sign-off's
+The register files (three a slice) and the eight slice instances at the top are counted apart.
+Over the eight slices and the top, the placed standard cells without tap and end cells fall from
+289,815 to 267,161, against about 219,000 in the plan (214,769 synthesized, sign-off's
 ``all_levels_cells``). Of the rest, 11,000 are the top's setup repair buffers, which drive the
 long wires of the texture bus and the attribute ports across the die, and the hold buffers.
 

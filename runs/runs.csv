@@ -63,3 +63,4 @@ slice-signoff-5,sign-off of pd5-slice-5 (whole run: PASS),0.094,0.000,0.008,0,0,
 top-signoff-4,sign-off of pd5-top-6 on pd5-slice-5 (whole run: PASS),0.098,0.000,0.005,0,0,
 targets-6,make check-targets on pd5-slice-5 and pd5-top-6 with flat-6 (21 met),,,,,,
 closure-1,make signoff from a clean checkout of 18f6b22 (9 of 12 steps; levels and flat timing after a late GDS merge),0.098,0.000,0.005,0,0,
+release-1,make signoff from a clean checkout of 8aad9cc (v1.0): 12 of 12 steps pass; SIGNOFF PASS at both levels with --release,0.093,0.000,0.005,0,0,
