@@ -44,6 +44,9 @@ include tools/pnr_top.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include scripts/targets.mk
+include tools/handoff.mk
+include tools/leakage.mk
+include scripts/repeaters.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: test
@@ -57,26 +60,29 @@ pin-tables:
 	$(PYTHON) scripts/pin_tables.py -o doc/pin_order.rst
 
 # HAND-OFF
-# Each view session writes its own constraints as <block>.sdc, which would hide the file of
-# that name that the mode constraints source, so it is collected as <block>.model.sdc.
+# Each view session writes the constraints that it read as <block>.sdc, collected as
+# <block>.model.sdc. The mode constraints under constraints/ need the sign-off command's SDC
+# helper, so the hand-off gets them as the timer writes them for each corner, once they have
+# timed the final layouts exactly as their sources did (tools/handoff.mk).
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SLICE_VIEWS = qai_slice.gds qai_slice.lef qai_slice.v \
                       $(foreach corner,$(PNR_VIEW_CORNERS),qai_slice_$(corner).lib qai_slice_$(corner).spef qai_slice_$(corner).clock)
 HANDOFF_TOP_VIEWS = qai_top.gds qai_top.lef qai_top.v \
                     $(foreach corner,$(PNR_VIEW_CORNERS),qai_top_$(corner).lib qai_top_$(corner).spef qai_top_$(corner).clock)
-HANDOFF_SLICE_SDC = qai_slice.func.sdc qai_slice.shift.sdc qai_slice.sdc qai_slice.scan.sdc
-HANDOFF_TOP_SDC = qai_top.func.sdc qai_top.shift.sdc qai_top.sdc qai_top.scan.sdc qai_top.ring.sdc
+HANDOFF_SLICE_SDC = $(foreach corner,$(HANDOFF_SDC_CORNERS),qai_slice_$(corner).func.sdc qai_slice_$(corner).shift.sdc)
+HANDOFF_TOP_SDC = $(foreach corner,$(HANDOFF_SDC_CORNERS),qai_top_$(corner).func.sdc qai_top_$(corner).shift.sdc)
 
 .PHONY: handoff
 handoff: views-slice views-top
+	$(MAKE) handoff-sdc-check
 	rm -rf $(HANDOFF)/qai_slice $(HANDOFF)/qai_top $(HANDOFF)/MANIFEST.txt
 	mkdir -p $(HANDOFF)/qai_slice $(HANDOFF)/qai_top
 	cp -p $(addprefix $(PNR_SLICE_VIEWS)/,$(HANDOFF_SLICE_VIEWS)) $(HANDOFF)/qai_slice
 	cp -p $(PNR_SLICE_VIEWS)/qai_slice.sdc $(HANDOFF)/qai_slice/qai_slice.model.sdc
-	cp -p $(addprefix constraints/,$(HANDOFF_SLICE_SDC)) $(HANDOFF)/qai_slice
+	cp -p $(addprefix $(HANDOFF_SDC_BUILD)/qai_slice/,$(HANDOFF_SLICE_SDC)) $(HANDOFF)/qai_slice
 	cp -p $(addprefix $(PNR_TOP_VIEWS_OUT)/,$(HANDOFF_TOP_VIEWS)) $(HANDOFF)/qai_top
 	cp -p $(PNR_TOP_VIEWS_OUT)/qai_top.sdc $(HANDOFF)/qai_top/qai_top.model.sdc
-	cp -p $(addprefix constraints/,$(HANDOFF_TOP_SDC)) $(HANDOFF)/qai_top
+	cp -p $(addprefix $(HANDOFF_SDC_BUILD)/qai_top/,$(HANDOFF_TOP_SDC)) $(HANDOFF)/qai_top
 	if find $(HANDOFF) -type f -empty | grep .; then echo "empty files in $(HANDOFF)"; exit 1; fi
 	cd $(HANDOFF) && { echo "# sha256 bytes file"; find qai_slice qai_top -type f | sort | while read -r file; do \
 	  echo "$$(sha256sum < $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; done; } > MANIFEST.txt
