@@ -47,16 +47,20 @@ reset-sim-top:
 	done
 
 # SCAN SHIFT SIMULATION
-# The chains exist only in the placed layout, so its DEF is written out as a netlist and
+# The chains exist only in the layout, so its DEF is written out as a netlist and
 # simulated with the kit's cell models. The models come in RVT only. The LVT set is a
-# renamed copy without the shared primitives.
-SCAN_SLICE_WORK   ?= $(CHECKS_ROOT)/build/pd2/qai_slice
-SCAN_SLICE_DEF    ?= $(SCAN_SLICE_WORK)/qai_slice_place.def
+# renamed copy without the shared primitives. The tree step orders the chains again by
+# clock group and writes the order beside the routed layout, so a placed DEF goes with
+# the placement's own chain file and a routed one with the route folder's.
+SCAN_SLICE_WORK   ?= $(CHECKS_ROOT)/build/pd3/qai_slice
+SCAN_SLICE_DEF    ?= $(SCAN_SLICE_WORK)/results/asap7/qai_slice/base/6_final.def
 SCAN_SLICE_CHAINS ?= $(SCAN_SLICE_WORK)/scan_chains.txt
-SCAN_SLICE_LEF    ?= $(SCAN_SLICE_WORK)/results/asap7/qai_slice/base/qai_slice.lef
-SCAN_TOP_WORK     ?= $(CHECKS_ROOT)/build/pd2/qai_top
-SCAN_TOP_DEF      ?= $(SCAN_TOP_WORK)/qai_top_place.def
+SCAN_SLICE_LEF    ?= $(SCAN_SLICE_WORK)/views/qai_slice.lef
+SCAN_SLICE_CONFIG ?= $(CHECKS_ROOT)/flow/qai_slice/config.mk
+SCAN_TOP_WORK     ?= $(CHECKS_ROOT)/build/pd4/qai_top
+SCAN_TOP_DEF      ?= $(SCAN_TOP_WORK)/results/asap7/qai_top/base/6_eco.def
 SCAN_TOP_CHAINS   ?= $(SCAN_TOP_WORK)/scan_chains.txt
+SCAN_TOP_CONFIG   ?= $(CHECKS_ROOT)/flow/qai_top/config.mk
 SCAN_TOP_BLOCKS    = u_slice0:0 u_slice1:4 u_slice2:8 u_slice3:12 u_slice4:16 u_slice5:20 u_slice6:24 u_slice7:28
 
 SCAN_CELL_MODELS = $(sort $(wildcard $(CHECKS_FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
@@ -95,7 +99,8 @@ $(CHECKS_BUILD)/scan_top/qai_top.v: $(SCAN_TOP_DEF)
 	$(call scan_def_netlist,$<,$(SCAN_LEFS) $(SCAN_SLICE_LEF),$@)
 
 scan-sim-slice: $(CHECKS_BUILD)/scan_slice/qai_slice.v $(SCAN_SLICE_CHAINS) $(SCAN_MODELS)
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_chains.py $< $(SCAN_SLICE_CHAINS) --top qai_slice
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_chains.py $< $(SCAN_SLICE_CHAINS) --top qai_slice \
+	  --config $(SCAN_SLICE_CONFIG)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tb/scan/make_scan_bench.py --netlist $< --top qai_slice \
 	  --chains $(SCAN_SLICE_CHAINS) --output $(<D)/qai_scan_tb.sv
 	$(SCAN_SIM) $(SCAN_MODELS) $< $(<D)/qai_scan_tb.sv > $(<D)/sim.log 2>&1 || { tail -20 $(<D)/sim.log; exit 1; }
@@ -105,7 +110,7 @@ scan-sim-slice: $(CHECKS_BUILD)/scan_slice/qai_slice.v $(SCAN_SLICE_CHAINS) $(SC
 scan-sim-top: $(CHECKS_BUILD)/scan_top/qai_top.v $(CHECKS_BUILD)/scan_slice/qai_slice.v $(SCAN_TOP_CHAINS) \
               $(SCAN_SLICE_CHAINS) $(SCAN_MODELS)
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_scan_chains.py $< $(SCAN_TOP_CHAINS) --top qai_top \
-	  $(addprefix --block ,$(SCAN_TOP_BLOCKS))
+	  --config $(SCAN_TOP_CONFIG) $(addprefix --block ,$(SCAN_TOP_BLOCKS))
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tb/scan/make_scan_bench.py --netlist $< --top qai_top \
 	  --chains $(SCAN_TOP_CHAINS) --slice-chains $(SCAN_SLICE_CHAINS) --output $(<D)/qai_scan_tb.sv
 	$(SCAN_SIM) $(SCAN_MODELS) $(CHECKS_BUILD)/scan_slice/qai_slice.v $< $(<D)/qai_scan_tb.sv \

@@ -196,7 +196,7 @@ PNR_SLICE_ROUTE_STAGE = $(PNR_ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/qai_slice/con
 PNR_SLICE_CTS_SCRIPTS = $(PNR_FLOW)/qai_slice/pre_cts.tcl $(PNR_FLOW)/qai_slice/post_cts.tcl $(PNR_FLOW)/report_clock.tcl \
                         $(PNR_FLOW)/qai_slice/wire_rc.tcl $(PNR_FLOW)/qai_slice/config.mk $(PNR_FLOW)/repair.tcl \
                         $(PNR_FLOW)/qai_slice/pre_global_route.tcl $(PNR_FLOW)/qai_slice/post_route.tcl \
-                        $(PNR_ROOT)/tools/hooks/slice_routed_repair.tcl
+                        $(PNR_ROOT)/tools/hooks/slice_routed_repair.tcl $(PNR_FLOW)/scan/reorder.tcl
 PNR_SLICE_ROUTE_SCRIPTS = $(PNR_FLOW)/report_final.tcl
 
 .PHONY: cts-slice grt-slice route-slice gds-slice

@@ -33,6 +33,7 @@ PNR_TOP_VIEW_FILES = $(PNR_TOP_VIEWS)/qai_slice.lef $(PNR_TOP_VIEWS)/qai_slice_s
                      $(PNR_TOP_VIEWS)/qai_slice_fast.lib $(PNR_TOP_VIEWS)/qai_slice.gds \
                      $(PNR_TOP_VIEWS)/qai_slice_slow.clock $(PNR_TOP_VIEWS)/qai_slice_fast.clock
 PNR_TOP_CTS_SCRIPTS = $(PNR_FLOW)/qai_top/trunk.tcl $(PNR_FLOW)/qai_top/post_cts.tcl $(PNR_FLOW)/qai_top/balance.tcl \
+                      $(PNR_FLOW)/scan/reorder.tcl \
                       $(PNR_FLOW)/qai_top/clock_groups.tcl \
                       $(PNR_FLOW)/qai_top/routing.tcl \
                       $(PNR_FLOW)/qai_top/report_clock.tcl $(PNR_FLOW)/qai_top/wire_rc.tcl \
