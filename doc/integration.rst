@@ -553,8 +553,8 @@ Leakage at SS, the standby case, was not measured.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (SDFH), swapped in after the floorplan and stitched by location
-after global placement. The ASAP7 scan flip-flop has only an inverted output, so every stage inverts,
+Every flip-flop is a scan flip-flop (SDFH), swapped in after the floorplan, stitched by location
+after global placement and ordered again by clock group once the clock tree is built. The ASAP7 scan flip-flop has only an inverted output, so every stage inverts,
 and a chain of odd length returns its data inverted at ``scan_out``. All 73 scan pins are on the
 west edge in the south band. In ``shift`` both clocks run at 100 MHz.
 

@@ -113,8 +113,9 @@ Modes, scan and clock gating
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high,
 in ``func`` it is low.
 
-Every flip-flop is a scan flip-flop. The flip-flops are swapped for SDFH cells after the floorplan and
-stitched by location after the first global placement. The ASAP7 scan flip-flops have only an inverted
+Every flip-flop is a scan flip-flop. The flip-flops are swapped for SDFH cells after the floorplan,
+stitched by location after the first global placement and ordered again by clock group after the
+clock tree. The ASAP7 scan flip-flops have only an inverted
 output, so every chain inverts. Each slice has four chains, passed to top ports 0 to 31 (slice k on
 ports 4k to 4k + 3), and the top has four of its own on ports 32 to 35, three on ``clk`` and one on
 ``ring_clk``. No chain ends on the first stage of a synchronizer.

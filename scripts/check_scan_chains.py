@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -36,6 +37,15 @@ def read_chains(path):
         if chain["length"] != len(chain["flops"]) or chain["length"] == 0:
             raise NetlistError(f"{path}: chain {index} says {chain['length']} flops and lists {len(chain['flops'])}")
     return chains
+
+
+def sync_first_stages(config):
+    """The name patterns of synchronizer first stages, from QAI_SYNC_FIRST_STAGE in a layout config."""
+    for line in Path(config).read_text().splitlines():
+        match = re.match(r"^\s*(?:export\s+)?QAI_SYNC_FIRST_STAGE\s*[:?]?=\s*(.*)$", line)
+        if match and match.group(1).split():
+            return match.group(1).split()
+    raise NetlistError(f"{config} sets no QAI_SYNC_FIRST_STAGE")
 
 
 # TRACING
@@ -141,16 +151,21 @@ def main():
     parser.add_argument("--block", action="append", default=[],
                         help="INSTANCE:FIRST, a block whose scan ports 0 to 3 connect to top ports FIRST to FIRST+3")
     parser.add_argument("--block-ports", type=int, default=4)
+    parser.add_argument("--config", help="layout config whose QAI_SYNC_FIRST_STAGE no chain may end on")
     arguments = parser.parse_args()
 
     failures = []
     try:
         design = load(arguments.netlist, arguments.top)
         chains = read_chains(arguments.chains)
+        patterns = sync_first_stages(arguments.config) if arguments.config else []
         listed = set()
         for index, chain in sorted(chains.items()):
             parity, problem = check_chain(design, index, chain["flops"], arguments.scan_enable)
             listed.update(chain["flops"])
+            last = chain["flops"][-1]
+            if any(fnmatch.fnmatchcase(last, pattern) for pattern in patterns):
+                failures.append(f"chain {index}: ends on {last}, a synchronizer's first stage")
             if problem:
                 failures.append(f"chain {index}: {problem}")
             else:

@@ -243,10 +243,12 @@ class Trees:
 
     def is_transparent(self, instance):
         key, label = self.classes[instance]
-        return key in ("repair", "hold") or label in ("input*", "output*")
+        if key == "repair":
+            return is_buffer(self.components[instance])
+        return key == "hold" or label in ("input*", "output*")
 
     def is_repeater(self, instance):
-        return self.classes[instance][0] == "repair"
+        return self.classes[instance][0] == "repair" and is_buffer(self.components[instance])
 
     def output_net(self, instance):
         net = self.pin_net.get((instance, "Y"))
@@ -280,7 +282,7 @@ class Trees:
                         tree["sinks"].append((instance, pin))
             trees.append(tree)
         missing = [name for name in self.classes if self.classes[name][0] in ("repair", "hold")
-                   and name not in owner and self.pin_net.get((name, "A")) is not None]
+                   and self.is_transparent(name) and name not in owner and self.pin_net.get((name, "A")) is not None]
         if missing:
             raise LayoutError(f"{len(missing)} buffers lie on no tree (a loop of buffers), first {missing[:5]}")
         return trees
@@ -519,6 +521,11 @@ WIRE_DISTRIBUTED = 0.38
 WIRE_LUMPED = 0.69
 
 
+def is_buffer(master):
+    """Repair also rebuilds gates (remap*), which are no repeaters."""
+    return re.match(r"(BUF|HB)", master) is not None
+
+
 def optimum(buffer, r, c):
     fixed = buffer["intrinsic_ps"] + buffer["drive_kohm"] * buffer["input_ff"]
     spacing = math.sqrt(fixed / (WIRE_DISTRIBUTED * r * c))
@@ -539,7 +546,8 @@ def report(arguments):
     unclassified = sorted(name for name, (key, _) in classes.items() if key == "unclassified")
     if unclassified:
         raise LayoutError(f"{len(unclassified)} instances fit no cell class, first {unclassified[:5]}")
-    repeaters = {name for name, (key, _) in classes.items() if key == "repair"}
+    repeaters = {name for name, (key, _) in classes.items() if key == "repair" and is_buffer(components[name])}
+    rebuilt = sorted(name for name, (key, _) in classes.items() if key == "repair" and not is_buffer(components[name]))
     if not repeaters:
         raise LayoutError("no setup or electrical repair buffer in the layout")
 
@@ -611,6 +619,7 @@ def report(arguments):
     clock = table["clock"]
     lines.append(f"Clock nets: {clock['trees']} trees, {clock['length_um'] / 1000.0:.2f} mm routed, "
                  f"{clock['repeaters']} repeaters.")
+    lines.append(f"Gates that repair rebuilt (remap*, not repeaters): {len(rebuilt)}.")
     lines.append("")
     lines.append(f"{'all trees of a class':<18} {'routed mm':>10} {'mean um':>8}  " + " ".join(f"{layer:>4}" for layer in LAYERS[1:]))
     for key, label in CLASSES:

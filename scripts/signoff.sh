@@ -36,10 +36,12 @@ step slice_signoff signoff run signoff/qai_slice.toml --release --out build/sign
 step top_signoff signoff run signoff/qai_top.toml --release --out build/signoff/qai_top
 
 # OWN CHECKS
-step scan_shift_slice make scan-sim-slice
+step scan_shift_slice make scan-sim-slice CHECKS_BUILD=build/checks_final \
+  SCAN_SLICE_DEF=build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def SCAN_SLICE_CHAINS=build/pd3/qai_slice/scan_chains.txt
 step scan_shift_top make scan-sim-top CHECKS_BUILD=build/checks_final \
   SCAN_TOP_DEF=build/pd4/qai_top/results/asap7/qai_top/base/6_eco.def SCAN_TOP_CHAINS=build/pd4/qai_top/scan_chains.txt \
-  SCAN_SLICE_DEF=build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def SCAN_SLICE_LEF=build/pd3/qai_slice/views/qai_slice.lef
+  SCAN_SLICE_DEF=build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def SCAN_SLICE_CHAINS=build/pd3/qai_slice/scan_chains.txt \
+  SCAN_SLICE_LEF=build/pd3/qai_slice/views/qai_slice.lef
 step reset_simulation make reset-sim
 step flat_timing make -j4 flat-timing TARGETS_THREADS=2
 step top_floorplan_report make place-top

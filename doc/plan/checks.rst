@@ -108,9 +108,10 @@ fail.
 Scan shift simulation
 ---------------------
 
-The chains are stitched by location after global placement, and the layout writes the placed DEF
-and a chain list (one header line per chain with its length, then the scan flops from ``scan_in`` to
-``scan_out``). ``make scan-sim-slice`` and ``make scan-sim-top`` then:
+The chains are stitched by location after global placement and ordered again by the clock tree
+after it is built. The routed layout's DEF and chain list (one header line per chain with its length,
+then the scan flops from ``scan_in`` to ``scan_out``) are checked. ``make scan-sim-slice`` and ``make
+scan-sim-top`` then:
 
 #. write the DEF out as a Verilog netlist with the router,
 #. check the netlist against the chain list with ``scripts/check_scan_chains.py``: each ``SI`` is
@@ -130,9 +131,9 @@ short or long, cut, or inverted once more fails at the walking one. At the top t
 checked through the eight slice netlists, so chains 0 to 31 use the slice's chain list.
 
 The simulation shows that every chain shifts in ``shift`` mode through the clock gates and reaches
-its port with the stated length and polarity. Capture is not simulated, the timing of the scan paths
-is left to the sign-off command, and the run uses the placed netlist, before the clock tree and
-repair. Flop outputs get a 10 ps delay in the run-time copy of the cell models, because with zero
+its port with the stated length and polarity. Capture is not simulated, and the timing of the scan
+paths is left to the sign-off command. The run uses the routed netlist, with its clock tree and
+repair buffers. Flop outputs get a 10 ps delay in the run-time copy of the cell models, because with zero
 delays a flop behind more clock buffers than its neighbour would take the neighbour's new value.
 
 Results

@@ -499,7 +499,21 @@ declared as port index and clock (``0:clk`` to ``3:clk`` in the slice, ``32:clk`
 - ``scan_en`` gets a tree of BUFx4 cells, 24 loads a buffer, taken in chain order so that each buffer
   drives neighbours.
 
-The chains are written to ``scan_chains.txt`` in the level's build folder: a line ``chain N
+Once the clock tree is built, ``flow/scan/reorder.tcl`` orders every chain again, this time by the
+tree. The stitch by location put neighbours on different clock gates and leaf buffers, and a shift
+path between two such flops shares little of the clock, so hold repair gave it delay cells (1,581 a
+slice and 2,365 at the top in release 1.0).
+
+- Flops whose clock pins hang on the leaf nets of one driver form a group. Within a group the order is
+  nearest neighbour from the end of the chain so far, improved by 2-opt.
+- Above the groups whole subtrees are taken in turn, nearest centroid first, so that two flops in a row
+  part as low in the tree as possible. The walk starts at the clock's first ``scan_in`` pin.
+- Each clock's sequence is then cut into its chains with lengths that differ by one flop at most, and
+  no chain ends on a synchronizer's first stage.
+- Every ``SI`` moves to the ``QN`` net of its new predecessor, ``scan_out`` buffers move to the new last
+  flops, and buffers that fed only an ``SI`` are removed. The ``scan_en`` tree is kept as it is.
+
+The chains are written to ``scan_chains.txt`` in the routed level's work folder: a line ``chain N
 scan_in[N] scan_out[N] LENGTH`` and then the flops from ``scan_in`` to ``scan_out``, one a line. The
 scan shift simulation reads this file.
 

@@ -90,6 +90,8 @@ dict for {inst_name pins} $macros {
   utl::info FLW 762 "$inst_name clocked by [$buffer getName] from [$feed getName], [format %.1f [expr { $feed_distance / double([$block getDbUnitsPerMicron]) }]] um from its pins"
 }
 
+source $::env(QAI_FLOW)/scan/reorder.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now, so the
 # constraints are read again before timing is repaired.

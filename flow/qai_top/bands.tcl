@@ -97,9 +97,21 @@ set top [expr { [$core yMax] - $strip }]
 set bottom [expr { [$core yMin] + $strip }]
 set reach [expr { round($::env(QAI_INNER_STRETCH) * [$block getDbUnitsPerMicron]) }]
 unit_region north_west [list $west $north_edge [expr { $spine_west - $reach }] $top] $::env(QAI_NORTH_WEST_UNITS)
+
+# TEXTURE STAGES
+# The texture bus runs straight down the spine from its pins in the north edge to those in
+# the south edge. Its two register stages stand where they cut that run into three
+# segments of about equal length, each within the reach of one driver, instead of at the
+# two ends, where the middle segment took about four repeaters a bit.
+set die [$block getDieArea]
+set half_height [expr { round($::env(QAI_TEXTURE_REGION_HEIGHT) * [$block getDbUnitsPerMicron] / 2) }]
+foreach {name at units} [list texture_first $::env(QAI_TEXTURE_FIRST_AT) $::env(QAI_TEXTURE_FIRST_UNITS) \
+                             texture_second $::env(QAI_TEXTURE_SECOND_AT) $::env(QAI_TEXTURE_SECOND_UNITS)] {
+  set middle [expr { round([$die yMin] + $at * ([$die yMax] - [$die yMin])) }]
+  unit_region $name [list $spine_west [expr { $middle - $half_height }] $spine_east [expr { $middle + $half_height }]] $units
+}
 unit_region north_centre [list [expr { $spine_west - $reach }] $north_edge [expr { $spine_east + $reach }] $top] \
   $::env(QAI_NORTH_CENTRE_UNITS)
 unit_region south_west [list $west $bottom $spine_west $south_edge] $::env(QAI_SOUTH_WEST_UNITS)
-unit_region south_spine [list $spine_west $bottom $spine_east $south_edge] $::env(QAI_SOUTH_SPINE_UNITS)
 unit_region south_east [list $spine_east $bottom $east $south_edge] $::env(QAI_SOUTH_EAST_UNITS)
 grow_regions 3

@@ -43,16 +43,21 @@ export QAI_PIN_LAYER_SOUTH = M5
 export QAI_PIN_LAYER_WEST  = M6
 
 # Units by band and stretch. Steering and the slot tracker work on each other every
-# cycle, so they share the north centre with the first texture stage and the broadcast
-# root, between the quad pins and the plane pins that stand within QAI_INNER_STRETCH of
-# the spine. The ring node and registers sit by the ring pins, and each port FIFO under
-# its port.
+# cycle, so they share the north centre with the broadcast root, between the quad pins and
+# the plane pins that stand within QAI_INNER_STRETCH of the spine. The ring node and
+# registers sit by the ring pins, and each port FIFO under its port.
 export QAI_INNER_STRETCH = 30
 export QAI_NORTH_WEST_UNITS   ?= u_ring.* u_ring_reset_sync.* u_regs.*
-export QAI_NORTH_CENTRE_UNITS ?= u_tex_north.* u_steer.* u_tracker.* u_bcast.north_*
+export QAI_NORTH_CENTRE_UNITS ?= u_steer.* u_tracker.* u_bcast.north_*
 export QAI_SOUTH_WEST_UNITS  ?= u_port0.* u_port1.*
-export QAI_SOUTH_SPINE_UNITS ?= u_tex_south.*
 export QAI_SOUTH_EAST_UNITS  ?= u_port2.* u_port3.*
+
+# The texture stages stand in the spine at these shares of the die's height, from the south.
+export QAI_TEXTURE_FIRST_UNITS   ?= u_tex_north.*
+export QAI_TEXTURE_FIRST_AT      ?= 0.667
+export QAI_TEXTURE_SECOND_UNITS  ?= u_tex_south.*
+export QAI_TEXTURE_SECOND_AT     ?= 0.333
+export QAI_TEXTURE_REGION_HEIGHT ?= 10
 
 export MACRO_PLACEMENT_TCL = $(QAI_FLOW)/qai_top/slices.tcl
 export TAPCELL_TCL         = $(QAI_FLOW)/tapcell.tcl
@@ -76,6 +81,12 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# The timed placement buffers and sizes the netlist at overflows of 0.3 and 0.18, while the
+# cells still stand far from their places. On the top that left 10,300 buffers on the spine's
+# long nets, about 65 um apart. The placer's netlist changes are dropped, and the repair after
+# placement buffers the nets where they end up (about 6,500 buffers).
+export GPL_KEEP_OVERFLOW = 0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = $(QAI_FLOW)/qai_top/pre_global_route.tcl

@@ -1,5 +1,7 @@
 set block [ord::get_db_block]
 
+source $::env(QAI_FLOW)/scan/reorder.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
