@@ -42,16 +42,27 @@ with ``MANIFEST.txt`` giving the size and SHA-256 of each file.
    * - clock insertion at the port registers by pin slew
      - ``qai_slice_<corner>.clock``
      - ``qai_top_<corner>.clock``, for ``clk`` and ``ring_clk``
-   * - constraints
-     - ``qai_slice.func.sdc``, ``qai_slice.shift.sdc`` and the files they source, and the views'
-       written ``qai_slice.model.sdc``
-     - ``qai_top.func.sdc``, ``qai_top.shift.sdc`` and the files they source, and
-       ``qai_top.model.sdc``
+   * - constraints of each mode, one file a corner
+     - ``qai_slice_<corner>.func.sdc``, ``qai_slice_<corner>.shift.sdc``, and the views' written
+       ``qai_slice.model.sdc``
+     - ``qai_top_<corner>.func.sdc``, ``qai_top_<corner>.shift.sdc``, and ``qai_top.model.sdc``
 
 The top's own sign-off reads the slice through exactly the hand-off's ``qai_slice.lef``,
 ``qai_slice.gds`` and the three Liberty files, and its ``levels`` check requires the slice's own
-whole run to have passed on the same GDS and RTL. The mode constraints source the sign-off
-command's SDC helper from its installed place.
+whole run to have passed on the same GDS and RTL.
+
+The mode constraints under ``constraints/`` need the sign-off command's SDC helper, which picks the
+register nearest the mean clock arrival as the port budgets' reference and adds the mean arrival to
+the reset bound. Both depend on the corner that is loaded, so the hand-off carries the constraints as
+the layout timer writes them (``write_sdc``) for each corner and mode, in a session with the final
+layout and that corner alone. The written files source nothing and call no procedure. ``make
+handoff-sdc-check`` times each final layout twice in every mode at SS, TT and FF, once with the mode
+constraints as sign-off reads them and once with the written file alone, and fails unless the worst
+slack, the TNS, the number of endpoints and every endpoint's slack agree to 0.001 ps. ``make
+handoff`` runs it before it copies the files. The check was seen to fail on a written file with one
+output delay moved by 1 ps, where only that endpoint's slack changed. The written files hold the
+reference registers and reset bounds of one layout, so they are written again with every layout, and
+an integrator must read the file of the corner being timed.
 
 The register files have a typical-only Liberty view, which sign-off derates by 10% at every corner.
 Every timing figure of a path that starts or ends at a register file, the slices' power and the

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 8aad9cc, tagged ``v1.0``. Its release run ``release-1`` was ``make signoff``
+Release 1.0 is commit 8aad9cc. Its release run ``release-1`` was ``make signoff``
 from a clean checkout of that commit with an empty build folder, on this machine, in 39.1 minutes.
 Every step passed:
 
@@ -112,3 +112,5 @@ What the release does not include
 - Figures through the register files, and power, which rest on their typical-only views, and the
   assumed bump pattern behind the IR drop.
 - Only one machine ran the release. CI (``make test``) runs on every landing.
+- The tag ``v1.0`` was made in the working repository only and is not in the project's repository,
+  so a clone of main does not list it. The release is named by its commit.

@@ -63,4 +63,25 @@ slice-signoff-5,sign-off of pd5-slice-5 (whole run: PASS),0.094,0.000,0.008,0,0,
 top-signoff-4,sign-off of pd5-top-6 on pd5-slice-5 (whole run: PASS),0.098,0.000,0.005,0,0,
 targets-6,make check-targets on pd5-slice-5 and pd5-top-6 with flat-6 (21 met),,,,,,
 closure-1,make signoff from a clean checkout of 18f6b22 (9 of 12 steps; levels and flat timing after a late GDS merge),0.098,0.000,0.005,0,0,
-release-1,make signoff from a clean checkout of 8aad9cc (v1.0): 12 of 12 steps pass; SIGNOFF PASS at both levels with --release,0.093,0.000,0.005,0,0,
+release-1,make signoff from a clean checkout of 8aad9cc (release 1.0): 12 of 12 steps pass; SIGNOFF PASS at both levels with --release,0.093,0.000,0.005,0,0,
+leakage-1,make leakage on the release-1 layouts (SS 3.633 mW with the register files; standard cells 0.539 mW),,,,,,
+repeaters-1,make repeaters on the release-1 top (11304 repeaters; 40 to 68 um apart),,,,,,
+handoff-sdc-1,make handoff-sdc-check on the release-1 layouts (12 of 12 level mode corner pairs identical; a changed output delay fails it),,,,,,
+scanx-slice-1,slice tree to GDS with the chains ordered again by clock group (scan-data hold cells 1581 to 52),0.075,0.000,0.013,0,0,
+scanx-top-2,top on the release-1 slice views with the chain reorder (hold cells 6374 to 2922),0.058,0.000,0.005,0,0,
+pd6-top-1,top placement and global route: nets over 30 um on M5-M7 and the placer's repair off (overflow 2538),,,,2538,,
+pd6-top-2,the same for nets over 100 um (overflow 2206),,,,2206,,
+pd6-top-3,top placement with the estimate's wire values from M4 and M5 (13054 buffers after placement),,,,,,
+pd6-top-4,top with the chain reorder and the texture stages in the spine (hold 2780; repair 10525),0.098,0.000,0.005,0,0,
+pd6-top-5,pd6-top-4 with port registers led and lagged on placement estimates (hold 4134),0.031,0.000,0.010,0,0,
+pd6-top-6,pd6-top-4 with port registers led and lagged on global routes (hold 3986; port registers 44.6 ps from the mean),0.016,0.000,0.006,0,0,
+pd6-top-7,pd6-top-4 with the placer's repair off (hold 4103; repair 6580),0.105,0.000,0.011,0,0,
+pd6-top-8,pd6-top-7 with the south band and the gates sharing their trunk run (hold 4095),0.041,0.000,0.007,0,0,
+pd6-top-9,pd6-top-8 with the arbiters on the south tap (hold 6425; FF skew 65 ps),0.011,0.000,0.000,0,0,
+pd6-final,slice and top of the present flow; the routed balance also pads slice rows early against the top's mean,0.020,0.000,0.008,0,0,
+slice-signoff-6,sign-off of the pd6-final slice (whole run: PASS),0.086,0.000,0.013,0,0,
+top-signoff-5,sign-off of the pd6-final top on that slice (whole run: PASS),0.042,0.000,0.004,0,0,
+flat-7,make flat-timing on pd6-final (SS +32.6 ps; FF hold +3.8 ps; slices' port registers at most 19.1 ps from the top's mean),0.033,0.000,0.004,,,
+targets-7,make check-targets on pd6-final with flat-7 (21 met),,,,,,
+leakage-2,make leakage on pd6-final (SS 3.633 mW with the register files; standard cells 0.539 mW),,,,,,
+repeaters-2,make repeaters on the pd6-final top (6380 repeaters),,,,,,

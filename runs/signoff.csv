@@ -7,18 +7,18 @@ qai_slice,bench_quad_attrs_n0_per_kcycle,1000
 qai_slice,bench_quad_attrs_n7_per_kcycle,2000
 qai_slice,bench_quad_attrs_per_kcycle,2000
 qai_slice,bench_quad_attrs_sender_ahead_per_kcycle,2000
-qai_slice,cell_area_um2,4678.61
+qai_slice,cell_area_um2,4621.52
 qai_slice,core_area_um2,9915.38
 qai_slice,die_area_um2,10794.4
 qai_slice,excepted_endpoints,0
 qai_slice,exceptions,1
-qai_slice,hold_slack_ns,0.007958
+qai_slice,hold_slack_ns,0.012814
 qai_slice,period_ns,1.25
-qai_slice,power_mw,28.7064
-qai_slice,setup_slack_ns,0.093508
+qai_slice,power_mw,28.7105
+qai_slice,setup_slack_ns,0.086033
 qai_slice,synth_cells,24927
 qai_slice,timed_endpoints,27580
-qai_slice,wire_length_um,121222
+qai_slice,wire_length_um,126292
 qai_top,bench_cycles,8460
 qai_top,bench_measure_end_ns,9190
 qai_top,bench_measure_start_ns,1190
@@ -27,16 +27,16 @@ qai_top,bench_quad_attrs_n0_per_kcycle,1000
 qai_top,bench_quad_attrs_n7_per_kcycle,2000
 qai_top,bench_quad_attrs_per_kcycle,2000
 qai_top,bench_quad_attrs_sender_ahead_per_kcycle,2000
-qai_top,cell_area_um2,4739.62
+qai_top,cell_area_um2,4101.31
 qai_top,core_area_um2,131990
 qai_top,die_area_um2,135302
 qai_top,excepted_endpoints,1024
 qai_top,exceptions,13
-qai_top,hold_slack_ns,0.005292
-qai_top,max_delays_ns,8.12722
+qai_top,hold_slack_ns,0.003765
+qai_top,max_delays_ns,8.14456
 qai_top,period_ns,1.25
-qai_top,power_mw,250.062
-qai_top,setup_slack_ns,0.0981
+qai_top,power_mw,248.076
+qai_top,setup_slack_ns,0.04234
 qai_top,synth_cells,15462
 qai_top,timed_endpoints,30994
-qai_top,wire_length_um,856825
+qai_top,wire_length_um,848235

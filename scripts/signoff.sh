@@ -47,6 +47,8 @@ step flat_timing make -j4 flat-timing TARGETS_THREADS=2
 step top_floorplan_report make place-top
 step targets make check-targets
 step cell_classes make cell-classes
+step leakage make -j3 leakage
+step repeaters make repeaters
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -402,3 +402,59 @@ The slice was synthesized at each depth the architects accept (runs ``synth-slic
 buffers, and we keep the planned depth. 64 entries would put the slice 17% over the estimate, and 16
 entries would save 2,700 cells at half the window. All three met the functional clock on the
 netlist without wires.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan counted about 219,000 placed instances: 26,000 a slice, with 2,100 of them for buffers,
+clock gates and hold buffers at the register-file inputs, and 12,500 at the top with nothing for the
+layout. The layout adds cells that synthesis cannot see, so the plan is corrected to the synthesized
+logic of each level plus the physical overhead of the final layouts (run ``pd6-final``, ``make
+cell-classes``; tap and end cells and the register files apart). No logic was added or removed to
+meet a count.
+
+.. list-table:: Corrected planned size, standard cells
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Class
+     - Slice
+     - Top
+     - Reason
+   * - synthesized logic
+     - 24,568
+     - 15,457
+     - the netlists of ``make synth-slice`` and ``make synth-top`` as placed
+   * - scan enable trees and scan outputs
+     - 294
+     - 276
+     - one BUFx4 for 24 flops in chain order, and a buffer on each ``scan_out``
+   * - clock tree
+     - 609
+     - 379
+     - leaf buffers of about 14 flops in the slice, the top's trunk, taps and balance pads
+   * - hold cells
+     - 915
+     - 4,170
+     - inputs against the 0 ps minimum budgets, the register files' 50 ps of hold, and at the top the
+       arbiter-to-FIFO paths and output ports (runs: *Area and power recovery*)
+   * - setup and electrical repair
+     - 862
+     - 6,423
+     - in the slice gates rebuilt for speed, at the top repeaters on the spine's long nets
+   * - port buffers
+     - 400
+     - 2,169
+     - one buffer on each signal port
+   * - tie cells
+     - 269
+     - 0
+     - constant inputs of the slice's logic
+   * - level
+     - 27,917
+     - 28,874
+     -
+
+With eight slices the corrected plan is about 252,000 placed standard cells (252,210 in
+``pd6-final``) and 24 register files. The hold cells and repeaters that remain, and what limits them,
+are in the run record.

@@ -119,3 +119,20 @@ proc pad_clock { pin inst_name name {cell ""} } {
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] \
     -buffer_name $name -net_name ${name}_net
 }
+
+# Mean arrival at every register of clk on the top, as the port budgets take it.
+proc register_mean { scene } {
+  set values {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] && ![string match u_ring.* [$inst getName]] } {
+      set latency [balance_latency [get_pins "[string map {\\ {}} [$inst getName]]/CLK"] $scene]
+      if { $latency ne "" } {
+        lappend values $latency
+      }
+    }
+  }
+  if { $values eq {} } {
+    utl::error FLW 796 "no register of clk has a rising clock arrival"
+  }
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}

@@ -118,6 +118,7 @@ export QAI_BALANCE_TOLERANCE = 12
 # The routed tree is balanced again with smaller buffers, one a round.
 export QAI_ROUTED_PAD_BUFFER      = BUFx2_ASAP7_75t_R
 export QAI_ROUTED_BALANCE_ROUNDS  = 4
+export QAI_SLICE_ROW_TOLERANCE    = 6
 
 # Hold repair may use the kit's delay cells, which the platform's don't-use list bars.
 export QAI_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

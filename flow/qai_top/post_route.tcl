@@ -32,10 +32,17 @@ for { set round 0 } { $round < $::env(QAI_ROUTED_BALANCE_ROUNDS) } { incr round 
     set fast_target [tcl::mathfunc::max {*}[dict values [dict get $means fast]]]
   }
 
+  # The slices' port registers must stand within 30 ps of the mean of the top's own registers,
+  # which the padded groups move later. A slice row is padded once it is more than
+  # QAI_SLICE_ROW_TOLERANCE ps before that mean, even within the groups' tolerance.
+  set top_mean [register_mean slow]
   set changed {}
   dict for {name mean} [dict get $means slow] {
     set fast_mean [dict get $means fast $name]
     set early [expr { $mean < $target - $::env(QAI_BALANCE_TOLERANCE) && $fast_mean < $fast_target }]
+    if { [string match clk_slice_row* $name] && $mean < $top_mean - $::env(QAI_SLICE_ROW_TOLERANCE) } {
+      set early 1
+    }
     utl::info FLW 778 [format "round %d: group %s %.1f ps at SS, %.1f ps at FF%s" $round $name $mean $fast_mean \
       [expr { $early ? ", one buffer" : "" }]]
     if { !$early } {
@@ -54,7 +61,8 @@ for { set round 0 } { $round < $::env(QAI_ROUTED_BALANCE_ROUNDS) } { incr round 
       set_dont_touch [get_cells $inst_name]
     }
   }
-  utl::info FLW 779 [format "round %d: %d buffers, to a target of %.1f ps at SS" $round [llength $changed] $target]
+  utl::info FLW 779 [format "round %d: %d buffers, to a target of %.1f ps at SS, registers' mean %.1f ps" $round \
+    [llength $changed] $target $top_mean]
   if { $changed eq {} } {
     break
   }
