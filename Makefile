@@ -47,6 +47,7 @@ include scripts/targets.mk
 include tools/handoff.mk
 include tools/leakage.mk
 include scripts/repeaters.mk
+include formal/mutants/proofs.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: test

@@ -501,80 +501,253 @@ read and write pointers are then equal, so the next push overwrites the entry be
 ``retire_valid``, ``retire_slot`` and the pop all depend on a nonzero count. A formal comparison of
 ``qai_out_stage`` with the mutant proves every output equal in every cycle.
 
-The other six change when registers without a reset load. Slice mutants 2, 30 and 16 open a clock
-gate more often, and slice mutant 95 and top mutants 98 and 108 no longer open one in reset. In each
-case valid work reads the register only after a load that both versions make alike.
+The formal comparison of slice mutant 90 ran in SymbiYosys with the PDR engine on scratch copies:
+``qai_out_stage`` with the mutant has every output equal in every cycle (proved in 172 s), and a copy
+with ``retire_valid`` made without the count gives a counterexample.
 
-- Slice 2 and 30. The registers of stage 1 of the derivative unit and of stage 2 of the plane
-  evaluation also load with ``advance`` high and no pixel entering. Only the next stage reads them,
-  at the first edge with ``advance`` high after a valid pixel has entered, and no extra load falls
-  between the two edges.
-- Slice 16. Entry 3 of the w store follows ``recip_value`` one cycle late. A later pass reads entry 3
-  as its pixel 3 leaves the reciprocal's delay line. The reciprocal's last stage loads only for
-  pass 0, and every pass 0 pixel that follows pixel 3 of the quad's own pass 0 belongs to the next
-  quad, which is behind the reading pixel, so the entry holds the value that pass 0 wrote. Reads by
-  pass 0 itself go only into products that ``use_product`` discards.
-- Slice 95. ``base_q`` keeps its old value through a reset. The output stage keeps a difference only
-  for pixels 1 and 2 of passes 1 to n, and each of these follows pixel 0 of its own pass, which loads
-  ``base_q`` in both versions.
-- Top 98. Entry 3 of the w store in ``u_slice3`` keeps its old value through a reset. Pass 0 writes it
-  before any later pass reads it.
-- Top 108. The pending row of the sequencer in ``u_slice4`` keeps its old value through a reset. It is
-  read at ``quad_push`` and into the current quad only after ``issue_row_valid`` has loaded it
-  together with ``pending_valid_q``, which has a reset.
-
-These six are still not equivalent in the check's sense, which compares every output in every cycle.
-While the block is in reset every clock gate of the pipeline opens, so the stages shift their
-contents, a changed one included, towards the beat registers and the port FIFOs, and a changed value
-can reach ``attrK_data`` while ``attrK_valid`` is low. The interface gives that data no meaning, so
-no run may check it, and the six remain survivors.
-
-The formal comparisons ran in SymbiYosys with the PDR engine, in ``build/mut/formal``. Each puts the
-original unit and a copy with the mutant side by side on the same inputs, registered on ``clk`` as in
-the slice, with the clock-gate latch modelled and every register at zero at the start. ``scan_en`` is
-held at 0, as sign-off holds it, except for the output stage, where it is free.
+Six mutants of the sign-off draw change only when registers without a reset load. Slice mutants 2
+and 30 open the gate of one pipeline stage on every ``advance``, slice mutant 16 opens the gate of
+w store entry 3 in every cycle out of reset, and slice mutant 95 and top mutants 98 and 108 no
+longer open a gate in reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 38 20
+   :widths: 10 90
+
+   * - Mutant
+     - Change, as the draw gives it
+   * - slice 2
+     - ``rtl/qai_pipe_ctrl.sv:29``, ``u_deriv.u_ctrl.valid_in[0]`` stuck at 1 in the enable of
+       ``u_deriv.u_ctrl.g_gate[1].u_gate``
+   * - slice 16
+     - ``rtl/qai_w_store.sv:26``, ``rst_n`` inverted in ``~rst_n`` of
+       ``u_w_store.g_entry[3].u_gate.in_reset``
+   * - slice 30
+     - ``rtl/qai_pipe_ctrl.sv:29``, ``u_plane_eval.u_ctrl.valid_in[1]`` stuck at 1 in the enable of
+       ``u_plane_eval.u_ctrl.g_gate[2].u_gate``
+   * - slice 95
+     - ``rtl/qai_deriv.sv:45``, ``u_deriv.u_base_gate.in_reset`` stuck at 0
+   * - top 98
+     - ``rtl/qai_w_store.sv:26``, ``rst_n`` stuck at 1 in ``~rst_n`` of
+       ``u_slice3.u_w_store.g_entry[3].u_gate.in_reset``
+   * - top 108
+     - ``rtl/qai_sequencer.sv:64``, ``rst_n`` stuck at 1 in ``~rst_n`` of
+       ``u_slice4.u_sequencer.u_pending_gate.in_reset``
+
+None of them is equivalent in the check's sense, which compares every output in every cycle. While
+the block is in reset every clock gate of the pipeline opens, so the stages shift their contents,
+a changed one included, towards the beat registers, and a changed value reaches ``beat_data``
+while ``beat_valid`` is low. The interface gives that data no meaning, and the proofs below show
+that the six change nothing else.
+
+Method
+^^^^^^
+
+Each proof puts the original unit and a mutated copy side by side on the same inputs. The copy is
+generated at run time from the RTL of the checkout by ``formal/mutants/mutate.py``, which applies
+the one-line change of the draw and stops if that line no longer holds the expected text. A
+control variant of each mutant, which changes valid data on purpose, is generated the same way.
+
+- The clock runs free, with one edge a solver step. Every input changes just after a rising edge,
+  as it does behind the slice's registers.
+- The clock gates are the RTL's own ``qai_clock_gate``, with the library cell modelled as a latch
+  that is open while the clock is low and holds ``ENA | SE``. The proofs run with multiple clocks,
+  so each gated register loads on its own gated clock.
+- ``scan_en`` is held at 0, as the ``[[inserted]]`` entries of both sign-off configurations hold
+  it.
+- Both copies start at the first rising edge, which the block takes in reset. Registers with a
+  reset start from it. Registers without a reset start arbitrary, independently in the two copies
+  unless the table says that they start equal. Reset may be asserted again at any later edge.
+- Data are compared only while their valid is high. Valid and handshake signals are compared in
+  every cycle.
+- The RTL's own assertions (the checks of ``qai_slice`` and ``qai_out_stage``) are removed from
+  these models, because they hold only in the slice's environment.
+- Most proofs assert invariants of the pipeline stages together with the interface, so that
+  k-induction (SymbiYosys with Yices) closes at depth 4. The invariants are proved, not assumed.
+  The sequencer proof uses PDR (ABC) without invariants.
+- Every expected counterexample is a bounded check of 40 steps, which must end in a
+  counterexample. ``make mutant-proofs`` fails if one of them passes, if a proof does not finish,
+  or if a job gives no result.
+
+The pixel order is the one assumption on the environment. Where a proof needs it, it is assumed
+on the stream that the original copy passes on, and the pixel-order lemma proves it on the
+original slice. The w store proofs and the lemma from the reciprocal to the perspective multiply
+also assume the property of the w store order lemma, which is proved on the same path by itself.
+
+Units and results
+^^^^^^^^^^^^^^^^^
+
+Run mutant-proofs-1 was ``make mutant-proofs`` with four jobs at a time: 35 of 35 jobs passed, the
+11 proofs and the 24 expected counterexamples. The times are the wall times of each job in an
+earlier run of the same jobs, which took 2 minutes 18 seconds in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 24 20 10 20
 
    * - Mutant
      - Unit
      - Compared
+     - Start state
      - Result
-   * - slice 90
-     - ``qai_out_stage``
-     - every output in every cycle
-     - proved (172 s)
-   * - check
-     - ``qai_out_stage`` with ``retire_valid`` made without the count
-     - every output in every cycle
-     - counterexample
-   * - slice 2, 30
-     - ``qai_delay_line`` with the gate of stage 1 or 2 opened on every advance
-     - ``out_valid`` in every cycle, ``out_data`` while ``out_valid`` is high
-     - proved (1 s each)
-   * - slice 2, 30
+     - Expected counterexamples
+   * - slice 2
+     - ``qai_deriv`` and ``qai_out_stage`` as wired in the slice
+     - slice ports ``beat_valid``, ``advance``, ``quad_space``, ``retire_valid`` and
+       ``release_valid`` in every cycle, ``beat_data`` and ``beat_last`` while ``beat_valid``,
+       ``retire_slot`` while ``retire_valid``, ``release_entry`` while ``release_valid``
+     - pixel data registers independent, quad record and retirement registers equal
+     - proved, 70 s
+     - unqualified: step 1. Any pixel order: step 15. Control (stage 1 loads only in reset):
+       step 3
+   * - slice 95
      - the same
-     - ``out_data`` in every cycle
-     - counterexample, a word loaded without a pixel and shifted out during a reset
+     - the same
+     - the same
+     - proved, 80 s
+     - unqualified: step 1. Any pixel order: step 15. Control (``base_q`` loads in every cycle):
+       step 21
+   * - slice 30
+     - ``qai_plane_eval``
+     - ``out_valid`` in every cycle, ``out_side`` and ``out_value`` while ``out_valid``
+     - all registers without reset independent
+     - proved, 16 s
+     - unqualified: step 1. Control (stage 2 loads in every cycle): step 7
+   * - slice 16
+     - ``qai_w_store``, with the reciprocal and its token delay as in the slice, shared by both
+       copies
+     - ``read_data`` while the aligned pixel is valid and not of pass 0, which is when the
+       perspective multiply uses it
+     - independent
+     - proved, 1 s (with the w store order lemma)
+     - unqualified: step 17. Any pixel order: step 11. Control (the change on entry 2): step 23
+   * - top 98
+     - the same
+     - the same
+     - independent
+     - proved, 1 s (with the w store order lemma)
+     - unqualified: step 17. Any pixel order: step 11. Control (entry 3 loads only in reset):
+       step 25
    * - top 108
      - ``qai_sequencer``
-     - every output in every cycle, ``quad_descriptor`` and ``quad_entry`` while ``quad_push`` is high
-     - proved (4 s)
-   * - top 108
-     - the same
-     - every output in every cycle
-     - counterexample, the pending row after a reset
-   * - slice 2
-     - ``qai_deriv``
-     - ``out_valid`` in every cycle, the other outputs while it is high
-     - no result in 30 minutes
+     - ``issue_ready``, ``quad_push``, ``pixel_valid`` and the pixel token in every cycle,
+       ``quad_descriptor`` and ``quad_entry`` while ``quad_push``
+     - pixel token register equal, pending and current quad registers independent
+     - proved, 7 s (PDR)
+     - unqualified: step 1. Control (pending row loads only in reset): step 3
 
-The delay-line result carries over to the derivative unit and the plane evaluation because their
-stages load in the same way and the registers of each stage are read only by the next stage. Slice 16
-and 95 and top 98 rest on the written arguments above. All six were also put into every slice of
-scratch copies of the RTL, and each copy passes the twelve runs.
+The lemmas hold for the original RTL alone, and the proofs above use them. They start as the
+proofs do, with every register without a reset independent, except the derivative and output
+stage lemma, which starts as the slice 2 proof does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 32 10 10
+
+   * - Lemma
+     - Unit
+     - Statement
+     - Result
+     - Expected counterexample
+   * - pixel order
+     - ``qai_slice``, with ``u_window`` and ``u_plane_store`` cut into free outputs
+     - at the plane evaluation's output and at the derivative unit's input and output, the valid
+       pixels come in groups 0 to 3 from each reset, with one pass and last bit a group, and the
+       first group after a reset is of pass 0
+     - proved, 6 s
+     - order shifted by one: step 29
+   * - w store order
+     - the reciprocal, its token delay and the original w store
+     - a later pass reads an entry only after pass 0 wrote it since the last reset, and reads
+       entry 3 only while no pass 0 pixel has reached the reciprocal's output since pass 0 of its
+       quad wrote it
+     - proved, 1 s
+     - any pixel order: step 9
+   * - perspective multiply
+     - two copies of ``qai_persp_mul`` whose ``in_w`` agree only while a valid pixel uses the
+       product
+     - ``out_valid`` in every cycle, ``out_side`` and ``out_value`` while ``out_valid``
+     - proved, 1 s
+     - unqualified: step 1. Products cut without the constraint below: step 7
+   * - reciprocal to perspective multiply
+     - two original copies of the reciprocal, its token delay, the w store and the perspective
+       multiply, as wired in the slice, whose evaluated pixels agree only while ``eval_valid`` is
+       high
+     - ``final_valid`` in every cycle, ``final_token`` and ``final_value`` while ``final_valid``
+     - proved, 8 s (with the w store order lemma)
+     - unqualified: step 1. Any pixel order: step 11
+   * - derivative and output stage
+     - two original copies of ``qai_deriv`` and ``qai_out_stage`` whose pixel inputs agree only
+       while ``in_valid`` is high
+     - the slice ports as for slice 2
+     - proved, 64 s
+     - unqualified: step 1. Any pixel order: step 15
+
+The unqualified counterexamples at step 1 come from the independent start of the output data
+registers. The controls are the checks that a valid difference is found. The controls of slices 2
+and 30 run with the stage invariants, so their counterexamples may end on a stage invariant before
+the difference reaches an output.
+
+Cuts
+^^^^
+
+Three parts of the models are cut. A cut output can take any value, so each cut only adds
+behaviour.
+
+- In the pixel-order lemma the merge window and the plane store give free outputs. The lemma
+  covers only the pixel tokens, which no other slice input sets.
+- In the w store proofs the operands of the reciprocal's last stage (``c0_4``, ``linear_4``,
+  ``quadratic_4``, ``use_table_4``, ``fixed_4``) are free. Both w stores read the same single
+  reciprocal, so the cut is the same for both copies.
+- In the perspective multiply lemma the carry-save products of ``u_product`` are free in both
+  copies, constrained only to be equal where both copies have equal operands. The multiplier
+  computes the same function in both copies, so the constraint holds for the real unit. The
+  lemma from the reciprocal to the perspective multiply cuts the reciprocal's three multipliers
+  (``u_square``, ``u_linear``, ``u_quadratic``), its coefficient table and ``u_product`` in the
+  same way.
+
+From the units to the slice ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Slices 2 and 95 are proved at the slice ports, with the derivative unit and the output stage in the
+model. Everything upstream of ``u_deriv`` is the same in both slices and reads only ``advance``, ``quad_space`` and
+the release from these two units, which the proof compares in every cycle. The merge window uses
+``release_entry`` only together with ``release_valid`` (the one-hot decode in
+``qai_merge_window``).
+
+Slices 16 and 98 are carried by two lemmas. The perspective multiply lemma takes ``w`` as it is
+proved, equal while a valid later-pass pixel uses it, with every other input from the shared
+part, and gives ``final_value`` equal while ``final_valid`` is high. The derivative and output stage lemma takes that and gives the slice ports.
+Top 98 sits in ``u_slice3``, so this carries it to that slice's ports.
+
+Slice 30 is carried by two lemmas. The plane evaluation's outputs are proved equal while
+``eval_valid`` is high. The lemma from the reciprocal to the perspective multiply takes that and
+gives ``final_value`` equal while ``final_valid`` is high, and the derivative and output stage lemma
+gives the slice ports. The w store entries and the reciprocal's output keep a value across
+invalid cycles, so that lemma assumes the w store order lemma, which is proved on its own.
+
+Argument, not a proof: top 108. The sequencer proof gives the pixel token equal in every cycle,
+so everything that the slice derives from it is the same in both copies. The quad record differs
+only while ``quad_push`` is low and in reset, when every entry of the output stage's record FIFO
+loads it. The FIFO reads an entry for a beat (``head_descriptor`` for the pass 0 beat and the
+retirement word of every beat) only while the quad that a push wrote there is in flight, because a
+beat follows the pixels of a loaded quad and the output stage asserts that the FIFO never
+underflows, an assertion that these models remove and do not check. We did not prove this with
+both copies of the output stage.
+
+Argument, not a proof: the composition. Each proof compares the signals by which its unit feeds
+back to the shared part (``advance``, ``quad_space``, ``release_valid``) in every cycle, and each of
+them depends on registers only, with no path from an input in the same cycle. If the two slices agree on these up to a cycle, the shared part
+has seen the same inputs, so the next cycle starts equal too. The same induction over cycles joins
+a proof to the lemmas that take its outputs as inputs.
+
+What remains
+^^^^^^^^^^^^
+
+- Top 108 from ``quad_push`` to the output stage's beats rests on the argument above.
+- The qai_top level is not modelled. The top reads each slice's beats through its port FIFOs, and
+  the claim for top 98 and 108 ends at the ports of ``u_slice3`` and ``u_slice4``.
+- The six remain survivors of the sign-off draw, which compares every output in every cycle.
 
 .. list-table::
    :header-rows: 1
