@@ -1,5 +1,7 @@
 # LAYOUT
-PNR_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifeq ($(origin PNR_ROOT),undefined)
+PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
 PNR_BUILD     ?= $(PNR_ROOT)/build
 PNR_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 PNR_EXE       ?= $(shell command -v laypnr)
