@@ -1,5 +1,7 @@
 # FLAT TIMING AND TARGETS
-TARGETS_ROOT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifeq ($(origin TARGETS_ROOT),undefined)
+TARGETS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
 TARGETS_BUILD  ?= $(TARGETS_ROOT)/build/targets
 TARGETS_PYTHON ?= python3
 TARGETS_STA    ?= sta
