@@ -11,9 +11,12 @@ PNR_TOP_THREADS       ?= $(PNR_THREADS)
 # timing, so the port registers stay near the mean arrival.
 PNR_TOP_CTS_ARGS ?= -max_skew 20 -max_slew 60
 
+# The placement's chain list stands apart from the tree step's, which the scan shift simulation
+# reads. The stock flow places the top again when the slice's views get new dates (a hand-off
+# rewrites them), and that must not put the placement's order over the routed layout's.
 PNR_TOP_ROUTE_MAKE = $(PNR_ORFS) DESIGN_CONFIG=$(PNR_ROOT)/flow/qai_top/config.mk WORK_HOME=$(PNR_TOP_ROUTE_WORK) \
                      SYNTH_NETLIST_FILES=$(PNR_TOP_NETLIST) SDC_FILE=$(PNR_TOP_ROUTE_RESULTS)/1_2_yosys.sdc \
-                     QAI_FLOORPLAN_MK=$(PNR_TOP_WORK)/floorplan.mk QAI_SCAN_CHAIN_FILE=$(PNR_TOP_ROUTE_WORK)/scan_chains.txt \
+                     QAI_FLOORPLAN_MK=$(PNR_TOP_WORK)/floorplan.mk QAI_SCAN_CHAIN_FILE=$(PNR_TOP_ROUTE_WORK)/scan_chains_place.txt \
                      QAI_SLICE_LEF=$(PNR_TOP_VIEWS)/qai_slice.lef QAI_SLICE_LIB=$(PNR_TOP_VIEWS)/qai_slice_slow.lib \
                      QAI_SLICE_VIEWS=$(PNR_TOP_VIEWS) QAI_SLICE_GDS=$(PNR_TOP_VIEWS)/qai_slice.gds \
                      NUM_CORES=$(PNR_TOP_THREADS) QAI_CTS_ARGS="$(PNR_TOP_CTS_ARGS)" \
