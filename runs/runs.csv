@@ -85,3 +85,4 @@ flat-7,make flat-timing on pd6-final (SS +32.6 ps; FF hold +3.8 ps; slices' port
 targets-7,make check-targets on pd6-final with flat-7 (21 met),,,,,,
 leakage-2,make leakage on pd6-final (SS 3.633 mW with the register files; standard cells 0.539 mW),,,,,,
 repeaters-2,make repeaters on the pd6-final top (6380 repeaters),,,,,,
+mutant-proofs-1,make mutant-proofs (35 of 35: 11 proofs of the six survivors and their lemmas; 24 expected counterexamples found),,,,,,

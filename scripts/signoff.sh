@@ -49,6 +49,7 @@ step targets make check-targets
 step cell_classes make cell-classes
 step leakage make -j3 leakage
 step repeaters make repeaters
+step mutant_proofs make mutant-proofs
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
