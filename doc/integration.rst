@@ -84,8 +84,8 @@ Outline and layers
      - 2.16 um
      - 2.16 um
    * - source
-     - ``flow/floorplan.py``, ``die_area_um2`` of top-signoff-4 in runs/signoff.csv
-     - ``flow/floorplan.py``, ``die_area_um2`` of slice-signoff-5 in runs/signoff.csv
+     - ``flow/floorplan.py``, ``die_area_um2`` of top-signoff-5 in runs/signoff.csv
+     - ``flow/floorplan.py``, ``die_area_um2`` of slice-signoff-6 in runs/signoff.csv
    * - signal routing
      - M2 to M7 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), M7 over the slices held for power
      - M2 to M6
@@ -122,9 +122,9 @@ Seen from above
 - M8 and M9 carry the block's supply mesh, strap pairs of 1.6 um every 21.6 um on each layer. The
   space between the pairs is free in the block's layout, but no chip wiring over the block has been
   checked.
-- In pd5-top-6 two signal nets (``net21940`` and ``net4853``) cross ``u_slice3`` on M7 between the
-  top's strap pairs, near its south-east corner, where the spine's signals turn into the south band.
-  Sign-off's drc finds no fault there.
+- In pd5-top-6 (release 1.0) two signal nets crossed ``u_slice3`` on M7 between the top's strap
+  pairs, near its south-east corner, where the spine's signals turn into the south band. Sign-off's
+  drc finds no fault there. The layouts of release 1.1 were not searched for such crossings.
 
 Pins
 ----
@@ -272,56 +272,56 @@ and the Liberty views give ``min_clock_tree_path`` and ``max_clock_tree_path`` o
      - FF
      - Source
      - Run
-   * - top, mean arrival at the 2,235 port registers of ``clk``, 10 ps of pin slew
-     - 482.5 ps
-     - 284.2 ps
+   * - top, mean arrival at the 2,233 port registers of ``clk``, 10 ps of pin slew
+     - 480.2 ps
+     - 276.9 ps
      - hand-off clock table
-     - pd5-top-6
+     - pd6-final
    * - top, mean arrival at the 63 port registers of ``ring_clk``, 10 ps of pin slew
-     - 213.8 ps
+     - 205.0 ps
      - 124.4 ps
      - hand-off clock table
-     - pd5-top-6
+     - pd6-final
    * - top, mean insertion at all 6,151 ``clk`` registers
-     - 496.3 ps
-     - 286.8 ps
+     - 497.4 ps
+     - 285.3 ps
      - flow, extracted
-     - pd5-top-6
+     - pd6-final
    * - top, skew over the ``clk`` registers
-     - 31.9 ps
-     - 22.8 ps
+     - 31.3 ps
+     - 30.2 ps
      - flow, extracted
-     - pd5-top-6
+     - pd6-final
    * - top, port registers from the mean
-     - 12.3 ps
-     - 10.9 ps
+     - 16.6 ps
+     - 15.2 ps
      - flow, extracted
-     - pd5-top-6
+     - pd6-final
    * - top, arrival at the slice clock pins
-     - 247 to 265 ps
-     - 151 to 157 ps
+     - 254 to 272 ps
+     - 154 to 161 ps
      - flow, extracted
-     - pd5-top-6
+     - pd6-final
    * - slice, clock pin to its port registers, 10 ps of pin slew
-     - 232.3 ps
-     - 129.1 ps
+     - 232.7 ps
+     - 129.5 ps
      - slice clock table
-     - pd5-slice-5
+     - pd6-final
    * - slice, register-file clocks ahead of the slice's mean
-     - 58 to 68 ps
-     - 20 to 32 ps
+     - 57 to 68 ps
+     - 19 to 31 ps
      - flow, extracted
-     - pd5-slice-5
+     - pd6-final
    * - flat, mean arrival at the top's ``clk`` registers
-     - 501.1 ps
-     - 291.6 ps
+     - 509.8 ps
+     - 296.1 ps
      - flat timing
-     - flat-6
+     - flat-7
    * - flat, slices' port registers, farthest from the top's mean
+     - 19.1 ps
      - 12.2 ps
-     - 12.9 ps
      - flat timing
-     - flat-6
+     - flat-7
 
 The top's insertion is set by the slices. A slice pin is three trunk stages from the ``clk`` pin, and
 the slice adds its own insertion, so every group of the top's registers is padded to meet the
@@ -525,11 +525,11 @@ two drops add (``ir_drop_pct`` in the two limits files).
    * - slice
      - 1.0%
      - 0.48%
-     - slice-signoff-5
+     - slice-signoff-6
    * - top, from the bump sources
      - 2.0%
-     - 1.41% VDD (9.9 mV), 1.17% VSS (8.2 mV)
-     - top-signoff-4
+     - 1.40% VDD (9.8 mV), 1.16% VSS (8.1 mV)
+     - top-signoff-5
    * - sum of the worse rail and the slice
      - 3%
      - 1.89%
@@ -551,22 +551,45 @@ sustained workload, and the static IR drop above uses the same activity.
      - Run
    * - ``qai_slice``
      - 28.7 mW, of which 21.3 mW in its three register files and 0.39 mW leakage
-     - slice-signoff-5
+     - slice-signoff-6
    * - ``qai_top`` with its eight slices
-     - 250.1 mW, of which 229.7 mW in the slices
-     - top-signoff-4
+     - 248.1 mW, of which 229.7 mW in the slices
+     - top-signoff-5
 
 The register files have a typical Liberty view only and no layout of their own, so every power
 figure that holds them is an estimate. The specification's estimates for the IR drop are 3 mW for
 each fakeregfile_128x64 and 2 mW for the fakeregfile_64x64 (``[power]`` of the slice's limits).
-Leakage at SS, the standby case, was not measured.
+Leakage at each corner, the standby case at SS among them, comes from ``make leakage`` on the final
+netlists and parasitics, one corner a session at the voltage and temperature of its libraries. The
+register files' typical figure (128.9 uW each) stands for them at every corner.
+
+.. list-table:: Leakage (mW), run leakage-2
+   :header-rows: 1
+
+   * - Level
+     - SS, 0.63 V, 100 C
+     - TT, 0.70 V, 25 C
+     - FF, 0.77 V, 0 C
+   * - ``qai_slice`` (standard cells and register files)
+     - 0.445 (0.058 and 0.387)
+     - 0.391 (0.005 and 0.387)
+     - 0.390 (0.003 and 0.387)
+   * - ``qai_top``, own cells
+     - 0.074
+     - 0.006
+     - 0.004
+   * - ``qai_top`` with its eight slices
+     - 3.633
+     - 3.136
+     - 3.123
 
 Scan
 ----
 
 Every flip-flop is a scan flip-flop (SDFH), swapped in after the floorplan, stitched by location
-after global placement and ordered again by clock group once the clock tree is built. The ASAP7 scan flip-flop has only an inverted output, so every stage inverts,
-and a chain of odd length returns its data inverted at ``scan_out``. All 73 scan pins are on the
+after global placement and ordered again by clock group once the clock tree is built. The ASAP7
+scan flip-flop has only an inverted output, so every stage inverts, and a chain of odd length
+returns its data inverted at ``scan_out``. All 73 scan pins are on the
 west edge in the south band. In ``shift`` both clocks run at 100 MHz.
 
 .. list-table::
@@ -583,34 +606,34 @@ west edge in the south band. In ``shift`` both clocks run at 100 MHz.
      - ``u_slicek``
      - 1,667 each, inverting
      - yes
-     - ``make scan-sim-slice``, closure-1
+     - ``make scan-sim-slice``, release-3
    * - 4k + 3 (k = 0 to 7)
      - ``clk``
      - ``u_slicek``
      - 1,668, not inverting
      - yes
-     - ``make scan-sim-slice``, closure-1
+     - ``make scan-sim-slice``, release-3
    * - 32, 33
      - ``clk``
      - the top's own registers
      - 2,050 each, not inverting
      - no
-     - ``make scan-sim-top``, closure-1
+     - ``make scan-sim-top``, release-3
    * - 34
      - ``clk``
      - the top's own registers
      - 2,051, inverting
      - no
-     - ``make scan-sim-top``, closure-1
+     - ``make scan-sim-top``, release-3
    * - 35
      - ``ring_clk``
      - the ring node
      - 118, not inverting
      - no
-     - ``make scan-sim-top``, closure-1
+     - ``make scan-sim-top``, release-3
 
-The scan shift simulation of the routed top of closure-1 (the layouts of pd5-top-6 and
-pd5-slice-5) shifted all 36 chains through the scan gates and the eight slice netlists.
+The scan shift simulation of the routed top of release-3 shifted all 36 chains, in the order of the
+routed layouts' chain lists, through the scan gates and the eight slice netlists.
 
 ``scan_en`` goes high for shift and low for capture and for functional operation. It may change only
 while both clocks run at the shift rate, since the layout bounds it by the 10,000 ps shift period
@@ -626,7 +649,7 @@ The slices' chains reach the scan pins over up to 560 um of wire, about 400 ps a
 pd4-top-route-8). The top therefore ANDs ``scan_in[31:0]`` towards the slices and ``scan_out[31:0]``
 with ``scan_en`` (design review R17). While ``scan_en`` is low those ``scan_out`` bits are 0 and the
 slices see 0 on their scan inputs, so the ports carry no path in ``func``. Chains 32 to 35 are not
-gated. In ``shift`` the gated paths keep the 10 ns period, and top-signoff-4 has +328.2 ps of setup
+gated. In ``shift`` the gated paths keep the 10 ns period, and top-signoff-5 has +366.0 ps of setup
 slack at SS in ``shift``.
 
 Register ring
@@ -727,8 +750,8 @@ reset, although its response still leaves.
 Limitations and what was not checked
 ------------------------------------
 
-- The flow's timer and the sign-off timer give close clock figures on the final layouts (the top's
-  mean arrival at SS is 496.3 ps in the flow and 501.1 ps in flat timing), but the port budgets'
+- The flow's timer and the sign-off timer differ on the clock of the final layouts (the top's mean
+  arrival at SS is 497.4 ps in the flow and 509.8 ps in flat timing), and the port budgets'
   reference register is chosen by each timer on its own. The chip's clock balance should use the
   hand-off's clock tables.
 - The register files have a typical-only Liberty view and no layout of their own, so timing and

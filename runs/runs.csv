@@ -86,3 +86,5 @@ targets-7,make check-targets on pd6-final with flat-7 (21 met),,,,,,
 leakage-2,make leakage on pd6-final (SS 3.633 mW with the register files; standard cells 0.539 mW),,,,,,
 repeaters-2,make repeaters on the pd6-final top (6380 repeaters),,,,,,
 mutant-proofs-1,make mutant-proofs (35 of 35: 11 proofs of the six survivors and their lemmas; 24 expected counterexamples found),,,,,,
+release-2,make signoff from a clean checkout of f32da20: 13 of 14 steps; scan_shift_top failed on a chain list that the hand-off step's placement had written over,0.042,0.000,0.004,0,0,
+release-3,make signoff from a clean checkout of eb699a6 (release 1.1): 15 of 15 steps pass; SIGNOFF PASS at both levels with --release,0.042,0.000,0.004,0,0,

@@ -323,11 +323,11 @@ Outline
      - slice rows step by 0.54 um (two cell rows) from the north band down
    * - north band
      - 22
-     - input skid buffers, steering, slot tracker, broadcast root, first texture stage, ring node,
-       and the turn of 708 north pins
+     - input skid buffers, steering, slot tracker, broadcast root, ring node, and the turn of 708
+       north pins
    * - south band
      - 26
-     - port FIFOs and output registers, second texture stage, and the turn of 1,296 south pins
+     - port FIFOs and output registers, and the turn of 1,296 south pins
    * - die width
      - 2W + 56 + 4.32
      - rounded up to 2.16
@@ -369,14 +369,14 @@ nothing stops the flow.
      - ring node, ring reset synchronizer, registers (``u_ring``, ``u_ring_reset_sync``, ``u_regs``)
    * - north centre
      - the spine and 30 um on either side
-     - first texture stage, steering, slot tracker, broadcast root (``u_tex_north``, ``u_steer``,
-       ``u_tracker``, ``u_bcast.north_*``)
+     - steering, slot tracker, broadcast root (``u_steer``, ``u_tracker``, ``u_bcast.north_*``)
+   * - texture first and second
+     - the spine, 10 um tall, centred two thirds and one third of the die's height up from the south
+       edge
+     - first and second texture stage (``u_tex_north``, ``u_tex_south``)
    * - south west
      - under the west column
      - port FIFOs 0 and 1 (``u_port0``, ``u_port1``)
-   * - south spine
-     - under the spine
-     - second texture stage (``u_tex_south``)
    * - south east
      - under the east column
      - port FIFOs 2 and 3 (``u_port2``, ``u_port3``)

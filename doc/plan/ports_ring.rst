@@ -77,13 +77,17 @@ Texture pass-through
 ``tex_in`` passes to ``tex_out`` through two instances of ``qai_tex_pass``, each one 512-bit register
 with no enable and no reset. Bit i stays bit i.
 
-- ``u_tex_north`` sits in the north band, centred on the spine under the ``tex_in`` pins.
-- ``u_tex_south`` sits in the south band under the ``tex_out`` pins, which have the same x as their
-  ``tex_in`` bits.
+- ``u_tex_north`` sits in the spine two thirds of the die's height up from the south edge, and
+  ``u_tex_south`` one third up. The ``tex_out`` pins have the same x as their ``tex_in`` bits.
+- Each pin gets 500 ps outside, which leaves about 700 ps for the run from a pin to its stage, and the
+  run between the stages has a full cycle. The stages cut the run down the spine into three segments
+  of about 167 um, each within the reach of one driver and its slew limit, where the middle segment
+  between stages at the two ends took about four repeaters a bit (run record *Area and power
+  recovery*). The wire ahead of the first stage also gives ``tex_in`` the delay that its 0 ps
+  minimum budget asks for.
 
 The placement scripts find the registers by name (``u_tex_north/stage_q*`` and
-``u_tex_south/stage_q*``). Each pin gets 500 ps outside, so the pin-to-register segments are short,
-and the wire between the stages runs the height of the spine within one full cycle.
+``u_tex_south/stage_q*``).
 
 Ring node and crossing
 ----------------------
