@@ -22,6 +22,7 @@ CLASSES = [
     ("repair", "setup and electrical repair"),
     ("port", "port buffers"),
     ("tap_tie", "tap and tie cells"),
+    ("spare", "spare cells"),
     ("macro", "macros"),
     ("unclassified", "unclassified"),
 ]
@@ -29,6 +30,8 @@ PHYSICAL_MASTER = re.compile(r"(FILLER|DECAP)\w*_ASAP7_75t_\w+")
 MACRO_MASTER = re.compile(r"fakeregfile_\d+x\d+|qai_slice")
 TAP_MASTER = re.compile(r"TAPCELL\w*_ASAP7_75t_\w+")
 TIE_MASTER = re.compile(r"TIE(HI|LO)x\d+_ASAP7_75t_\w+")
+# Spare groups are placed by the flow for later metal-only changes, each with its own tie cell.
+SPARE_NAME = re.compile(r"spare_\d{3}_\w+")
 NAME_RULES = [
     ("scan", "scan_en_buffer_*", r"scan_en_buffer_\d+_\d+"),
     ("scan", "scan_out_buffer_*", r"scan_out_buffer_\d+"),
@@ -186,6 +189,8 @@ def classify(name, master, synthesized):
         return "physical", family(master)
     if MACRO_MASTER.fullmatch(master):
         return "macro", master
+    if SPARE_NAME.fullmatch(name):
+        return "spare", family(master)
     if TAP_MASTER.fullmatch(master):
         return "tap_tie", re.sub(r"_\d.*", "_*", name)
     if TIE_MASTER.fullmatch(master):

@@ -34,6 +34,9 @@ COMPONENTS = [
     ("remap10", "INVx1_ASAP7_75t_R"),
     ("input1", "BUFx2_ASAP7_75t_R"),
     ("output2", "BUFx2_ASAP7_75t_R"),
+    ("spare_000_tie", "TIELOx1_ASAP7_75t_R"),
+    ("spare_000_nand0", "NAND2x1_ASAP7_75t_R"),
+    ("spare_000_ff0", "SDFHx1_ASAP7_75t_R"),
 ]
 
 PINS = """\
@@ -135,9 +138,10 @@ def test_classes(tmp_path):
     counts = json.loads((tmp_path / "cells.json").read_text())
     assert counts["classes"] == {
         "synthesized": 4, "scan": 2, "clock": 2, "hold": 8, "repair": 2, "port": 2,
-        "tap_tie": 3, "macro": 2, "unclassified": 0, "physical": 2,
+        "tap_tie": 3, "spare": 3, "macro": 2, "unclassified": 0, "physical": 2,
     }
-    assert counts["placed"] == 25 and counts["components"] == 27
+    assert counts["placed"] == 28 and counts["components"] == 30
+    assert counts["prefixes"]["spare/SDFH"] == 1
     assert counts["prefixes"]["synthesized/scan flops SDF*"] == 3
     assert counts["prefixes"]["repair/remap*"] == 1
     assert counts["prefixes"]["tap_tie/PHY_EDGE_ROW_*"] == 1
@@ -184,9 +188,9 @@ def test_unterminated_section_fails(tmp_path):
 
 
 def test_component_count_fails(tmp_path):
-    code, output = run(tmp_path, layout().replace("COMPONENTS 27 ;", "COMPONENTS 28 ;"))
+    code, output = run(tmp_path, layout().replace("COMPONENTS 30 ;", "COMPONENTS 31 ;"))
     assert code == 1, output
-    assert "COMPONENTS declares 28 and holds 27" in output
+    assert "COMPONENTS declares 31 and holds 30" in output
 
 
 def test_missing_section_fails(tmp_path):

@@ -50,6 +50,12 @@ export LAYER_PARASITICS_FILE = $(QAI_FLOW)/qai_slice/wire_rc.tcl
 export QAI_SCAN_CHAINS      = 0:clk 1:clk 2:clk 3:clk
 export QAI_SYNC_FIRST_STAGE = *meta_q* *stage_q?0?*
 
+# Spare cells for later metal-only changes: groups of 17 (flow/spares.tcl), spread over
+# the rows around the register files in bins of QAI_SPARE_BIN um.
+# 24 groups are about 1.5% of the slice's cells.
+export QAI_SPARE_GROUPS = 24
+export QAI_SPARE_BIN    = 5
+
 export POST_GLOBAL_PLACE_TCL = $(QAI_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(QAI_FLOW)/checks.tcl
 

@@ -74,6 +74,12 @@ export MAX_ROUTING_LAYER = M7
 export QAI_SCAN_CHAINS      = 32:clk 33:clk 34:clk 35:ring_clk
 export QAI_SYNC_FIRST_STAGE = *meta_q* *stage_q?0?*
 
+# Spare cells for later metal-only changes: groups of 17 (flow/spares.tcl), spread over
+# the spine and the north and south bands in bins of QAI_SPARE_BIN um.
+# 28 groups are about 1.5% of the top's cells.
+export QAI_SPARE_GROUPS = 28
+export QAI_SPARE_BIN    = 5
+
 export POST_GLOBAL_PLACE_TCL = $(QAI_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(QAI_FLOW)/checks.tcl
 
