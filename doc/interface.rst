@@ -354,7 +354,10 @@ lowest covered pixel of the quad.
 The w of a pixel is the reciprocal of its interpolated 1/w (pass 0). Attribute k of a pixel is
 (A·x + B·y + C)·w in perspective mode, A·x + B·y + C in linear mode and C in flat mode, with the plane
 of the pixel's own slot. ddx is the value of pixel 1 minus that of pixel 0, and ddy the value of pixel
-2 minus that of pixel 0, both on the final values. Every operation is bit-exact as given in the plan
+2 minus that of pixel 0, both on the final values. With the y-up convention (STATUS[12] = 1), bit
+191 of beats 1 to n carries the inverted sign of that ddy, which is pixel 0 minus pixel 2 for every
+value including zeros (+0 leaves as -0) and NaNs (which stay NaNs). Beat 0, bursts with n = 0 and
+every other bit are the same under both conventions. Every operation is bit-exact as given in the plan
 (Quad attribute interpolator: implementation plan, section Slice arithmetic).
 
 ``attrK_data``, ``attrK_last`` and ``attrK_slice`` have meaning only while ``attrK_valid`` is 1.
@@ -518,13 +521,14 @@ Registers
      - CONTROL
      - RW
      - 0x0000_0001
-     - [1:0] tile size code: 0 is 8, 1 is 16 and 2 is 32 pixels
+     - [1:0] tile size code: 0 is 8, 1 is 16 and 2 is 32 pixels, [2] ddy convention: 0 is y down,
+       1 is y up (ddy negated)
    * - 0x02
      - STATUS
      - RO
      -
-     - [0] idle, [1] tile size change pending, [3:2] active tile size code, [11:4] reset done of
-       ``u_slice0`` to ``u_slice7``
+     - [0] idle, [1] tile size or ddy convention change pending, [3:2] active tile size code,
+       [11:4] reset done of ``u_slice0`` to ``u_slice7``, [12] ddy convention in use
    * - 0x03
      - COUNTER_CLEAR
      - WO
@@ -557,7 +561,7 @@ Registers
      - 0
      - beats sent on the four attribute ports
 
-Bits not listed read as 0. Writes to CONTROL ignore bits [31:2], and a read of COUNTER_CLEAR returns
+Bits not listed read as 0. Writes to CONTROL ignore bits [31:3], and a read of COUNTER_CLEAR returns
 0. The block is idle when every slot count is zero, the quad input buffer is empty and no quad is in
 the steering pipeline.
 
@@ -569,16 +573,23 @@ These accesses get an error response and change nothing:
 
 - any address above 0x08,
 - a write to ID, STATUS or a counter,
-- a write to CONTROL with code 3.
+- a write to CONTROL with code 3, which leaves bit 2 unchanged as well.
 
-Tile size changes
------------------
+Tile size and ddy convention changes
+------------------------------------
 
-A write to CONTROL takes effect at the first cycle in which the block is idle. Until then STATUS[1]
-is 1 and STATUS[3:2] gives the size in use. Quads keep flowing while a change is pending. A sender
-that needs the new size to apply at a given quad must stop sending and wait for STATUS[1] to fall.
-Because the size changes only while no quad is in the block, one screen position is never in two
-slices at once.
+A write to CONTROL takes effect at the first cycle in which the block is idle, for the tile size and
+the ddy convention alike. Until then STATUS[1] is 1, and STATUS[3:2] and STATUS[12] give the size
+and the convention in use. Quads keep flowing while a change is pending. A quad accepted in the idle
+cycle in which a change takes effect, or later, uses the new values. A sender that needs the new
+values to apply at a given quad must stop sending and wait for STATUS[1] to fall. Because the size
+changes only while no quad is in the block, one screen position is never in two slices at once.
+
+A quad accepted while STATUS[12] is c leaves with convention c on every beat of its burst. This
+holds wherever the change falls against bursts still in the block or on the ports, where the beats
+of two slices interleave. The convention is applied to each beat as it leaves its slice, and at the
+idle cycle no beat of an older quad is left in any slice, because a pixel retires only when the last
+beat of its burst has left the slice.
 
 Resets of one domain
 --------------------
@@ -591,7 +602,8 @@ domain enters and leaves reset in one cycle. ``quad_ready``, ``plane_ready`` and
 are 0 within seven ``clk`` cycles after ``rst_n`` falls. A core reset:
 
 - drops every quad, plane record and beat in the block, including a burst cut short on a port,
-- clears every slot count, the counters and CONTROL (tile size 16 pixels),
+- clears every slot count, the counters and CONTROL (tile size 16 pixels, ddy convention y down),
+  and STATUS[12],
 - leaves the plane store holding nothing that can be used, so the sender must load every slot again
   before it sends quads that name it,
 - keeps ``quad_ready`` and ``plane_ready`` low after ``rst_n`` rises until every slice has reported
