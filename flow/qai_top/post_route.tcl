@@ -108,6 +108,10 @@ foreach sdc $::env(QAI_LAYOUT_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# The router's timer read a hold buffer's long wire at 0.3267 ns of slew where sign-off read
+# 0.328 ns, over Liberty's 0.32 ns, so the routed repair aims 6% inside that limit.
+set_max_transition 300 [current_design]
+
 # REPAIR ON EXTRACTED ROUTES
 # A few long port paths (the scan inputs of the west column) are still late once
 # extracted. The router's own repair step stands in a hook of its own.
