@@ -30,9 +30,39 @@ set tie_master TIELOx1_ASAP7_75t_R
 set group_count $::env(QAI_SPARE_GROUPS)
 set bin [expr { round($::env(QAI_SPARE_BIN) * $dbu) }]
 
+# CHANNELS
+# A channel is the gap between two macros stacked in one column. It holds repeaters and hold
+# cells of the nets that cross it, and no logic that a change could join.
+set ::qai_macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend ::qai_macro_boxes [$inst getBBox]
+  }
+}
+
+proc in_channel { x y } {
+  set below 0
+  set above 0
+  foreach box $::qai_macro_boxes {
+    if { $x < [$box xMin] || $x > [$box xMax] } {
+      continue
+    }
+    if { [$box yMax] <= $y } {
+      set below 1
+    }
+    if { [$box yMin] >= $y } {
+      set above 1
+    }
+  }
+  return [expr { $below && $above }]
+}
+
 # OCCUPIED BINS
-# Groups are spread over the area that the level's own cells occupy, not by their density,
-# so that the farthest cell is as near to a group as the count allows.
+# The level's own cells outside the channels are counted in bins. Groups are seeded over the
+# occupied bins and then drawn toward the cells, so that the logic that a change joins has
+# spares near it. A first top with groups spread by area alone put ten of 28 in the channels,
+# and one by the registers of the ring, where a change of the register ring needed some forty
+# gates.
 set bins {}
 set flops {}
 foreach inst [$block getInsts] {
@@ -43,15 +73,19 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  dict set bins "[expr { $x / $bin }],[expr { $y / $bin }]" 1
+  if { ![in_channel $x $y] } {
+    dict incr bins "[expr { $x / $bin }],[expr { $y / $bin }]"
+  }
   if { [string match SDFH* [$master getName]] } {
     lappend flops [list $inst $x $y]
   }
 }
 set points {}
+set weights {}
 foreach key [lsort [dict keys $bins]] {
   lassign [split $key ,] bx by
   lappend points [list [expr { $bx * $bin + $bin / 2 }] [expr { $by * $bin + $bin / 2 }]]
+  lappend weights [dict get $bins $key]
 }
 if { [llength $points] < $group_count } {
   utl::error FLW 780 "[llength $points] occupied bins for $group_count spare groups"
@@ -73,8 +107,8 @@ proc nearest { x y centres } {
 }
 
 # GROUP CENTRES
-# Farthest-point seeds, then Lloyd rounds over the occupied bins. Each centre ends on the
-# nearest occupied bin, so that no group lands on a macro.
+# Farthest-point seeds, then Lloyd rounds over the occupied bins weighted by their cells.
+# Each centre ends on the nearest occupied bin, so that no group lands on a macro.
 set first [lindex $points [expr { [llength $points] / 2 }]]
 set centres [list $first]
 set distances [lmap point $points { expr { abs([lindex $point 0] - [lindex $first 0]) + abs([lindex $point 1] - [lindex $first 1]) } }]
@@ -95,10 +129,11 @@ while { [llength $centres] < $group_count } {
 }
 for { set round 0 } { $round < 12 } { incr round } {
   set sums [lrepeat $group_count {0 0 0}]
-  foreach point $points {
+  foreach point $points weight $weights {
     set index [lindex [nearest {*}$point $centres] 0]
     lassign [lindex $sums $index] sx sy count
-    lset sums $index [list [expr { $sx + [lindex $point 0] }] [expr { $sy + [lindex $point 1] }] [expr { $count + 1 }]]
+    lset sums $index [list [expr { $sx + $weight * [lindex $point 0] }] [expr { $sy + $weight * [lindex $point 1] }] \
+      [expr { $count + $weight }]]
   }
   set centres [lmap sum $sums centre $centres {
     lassign $sum sx sy count
@@ -109,10 +144,20 @@ set centres [lmap centre $centres { lindex $points [lindex [nearest {*}$centre $
 set centres [lsort -integer -index 0 [lsort -integer -index 1 $centres]]
 
 # CELLS
-# A spare flip-flop takes the clock port of its nearest register, and the tree is then
-# built to it as to that register. The chains take it by location after this step.
+# The first spare flip-flop takes the clock port of the group's nearest register. The second
+# takes the clock of the nearest register of another clock where one lies within
+# QAI_SPARE_CLOCK_REACH um, as by the ring node, where a change can need a register of
+# either domain; else the same clock. The tree is then built to each as to its neighbours,
+# and the chains take it by location after this step.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set flop_points [lmap flop $flops { lrange $flop 1 2 }]
+set reach 0
+if { [info exists ::env(QAI_SPARE_CLOCK_REACH)] } {
+  set reach [expr { round($::env(QAI_SPARE_CLOCK_REACH) * $dbu) }]
+}
+set flops_by_port {}
+foreach flop $flops {
+  dict lappend flops_by_port [clock_port [[lindex $flop 0] findITerm CLK]] [lrange $flop 1 2]
+}
 set spare_names {}
 set group 0
 foreach centre $centres {
@@ -121,8 +166,17 @@ foreach centre $centres {
   set tie_net [odb::dbNet_create $block "${prefix}_low"]
   set tie [odb::dbInst_create $block [$db findMaster $tie_master] "${prefix}_tie"]
   [$tie findITerm L] connect $tie_net
-  set neighbour [lindex $flops [lindex [nearest $x $y $flop_points] 0] 0]
-  set clock_net [[$block findBTerm [clock_port [$neighbour findITerm CLK]]] getNet]
+  set by_distance {}
+  dict for {port points} $flops_by_port {
+    lappend by_distance [list $port [lindex [nearest $x $y $points] 1]]
+  }
+  set by_distance [lsort -integer -index 1 $by_distance]
+  set first_port [lindex $by_distance 0 0]
+  set second_port $first_port
+  if { [llength $by_distance] > 1 && [lindex $by_distance 1 1] <= $reach } {
+    set second_port [lindex $by_distance 1 0]
+  }
+  set clock_nets [dict create ff0 [[$block findBTerm $first_port] getNet] ff1 [[$block findBTerm $second_port] getNet]]
   lappend spare_names "${prefix}_tie"
   foreach {suffix master_name} $spare_cells {
     set master [$db findMaster $master_name]
@@ -138,7 +192,7 @@ foreach centre $centres {
       set pin [$mterm getName]
       set iterm [$inst findITerm $pin]
       switch -- $pin {
-        CLK { $iterm connect $clock_net }
+        CLK { $iterm connect [dict get $clock_nets $suffix] }
         SE { $iterm connect $scan_enable }
         SI { }
         default { $iterm connect $tie_net }

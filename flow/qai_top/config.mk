@@ -76,9 +76,12 @@ export QAI_SYNC_FIRST_STAGE = *meta_q* *stage_q?0?*
 
 # Spare cells for later metal-only changes: groups of 17 (flow/spares.tcl), spread over
 # the spine and the north and south bands in bins of QAI_SPARE_BIN um.
-# 28 groups are about 1.5% of the top's cells.
-export QAI_SPARE_GROUPS = 28
+# 36 groups are about 2% of the top's cells.
+export QAI_SPARE_GROUPS = 36
 export QAI_SPARE_BIN    = 5
+# A group within 30 um of registers of both clocks (by the ring node) gets a spare
+# flip-flop on each.
+export QAI_SPARE_CLOCK_REACH = 30
 
 export POST_GLOBAL_PLACE_TCL = $(QAI_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(QAI_FLOW)/checks.tcl
