@@ -1,9 +1,11 @@
 diff -ruN a/rtl/qai_port_arb.sv b/rtl/qai_port_arb.sv
---- a/rtl/qai_port_arb.sv	2026-12-20 18:31:04.016664038 +0000
-+++ b/rtl/qai_port_arb.sv	2026-12-20 18:31:04.020244984 +0000
-@@ -18,7 +18,9 @@
+--- a/rtl/qai_port_arb.sv	2026-12-20 20:27:08.967276514 +0000
++++ b/rtl/qai_port_arb.sv	2026-12-20 20:27:09.265508043 +0000
+@@ -17,8 +17,11 @@
+   output logic [191:0] out_data,
    output logic         out_last,
    output logic         out_slice,
++  output logic         out_flip,
  
 -  input  logic         credit_return
 +  input  logic         credit_return,
@@ -12,59 +14,84 @@ diff -ruN a/rtl/qai_port_arb.sv b/rtl/qai_port_arb.sv
  );
  
    localparam logic [1:0] CREDITS = 2'd2;   // entries of the port FIFO
-@@ -29,6 +31,9 @@
+@@ -29,6 +32,8 @@
    logic       have_credit;
    logic       pick_far;
    logic       take;
 +  logic       near_first;        // next near beat is beat 0
 +  logic       far_first;         // next far beat is beat 0
-+  logic       ddy_flip;
  
    // RESET
    always_ff @(posedge clk) begin
-@@ -55,6 +60,21 @@
-     end
+@@ -72,6 +77,27 @@
+     out_slice <= pick_far;
    end
  
-+  // BURST START
++  // DDY CONVENTION
++  // The flags follow the beats of each slice through the output register, and the port FIFO
++  // inverts bit 191 of a beat with out_flip as it takes the beat in. That is one cycle after the
++  // beat has left its slice. A quad retires at least four cycles after its last beat has left the
++  // slice and the convention changes only in an idle cycle after that, so every beat of a burst
++  // takes the convention of its quad.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n_q) begin
 +      near_first <= 1'b1;
 +      far_first <= 1'b1;
-+    end else begin
-+      if (near_take) begin
-+        near_first <= near_last;
-+      end
-+      if (far_take) begin
-+        far_first <= far_last;
++    end else if (out_valid) begin
++      if (out_slice) begin
++        far_first <= out_last;
++      end else begin
++        near_first <= out_last;
 +      end
 +    end
 +  end
 +
-   // OUTPUT REGISTER
++  assign out_flip = ddy_active && !(out_slice ? far_first : near_first);
++
+   // CHECKS
+   // Four reset edges fill this register, which a short low pulse from a random start cannot do.
+   logic [63:0] checks_armed_q;
+diff -ruN a/rtl/qai_port_fifo.sv b/rtl/qai_port_fifo.sv
+--- a/rtl/qai_port_fifo.sv	2026-12-20 20:27:08.967303524 +0000
++++ b/rtl/qai_port_fifo.sv	2026-12-20 20:27:09.266749587 +0000
+@@ -8,6 +8,7 @@
+   input  logic [191:0] in_data,
+   input  logic         in_last,
+   input  logic         in_slice,
++  input  logic         in_flip,
+   output logic         credit_return,
+ 
+   output logic         attr_valid,
+@@ -32,6 +33,7 @@
+   logic [1:0]         entry_write;
+   logic [1:0]         entry_gclk;
+   logic               out_gclk;
++  logic [191:0]       entry_in;
+ 
+   // RESET
    always_ff @(posedge clk) begin
-     if (!rst_n_q) begin
-@@ -64,10 +84,16 @@
-     end
+@@ -69,6 +71,9 @@
    end
  
-+  // The ddy convention is applied as a beat leaves its slice. A quad retires only after its last
-+  // beat has left and the convention changes only while the block is idle, so a burst always
-+  // carries the convention of its quad.
-+  assign ddy_flip = ddy_active && !(pick_far ? far_first : near_first);
+   // ENTRIES
++  // in_flip inverts the sign of ddy in a beat of the y-up convention.
++  assign entry_in = {in_data[191] ^ in_flip, in_data[190:0]};
 +
-   // The data register loads the selected slice every cycle. It is read only with out_valid,
-   // and both slices hold their beat until it is taken, so it toggles little.
-   always_ff @(posedge clk) begin
--    out_data <= pick_far ? far_data : near_data;
-+    out_data[190:0] <= pick_far ? far_data[190:0] : near_data[190:0];
-+    out_data[191] <= (pick_far ? far_data[191] : near_data[191]) ^ ddy_flip;
-     out_last <= pick_far ? far_last : near_last;
-     out_slice <= pick_far;
-   end
+   // The gate is the only enable of the data registers. While it is open for reset or scan
+   // shift they load their inputs, which nothing reads then.
+   for (genvar i = 0; i < 2; i++) begin : g_entry
+@@ -83,7 +88,7 @@
+     logic [ENTRY_WIDTH-1:0] data_q;
+ 
+     always_ff @(posedge entry_gclk[i]) begin
+-      data_q <= {in_slice, in_last, in_data};
++      data_q <= {in_slice, in_last, entry_in};
+     end
+ 
+     assign entry_data[i] = data_q;
 diff -ruN a/rtl/qai_regs.sv b/rtl/qai_regs.sv
---- a/rtl/qai_regs.sv	2026-12-20 18:31:04.016794312 +0000
-+++ b/rtl/qai_regs.sv	2026-12-20 18:31:04.020384392 +0000
+--- a/rtl/qai_regs.sv	2026-12-20 20:27:08.967394070 +0000
++++ b/rtl/qai_regs.sv	2026-12-20 20:27:08.977277225 +0000
 @@ -16,6 +16,7 @@
    input  logic        block_idle,
    input  logic        tile_pending,
@@ -124,8 +151,8 @@ diff -ruN a/rtl/qai_regs.sv b/rtl/qai_regs.sv
    end
  
 diff -ruN a/rtl/qai_steer.sv b/rtl/qai_steer.sv
---- a/rtl/qai_steer.sv	2026-12-20 18:31:04.017040059 +0000
-+++ b/rtl/qai_steer.sv	2026-12-20 18:31:04.020642508 +0000
+--- a/rtl/qai_steer.sv	2026-12-20 20:27:08.967644343 +0000
++++ b/rtl/qai_steer.sv	2026-12-20 20:27:08.977408291 +0000
 @@ -17,9 +17,11 @@
  
    // CONTROL AND STATUS
@@ -173,8 +200,8 @@ diff -ruN a/rtl/qai_steer.sv b/rtl/qai_steer.sv
    // ACCEPT PULSE
    logic quad_accept_q;
 diff -ruN a/rtl/qai_top.sv b/rtl/qai_top.sv
---- a/rtl/qai_top.sv	2026-12-20 18:31:04.017126418 +0000
-+++ b/rtl/qai_top.sv	2026-12-20 18:31:04.020741526 +0000
+--- a/rtl/qai_top.sv	2026-12-20 20:27:08.967758624 +0000
++++ b/rtl/qai_top.sv	2026-12-20 20:27:09.267205478 +0000
 @@ -110,9 +110,11 @@
    // STEERING
    logic        link_enable;
@@ -199,47 +226,91 @@ diff -ruN a/rtl/qai_top.sv b/rtl/qai_top.sv
      .quad_accept       (quad_accept),
      .plane_seq_next    (plane_seq_next),
      .plane_release_seq (plane_release_seq),
-@@ -441,7 +445,8 @@
+@@ -418,6 +422,7 @@
+   logic [3:0][BEAT_W-1:0] arb_data;
+   logic [3:0]             arb_last;
+   logic [3:0]             arb_slice;
++  logic [3:0]             arb_flip;
+   logic [3:0]             port_credit;
+   logic [3:0]             beats_sent;
+   logic [3:0]             attr_valid;
+@@ -441,7 +446,9 @@
      .out_data      (arb_data[0]),
      .out_last      (arb_last[0]),
      .out_slice     (arb_slice[0]),
 -    .credit_return (port_credit[0])
++    .out_flip      (arb_flip[0]),
 +    .credit_return (port_credit[0]),
 +    .ddy_active    (ddy_active)
    );
  
    qai_port_fifo u_port0 (
-@@ -476,7 +481,8 @@
+@@ -452,6 +459,7 @@
+     .in_data       (arb_data[0]),
+     .in_last       (arb_last[0]),
+     .in_slice      (arb_slice[0]),
++    .in_flip       (arb_flip[0]),
+     .credit_return (port_credit[0]),
+     .attr_valid    (attr_valid[0]),
+     .attr_data     (attr_data[0]),
+@@ -476,7 +484,9 @@
      .out_data      (arb_data[1]),
      .out_last      (arb_last[1]),
      .out_slice     (arb_slice[1]),
 -    .credit_return (port_credit[1])
++    .out_flip      (arb_flip[1]),
 +    .credit_return (port_credit[1]),
 +    .ddy_active    (ddy_active)
    );
  
    qai_port_fifo u_port1 (
-@@ -511,7 +517,8 @@
+@@ -487,6 +497,7 @@
+     .in_data       (arb_data[1]),
+     .in_last       (arb_last[1]),
+     .in_slice      (arb_slice[1]),
++    .in_flip       (arb_flip[1]),
+     .credit_return (port_credit[1]),
+     .attr_valid    (attr_valid[1]),
+     .attr_data     (attr_data[1]),
+@@ -511,7 +522,9 @@
      .out_data      (arb_data[2]),
      .out_last      (arb_last[2]),
      .out_slice     (arb_slice[2]),
 -    .credit_return (port_credit[2])
++    .out_flip      (arb_flip[2]),
 +    .credit_return (port_credit[2]),
 +    .ddy_active    (ddy_active)
    );
  
    qai_port_fifo u_port2 (
-@@ -546,7 +553,8 @@
+@@ -522,6 +535,7 @@
+     .in_data       (arb_data[2]),
+     .in_last       (arb_last[2]),
+     .in_slice      (arb_slice[2]),
++    .in_flip       (arb_flip[2]),
+     .credit_return (port_credit[2]),
+     .attr_valid    (attr_valid[2]),
+     .attr_data     (attr_data[2]),
+@@ -546,7 +560,9 @@
      .out_data      (arb_data[3]),
      .out_last      (arb_last[3]),
      .out_slice     (arb_slice[3]),
 -    .credit_return (port_credit[3])
++    .out_flip      (arb_flip[3]),
 +    .credit_return (port_credit[3]),
 +    .ddy_active    (ddy_active)
    );
  
    qai_port_fifo u_port3 (
-@@ -648,6 +656,7 @@
+@@ -557,6 +573,7 @@
+     .in_data       (arb_data[3]),
+     .in_last       (arb_last[3]),
+     .in_slice      (arb_slice[3]),
++    .in_flip       (arb_flip[3]),
+     .credit_return (port_credit[3]),
+     .attr_valid    (attr_valid[3]),
+     .attr_data     (attr_data[3]),
+@@ -648,6 +665,7 @@
      .block_idle       (block_idle),
      .tile_pending     (tile_pending),
      .tile_active      (tile_active),
@@ -247,7 +318,7 @@ diff -ruN a/rtl/qai_top.sv b/rtl/qai_top.sv
      .slice_reset_done (slice_reset_done),
      .quad_accept      (quad_accept),
      .plane_accept     (plane_accept),
-@@ -655,6 +664,7 @@
+@@ -655,6 +673,7 @@
      .stall_events     (slice_stall_event),
      .beats_sent       (beats_sent),
      .tile_size_code   (tile_size_code),
