@@ -587,9 +587,10 @@ changes only while no quad is in the block, one screen position is never in two 
 
 A quad accepted while STATUS[12] is c leaves with convention c on every beat of its burst. This
 holds wherever the change falls against bursts still in the block or on the ports, where the beats
-of two slices interleave. The convention is applied to each beat as it leaves its slice, and at the
-idle cycle no beat of an older quad is left in any slice, because a pixel retires only when the last
-beat of its burst has left the slice.
+of two slices interleave. The convention is applied to each beat as it enters its port FIFO, one
+cycle after it has left its slice. A pixel retires only when the last beat of its burst has left
+the slice, and the idle cycle comes at least four cycles after that retirement, so no beat of an
+older quad is then between its slice and its port FIFO.
 
 Resets of one domain
 --------------------
