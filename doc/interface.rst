@@ -589,8 +589,8 @@ A quad accepted while STATUS[12] is c leaves with convention c on every beat of 
 holds wherever the change falls against bursts still in the block or on the ports, where the beats
 of two slices interleave. The convention is applied to each beat as it enters its port FIFO, one
 cycle after it has left its slice. A pixel retires only when the last beat of its burst has left
-the slice, and the idle cycle comes at least four cycles after that retirement, so no beat of an
-older quad is then between its slice and its port FIFO.
+the slice, and the idle cycle comes at least two cycles after that, so no beat of an older quad is
+then between its slice and its port FIFO.
 
 Resets of one domain
 --------------------

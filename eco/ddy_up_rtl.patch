@@ -29,10 +29,10 @@ diff -ruN a/rtl/qai_port_arb.sv b/rtl/qai_port_arb.sv
  
 +  // DDY CONVENTION
 +  // The flags follow the beats of each slice through the output register, and the port FIFO
-+  // inverts bit 191 of a beat with out_flip as it takes the beat in. That is one cycle after the
-+  // beat has left its slice. A quad retires at least four cycles after its last beat has left the
-+  // slice and the convention changes only in an idle cycle after that, so every beat of a burst
-+  // takes the convention of its quad.
++  // inverts bit 191 of a beat with out_flip as it takes the beat in, one cycle after the beat
++  // has left its slice. The convention changes only in an idle cycle, which comes at least two
++  // cycles after the last beat of any quad has left its slice (the retirement and the slot counts
++  // are registered), so every beat of a burst takes the convention of its quad.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n_q) begin
 +      near_first <= 1'b1;
