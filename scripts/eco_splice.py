@@ -732,7 +732,11 @@ def command_check(args):
 
     if outside(patched, routed) != outside(final, routed):
         problems.append(f"{args.final} differs from {args.patched} outside the routed nets")
-    if base.lines[:base.section("NETS").header] != final.lines[:final.section("NETS").header]:
+    # The writer's own comment lines (its name and version) are not part of the layout.
+    def head(def_file):
+        return [line for line in def_file.lines[:def_file.section("NETS").header] if not line.startswith("#")]
+
+    if head(base) != head(final):
         problems.append(f"{args.final} differs from {args.base} ahead of the NETS section")
     if base.lines[base.section("NETS").end:] != final.lines[final.section("NETS").end:]:
         problems.append(f"{args.final} differs from {args.base} after the NETS section")
