@@ -52,6 +52,7 @@ include eco/eco.mk
 include tools/eco_synth.mk
 include scripts/eco_route.mk
 include tools/eco.mk
+include tools/eco_top.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: test

@@ -16,3 +16,18 @@ eco-sources:
 	cp -r rtl tb model $(ECO_SRC)/; cp -r tests/cases $(ECO_SRC)/tests/; \
 	for patch in $(ECO_PATCHES); do echo "apply $$(basename $$patch)"; patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done; \
 	echo $$sum > $(ECO_SRC)/.stamp
+
+# THE CHANGE ON THE BASE'S ROUTED TOP
+# The patch rewires spare cells and reroutes the nets whose pins changed. Some of them are long
+# nets of the base with wiring up to M7 (the arbiters' output registers to the port FIFOs), so
+# the change routes on M2 to M7.
+ECO_ROUTE_PATCHED_DEF ?= $(ECO_BUILD)/map/patched.def
+ECO_ROUTE_MIN_LAYER   ?= M2
+ECO_ROUTE_MAX_LAYER   ?= M7
+
+.PHONY: change-top
+change-top:
+	$(MAKE) eco-patch
+	$(MAKE) eco-route
+	$(MAKE) eco-route-masks
+	$(MAKE) handoff-eco

@@ -51,6 +51,29 @@ step leakage make -j3 leakage
 step repeaters make repeaters
 step mutant_proofs make mutant-proofs
 
+step spare_report make spare-report
+
+# METAL-ONLY CHANGE OF THE TOP
+# The change is mapped onto the spare cells of the base's routed top, routed, signed off with its
+# own configuration, and checked with the base's slices by the same own checks.
+change_def=build/eco/route/final.def
+change_netlist=build/eco/pd4/qai_top/results/asap7/qai_top/base/6_change.v
+step change_top make change-top
+step change_signoff signoff run signoff/qai_top_eco.toml --release --out build/signoff/qai_top_eco
+step change_scan_shift_top make scan-sim-top CHECKS_BUILD=build/checks_change \
+  SCAN_TOP_DEF=$change_def SCAN_TOP_CHAINS=build/pd4/qai_top/scan_chains.txt \
+  SCAN_SLICE_DEF=build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def SCAN_SLICE_CHAINS=build/pd3/qai_slice/scan_chains.txt \
+  SCAN_SLICE_LEF=build/pd3/qai_slice/views/qai_slice.lef
+step change_reset_simulation make reset-sim CHECKS_BUILD=build/checks_change CHECKS_RTL_DIR=build/eco/src/rtl \
+  CHECKS_TB_DIR=build/eco/src/tb
+step change_flat_timing make -j4 flat-timing TARGETS_BUILD=build/targets_change TARGETS_THREADS=2 \
+  TARGETS_FLAT_TOP_NETLIST=$change_netlist TARGETS_TOP_PARASITICS=build/signoff/qai_top_eco/parasitics
+step change_targets make check-targets TARGETS_BUILD=build/targets_change TARGETS_TOP_NETLIST=$change_netlist \
+  TARGETS_TOP_SIGNOFF=build/signoff/qai_top_eco/report.json
+step change_cell_classes make cell-classes-qai_top TARGETS_BUILD=build/targets_change TARGETS_CELLS_DEF_qai_top=$change_def
+step change_leakage make -j3 leakage LEAKAGE_OUT=build/targets_change LEAKAGE_RUN=leakage-change \
+  LEAKAGE_NETLIST_qai_top=$change_netlist LEAKAGE_SPEF_qai_top=build/eco/pd4/qai_top/views/qai_top_slow.spef
+
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
