@@ -20,7 +20,9 @@ CHECKS_RTL_DIR ?= $(CHECKS_ROOT)/rtl
 CHECKS_RTL_PATH = $(abspath $(CHECKS_RTL_DIR))
 CHECKS_RTL = $(CHECKS_RTL_PATH)/qai_pkg.sv $(filter-out %/qai_pkg.sv,$(sort $(wildcard $(CHECKS_RTL_PATH)/*.sv))) \
              $(sort $(wildcard $(CHECKS_RTL_PATH)/macros/*.v)) $(CHECKS_ROOT)/tb/unit/ICGx2_ASAP7_75t_R.sv
-RESET_SIM = cd $(CHECKS_ROOT) && $(CHECKS_SIM) +incdir+tb/reset
+# CHECKS_TB_DIR can point them at another copy of the bench (the late change's).
+CHECKS_TB_DIR ?= tb
+RESET_SIM = cd $(CHECKS_ROOT) && $(CHECKS_SIM) +incdir+$(CHECKS_TB_DIR)/reset
 
 # The mid-traffic reset comes after these numbers of beats, one run each.
 RESET_SLICE_POINTS ?= 2 8 20
@@ -32,7 +34,7 @@ reset-sim-slice:
 	mkdir -p $(CHECKS_BUILD)
 	for beats in $(RESET_SLICE_POINTS); do \
 	  log=$(CHECKS_BUILD)/reset_slice_$$beats.log; \
-	  $(RESET_SIM) --top qai_slice_reset_tb +reset_after=$$beats $(CHECKS_RTL) tb/reset/qai_slice_reset_tb.sv \
+	  $(RESET_SIM) --top qai_slice_reset_tb +reset_after=$$beats $(CHECKS_RTL) $(CHECKS_TB_DIR)/reset/qai_slice_reset_tb.sv \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^RESET PASS' $$log || exit 1; \
 	done
@@ -41,7 +43,7 @@ reset-sim-top:
 	mkdir -p $(CHECKS_BUILD)
 	for beats in $(RESET_TOP_POINTS); do \
 	  log=$(CHECKS_BUILD)/reset_top_$$beats.log; \
-	  $(RESET_SIM) --top qai_reset_tb +reset_after=$$beats $(CHECKS_RTL) tb/reset/qai_reset_tb.sv \
+	  $(RESET_SIM) --top qai_reset_tb +reset_after=$$beats $(CHECKS_RTL) $(CHECKS_TB_DIR)/reset/qai_reset_tb.sv \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^RESET PASS' $$log || exit 1; \
 	done

@@ -63,7 +63,10 @@ define handoff_sdc_session
 	grep -q '^\[end\]$$' $(5)
 endef
 
-handoff_sdc_source = $(HANDOFF_SDC_ROOT)/constraints/$(call handoff_sdc_word,$(1),1).$(call handoff_sdc_word,$(1),3).sdc
+# The changed top reads its own mode files, which add the constraints of the change.
+HANDOFF_SDC_SOURCE_qai_slice ?= qai_slice
+HANDOFF_SDC_SOURCE_qai_top   ?= qai_top
+handoff_sdc_source = $(HANDOFF_SDC_ROOT)/constraints/$(HANDOFF_SDC_SOURCE_$(call handoff_sdc_word,$(1),1)).$(call handoff_sdc_word,$(1),3).sdc
 
 # A written file stands alone: it may not source, define or call anything of the sign-off's
 # helper, nor keep a variable of the mode files.
