@@ -31,3 +31,47 @@ change-top:
 	$(MAKE) eco-route
 	$(MAKE) eco-route-masks
 	$(MAKE) handoff-eco
+
+# SLACK AT THE CHANGED ENDPOINTS, BEFORE AND AFTER
+# The changed registers of the map report and the spare flip-flops that became registers, timed
+# in the base and in the changed top with sign-off's extraction of each, setup at SS and hold at FF.
+ECO_PATHS_STA   ?= sta
+ECO_PATHS_LIB   ?= $(ECO_ROOT)/build/platform/asap7_noslvt/lib/NLDM
+ECO_PATHS_SLICE ?= $(ECO_ROOT)/build/pd3/qai_slice/views
+eco_paths_libs = $(foreach vt,RVT LVT,$(wildcard $(addprefix $(ECO_PATHS_LIB)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))) $(ECO_PATHS_SLICE)/qai_slice_$(2).lib
+ECO_PATHS_NETLIST_base   = $(ECO_ROOT)/build/pd4/qai_top/results/asap7/qai_top/base/6_eco.v
+ECO_PATHS_NETLIST_change = $(ECO_BUILD)/pd4/qai_top/results/asap7/qai_top/base/6_change.v
+ECO_PATHS_SPEF_base      = $(ECO_ROOT)/build/signoff/qai_top/parasitics
+ECO_PATHS_SPEF_change    = $(ECO_ROOT)/build/signoff/qai_top_eco/parasitics
+ECO_PATHS_SDC_base       = $(ECO_ROOT)/constraints/qai_top.func.sdc
+ECO_PATHS_SDC_change     = $(ECO_ROOT)/constraints/qai_top_eco.func.sdc
+
+ECO_PATHS_VIEW_SS = slow
+ECO_PATHS_VIEW_FF = fast
+
+# eco_paths_session DESIGN, CORNER
+define eco_paths_session
+	QAI_PATHS_CORNER=$(2) QAI_PATHS_LIBS="$(call eco_paths_libs,$(2),$(ECO_PATHS_VIEW_$(2)))" \
+	QAI_PATHS_NETLIST=$(ECO_PATHS_NETLIST_$(1)) QAI_PATHS_SPEF=$(ECO_PATHS_SPEF_$(1))/$(2).spef \
+	QAI_PATHS_SDC=$(ECO_PATHS_SDC_$(1)) QAI_PATHS_ENDPOINTS=$(ECO_BUILD)/paths_endpoints.txt \
+	QAI_PATHS_REPORT=$(ECO_BUILD)/paths_$(1)_$(2).txt \
+	  $(ECO_PATHS_STA) -no_init -no_splash -exit $(ECO_ROOT)/flow/eco/paths.tcl > $(ECO_BUILD)/paths_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/paths_$(1)_$(2).log; exit 1; }
+endef
+
+.PHONY: change-paths
+change-paths:
+	$(PYTHON) -c "import json; r = json.load(open('$(ECO_BUILD)/map/eco_report.json')); \
+	  s = json.load(open('$(ECO_BUILD)/map/eco_registers.json')); \
+	  print('\n'.join([k[4:] + '/D' for k in r['summary']['changed'] if k.startswith('reg:')] + [v + '/D' for v in s.values()]))" \
+	  > $(ECO_BUILD)/paths_endpoints.txt
+	$(call eco_paths_session,base,SS)
+	$(call eco_paths_session,change,SS)
+	$(call eco_paths_session,base,FF)
+	$(call eco_paths_session,change,FF)
+	{ echo "# endpoint  base_setup_SS  change_setup_SS  base_hold_FF  change_hold_FF (ps)"; \
+	  paste $(foreach f,base_SS change_SS base_FF change_FF,<(grep -v '^#' $(ECO_BUILD)/paths_$(f).txt)) \
+	  | awk '{ print $$1, $$3, $$6, $$9, $$12 }'; } > $(ECO_BUILD)/paths.txt
+	cat $(ECO_BUILD)/paths.txt

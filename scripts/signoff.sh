@@ -60,6 +60,7 @@ change_def=build/eco/route/final.def
 change_netlist=build/eco/pd4/qai_top/results/asap7/qai_top/base/6_change.v
 step change_top make change-top
 step change_signoff signoff run signoff/qai_top_eco.toml --release --out build/signoff/qai_top_eco
+step change_paths make change-paths
 step change_scan_shift_top make scan-sim-top CHECKS_BUILD=build/checks_change \
   SCAN_TOP_DEF=$change_def SCAN_TOP_CHAINS=build/pd4/qai_top/scan_chains.txt \
   SCAN_SLICE_DEF=build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def SCAN_SLICE_CHAINS=build/pd3/qai_slice/scan_chains.txt \
