@@ -161,6 +161,84 @@ names the test or run that covers it. Results are those of the runs named in the
        carry no path in ``func`` and the scan outputs stay low. Shift is unchanged.
      - Top sign-off slack in ``func`` and ``shift``, ``make scan-sim-top`` and the chain check.
 
+Late change: y-up ddy
+---------------------
+
+The plan of release 1.2 (spare cells in both base layouts, then CONTROL[2] and STATUS[12] made on the
+base's routed top by wiring spares alone) was read once before work, for faults in operation, at mode
+changes and against the budgets. The functional rule held: a pixel retires only when the last beat of
+its burst has left the slice, so at the idle cycle no beat of an older quad is still in a slice. Three
+faults were found and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Spare scan flip-flops placed with their clock tied. The reorder after the tree counts every scan
+       flop and stops because the tree reaches fewer, the stitch stops on a flop that no clock port
+       reaches, the constraint check reports unclocked pins, and the chain check and cell classes fail.
+     - serious
+     - Spare flip-flops are working scan flip-flops, clocked from the tree of their neighbours' clock
+       and stitched with the functional D tied, so the change rewires only D and the loads of QN. The
+       cell classes and the spare report learn the spares.
+     - The base's whole ``make signoff``, and ``make scan-sim-top`` on the changed top with the base's
+       chain list.
+   * - L2
+     - An incremental global and detailed route of the whole routed top moves neighbouring wires and
+       clock trunks, with several picoseconds of slack, and a frozen table that holds only M8 and M9
+       lets M1 to M7 change anywhere.
+     - serious
+     - Only the changed nets are routed, in a scratch session where every other net is held as special
+       wiring, and the result is spliced into the patched DEF. The frozen table keeps the base layers,
+       clock tree, ports, pins, pin order, outline and every layer the change does not route on.
+     - The change's sign-off run with that table, the byte-for-byte check of the held nets, and the
+       list of changed masks from a comparison of the GDS files.
+   * - L3
+     - The base chains are 32 slice chains and four top chains on two clocks; the slices are unchanged
+       by the change, so no change can bring all 36 chains within a few flops.
+     - serious
+     - Chains keep their balance within each clock, and the spare flip-flops are on their chains in the
+       base, so the change alters no chain.
+     - The chain check of ``make scan-sim-slice`` and ``make scan-sim-top`` on the base and on the
+       changed top.
+
+Each case of the change has a directed test in the bench of the patched copy (``+test=`` in the
+change's design description), run by the sign-off command on the RTL and on the changed top's netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Case
+     - Test
+     - What is checked
+   * - CONTROL[2] reads and writes, resets to 0, bits [31:3] ignored, a write with code 3 refused and
+       bit 2 unchanged
+     - ``ddy_register``
+     - register values and error responses
+   * - a change waits for the first idle cycle, STATUS[1] while either field waits, STATUS[12] in use
+     - ``ddy_pending``
+     - STATUS with the block kept busy, then idle, also with both fields changed at once
+   * - every beat of a quad carries the convention of its quad, with changes against bursts in flight
+       and interleaved beats on the ports
+     - ``ddy_switch``
+     - 27 switches under random back-pressure, and eight with a quad's last beat held on the port
+   * - convention 1 inverts bit 191 in beats 1 to n only; +0 leaves as -0, NaN stays NaN
+     - ``ddy_values``
+     - planes giving +0, -0, NaN and infinity for ddy, beat 0 with a negative w, bursts with n = 0
+   * - a core reset clears CONTROL[2] and STATUS[12]
+     - ``ddy_reset``
+     - reset in mid-burst with the convention 1, and with a change waiting
+   * - with CONTROL[2] at 0 the block is release 1.1 bit for bit
+     - the twelve runs of release 1.1
+     - every beat against the model, and the same cycle counts
+
 Results
 -------
 

@@ -88,3 +88,17 @@ repeaters-2,make repeaters on the pd6-final top (6380 repeaters),,,,,,
 mutant-proofs-1,make mutant-proofs (35 of 35: 11 proofs of the six survivors and their lemmas; 24 expected counterexamples found),,,,,,
 release-2,make signoff from a clean checkout of f32da20: 13 of 14 steps; scan_shift_top failed on a chain list that the hand-off step's placement had written over,0.042,0.000,0.004,0,0,
 release-3,make signoff from a clean checkout of eb699a6 (release 1.1): 15 of 15 steps pass; SIGNOFF PASS at both levels with --release,0.042,0.000,0.004,0,0,
+spares-1,base with 24 slice and 28 top spare groups spread by area: slice sign-off SIGNOFF FAIL on a net named like its tie cell (spare_000_tie); renamed spare_NNN_low,,,,,,
+slice-signoff-7,slice sign-off with spares (--record): SIGNOFF PASS,0.063,0.000,0.008,0,0,4638.3
+top-signoff-6,top sign-off with 28 spare groups: only electrical failed (slew 0.328 ns at u_tex_north.stage_q[163]/D over 0.32); routed repair now aims at 0.30 ns,0.080,0.000,0.011,0,0,4183.2
+top-elec-1,electrical and slack after the slew target of 0.30 ns: 13 of 13 and 36 of 36,0.080,0.000,0.011,,,
+eco-bench-1,bench of the patched copy (first RTL patch: flags at the arbiter's slice side): design 14/14 and bench 16/16,,,,,,
+eco-route-dev-1,routing of a synthetic change of release 1.1 on M2-M4: 8 nets routed; 0 violations; 31628 held nets byte for byte,,,,0,0,
+eco-1,first change on 28 area-spread groups (XOR at the arbiter's data register): slack and electrical only; setup -1.348 ns SS (spare flip-flop of the convention to u_arb1.out_data[191]); 9 endpoints,-1.348,-5.99,,0,0,
+eco-2,36 density-weighted groups; driver buffers and 50 um stages: setup -1.532 ns; 83 slew pins over; spare buffers ran out,-1.532,-6.394,,0,0,
+eco-bench-3,bench of the patched copy (convention applied at the port FIFO input; flags on the arbiter's output register): design 14/14 and bench 16/16; out_flip without the flags fails,,,,,,
+eco-3,flip at the FIFO input with flags in the FIFO; units mapped apart; inverter pairs as repeaters: setup -0.798 ns (flag behind a port's 400 um repeater chain); 110 slew pins,-0.798,-7.008,0.003,0,0,
+eco-4,flags on the arbiter's output register (final RTL): setup -0.573 ns; 121 slew pins,-0.573,-4.166,0.004,0,0,
+eco-5,groups kept out of the channels (final base): setup -0.339 ns SS (convention register to u_port3 data_q[191]); 18 endpoints; 125 slew pins; hold -3.4 ps FF,-0.339,-3.604,-0.003,0,0,
+eco-6,gates placed by all their pins (fan-in weight 1.0): setup -0.558 ns; 11 endpoints; 65 slew pins,-0.558,-1.910,-0.003,0,0,
+eco-7,taps and new registers at the drivers of short nets: setup -0.581 ns; hold -0.166 ns on the ring spare flip-flop that the constraint still named by another spare (now found by query); reverted to eco-5 settings,-0.581,-5.292,-0.166,0,0,

@@ -517,6 +517,62 @@ The chains are written to ``scan_chains.txt`` in the routed level's work folder:
 scan_in[N] scan_out[N] LENGTH`` and then the flops from ``scan_in`` to ``scan_out``, one a line. The
 scan shift simulation reads this file.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late logic change can be made in the metal layers
+alone. ``flow/spares.tcl`` adds them right after global placement, before the chains are stitched,
+and the detailed placement legalizes them with the rest. Every group holds the same cells:
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Connections
+   * - two inverters, one LVT inverter
+     - INVx2 (R, L)
+     - inputs on the group's TIELO net (``spare_NNN_low``), outputs open
+   * - two buffers
+     - BUFx2, BUFx4
+     - as above
+   * - two NAND2, one LVT NAND2, two NOR2
+     - NAND2x1 (R, L), NOR2x1
+     - as above
+   * - AOI21, OAI21, XOR2, XNOR2
+     - x1, RVT
+     - as above
+   * - two scan flip-flops
+     - SDFHx1
+     - D on the TIELO net, CLK on the clock of the nearest register, SE, SI and QN in a chain
+   * - tie cell
+     - TIELOx1
+     - drives ``spare_NNN_low``
+
+The slice has 24 groups (1.4% of its cells) and the top 36 (2.0%). Their places are chosen over the
+level's own cells, counted in 5 um bins: farthest-point seeds over the occupied bins, then twelve
+Lloyd rounds weighted by the cells of each bin, and each centre then moves to the nearest occupied
+bin, so that no group lands on a macro. Bins in a channel (a gap between two macros stacked in one
+column) take no group, since a channel holds only the repeaters and hold cells of the nets that
+cross it. In the slice the groups spread over the rows around the register files, and in the top
+over the spine and the north and south bands. A first top with groups spread by area alone put ten
+of 28 groups in the channels and none in reach of the ring node's clock.
+
+- Spare gates and tie cells are ``dont_touch``, so no repair sizes, moves or removes them.
+- The spare flip-flops are working scan flip-flops. The first flip-flop of a group takes the clock
+  port of the nearest register (the ungated ``clk`` or ``ring_clk``), and the second takes the other
+  clock where a register of it lies within 30 um (``QAI_SPARE_CLOCK_REACH``, by the ring node), so
+  a change of the register ring finds a spare flip-flop of each domain. The tree is built to them as
+  to their neighbours, and any enable can later be made from spare gates.
+- They are stitched and reordered with the other flops, so a change that uses one rewires only its D
+  pin and the loads of its QN net, and changes neither the tree nor a chain. They are left free of
+  ``dont_touch`` because the tree builder stops at a fixed sink.
+- The chains keep their balance within each clock: 1,679 or 1,680 flops in each slice chain, 2,074 in
+  each top chain on ``clk`` and 119 on ``ring_clk``.
+
+``make spare-report`` counts the spares by master and level from the routed DEFs, with their area and
+the distance from the level's farthest cell to the centre of its nearest group.
+
 Checks
 ------
 

@@ -101,6 +101,27 @@ shows in ``counts_zero`` from edge e + 1, and sits in the output or spine stage 
 the stage valid bits cover the lag. Under continuous traffic the block may not become idle, and the
 change then waits. ``tile_pending`` in STATUS shows that.
 
+ddy convention
+~~~~~~~~~~~~~~
+
+CONTROL[2] (``ddy_up`` in ``qai_regs``) is written with the tile size and taken into ``ddy_active_q``
+of the steering in the same idle cycle. STATUS[12] reads ``ddy_active_q``, and STATUS[1] is 1 while
+either field differs from the value in use. The convention is applied on the way from each arbiter to
+its port FIFO:
+
+- Each arbiter keeps a flag for each of its two slices, "the next beat of this slice is beat 0". The
+  flags start at 1 in reset and follow the beats in the arbiter's output register: a beat of slice s
+  loads the flag of s with its ``last`` bit.
+- ``out_flip`` is ``ddy_active`` and not the flag of the beat's slice, and the port FIFO inverts bit 191
+  of the beat with it as it takes the beat in.
+
+A beat enters the FIFO one cycle after it has left its slice. The last beat of a quad leaves its slice
+at least two cycles before the slot counts can read zero (the slice registers the retirement and the
+tracker the counts), so the idle cycle never falls between a beat's exit from the slice and its entry
+to the FIFO, and every beat of a burst takes the convention of its quad. The ten flip-flops and their
+logic were added to the routed top as a metal-only change on spare cells (integration notes, section
+Release 1.2).
+
 Slot tracker
 ------------
 
