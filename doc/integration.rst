@@ -16,7 +16,9 @@ Hand-off
 --------
 
 ``make handoff`` builds both levels from the checkout and collects their views in ``build/handoff``,
-with ``MANIFEST.txt`` giving the size and SHA-256 of each file.
+with ``MANIFEST.txt`` giving the size and SHA-256 of each file. ``make change-top`` then replaces the
+top's views with those of the changed top of release 1.2, written in the same sessions from its
+routed DEF (section Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +48,9 @@ with ``MANIFEST.txt`` giving the size and SHA-256 of each file.
      - ``qai_slice_<corner>.func.sdc``, ``qai_slice_<corner>.shift.sdc``, and the views' written
        ``qai_slice.model.sdc``
      - ``qai_top_<corner>.func.sdc``, ``qai_top_<corner>.shift.sdc``, and ``qai_top.model.sdc``
+   * - masks of the metal-only change
+     -
+     - ``qai_top.masks.rpt``, every GDS layer against the base top's
 
 The top's own sign-off reads the slice through exactly the hand-off's ``qai_slice.lef``,
 ``qai_slice.gds`` and the three Liberty files, and its ``levels`` check requires the slice's own
@@ -604,36 +609,38 @@ west edge in the south band. In ``shift`` both clocks run at 100 MHz.
    * - 4k to 4k + 2 (k = 0 to 7)
      - ``clk``
      - ``u_slicek``
-     - 1,667 each, inverting
+     - 1,679 each, inverting
      - yes
-     - ``make scan-sim-slice``, release-3
+     - ``make scan-sim-slice``, release-4
    * - 4k + 3 (k = 0 to 7)
      - ``clk``
      - ``u_slicek``
-     - 1,668, not inverting
+     - 1,680, not inverting
      - yes
-     - ``make scan-sim-slice``, release-3
-   * - 32, 33
+     - ``make scan-sim-slice``, release-4
+   * - 32
      - ``clk``
      - the top's own registers
-     - 2,050 each, not inverting
+     - 2,073, inverting
      - no
-     - ``make scan-sim-top``, release-3
-   * - 34
+     - ``make scan-sim-top``, release-4
+   * - 33, 34
      - ``clk``
      - the top's own registers
-     - 2,051, inverting
+     - 2,074 each, not inverting
      - no
-     - ``make scan-sim-top``, release-3
+     - ``make scan-sim-top``, release-4
    * - 35
      - ``ring_clk``
      - the ring node
-     - 118, not inverting
+     - 120, not inverting
      - no
-     - ``make scan-sim-top``, release-3
+     - ``make scan-sim-top``, release-4
 
-The scan shift simulation of the routed top of release-3 shifted all 36 chains, in the order of the
-routed layouts' chain lists, through the scan gates and the eight slice netlists.
+The lengths include the spare flip-flops (two a group), which are working scan flip-flops on the
+chains of their clock. The scan shift simulation of release-4 shifted all 36 chains of the base top
+and of the changed top, in the order of the routed layouts' chain lists, through the scan gates and
+the eight slice netlists; the change alters no chain.
 
 ``scan_en`` goes high for shift and low for capture and for functional operation. It may change only
 while both clocks run at the shift rate, since the layout bounds it by the 10,000 ps shift period
@@ -682,14 +689,14 @@ previous one.
      - RW
      - 0x0000_0001
      - unchanged
-     - [1:0] tile size code, 0 for 8, 1 for 16 and 2 for 32 pixels
+     - [1:0] tile size code, 0 for 8, 1 for 16 and 2 for 32 pixels; [2] ddy convention, 1 for y up
    * - 0x02
      - STATUS
      - RO
      - reflects the block
      - unchanged
-     - [0] idle, [1] tile size change pending, [3:2] active tile size code, [11:4] reset done of
-       ``u_slice0`` to ``u_slice7``
+     - [0] idle, [1] tile size or ddy convention change pending, [3:2] active tile size code,
+       [11:4] reset done of ``u_slice0`` to ``u_slice7``, [12] ddy convention in use
    * - 0x03
      - COUNTER_CLEAR
      - WO
@@ -746,6 +753,50 @@ reset, although its response still leaves.
    * - otherwise
      - the access starts, and its response leaves in the next empty slot or in the slot of the next
        request that starts an access
+
+Release 1.2: y-up ddy as a metal-only change
+--------------------------------------------
+
+Release 1.2 adds CONTROL[2] (``ddy_up``) and STATUS[12] to the register ring (see Register ring and
+the interface specification). With CONTROL[2] at 1, bit 191 of beats 1 to n leaves inverted, so a
+shader core that takes window y upward reads ddy with its own sign. With CONTROL[2] at 0 the block is
+release 1.1 bit for bit. A core reset clears both fields.
+
+The slice and the base top were laid out with spare cells (plan, section Spare cells) and signed off
+as the base. The change was then made on the base's routed top by wiring spare cells alone: no cell
+was added, moved, resized or removed, and the fill is unchanged. The hand-off's ``qai_top/`` holds
+the changed top; ``qai_slice/`` is the base slice, which the change does not touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - new registers on spare flip-flops
+     - 11: ``ddy_up``, the applied convention, eight beat-0 flags (two an arbiter), and
+       ``access_wdata[2]`` of the ring node on a spare flip-flop of ``ring_clk``
+   * - spare gates used
+     - 227 of the top's 504 spare gates and buffers: 70 BUF, 68 INV, 52 NAND2, 21 NOR2, 8 AOI21,
+       3 OAI21, 4 XOR2, 1 XNOR2
+   * - nets
+     - 227 new nets, 99 nets of the base with changed pins, 326 nets routed; every other net's wiring
+       unchanged
+   * - masks changed
+     - 13: M1 (via pads on cell pins), M2 to M7, V1 to V6; V7, M8, V8, M9 and every base layer unchanged
+   * - scan chains
+     - unchanged; the used spare flip-flops keep CLK, SE, SI and QN on their chains
+
+The change routes on M2 to M7 because some of the nets whose pins change are long nets of the base
+(the arbiters' output registers drive the port FIFOs through repeater chains of up to 400 um) whose
+wiring reaches M7, and a net whose pins change is routed again whole. ``qai_top.masks.rpt`` in the
+hand-off lists every layer of the GDS with its number of differing shapes.
+
+The changed top does not meet setup at SS: its release run read -0.389 ns at SS on the paths from the
+applied convention's register in the north band to bit 191 of the port FIFOs in the south band, with
+125 pins over the slew limit, and 3.4 ps of hold missed at FF where the change put an XOR into a
+port's data path. These items stand open in the pending list with their figures, and the run record
+*Spare cells and the y-up ddy change* gives the attempts and what a spare plan would need to close
+them. The base slice and the base top are signed off.
 
 Limitations and what was not checked
 ------------------------------------

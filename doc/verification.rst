@@ -819,6 +819,32 @@ Each directed hazard test was run on a scratch copy of the RTL with one fault, a
      - ``BENCH FAIL: cycle 8821: read of ID with a core reset 6 cycles after it was taken answered
        8c0000000000``
 
+Late change: y-up ddy
+---------------------
+
+The bench of release 1.2 is the frozen bench with the patch ``eco/ddy_up_bench.patch``, run on the
+patched copy of the RTL (``make eco-sources``) and, by the sign-off command, on the changed top's
+netlist. Its model (``eco/ddy_up_model.patch``) inverts the sign of ddy in beats 1 to n under
+convention 1, and ``tests/cases/ddy_up.hex`` from the case generator holds the model's ddy under
+both conventions. The scoreboard tracks the convention of every quad:
+
+- a quad accepted while no change of CONTROL[2] waits must carry the convention in use,
+- a quad accepted while a change waits may carry either, since the idle cycle at which the change
+  applies cannot be seen from the ports, but every beat of it the same one, and the switch must come
+  once, in acceptance order,
+- a STATUS read that still shows the old convention makes every quad accepted before it old.
+
+The five directed tests (``ddy_register``, ``ddy_pending``, ``ddy_switch``, ``ddy_values``,
+``ddy_reset``) run after ``registers`` in one run of the design description, since the sign-off
+command takes at most twelve runs. Each failed on the unpatched RTL. On the first RTL patch (flags at
+the arbiter's slice side, eco-bench-1) the run failed on six hand-made faults: the convention taken
+at once instead of at idle, beat 0 inverted, no reset of the convention, a refused write taking bit
+2, the far slice's flag tracking the near slice, and the inversion applied at the port output. On the
+final RTL (flags on the arbiter's output register, eco-bench-3) only ``out_flip`` without the flags
+was tried, and it failed on beat 0. The
+reset simulation of the patched copy checks ``ddy_up``, the applied convention and the eight flags
+after a core reset.
+
 Not covered
 -----------
 

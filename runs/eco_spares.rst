@@ -82,8 +82,17 @@ changed top.
      - taps and new registers at the drivers of short nets
      - -0.581 ns
      - as eco-6; settings of eco-5 kept
+   * - eco-8
+     - eco-5 as committed (a held net that eco-5 routed again to clear an end-of-line rule was no
+       longer needed), whole sign-off run
+     - -0.389 ns, 18 endpoints
+     - as eco-5; hold -3.4 ps at FF, 125 slew pins
 
 Every attempt routed with no violation and left every held net byte for byte as in the base. The
+whole sign-off run of eco-8 passed 28 checks, among them ``frozen`` (10 of 10: no cell added,
+removed, resized or moved, 326 nets routed again), ``equiv`` and ``rtl`` against the patched
+synthesis and RTL, ``gatesim`` (the bench with the five tests of the change on the changed top's
+netlist), ``drc`` and ``lvs``; it failed ``slack`` and ``electrical``. The
 changed nets include long nets of the base whose wiring reaches M7 (the arbiters' output registers
 drive the port FIFOs through repeater chains of up to 400 um), so the change routes on M2 to M7 and
 changes 13 masks: M1 (via pads) to M7 and V1 to V6. V7, M8, V8 and M9 are unchanged.

@@ -102,3 +102,6 @@ eco-4,flags on the arbiter's output register (final RTL): setup -0.573 ns; 121 s
 eco-5,groups kept out of the channels (final base): setup -0.339 ns SS (convention register to u_port3 data_q[191]); 18 endpoints; 125 slew pins; hold -3.4 ps FF,-0.339,-3.604,-0.003,0,0,
 eco-6,gates placed by all their pins (fan-in weight 1.0): setup -0.558 ns; 11 endpoints; 65 slew pins,-0.558,-1.910,-0.003,0,0,
 eco-7,taps and new registers at the drivers of short nets: setup -0.581 ns; hold -0.166 ns on the ring spare flip-flop that the constraint still named by another spare (now found by query); reverted to eco-5 settings,-0.581,-5.292,-0.166,0,0,
+eco-8,final change on the final base (no held net rerouted): whole sign-off with --record; 28 passed; slack -0.389 ns SS and -3.4 ps FF; electrical 125 slew and 4 capacitance pins; frozen 10 of 10 with 0 cells added; removed; resized; moved; 326 nets rerouted,-0.389,-3.992,-0.003,0,0,4086.6
+slice-signoff-8,slice sign-off on the final base: SIGNOFF PASS (29; record compared),0.060,0.000,0.013,0,0,4654.5
+top-signoff-7,top sign-off on the final base with --record: 28 passed; levels failed on a slice GDS merged again; then --only power;levels --record: power 247.0 mW,0.063,0.000,0.008,0,0,4086.6

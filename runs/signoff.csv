@@ -7,18 +7,18 @@ qai_slice,bench_quad_attrs_n0_per_kcycle,1000
 qai_slice,bench_quad_attrs_n7_per_kcycle,2000
 qai_slice,bench_quad_attrs_per_kcycle,2000
 qai_slice,bench_quad_attrs_sender_ahead_per_kcycle,2000
-qai_slice,cell_area_um2,4621.52
+qai_slice,cell_area_um2,4654.52
 qai_slice,core_area_um2,9915.38
 qai_slice,die_area_um2,10794.4
 qai_slice,excepted_endpoints,0
 qai_slice,exceptions,1
-qai_slice,hold_slack_ns,0.012814
+qai_slice,hold_slack_ns,0.012549
 qai_slice,period_ns,1.25
-qai_slice,power_mw,28.7105
-qai_slice,setup_slack_ns,0.086033
+qai_slice,power_mw,28.5655
+qai_slice,setup_slack_ns,0.059715
 qai_slice,synth_cells,24927
-qai_slice,timed_endpoints,27580
-qai_slice,wire_length_um,126292
+qai_slice,timed_endpoints,27676
+qai_slice,wire_length_um,127239
 qai_top,bench_cycles,8460
 qai_top,bench_measure_end_ns,9190
 qai_top,bench_measure_start_ns,1190
@@ -27,16 +27,37 @@ qai_top,bench_quad_attrs_n0_per_kcycle,1000
 qai_top,bench_quad_attrs_n7_per_kcycle,2000
 qai_top,bench_quad_attrs_per_kcycle,2000
 qai_top,bench_quad_attrs_sender_ahead_per_kcycle,2000
-qai_top,cell_area_um2,4101.31
+qai_top,cell_area_um2,4086.64
 qai_top,core_area_um2,131990
 qai_top,die_area_um2,135302
 qai_top,excepted_endpoints,1024
 qai_top,exceptions,13
-qai_top,hold_slack_ns,0.003765
-qai_top,max_delays_ns,8.14456
+qai_top,hold_slack_ns,0.007733
+qai_top,max_delays_ns,8.15295
 qai_top,period_ns,1.25
-qai_top,power_mw,248.076
-qai_top,setup_slack_ns,0.04234
+qai_top,power_mw,246.993
+qai_top,setup_slack_ns,0.063499
 qai_top,synth_cells,15462
-qai_top,timed_endpoints,30994
-qai_top,wire_length_um,848235
+qai_top,timed_endpoints,31138
+qai_top,wire_length_um,851744
+qai_top_eco,bench_cycles,8460
+qai_top_eco,bench_measure_end_ns,9190
+qai_top_eco,bench_measure_start_ns,1190
+qai_top_eco,bench_quad_attrs_clustered_per_kcycle,1371
+qai_top_eco,bench_quad_attrs_n0_per_kcycle,1000
+qai_top_eco,bench_quad_attrs_n7_per_kcycle,2000
+qai_top_eco,bench_quad_attrs_per_kcycle,2000
+qai_top_eco,bench_quad_attrs_sender_ahead_per_kcycle,2000
+qai_top_eco,cell_area_um2,4086.64
+qai_top_eco,core_area_um2,131990
+qai_top_eco,die_area_um2,135302
+qai_top_eco,excepted_endpoints,1032
+qai_top_eco,exceptions,15
+qai_top_eco,hold_slack_ns,-0.003405
+qai_top_eco,max_delays_ns,8.16083
+qai_top_eco,period_ns,1.25
+qai_top_eco,power_mw,247.131
+qai_top_eco,setup_slack_ns,-0.38894
+qai_top_eco,synth_cells,15524
+qai_top_eco,timed_endpoints,31160
+qai_top_eco,wire_length_um,864819

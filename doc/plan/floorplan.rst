@@ -567,8 +567,9 @@ of 28 groups in the channels and none in reach of the ring node's clock.
 - They are stitched and reordered with the other flops, so a change that uses one rewires only its D
   pin and the loads of its QN net, and changes neither the tree nor a chain. They are left free of
   ``dont_touch`` because the tree builder stops at a fixed sink.
-- The chains keep their balance within each clock: 1,679 or 1,680 flops in each slice chain, 2,074 in
-  each top chain on ``clk`` and 119 on ``ring_clk``.
+- The chains keep their balance within each clock: 1,679 or 1,680 flops in each slice chain, 2,073
+  or 2,074 in each top chain on ``clk`` and 120 on ``ring_clk`` once the chains are ordered again
+  after the tree.
 
 ``make spare-report`` counts the spares by master and level from the routed DEFs, with their area and
 the distance from the level's farthest cell to the centre of its nearest group.
