@@ -1,6 +1,6 @@
 # SLACK AT THE CHANGED ENDPOINTS
 # One corner a session, on the level's netlist, the slice's timing view and sign-off's
-# extraction. Each line of the report is an endpoint pin and its worst slack in ps, or "none"
+# extraction. Sign-off's own slack check is the judge; this report only lists the changed ends. Each line of the report is an endpoint pin and its worst slack in ps, or "none"
 # where no timed path ends (a spare flip-flop's D pin on its tie cell, in the base).
 proc need { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -17,10 +17,16 @@ foreach lib [need QAI_PATHS_LIBS] {
 read_verilog [need QAI_PATHS_NETLIST]
 link_design qai_top
 read_spef [need QAI_PATHS_SPEF]
+# The constraints take the port budgets from the mean clock arrival, which needs the built tree.
+set ::clock_tree_built 1
 foreach sdc [need QAI_PATHS_SDC] {
-  read_sdc $sdc
+  source $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Ports as the specification drives and loads them (BUFx2, 4 fF), as sign-off times them.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
 
 set report [open [need QAI_PATHS_REPORT].part w]
 puts $report "# endpoint check slack_ps, corner $corner"
