@@ -69,7 +69,8 @@ step change_reset_simulation make reset-sim CHECKS_BUILD=build/checks_change CHE
   CHECKS_TB_DIR=build/eco/src/tb
 step change_flat_timing make -j4 flat-timing TARGETS_BUILD=build/targets_change TARGETS_THREADS=2 \
   TARGETS_FLAT_TOP_NETLIST=$change_netlist TARGETS_TOP_PARASITICS=build/signoff/qai_top_eco/parasitics
-step change_targets make check-targets TARGETS_BUILD=build/targets_change TARGETS_TOP_NETLIST=$change_netlist \
+step change_targets make check-targets TARGETS_BUILD=build/targets_change \
+  TARGETS_TOP_NETLIST=build/eco/pd4/qai_top/results/asap7/qai_top/base/6_change_final.v \
   TARGETS_TOP_SIGNOFF=build/signoff/qai_top_eco/report.json
 step change_cell_classes make cell-classes-qai_top TARGETS_BUILD=build/targets_change TARGETS_CELLS_DEF_qai_top=$change_def
 step change_leakage make -j3 leakage LEAKAGE_OUT=build/targets_change LEAKAGE_RUN=leakage-change \
