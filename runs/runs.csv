@@ -105,3 +105,6 @@ eco-7,taps and new registers at the drivers of short nets: setup -0.581 ns; hold
 eco-8,final change on the final base (no held net rerouted): whole sign-off with --record; 28 passed; slack -0.389 ns SS and -3.4 ps FF; electrical 125 slew and 4 capacitance pins; frozen 10 of 10 with 0 cells added; removed; resized; moved; 326 nets rerouted,-0.389,-3.992,-0.003,0,0,4086.6
 slice-signoff-8,slice sign-off on the final base: SIGNOFF PASS (29; record compared),0.060,0.000,0.013,0,0,4654.5
 top-signoff-7,top sign-off on the final base with --record: 28 passed; levels failed on a slice GDS merged again; then --only power;levels --record: power 247.0 mW,0.063,0.000,0.008,0,0,4086.6
+change-paths-2,make change-paths on eco-8's layouts with port drivers and loads: changed ends before and after; the ring spare's hold +93.3 ps (release-4's report: -15.6 ps from ideal inputs),,,,,,
+release-4,make signoff from a clean checkout of 8e70b4e (release 1.2): 23 of 25 steps pass; SIGNOFF PASS for the base slice and top with --release; the changed top fails slack (-0.389 ns SS; -3.4 ps FF) and electrical; its flat timing fails with it,-0.389,-3.992,-0.003,0,0,
+change-targets-2,target check of the changed top on a netlist without fill (6_change_final.v from eco-database on eco-8's layout): 27,771 cells; RVT 84.9%; 0 SLVT,,,,,,
