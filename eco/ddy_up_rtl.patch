@@ -1,86 +1,55 @@
-diff -ruN a/rtl/qai_port_arb.sv b/rtl/qai_port_arb.sv
---- a/rtl/qai_port_arb.sv	2026-12-20 20:27:08.967276514 +0000
-+++ b/rtl/qai_port_arb.sv	2026-12-20 20:27:09.265508043 +0000
-@@ -17,8 +17,11 @@
-   output logic [191:0] out_data,
-   output logic         out_last,
-   output logic         out_slice,
-+  output logic         out_flip,
- 
--  input  logic         credit_return
-+  input  logic         credit_return,
-+
-+  input  logic         ddy_active
- );
- 
-   localparam logic [1:0] CREDITS = 2'd2;   // entries of the port FIFO
-@@ -29,6 +32,8 @@
-   logic       have_credit;
-   logic       pick_far;
-   logic       take;
-+  logic       near_first;        // next near beat is beat 0
-+  logic       far_first;         // next far beat is beat 0
- 
-   // RESET
-   always_ff @(posedge clk) begin
-@@ -72,6 +77,27 @@
-     out_slice <= pick_far;
-   end
- 
-+  // DDY CONVENTION
-+  // The flags follow the beats of each slice through the output register, and the port FIFO
-+  // inverts bit 191 of a beat with out_flip as it takes the beat in, one cycle after the beat
-+  // has left its slice. The convention changes only in an idle cycle, which comes at least two
-+  // cycles after the last beat of any quad has left its slice (the retirement and the slot counts
-+  // are registered), so every beat of a burst takes the convention of its quad.
-+  always_ff @(posedge clk) begin
-+    if (!rst_n_q) begin
-+      near_first <= 1'b1;
-+      far_first <= 1'b1;
-+    end else if (out_valid) begin
-+      if (out_slice) begin
-+        far_first <= out_last;
-+      end else begin
-+        near_first <= out_last;
-+      end
-+    end
-+  end
-+
-+  assign out_flip = ddy_active && !(out_slice ? far_first : near_first);
-+
-   // CHECKS
-   // Four reset edges fill this register, which a short low pulse from a random start cannot do.
-   logic [63:0] checks_armed_q;
 diff -ruN a/rtl/qai_port_fifo.sv b/rtl/qai_port_fifo.sv
---- a/rtl/qai_port_fifo.sv	2026-12-20 20:27:08.967303524 +0000
-+++ b/rtl/qai_port_fifo.sv	2026-12-20 20:27:09.266749587 +0000
+--- a/rtl/qai_port_fifo.sv	2026-12-21 00:03:46.787544792 +0000
++++ b/rtl/qai_port_fifo.sv	2026-12-21 00:04:01.842546124 +0000
 @@ -8,6 +8,7 @@
    input  logic [191:0] in_data,
    input  logic         in_last,
    input  logic         in_slice,
-+  input  logic         in_flip,
++  input  logic         ddy_copy,
    output logic         credit_return,
  
    output logic         attr_valid,
-@@ -32,6 +33,7 @@
+@@ -32,6 +33,10 @@
    logic [1:0]         entry_write;
    logic [1:0]         entry_gclk;
    logic               out_gclk;
++  logic               near_first;
++  logic               far_first;
++  logic               in_flip;
 +  logic [191:0]       entry_in;
  
    // RESET
    always_ff @(posedge clk) begin
-@@ -69,6 +71,9 @@
+@@ -68,6 +73,28 @@
+     end
    end
  
-   // ENTRIES
-+  // in_flip inverts the sign of ddy in a beat of the y-up convention.
++  // DDY CONVENTION
++  // Under the y-up convention the sign bit of ddy (bit 191) is inverted in every beat but beat 0
++  // as the beat is written into an entry. The flags say whether the next beat of each slice is
++  // its beat 0: a burst's last beat sets the flag of its slice, any other beat clears it. ddy_copy
++  // is the convention in use, carried down the spine (qai_top), and it is steady whenever a beat
++  // is written.
++  always_ff @(posedge clk) begin
++    if (in_reset) begin
++      near_first <= 1'b1;
++      far_first <= 1'b1;
++    end else if (push) begin
++      if (in_slice) begin
++        far_first <= in_last;
++      end else begin
++        near_first <= in_last;
++      end
++    end
++  end
++
++  assign in_flip = ddy_copy && !(in_slice ? far_first : near_first);
 +  assign entry_in = {in_data[191] ^ in_flip, in_data[190:0]};
 +
+   // ENTRIES
    // The gate is the only enable of the data registers. While it is open for reset or scan
    // shift they load their inputs, which nothing reads then.
-   for (genvar i = 0; i < 2; i++) begin : g_entry
-@@ -83,7 +88,7 @@
+@@ -83,7 +110,7 @@
      logic [ENTRY_WIDTH-1:0] data_q;
  
      always_ff @(posedge entry_gclk[i]) begin
@@ -90,8 +59,8 @@ diff -ruN a/rtl/qai_port_fifo.sv b/rtl/qai_port_fifo.sv
  
      assign entry_data[i] = data_q;
 diff -ruN a/rtl/qai_regs.sv b/rtl/qai_regs.sv
---- a/rtl/qai_regs.sv	2026-12-20 20:27:08.967394070 +0000
-+++ b/rtl/qai_regs.sv	2026-12-20 20:27:08.977277225 +0000
+--- a/rtl/qai_regs.sv	2026-12-21 00:03:46.787621106 +0000
++++ b/rtl/qai_regs.sv	2026-12-21 00:03:46.792925055 +0000
 @@ -16,6 +16,7 @@
    input  logic        block_idle,
    input  logic        tile_pending,
@@ -151,8 +120,8 @@ diff -ruN a/rtl/qai_regs.sv b/rtl/qai_regs.sv
    end
  
 diff -ruN a/rtl/qai_steer.sv b/rtl/qai_steer.sv
---- a/rtl/qai_steer.sv	2026-12-20 20:27:08.967644343 +0000
-+++ b/rtl/qai_steer.sv	2026-12-20 20:27:08.977408291 +0000
+--- a/rtl/qai_steer.sv	2026-12-21 00:03:46.787944699 +0000
++++ b/rtl/qai_steer.sv	2026-12-21 00:03:46.793037944 +0000
 @@ -17,9 +17,11 @@
  
    // CONTROL AND STATUS
@@ -200,8 +169,8 @@ diff -ruN a/rtl/qai_steer.sv b/rtl/qai_steer.sv
    // ACCEPT PULSE
    logic quad_accept_q;
 diff -ruN a/rtl/qai_top.sv b/rtl/qai_top.sv
---- a/rtl/qai_top.sv	2026-12-20 20:27:08.967758624 +0000
-+++ b/rtl/qai_top.sv	2026-12-20 20:27:09.267205478 +0000
+--- a/rtl/qai_top.sv	2026-12-21 00:03:46.788047903 +0000
++++ b/rtl/qai_top.sv	2026-12-21 01:41:05.448213271 +0000
 @@ -110,9 +110,11 @@
    // STEERING
    logic        link_enable;
@@ -226,91 +195,64 @@ diff -ruN a/rtl/qai_top.sv b/rtl/qai_top.sv
      .quad_accept       (quad_accept),
      .plane_seq_next    (plane_seq_next),
      .plane_release_seq (plane_release_seq),
-@@ -418,6 +422,7 @@
-   logic [3:0][BEAT_W-1:0] arb_data;
-   logic [3:0]             arb_last;
-   logic [3:0]             arb_slice;
-+  logic [3:0]             arb_flip;
-   logic [3:0]             port_credit;
-   logic [3:0]             beats_sent;
-   logic [3:0]             attr_valid;
-@@ -441,7 +446,9 @@
-     .out_data      (arb_data[0]),
-     .out_last      (arb_last[0]),
-     .out_slice     (arb_slice[0]),
--    .credit_return (port_credit[0])
-+    .out_flip      (arb_flip[0]),
-+    .credit_return (port_credit[0]),
-+    .ddy_active    (ddy_active)
-   );
+@@ -413,6 +417,24 @@
+   // The top's own chains are stitched after placement, like the slices'.
+   assign scan_out[35:32] = 4'b0000;
  
-   qai_port_fifo u_port0 (
-@@ -452,6 +459,7 @@
++  // DDY CONVENTION COPY
++  // The convention in use is read by the port FIFOs in the south band through a copy that is
++  // DDY_STAGES cycles behind ddy_active, one register every third of the way down the spine.
++  // ddy_active changes only in an idle cycle, when no quad is in the block and every beat of an
++  // older quad is in a port FIFO. A quad accepted in or after that cycle reaches a port FIFO no
++  // sooner than 38 cycles after its acceptance (5 to its issue in the merge window, 31 from issue
++  // to beat 0 in the output stage, 2 through the arbiter's register into the FIFO), so every
++  // stage holds the convention in use whenever a beat enters a FIFO. The stages have no reset: the
++  // steering clears ddy_active in the first cycle of a core reset, which lasts at least eight
++  // cycles, so they are clear before it ends.
++  localparam int DDY_STAGES = 3;
++
++  logic [DDY_STAGES-1:0] ddy_copy_q;
++
++  always_ff @(posedge clk) begin
++    ddy_copy_q <= {ddy_copy_q[DDY_STAGES-2:0], ddy_active};
++  end
++
+   // PORT ARBITERS AND FIFOS
+   logic [3:0]             arb_valid;
+   logic [3:0][BEAT_W-1:0] arb_data;
+@@ -452,6 +474,7 @@
      .in_data       (arb_data[0]),
      .in_last       (arb_last[0]),
      .in_slice      (arb_slice[0]),
-+    .in_flip       (arb_flip[0]),
++    .ddy_copy      (ddy_copy_q[DDY_STAGES-1]),
      .credit_return (port_credit[0]),
      .attr_valid    (attr_valid[0]),
      .attr_data     (attr_data[0]),
-@@ -476,7 +484,9 @@
-     .out_data      (arb_data[1]),
-     .out_last      (arb_last[1]),
-     .out_slice     (arb_slice[1]),
--    .credit_return (port_credit[1])
-+    .out_flip      (arb_flip[1]),
-+    .credit_return (port_credit[1]),
-+    .ddy_active    (ddy_active)
-   );
- 
-   qai_port_fifo u_port1 (
-@@ -487,6 +497,7 @@
+@@ -487,6 +510,7 @@
      .in_data       (arb_data[1]),
      .in_last       (arb_last[1]),
      .in_slice      (arb_slice[1]),
-+    .in_flip       (arb_flip[1]),
++    .ddy_copy      (ddy_copy_q[DDY_STAGES-1]),
      .credit_return (port_credit[1]),
      .attr_valid    (attr_valid[1]),
      .attr_data     (attr_data[1]),
-@@ -511,7 +522,9 @@
-     .out_data      (arb_data[2]),
-     .out_last      (arb_last[2]),
-     .out_slice     (arb_slice[2]),
--    .credit_return (port_credit[2])
-+    .out_flip      (arb_flip[2]),
-+    .credit_return (port_credit[2]),
-+    .ddy_active    (ddy_active)
-   );
- 
-   qai_port_fifo u_port2 (
-@@ -522,6 +535,7 @@
+@@ -522,6 +546,7 @@
      .in_data       (arb_data[2]),
      .in_last       (arb_last[2]),
      .in_slice      (arb_slice[2]),
-+    .in_flip       (arb_flip[2]),
++    .ddy_copy      (ddy_copy_q[DDY_STAGES-1]),
      .credit_return (port_credit[2]),
      .attr_valid    (attr_valid[2]),
      .attr_data     (attr_data[2]),
-@@ -546,7 +560,9 @@
-     .out_data      (arb_data[3]),
-     .out_last      (arb_last[3]),
-     .out_slice     (arb_slice[3]),
--    .credit_return (port_credit[3])
-+    .out_flip      (arb_flip[3]),
-+    .credit_return (port_credit[3]),
-+    .ddy_active    (ddy_active)
-   );
- 
-   qai_port_fifo u_port3 (
-@@ -557,6 +573,7 @@
+@@ -557,6 +582,7 @@
      .in_data       (arb_data[3]),
      .in_last       (arb_last[3]),
      .in_slice      (arb_slice[3]),
-+    .in_flip       (arb_flip[3]),
++    .ddy_copy      (ddy_copy_q[DDY_STAGES-1]),
      .credit_return (port_credit[3]),
      .attr_valid    (attr_valid[3]),
      .attr_data     (attr_data[3]),
-@@ -648,6 +665,7 @@
+@@ -648,6 +674,7 @@
      .block_idle       (block_idle),
      .tile_pending     (tile_pending),
      .tile_active      (tile_active),
@@ -318,7 +260,7 @@ diff -ruN a/rtl/qai_top.sv b/rtl/qai_top.sv
      .slice_reset_done (slice_reset_done),
      .quad_accept      (quad_accept),
      .plane_accept     (plane_accept),
-@@ -655,6 +673,7 @@
+@@ -655,6 +682,7 @@
      .stall_events     (slice_stall_event),
      .beats_sent       (beats_sent),
      .tile_size_code   (tile_size_code),
