@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import itertools
 import json
 import re
 import sys
@@ -16,7 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_map_logic import (SPARE_CELLS, ResubSearch, Signatures, clock_root, confirm_matches, cut_cones,
                            map_residual, residual_module, resub_expression)
 from eco_map_netlist import ParseError, read_def, read_lef, read_liberty, read_verilog
-from eco_map_place import SPARE_NAME, Assigner, Edits, Locator, manhattan, spare_inventory
+from eco_map_place import SPARE_NAME, Assigner, Edits, Locator, assignment, manhattan, spare_inventory
 from eco_map_sim import PORT, BlifWriter, Design, prove, stimulus_for
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -53,12 +54,46 @@ def arguments():
                         help="weight of a gate's input wires against its output wires when it is placed")
     parser.add_argument("--driver-span", type=float, default=25.0,
                         help="a new net whose farthest load lies beyond this many um gets a buffer beside its driver")
+    parser.add_argument("--exchange-rounds", type=int, default=10,
+                        help="rounds of gate moves and swaps between spares after the greedy placement")
+    parser.add_argument("--local-radius", type=float, default=45.0,
+                        help="a group within this many um of a unit's changed points, and nearest to them, "
+                             "is that unit's supply when its logic is mapped")
+    parser.add_argument("--reach-radius", type=float, default=60.0,
+                        help="um from a unit's changed points within which a spare can take its logic")
+    parser.add_argument("--region-span", type=float, default=150.0,
+                        help="units whose changed points lie this close share their spares when mappings are chosen")
+    parser.add_argument("--joins", action="append", default=[],
+                        help="CORNER=FILE, the base's net timing from flow/eco/joins.tcl (SS and FF)")
+    parser.add_argument("--arrival-weight", type=float, default=0.3,
+                        help="um of distance that one ps of later arrival at SS counts as, choosing a cut net")
+    parser.add_argument("--ample-slack", type=float, default=400.0,
+                        help="ps of SS slack on every copy of a cut signal above which its copy is chosen for hold")
+    parser.add_argument("--hold-floor", type=float, default=20.0,
+                        help="ps of FF hold slack below which a base net is a poor cut net")
+    parser.add_argument("--hold-penalty", type=float, default=200.0, help="um added to such a cut net")
+    parser.add_argument("--criticality-scale", type=float, default=300.0,
+                        help="ps of base slack below the knee that double a gate's placement weight")
+    parser.add_argument("--slack-knee", type=float, default=700.0,
+                        help="ps of base slack at SS below which a gate's placement weight grows")
+    parser.add_argument("--tap-span", type=float, default=10.0,
+                        help="a load farther than this from every pin of a base net joins it through a buffer")
     parser.add_argument("--net-prefix", default="eco_net_")
     parser.add_argument("--resub-min-cells", type=int, default=5,
                         help="smallest residual cone of a changed point that is tried for resubstitution")
     parser.add_argument("--resub-radius", type=float, default=40.0,
                         help="nets driven within this distance of a changed point may serve its resubstitution "
                              "(0 turns it off)")
+    parser.add_argument("--register-spare", action="append", default=[],
+                        help="NAME=SPARE puts the new register NAME (without its cell suffix) on that spare flop")
+    parser.add_argument("--foreign-penalty", type=float, default=40.0,
+                        help="um added to the cost of a spare in a group that lies nearer another unit's gates")
+    parser.add_argument("--equal-areas", action="store_true",
+                        help="map with one area for every spare type, so that complex gates replace NAND2 and NOR2")
+    parser.add_argument("--area", action="append", default=[],
+                        help="KIND=AREA sets the mapping area of one spare type")
+    parser.add_argument("--budget-margin", type=float, default=25.0,
+                        help="spares within this many um of a route's bounding box count as its repeater supply")
     parser.add_argument("--map-only", action="store_true",
                         help="stop after the mapping and report it, for a base without spare cells")
     parser.add_argument("--abc", default="yosys-abc")
@@ -251,6 +286,17 @@ def main():
             target[key] = tuple(float(v) for v in np.median(unit_cells[unit], axis=0))
         else:
             target[key] = estimate[key]
+    # A register put on a named spare stands there, and its cone is cut near it.
+    forced_site = {}
+    for item in args.register_spare:
+        name, spare_name = item.split("=")
+        forced_site[name] = spare_name
+    for key in added:
+        spare_name = forced_site.get(key[4:].split("$")[0])
+        if spare_name is not None:
+            if spare_name not in placement.components:
+                raise ParseError(f"--register-spare names {spare_name}, which is not in the DEF")
+            target[key] = locator.pin(spare_name, "QN")
 
     # CUT NETS
     leaf_users = defaultdict(list)
@@ -258,20 +304,59 @@ def main():
         for net in cone_leaves:
             leaf_users[net].append(key)
     choice = {}
+    candidates = {}
+    joins = read_joins(args.joins) if args.joins else None
     for net, leaf in leaves.items():
         if leaf[0] != "match":
             continue
         point = tuple(np.mean([target[key] for key in leaf_users[net]], axis=0))
 
+        # With the base's timing, a later arrival than the earliest copy of the signal costs as
+        # much as the wire that it would take to reach that copy.
+        arrivals = [joins["SS"].get(base_net, {}).get("arrival") for base_net, _ in leaf[1]] if joins else []
+        earliest = min([value for value in arrivals if value is not None], default=0.0)
+
+        # A signal with ample setup slack is taken as late as it comes at FF instead, next to its
+        # old loads and after the base's hold buffers: taken early, the bit 191 data of a port
+        # skipped its hold buffers and missed hold at FF by 4 ps.
+        setups = [joins["SS"].get(base_net, {}).get("slack") for base_net, _ in leaf[1]] if joins else []
+        ample = bool(setups) and all(value is not None and value >= args.ample_slack for value in setups)
+        holds = [joins["FF"].get(base_net, {}).get("arrival") for base_net, _ in leaf[1]] if ample else []
+        latest = max([value for value in holds if value is not None], default=0.0)
+
         def cost(candidate):
             base_net, complemented = candidate
-            return manhattan(locator.nearest(base_net, point), point) + (COMPLEMENT_PENALTY if complemented else 0)
+            late = 0.0
+            if ample and joins["FF"].get(base_net, {}).get("arrival") is not None:
+                late = args.arrival_weight * (latest - joins["FF"][base_net]["arrival"])
+            elif joins and joins["SS"].get(base_net, {}).get("arrival") is not None:
+                late = args.arrival_weight * (joins["SS"][base_net]["arrival"] - earliest)
+            # A net with little hold slack at FF (an input port, a net before its hold buffers)
+            # would give the new path no hold margin.
+            hold = (joins or {}).get("FF", {}).get(base_net, {}).get("slack")
+            unknown = joins is not None and base_net not in joins["FF"]
+            if unknown or (hold is not None and hold < args.hold_floor):
+                late += args.hold_penalty
+            return manhattan(locator.nearest(base_net, point), point) + (COMPLEMENT_PENALTY if complemented else 0) \
+                + late
 
         choice[net] = min(leaf[1], key=cost)
+        candidates[net] = sorted(leaf[1], key=cost)
     log(f"cut nets: {len(choice)} matched, "
         f"{sum(1 for leaf in leaves.values() if leaf[0] == 'register')} new register outputs, "
         f"{sum(1 for leaf in leaves.values() if leaf[0] == 'const')} constants")
 
+    join_report = []
+    for net in sorted(choice):
+        for rank, (base_net, complemented) in enumerate(candidates[net][:4]):
+            row = {"leaf": net, "base": base_net, "complemented": complemented, "chosen": rank == 0,
+                   "um": round(manhattan(locator.nearest(base_net, tuple(np.mean([target[key] for key in leaf_users[net]],
+                                                                                 axis=0))),
+                                         tuple(np.mean([target[key] for key in leaf_users[net]], axis=0))), 1)}
+            for corner in ("SS", "FF"):
+                row[corner] = (joins or {}).get(corner, {}).get(base_net)
+            join_report.append(row)
+    summary["joins"] = join_report
     cone_report = {}
     for key, (cone_leaves, cone_cells) in sorted(cones.items()):
         items = []
@@ -443,16 +528,31 @@ def main():
     # The mapping starts with areas in inverse proportion to the free spares of each type, so that
     # it prefers the types that every group holds several of. One AOI21 or OAI21 a group spread a
     # first patch over 34 groups across the die.
+    # Each group belongs to the unit whose changed points lie nearest, within the local radius.
+    unit_point = {unit: tuple(np.mean([target[key] for key in keys], axis=0)) for unit, keys in clusters.items()}
+    local_supply = defaultdict(lambda: defaultdict(int))
+    for kind, items in free.items():
+        for spare in items:
+            distance, unit = min((manhattan(point, spare.position), unit) for unit, point in unit_point.items())
+            if distance <= args.local_radius:
+                local_supply[unit][kind] += 1
+    local_supply = {unit: dict(counts) for unit, counts in local_supply.items()}
     kinds = list(SPARE_CELLS)
     most = max((len(items) for items in free.values()), default=1)
     areas = {kind: 0.1 * most / max(1, len(free.get(kind, []))) for kind in SPARE_CELLS}
+    if args.equal_areas:
+        areas = {kind: 0.1 for kind in SPARE_CELLS}
+    for item in args.area:
+        kind, value = item.split("=")
+        areas[kind] = float(value)
     while True:
         gates = []
         mapped_outputs = {}
         scripts_used = set()
+        choice = choose_mappings(modules, liberty_files, out / "mapping", args, kinds, areas, unit_point,
+                                 local_supply, free, log)
         for index, (unit, module) in enumerate(sorted(modules.items())):
-            (unit_gates, unit_outputs, unit_inputs), script = map_residual(
-                module, liberty_files, out / "mapping" / unit, args.yosys, kinds, areas)
+            (unit_gates, unit_outputs, unit_inputs), script = choice[unit]
             scripts_used.add(script)
             inputs = set(unit_inputs)
 
@@ -484,21 +584,143 @@ def main():
     assigner = Assigner(free, args.max_stage)
     edits = Edits()
     flop_of = {}
+    forced = {}
+    for item in args.register_spare:
+        name, spare_name = item.split("=")
+        forced[name] = spare_name
+    matched = set()
     for key in sorted(added, key=lambda k: k[4:]):
         name = key[4:]
-        spare = assigner.take("FF", lambda s: manhattan(s.position, target[key]), register_domain[name])
+        plain = name.split("$")[0]
+        if plain in forced:
+            matched.add(plain)
+            spare = next((s for s in free.get("FF", []) if s.name == forced[plain]), None)
+            if spare is None or spare.used:
+                raise ParseError(f"{name}: spare flop {forced[plain]} is not free")
+            if spare.domain != register_domain[name]:
+                raise ParseError(f"{name}: spare flop {spare.name} is on {spare.domain}, the register on "
+                                 f"{register_domain[name]}")
+            spare.used = True
+        else:
+            spare = assigner.take("FF", lambda s: manhattan(s.position, target[key]), register_domain[name])
         flop_of[name] = spare
         edits.used[spare.name] = f"register {name}"
+    unmatched = sorted(set(forced) - matched)
+    if unmatched:
+        raise ParseError(f"--register-spare names no new register: {unmatched}")
     log("new registers on spare flops: " + ", ".join(f"{n} -> {s.name}" for n, s in sorted(flop_of.items())))
 
+    # REPEATER BUDGET
+    # Each route from a new register to what reads it needs a buffer beside the flop, which also
+    # drives its scan chain, and a repeater every stage. The supply is the free buffers and
+    # inverter pairs of the groups along the route.
+    budget = repeater_budget(flop_of, readers, target, added, free, args)
+    summary["repeater_budget"] = budget
+    for row in budget["routes"]:
+        log(f"route {row['from']} -> {row['to']}: {row['um']:.1f} um, needs {row['needed']}, "
+            f"supply {row['buffers']} buffers and {row['inverter_pairs']} inverter pairs")
+    log(f"repeater budget: {budget['needed']} needed on new-register routes, {budget['free_buffers']} free buffers "
+        f"and {budget['free_inverter_pairs']} free inverter pairs in all")
+    short = [row for row in budget["routes"] if row["needed"] > row["buffers"] + row["inverter_pairs"]]
+    if short:
+        write_outputs(out, args, edits, summary, {}, log)
+        raise ParseError("repeater demand exceeds the supply along " +
+                         ", ".join(f"{row['from']} -> {row['to']}" for row in short))
+
     build_patch(base, locator, assigner, edits, gates, mapped_outputs, input_signal, roots, root_port, flop_of,
-                added, target, ties, args)
+                added, target, ties, args, joins)
+
+    # REGISTER MAP
+    # Instance and output of every register that the change adds or whose logic it changes, for
+    # the checks that read them on the netlist. A spare flop holds the register's value and gives
+    # it inverted on QN.
+    register_map = {}
+    for name, spare in flop_of.items():
+        register_map[name] = {"instance": spare.name, "pin": "QN", "inverted": True, "clock": register_domain[name],
+                              "clock_net": spare.pins.get("CLK", ""),
+                              "clock_driver": "/".join(base.driver.get(spare.pins.get("CLK", ""), ("", "")))}
+    for key in changed:
+        if not key.startswith("reg:"):
+            continue
+        _, instance, _ = base_points[key]
+        cell, pins = base.instances[instance]
+        outputs = [(pin, polarity) for pin, polarity in base.cells[cell].output_polarity.items() if pin in pins]
+        if len(outputs) != 1:
+            raise ParseError(f"changed register {instance} has outputs {outputs}")
+        register_map[key[4:]] = {"instance": instance, "pin": outputs[0][0], "inverted": not outputs[0][1],
+                                 "clock": clock_root(base, pins[base.cells[cell].clock_pin])[0]}
+    (out / "eco_register_map.json").write_text(json.dumps(register_map, indent=2, sort_keys=True) + "\n")
     write_outputs(out, args, edits, summary, {name: spare.name for name, spare in flop_of.items()}, log)
     return 0
 
 
+def read_joins(paths):
+    """Base timing of every net from flow/eco/joins.tcl, one file a corner: driver, cell, arrival,
+    slack, slew and load; an unreadable line stops the mapping."""
+    joins = {}
+    for item in paths:
+        corner, path = item.split("=")
+        table = {}
+        clocks = False
+        for number, line in enumerate(Path(resolve(path)).read_text().splitlines(), 1):
+            if line.startswith("# spare"):
+                clocks = True
+                continue
+            if line.startswith("#") or clocks:
+                continue
+            fields = line.split()
+            if len(fields) != 7:
+                raise ParseError(f"{path}:{number}: expected 7 fields, read {len(fields)}")
+            net, driver, cell, arrival, slack, slew, load = fields
+
+            def number_or_none(text):
+                return None if text == "none" else float(text)
+
+            table[net] = {"driver": driver, "cell": cell, "arrival": number_or_none(arrival),
+                          "slack": number_or_none(slack), "slew": number_or_none(slew), "load": float(load)}
+        if not table:
+            raise ParseError(f"{path}: no net")
+        joins[corner] = table
+    if "SS" not in joins:
+        raise ParseError("the join tables need an SS file")
+    return joins
+
+
+def repeater_budget(flop_of, readers, target, added, free, args):
+    """Repeaters that the routes from each new register need at one per stage, against the free
+    buffers and inverter pairs of the groups along each route."""
+    def point(key):
+        return flop_of[key[4:]].position if key in added else target[key]
+
+    groups = defaultdict(lambda: {"BUF": 0, "INV": 0, "position": None})
+    for kind in ("BUF", "INV"):
+        for spare in free.get(kind, []):
+            if not spare.used:
+                groups[spare.group][kind] += 1
+                groups[spare.group]["position"] = spare.position
+    routes = []
+    for name, spare in sorted(flop_of.items()):
+        for reader in sorted(readers.get("reg:" + name, [])):
+            if reader == "reg:" + name:
+                continue
+            start, end = spare.position, point(reader)
+            length = manhattan(start, end)
+            needed = (1 if length > args.driver_span else 0) + max(0, int(np.ceil(length / args.max_stage)) - 1)
+            low = (min(start[0], end[0]) - args.budget_margin, min(start[1], end[1]) - args.budget_margin)
+            high = (max(start[0], end[0]) + args.budget_margin, max(start[1], end[1]) + args.budget_margin)
+            along = [g for g in groups.values() if g["position"] is not None
+                     and low[0] <= g["position"][0] <= high[0] and low[1] <= g["position"][1] <= high[1]]
+            routes.append({"from": name, "to": reader[4:] if reader.startswith("reg:") else reader,
+                           "um": round(length, 1), "needed": needed,
+                           "buffers": sum(g["BUF"] for g in along),
+                           "inverter_pairs": sum(g["INV"] // 2 for g in along)})
+    return {"routes": routes, "needed": sum(r["needed"] for r in routes),
+            "free_buffers": sum(g["BUF"] for g in groups.values()),
+            "free_inverter_pairs": sum(g["INV"] // 2 for g in groups.values())}
+
+
 def build_patch(base, locator, assigner, edits, gates, mapped_outputs, input_signal, roots, root_port, flop_of,
-                added, target, ties, args):
+                added, target, ties, args, joins=None):
     """Places the mapped gates on spares, builds the nets with their buffer chains and records the edits."""
     gate_kind = {name: kind for name, kind, _ in gates}
     gate_pins = {name: pins for name, _, pins in gates}
@@ -575,20 +797,55 @@ def build_patch(base, locator, assigner, edits, gates, mapped_outputs, input_sig
                 cost += args.fanin_weight * manhattan(position, signal_point(net, position))
         return cost
 
+    topological = list(order)
+
     # The units take their spares in turn, gate by gate, so that no unit empties the groups that
-    # another one stands by.
+    # another one stands by. Each group belongs to the unit whose gates lie nearest, and a gate
+    # pays a penalty for a spare of another unit's group: taken in turn alone, the four port
+    # FIFOs used each other's groups and the last of them went to the channels.
     by_unit = defaultdict(list)
     for name in order:
         by_unit[name.split("_", 1)[0]].append(name)
+    centre = {unit: tuple(np.mean([anchor[name] for name in names], axis=0)) for unit, names in by_unit.items()}
+    owner = {}
+    for kind_spares in assigner.free.values():
+        for spare in kind_spares:
+            if spare.group not in owner and centre:
+                owner[spare.group] = min(centre, key=lambda unit: manhattan(centre[unit], spare.position))
+
+    # A gate that base nets of little slack feed weighs more, so that it gets the spares beside
+    # its loads:
+    # the last gate of a register read, behind 1 ns of the base's read multiplexer, went to a
+    # group 100 um away while nearer ones held gates with time to spare.
+    slack = {}
+
+    def input_slack(net):
+        source = input_signal.get(net)
+        if net in driver_of:
+            return slack.get(driver_of[net], args.slack_knee)
+        if source is not None and source[0] == "base" and joins:
+            value = joins["SS"].get(source[1], {}).get("slack")
+            return args.slack_knee if value is None else value
+        return args.slack_knee
+
+    for name in topological:
+        slack[name] = min([input_slack(net) for pin, net in gate_pins[name].items() if pin != "Y"] or [args.slack_knee])
+    weight = {name: 1.0 + max(0.0, args.slack_knee - slack[name]) / args.criticality_scale for name in gate_pins}
+
+    def unit_cost(name, spare):
+        unit = name.split("_", 1)[0]
+        return weight[name] * gate_cost(name, spare.position) + \
+            (args.foreign_penalty if owner.get(spare.group) != unit else 0.0)
     order = [queue[index] for index in range(max(map(len, by_unit.values()), default=0))
              for _, queue in sorted(by_unit.items()) if index < len(queue)]
     for name in order:
-        placed[name] = assigner.take(gate_kind[name], lambda s: gate_cost(name, s.position))
+        placed[name] = assigner.take(gate_kind[name], lambda s: unit_cost(name, s))
     for _ in range(2):
         for name in order:
             current = placed.pop(name)
             current.used = False
-            placed[name] = assigner.take(gate_kind[name], lambda s: gate_cost(name, s.position))
+            placed[name] = assigner.take(gate_kind[name], lambda s: unit_cost(name, s))
+    exchange_gates(order, placed, gate_kind, gate_pins, users, driver_of, assigner, unit_cost, args.exchange_rounds)
     for name, spare in placed.items():
         edits.used[spare.name] = f"{gate_kind[name]} {name}"
 
@@ -618,7 +875,50 @@ def build_patch(base, locator, assigner, edits, gates, mapped_outputs, input_sig
         else:
             raise ParseError(f"mapped net {net} has no driver")
 
-    for net, (kind, name, driver_points) in sorted(physical_net.items()):
+    # The nets of new registers take their buffers first: a stage flop also drives its scan
+    # chain, and left without a buffer the last stage drove 52 fF to the four FIFOs.
+    def net_order(item):
+        net = item[0]
+        source = input_signal.get(net)
+        return (0 if source is not None and source[0] == "register" else 1, net)
+
+    # The buffers of the new registers are taken before any net is built.
+    register_branch = {}
+    for net, (kind, name, driver_points) in sorted(physical_net.items(), key=net_order):
+        source = input_signal.get(net)
+        if kind == "new" and source is not None and source[0] == "register" and \
+                (users.get(net) or root_loads.get(net)):
+            register_branch[net] = branch_buffer(assigner, edits, name, driver_points[0], "driver", args)
+
+    def net_loads(net):
+        loads = []
+        for gate, pin in users.get(net, []):
+            spare = placed[gate]
+            loads.append((spare.name, pin, spare.pins.get(pin, ""), spare.position))
+        for load, pin, key in root_loads.get(net, []):
+            if isinstance(load, tuple):
+                spare = flop_of[load[1]]
+                loads.append((spare.name, "D", spare.pins.get("D", ""), spare.position))
+            elif load == PORT:
+                loads.append((PORT, pin, base_port_net(base, pin), locator.pin(PORT, pin)))
+            else:
+                loads.append((load, pin, base.instances[load][1].get(pin, ""), locator.pin(load, pin)))
+        return loads
+
+    # Then the buffers by the base nets that far loads join, whose drivers are the base's.
+    tap_branch = {}
+    for net, (kind, name, driver_points) in sorted(physical_net.items(), key=net_order):
+        if kind != "base":
+            continue
+        loads = net_loads(net)
+        pins = locator.net_pins(name)
+        far = {(load[0], load[1]) for load in loads if min(manhattan(p, load[3]) for p in pins) > args.tap_span}
+        if far:
+            centre = tuple(np.mean([load[3] for load in loads if (load[0], load[1]) in far], axis=0))
+            tap_point = min(pins, key=lambda point: manhattan(point, centre))
+            tap_branch[net] = (far, branch_buffer(assigner, edits, name, tap_point, "tap", args))
+
+    for net, (kind, name, driver_points) in sorted(physical_net.items(), key=net_order):
         loads = []
         for gate, pin in users.get(net, []):
             spare = placed[gate]
@@ -643,28 +943,30 @@ def build_patch(base, locator, assigner, edits, gates, mapped_outputs, input_sig
                                         manhattan(locator.nearest(ties[group], point), point)))
             continue
         stages = [(name, point) for point in (driver_points or [])]
+        far = set()
         if kind == "base":
             stages = [(name, point) for point in locator.net_pins(name)]
 
+            # A load beyond the tap span joins a base net through a buffer by the net, so that the
+            # base driver (often a hold buffer) sees one pin more and no long wire.
+            if net in tap_branch and tap_branch[net][1] is not None:
+                far, branch = tap_branch[net]
+                far_stages = [branch]
+
         # A spare gate or flip-flop drives a long net through a buffer beside it, since its own
-        # drive is weak: a flip-flop's QN on 100 fF took 0.5 ns at SS in the first trial.
+        # drive is weak: a flip-flop's QN on 100 fF took 0.5 ns at SS in the first trial. A new
+        # register always gets one, since its QN also drives its scan chain, and the buffer
+        # delays its short paths into the port FIFOs' late-clocked entries at FF.
+        elif net in register_branch:
+            if register_branch[net] is not None:
+                stages = [register_branch[net]]
         elif loads and max(manhattan(stages[0][1], load[3]) for load in loads) > args.driver_span:
-            driver_point = stages[0][1]
-            near = [spare for spare in assigner.free.get("BUF", [])
-                    if not spare.used and manhattan(spare.position, driver_point) <= args.driver_span]
-            if near:
-                buffer = min(near, key=lambda s: manhattan(s.position, driver_point)
-                             + (0.0 if s.cell.startswith("BUFx4") else 5.0))
-                buffer.used = True
-                edits.used[buffer.name] = f"BUF driving {name}"
-                edits.moves.append((buffer.name, "A", buffer.pins.get("A", ""), name))
-                edits.distances.append((name, "driver", buffer.name + "/A", manhattan(driver_point, buffer.position)))
-                buffered = f"{args.net_prefix}{len(edits.new_nets)}"
-                edits.new_nets.append(buffered)
-                edits.moves.append((buffer.name, "Y", buffer.pins.get("Y") or "", buffered))
-                stages = [(buffered, buffer.position)]
+            branch = branch_buffer(assigner, edits, name, stages[0][1], "driver", args)
+            if branch is not None:
+                stages = [branch]
         for instance, pin, current, point in sorted(loads, key=lambda l: -min(manhattan(p, l[3]) for _, p in stages)):
-            stage_net, stage_point = min(stages, key=lambda s: manhattan(s[1], point))
+            own = far_stages if (instance, pin) in far else stages
+            stage_net, stage_point = min(own, key=lambda s: manhattan(s[1], point))
             while manhattan(stage_point, point) > args.max_stage:
                 distance = manhattan(stage_point, point)
                 repeater = None
@@ -688,7 +990,7 @@ def build_patch(base, locator, assigner, edits, gates, mapped_outputs, input_sig
                     edits.new_nets.append(buffered)
                     edits.moves.append((spare.name, "Y", spare.pins.get("Y") or "", buffered))
                     stage_net = buffered
-                stages.append((stage_net, repeater[-1].position))
+                own.append((stage_net, repeater[-1].position))
                 stage_point = repeater[-1].position
             if current == stage_net:
                 continue
@@ -698,6 +1000,206 @@ def build_patch(base, locator, assigner, edits, gates, mapped_outputs, input_sig
                 edits.moves.append((instance, pin, current, stage_net))
             role = "tap" if (kind == "base" and stage_net == name) else "driver"
             edits.distances.append((stage_net, role, f"{instance}/{pin}", manhattan(stage_point, point)))
+
+
+AREA_VARIANTS = [(0.2, 0.2, 0.1), (0.2, 0.2, 0.2), (0.2, 0.25, 0.2), (0.25, 0.2, 0.2), (0.25, 0.25, 0.2),
+                 (0.3, 0.3, 0.2), (0.5, 0.5, 0.5)]
+
+
+def choose_mappings(modules, liberty_files, work_dir, args, kinds, areas, unit_point, local_supply, free, log):
+    """Maps each unit with a few area settings and picks, for each region of neighbouring units,
+    the mappings that fit the spares around them best. A single area table gave the two west port
+    FIFOs three AOI21 each, where their four groups hold four."""
+    options = {}
+    for unit, module in sorted(modules.items()):
+        seen = {}
+        settings = [dict(areas)] + [dict(areas, AOI21=aoi, OAI21=oai, XOR2=xor, XNOR2=xor, INV=0.1, NAND2=0.1,
+                                         NOR2=0.1) for aoi, oai, xor in AREA_VARIANTS]
+        for number, unit_areas in enumerate(settings):
+            mapped, script = map_residual(module, liberty_files, work_dir / unit / f"option{number}", args.yosys,
+                                          kinds, {kind: unit_areas[kind] for kind in kinds if kind in unit_areas})
+            demand = defaultdict(int)
+            for _, kind, _ in mapped[0]:
+                demand[kind] += 1
+            key = tuple(sorted(demand.items()))
+            if key not in seen:
+                seen[key] = (dict(demand), (mapped, script), number)
+        options[unit] = list(seen.values())
+
+    # Regions: units whose changed points lie within the region span of each other
+    units = sorted(modules)
+    region_of = {unit: unit for unit in units}
+
+    def find(unit):
+        while region_of[unit] != unit:
+            unit = region_of[unit]
+        return unit
+
+    for first in units:
+        for second in units:
+            if first < second and first in unit_point and second in unit_point and \
+                    manhattan(unit_point[first], unit_point[second]) <= args.region_span:
+                region_of[find(second)] = find(first)
+    regions = defaultdict(list)
+    for unit in units:
+        regions[find(unit)].append(unit)
+
+    choice = {}
+    for members in regions.values():
+        # The spares of each type within reach of each unit, a unit with fewer taking first
+        reach = {}
+        for kind, items in free.items():
+            for unit in members:
+                point = unit_point.get(unit)
+                reach[(unit, kind)] = [spare.name for spare in items if point is not None
+                                       and manhattan(spare.position, point) <= args.reach_radius]
+
+        def shortfall(combo):
+            missing = 0
+            for kind in free:
+                taken = set()
+                wanted = [(len(reach[(unit, kind)]), unit, demand.get(kind, 0))
+                          for unit, (demand, _, _) in zip(members, combo)]
+                for _, unit, count in sorted(wanted):
+                    spares = [name for name in reach[(unit, kind)] if name not in taken][:count]
+                    taken.update(spares)
+                    missing += count - len(spares)
+            return missing
+
+        best = None
+        combos = itertools.product(*[options[unit] for unit in members])
+        for combo in itertools.islice(combos, 20000):
+            own_over = 0
+            gates = 0
+            for unit, (demand, _, _) in zip(members, combo):
+                for kind, count in demand.items():
+                    own_over += max(0, count - local_supply.get(unit, {}).get(kind, 0))
+                    gates += count
+            cost = (shortfall(combo), own_over, gates)
+            if best is None or cost < best[0]:
+                best = (cost, combo)
+        for unit, (demand, mapped, number) in zip(members, best[1]):
+            choice[unit] = mapped
+            log(f"unit {unit}: option {number} {dict(sorted(demand.items()))}, owned "
+                f"{dict(sorted(local_supply.get(unit, {}).items()))}")
+        log(f"region {', '.join(members)}: {best[0][0]} gates without a spare in reach, over owned spares by "
+            f"{best[0][1]}, {best[0][2]} gates")
+    return choice
+
+
+def exchange_gates(order, placed, gate_kind, gate_pins, users, driver_of, assigner, cost, rounds):
+    """Moves a gate to a free spare of its kind, or swaps it with the gate on another spare, while
+    that lowers the cost of the gates whose wires it shares. The greedy order alone left a chain
+    of gates spread over groups 100 um apart once the groups by its registers were full."""
+    neighbours = defaultdict(set)
+    for name, pins in gate_pins.items():
+        for pin, net in pins.items():
+            if pin == "Y":
+                for user, _ in users.get(net, []):
+                    neighbours[name].add(user)
+                    neighbours[user].add(name)
+            elif net in driver_of:
+                neighbours[name].add(driver_of[net])
+    holder = {spare.name: name for name, spare in placed.items()}
+
+    def total(names):
+        return sum(cost(name, placed[name]) for name in names)
+
+    # Each type is first given its best assignment as a whole, the other gates held, so that one
+    # gate can take a spare that another gives up for the next best group.
+    by_kind = defaultdict(list)
+    for name in order:
+        by_kind[gate_kind[name]].append(name)
+    for _ in range(rounds):
+        changed = 0
+        for kind, names in sorted(by_kind.items()):
+            spares = [spare for spare in assigner.free.get(kind, []) if not spare.used or spare.name in holder]
+            table = [[cost(name, spare) for spare in spares] for name in names]
+            picked = assignment(table)
+            for name, column in zip(names, picked):
+                if placed[name] is not spares[column]:
+                    changed += 1
+            for name in names:
+                placed[name].used = False
+                del holder[placed[name].name]
+            for name, column in zip(names, picked):
+                placed[name] = spares[column]
+                spares[column].used = True
+                holder[spares[column].name] = name
+        if not changed:
+            break
+
+    for _ in range(rounds):
+        moved = 0
+        for name in order:
+            here = placed[name]
+            best_gain, best_spare = 1e-3, None
+            for spare in assigner.free.get(gate_kind[name], []):
+                if spare is here:
+                    continue
+                other = holder.get(spare.name)
+                if spare.used and other is None:
+                    continue
+                affected = {name} | neighbours[name]
+                if other is not None:
+                    affected |= {other} | neighbours[other]
+                before = total(affected)
+                placed[name] = spare
+                if other is not None:
+                    placed[other] = here
+                gain = before - total(affected)
+                placed[name] = here
+                if other is not None:
+                    placed[other] = spare
+                if gain > best_gain:
+                    best_gain, best_spare = gain, spare
+            if best_spare is None:
+                continue
+            other = holder.get(best_spare.name)
+            placed[name] = best_spare
+            holder[best_spare.name] = name
+            if other is not None:
+                placed[other] = here
+                holder[here.name] = other
+            else:
+                del holder[here.name]
+                here.used = False
+                best_spare.used = True
+            moved += 1
+        if not moved:
+            break
+
+
+def branch_buffer(assigner, edits, net, point, role, args):
+    """A free buffer, or else a pair of inverters of one group, within the driver span of point,
+    put on net; returns the new net that it drives and its position."""
+    chain = None
+    for span in (args.driver_span, 2 * args.driver_span):
+        near = [spare for spare in assigner.free.get("BUF", [])
+                if not spare.used and manhattan(spare.position, point) <= span]
+        if near:
+            chain = [min(near, key=lambda s: manhattan(s.position, point) + (0.0 if s.cell.startswith("BUFx4") else 5.0))]
+            break
+        groups = defaultdict(list)
+        for spare in assigner.free.get("INV", []):
+            if not spare.used and manhattan(spare.position, point) <= span:
+                groups[spare.group].append(spare)
+        pairs = [items[:2] for items in groups.values() if len(items) >= 2]
+        if pairs:
+            chain = min(pairs, key=lambda pair: manhattan(pair[0].position, point))
+            break
+    if chain is None:
+        return None
+    edits.distances.append((net, role, chain[0].name + "/A", manhattan(point, chain[0].position)))
+    stage_net = net
+    for spare in chain:
+        spare.used = True
+        edits.used[spare.name] = f"{spare.kind} driving {net}"
+        edits.moves.append((spare.name, "A", spare.pins.get("A", ""), stage_net))
+        stage_net = f"{args.net_prefix}{len(edits.new_nets)}"
+        edits.new_nets.append(stage_net)
+        edits.moves.append((spare.name, "Y", spare.pins.get("Y") or "", stage_net))
+    return stage_net, chain[-1].position
 
 
 def base_port_net(base, bit):
@@ -828,6 +1330,22 @@ def write_text_report(path, report, args):
         lines += ["", "CUT NETS (patched -> base)"]
         lines += [f"  {net:30s} {'~' if item['complemented'] else ' '}{item['base']}"
                   for net, item in summary["cut_nets"].items()]
+    if summary.get("joins"):
+        lines += ["", "JOIN POINTS (cut leaf -> base net; distance from the cone, then SS arrival and slack, slew, load "
+                      "and FF slack of the base net; * chosen)"]
+        for row in summary["joins"]:
+            ss, ff = row.get("SS") or {}, row.get("FF") or {}
+            lines.append(f"  {'*' if row['chosen'] else ' '} {row['leaf']:14s} {'~' if row['complemented'] else ' '}"
+                         f"{row['base']:28s} {row['um']:6.1f} um  arr {ss.get('arrival')} ps  slack {ss.get('slack')} ps"
+                         f"  slew {ss.get('slew')} ps  load {ss.get('load')} fF  {ss.get('cell', '')}  "
+                         f"hold {ff.get('slack')} ps")
+    if "repeater_budget" in summary:
+        budget = summary["repeater_budget"]
+        lines += ["", "REPEATER BUDGET (routes from new registers, one repeater a stage and a buffer by the flop)"]
+        lines += [f"  {row['from']:34s} -> {row['to']:52s} {row['um']:7.1f} um  needs {row['needed']:2d}  "
+                  f"supply {row['buffers']:2d} BUF {row['inverter_pairs']:2d} INV pairs" for row in budget["routes"]]
+        lines.append(f"  all routes: {budget['needed']} needed; {budget['free_buffers']} free buffers and "
+                     f"{budget['free_inverter_pairs']} free inverter pairs on the top")
     lines += ["", "SPARES USED"]
     for kind, names in report["spares_used"].items():
         lines += [f"  {kind:6s} {len(names):3d}"] + textwrap.wrap(" ".join(names), 100, initial_indent="    ",

@@ -225,7 +225,7 @@ def spare_liberty(library_paths, out_path, kinds, areas=None):
     for kind, area in (areas or {}).items():
         name = SPARE_CELLS[kind]
         if name in cells:
-            cells[name] = re.sub(r"area\s*:\s*[0-9.eE+-]+\s*;", f"area : {area:.5f};", cells[name], count=1)
+            cells[name] = re.sub(r"area\s*:\s*[0-9.eE+-]+\s*;?", f"area : {area:.5f};", cells[name], count=1)
     Path(out_path).write_text(header + "\n".join(cells[name] for name in sorted(cells)) + "\n}\n")
 
 

@@ -171,7 +171,11 @@ class Assigner:
         reachable = [entry for entry in ahead if manhattan(entry[1], source) <= reach]
         if reachable:
             return min(reachable, key=lambda entry: (manhattan(entry[1], target), manhattan(entry[1], source)))[0]
-        return min(ahead, key=lambda entry: (manhattan(entry[1], source), manhattan(entry[1], target)))[0]
+        # Beyond a stage, only a repeater that lies between the two ends shortens the worst wire.
+        between = [entry for entry in ahead if manhattan(entry[1], source) < remaining]
+        if not between:
+            return None
+        return min(between, key=lambda entry: (manhattan(entry[1], source), manhattan(entry[1], target)))[0]
 
 
 @dataclass
@@ -183,3 +187,56 @@ class Edits:
     distances: list = field(default_factory=list)         # (net, from, to, um)
     used: dict = field(default_factory=dict)              # spare name -> role
     long: list = field(default_factory=list)              # (net, load, um) left over the stage limit
+
+
+def assignment(cost):
+    """Minimum-cost assignment of rows to distinct columns (rows <= columns), by the Hungarian
+    method with potentials; returns the column of each row."""
+    rows = len(cost)
+    columns = len(cost[0]) if rows else 0
+    if rows > columns:
+        raise ParseError(f"assignment of {rows} rows to {columns} columns")
+    infinity = float("inf")
+    u = [0.0] * (rows + 1)
+    v = [0.0] * (columns + 1)
+    owner = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        owner[0] = row
+        column = 0
+        least = [infinity] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column] = True
+            current = owner[column]
+            delta = infinity
+            step = 0
+            for other in range(1, columns + 1):
+                if not used[other]:
+                    value = cost[current - 1][other - 1] - u[current] - v[other]
+                    if value < least[other]:
+                        least[other] = value
+                        way[other] = column
+                    if least[other] < delta:
+                        delta = least[other]
+                        step = other
+            for other in range(columns + 1):
+                if used[other]:
+                    u[owner[other]] += delta
+                    v[other] -= delta
+                else:
+                    least[other] -= delta
+            column = step
+            if owner[column] == 0:
+                break
+        while True:
+            previous = way[column]
+            owner[column] = owner[previous]
+            column = previous
+            if column == 0:
+                break
+    result = [0] * rows
+    for column in range(1, columns + 1):
+        if owner[column]:
+            result[owner[column] - 1] = column - 1
+    return result
