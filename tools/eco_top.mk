@@ -63,8 +63,8 @@ ECO_MAP_OUT ?= $(PNR_BUILD)/eco/map
 eco-map: eco-synth
 	rm -rf $(ECO_MAP_OUT)
 	$(PNR_PYTHON) $(PNR_ROOT)/scripts/eco_map.py --out $(ECO_MAP_OUT) --patched-def $(ECO_MAP_OUT)/patched.def \
-	  > $(PNR_BUILD)/eco/map.log 2>&1 || { tail -20 $(PNR_BUILD)/eco/map.log; exit 1; }
-	grep -E 'differ|new registers|mapped' $(PNR_BUILD)/eco/map.log | cut -c1-300
+	  $(ECO_MAP_ARGS) > $(ECO_MAP_OUT).log 2>&1 || { tail -20 $(ECO_MAP_OUT).log; exit 1; }
+	grep -E 'differ|new registers|mapped|repeater budget' $(ECO_MAP_OUT).log | cut -c1-300
 
 eco-patch: eco-map
 	$(PNR_EXE) -exit $(ECO_MAP_OUT)/apply_eco.tcl > $(ECO_MAP_OUT)/apply.log 2>&1 || { tail -20 $(ECO_MAP_OUT)/apply.log; exit 1; }
