@@ -25,8 +25,23 @@ ECO_ROUTE_PATCHED_DEF ?= $(ECO_BUILD)/map/patched.def
 ECO_ROUTE_MIN_LAYER   ?= M2
 ECO_ROUTE_MAX_LAYER   ?= M7
 
+# The mapping (scripts/eco_map.py) places the copy of the convention down the spine on three
+# spare flip-flops, about 170 um apart (north of the second slice row, between the third and
+# fourth rows, and in the south band between the port FIFOs). The flags of port 1 stand in the
+# spine's south groups, where its arbiter's nets pass, which leaves the four groups west of the
+# spine to port 0. The register fields stand in the steering groups east of the register ring,
+# so that the groups by the ring node and the read data registers keep the logic that must
+# stand there. Cut nets are chosen with the base's timing (change-joins).
+ECO_MAP_SITES = ddy_copy_q[0]=spare_018_ff0 ddy_copy_q[1]=spare_017_ff0 ddy_copy_q[2]=spare_022_ff0 \
+                u_port1.near_first=spare_016_ff0 u_port1.far_first=spare_016_ff1 \
+                u_regs.ddy_up=spare_010_ff0 u_steer.ddy_active_q=spare_019_ff0
+ECO_MAP_ARGS ?= $(addprefix --register-spare ,$(ECO_MAP_SITES)) \
+                --joins SS=$(ECO_BUILD)/joins_SS.txt --joins FF=$(ECO_BUILD)/joins_FF.txt \
+                --fanin-weight 1.0 --arrival-weight 0.15
+
 .PHONY: change-top
 change-top:
+	$(MAKE) change-joins
 	$(MAKE) eco-patch
 	$(MAKE) eco-route
 	$(MAKE) eco-route-masks
@@ -61,6 +76,27 @@ define eco_paths_session
 	  || { tail -5 $(ECO_BUILD)/paths_$(1)_$(2).log; exit 1; }
 endef
 
+# BASE TIMING OF THE JOIN POINTS
+# Every net of the base top with its driver, arrival, slack, slew and load, one session a corner
+# (flow/eco/joins.tcl), for the mapping's choice of cut nets and the join table of its report.
+ECO_JOINS_NETLIST = $(ECO_ROOT)/build/pd4/qai_top/results/asap7/qai_top/base/6_eco.v
+
+# eco_joins_session CORNER
+define eco_joins_session
+	QAI_JOINS_CORNER=$(1) QAI_JOINS_LIBS="$(call eco_paths_libs,$(1),$(ECO_PATHS_VIEW_$(1)))" \
+	QAI_JOINS_NETLIST=$(ECO_JOINS_NETLIST) QAI_JOINS_SPEF=$(ECO_PATHS_SPEF_base)/$(1).spef \
+	QAI_JOINS_SDC=$(ECO_PATHS_SDC_base) QAI_JOINS_REPORT=$(ECO_BUILD)/joins_$(1).txt \
+	  $(ECO_PATHS_STA) -no_init -no_splash -exit $(ECO_ROOT)/flow/eco/joins.tcl > $(ECO_BUILD)/joins_$(1).log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/joins_$(1).log; exit 1; }
+endef
+
+.PHONY: change-joins
+change-joins:
+	mkdir -p $(ECO_BUILD)
+	$(call eco_joins_session,SS)
+	$(call eco_joins_session,FF)
+	grep -h '^joins:' $(ECO_BUILD)/joins_SS.log $(ECO_BUILD)/joins_FF.log
+
 .PHONY: change-paths
 change-paths:
 	$(PYTHON) -c "import json; r = json.load(open('$(ECO_BUILD)/map/eco_report.json')); \
@@ -75,3 +111,6 @@ change-paths:
 	  paste $(foreach f,base_SS change_SS base_FF change_FF,<(grep -v '^#' $(ECO_BUILD)/paths_$(f).txt)) \
 	  | awk '{ print $$1, $$3, $$6, $$9, $$12 }'; } > $(ECO_BUILD)/paths.txt
 	cat $(ECO_BUILD)/paths.txt
+
+# BENCH AND RESET SIMULATION OF THE CHANGED TOP
+include $(ECO_ROOT)/tools/change_checks.mk

@@ -53,11 +53,11 @@ qai_top_eco,core_area_um2,131990
 qai_top_eco,die_area_um2,135302
 qai_top_eco,excepted_endpoints,1032
 qai_top_eco,exceptions,15
-qai_top_eco,hold_slack_ns,-0.003405
+qai_top_eco,hold_slack_ns,0.007482
 qai_top_eco,max_delays_ns,8.16083
 qai_top_eco,period_ns,1.25
-qai_top_eco,power_mw,247.131
-qai_top_eco,setup_slack_ns,-0.38894
-qai_top_eco,synth_cells,15524
+qai_top_eco,power_mw,247.071
+qai_top_eco,setup_slack_ns,0.056556
+qai_top_eco,synth_cells,15518
 qai_top_eco,timed_endpoints,31160
-qai_top_eco,wire_length_um,864819
+qai_top_eco,wire_length_um,858106

@@ -2,10 +2,14 @@ include = ["signoff/qai_top.limits.toml", "signoff/qai_top.power.toml"]
 name = "qai_top_eco"
 design = "designs/qai_top_eco.json"
 
+# The routed change; a trial run reads another folder with -D change=FOLDER.
+[vars]
+change = "build/eco/route"
+
 [files]
 synth = "build/eco/synth/qai_top.v"
-def = "build/eco/route/final.def"
-gds = "build/eco/route/final.gds"
+def = "$change/final.def"
+gds = "$change/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -54,8 +58,8 @@ reason = "the four-phase request and acknowledge, and the core-ready flag, each 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.access_write*", "u_ring.access_addr*", "u_ring.access_wdata*", "u_regs.access_rdata*", "u_regs.access_error*", "spare_*_ff*"]
-reason = "request and response words are held stable from before the request (or acknowledge) rises until after it falls, and are read only once the synchronized handshake has arrived, and after the metal-only change a spare flip-flop of the ring domain holds access_wdata[2]"
+from = ["u_ring.access_write*", "u_ring.access_addr*", "u_ring.access_wdata*", "u_regs.access_rdata*", "u_regs.access_error*", "spare_003_ff0"]
+reason = "request and response words are held stable from before the request (or acknowledge) rises until after it falls, and are read only once the synchronized handshake has arrived; after the metal-only change the ring-domain spare flip-flop spare_003_ff0 holds access_wdata[2], and no other spare flip-flop may cross"
 
 # METAL-ONLY CHANGE
 # The change starts from the base's routed top and may only rewire spare cells on the layers
@@ -66,7 +70,7 @@ reason = "request and response words are held stable from before the request (or
 start = "build/pd4/qai_top/results/asap7/qai_top/base/6_eco.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.2 makes the y-up ddy convention on the routed top of its base by wiring spare cells only"
+reason = "the y-up ddy convention is made on the routed top of the release 1.2 base by wiring spare cells only"
 
 [[goal]]
 figure = "cells_added"
