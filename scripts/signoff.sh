@@ -75,6 +75,16 @@ step change_targets make check-targets TARGETS_BUILD=build/targets_change \
 step change_cell_classes make cell-classes-qai_top TARGETS_BUILD=build/targets_change TARGETS_CELLS_DEF_qai_top=$change_def
 step change_leakage make -j3 leakage LEAKAGE_OUT=build/targets_change LEAKAGE_RUN=leakage-change \
   LEAKAGE_NETLIST_qai_top=$change_netlist LEAKAGE_SPEF_qai_top=build/eco/pd4/qai_top/views/qai_top_slow.spef
+step change_bench_rtl make change-bench-rtl
+step change_bench_netlist make change-bench-netlist
+# The power-up order with both resets together fails on the base's ring request (pending list).
+step change_reset_netlist make change-reset-netlist CHANGE_RESET_AFTER_RING=1
+step change_reset_netlist_together make change-reset-netlist CHANGE_RESET_AFTER_RING=0
+
+# DIGESTS OF THE ROUTED LAYOUTS
+step digests sha256sum build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def \
+  build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.gds build/pd4/qai_top/results/asap7/qai_top/base/6_eco.def \
+  build/pd4/qai_top/results/asap7/qai_top/base/6_final.gds $change_def build/eco/route/final.gds
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
