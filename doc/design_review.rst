@@ -239,6 +239,83 @@ change's design description), run by the sign-off command on the RTL and on the 
      - the twelve runs of release 1.1
      - every beat against the model, and the same cycle counts
 
+Late change, second topology
+----------------------------
+
+Release 1.3 keeps release 1.2's base and carries the quasi-static convention down the spine through
+spare flip-flop stages, so that no new path must cross the die in one cycle. The plan was read once
+before work, for faults in operation, at resets and mode changes, and against the budgets. The
+functional argument held: the convention changes only in an idle cycle, and the first quad accepted
+in or after it needs far more cycles to reach a port FIFO than a few stages take. Five serious faults
+were found and fixed in the plan, and the netlist runs of the change found a sixth item, in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L4
+     - The flags would still read the arbiters' output registers from spares far from them, as four
+       flag flip-flops did in release 1.2 (175 to 254 ps short).
+     - serious
+     - The flags and the flip stand by each port FIFO and load from the beat's slice and last bits as
+       the FIFO writes it. The copy of the convention is the only new net down the spine.
+     - The change's sign-off ``slack`` check and ``make change-paths`` on every changed end.
+   * - L5
+     - A register shortens no wire, so the spare repeaters still decide slew (release 1.2 used 70 of
+       72 spare buffers and left 125 pins over the limit).
+     - serious
+     - The mapping counts the repeaters of every route from a new register against the free buffers
+       and inverter pairs along it before it maps, and stops if one falls short. Flip-flop and tap
+       buffers are taken before any net is built.
+     - The repeater budget of the map report, and the ``electrical`` check of the changed top.
+   * - L6
+     - New launches into the port FIFO entries, which sit behind clock gates on a late tap at FF, can
+       miss hold.
+     - serious
+     - Every new register drives its loads through a buffer of its own, and a signal with ample setup
+       slack is taken after the base's hold buffers.
+     - The hold check at FF of the changed top, ``make change-paths`` and flat hold with its slices.
+   * - L7
+     - Join points driven by the base's hold cells have little capacitance headroom.
+     - serious
+     - A load farther than 10 um from a base net joins it through a spare buffer by the net. The map
+       report's join table gives each cut net's arrival and slack at SS, slack at FF, slew and load.
+     - The ``electrical`` check of the changed top.
+   * - L8
+     - The reset and copy checks name RTL registers that the netlist holds as spare flip-flops read
+       through QN.
+     - serious
+     - The mapping writes a register map (instance, output pin, polarity), and the netlist runs bind
+       every name through it or through the base's naming, and stop on a name they cannot bind.
+     - ``make change-bench-netlist`` and ``make change-reset-netlist``, each seen to fail on a map
+       with a wrong polarity and on one with a wrong instance.
+   * - L9
+     - With both resets asserted together at power-up and ``rst_n`` held for the shortest time the
+       interface allows, the core leaves reset while the ring node's request flag still holds its
+       power-up value, and can perform a random access, a write of CONTROL among them. Found by the
+       four-state reset simulation of the changed top's netlist; the RTL hides it.
+     - serious
+     - Open in the base since release 1.0. The integration notes require ``rst_n`` to be released only
+       after the ring reset has reached the node, or CONTROL to be written after power-up.
+     - ``make change-reset-netlist`` (fails in that order, listed on the pending list).
+
+Two smaller points were fixed with L4 to L8: the crossing entry of the change names the one
+ring-domain spare flip-flop that it uses (``spare_003_ff0``), so a stage placed on a ``ring_clk``
+spare fails the crossing check, and the frozen layer list is set from the comparison of the base's
+and the final GDS.
+
+The copy has a check of its own in the bench of the patched copy, compiled when ``QAI_DDY_CHECK`` is
+defined: whenever a beat enters a port FIFO, every stage of ``ddy_copy_q`` must equal
+``ddy_active_q``, and the shortest time from a quad's acceptance to its beat 0 entering a FIFO must
+exceed the number of stages. The sign-off command's runs do not define it, since they also compile the
+bench against a flattened netlist whose registers have other names. ``make change-bench-rtl`` and
+``make change-bench-netlist`` run all twelve runs with it.
+
 Results
 -------
 

@@ -798,6 +798,98 @@ port's data path. These items stand open in the pending list with their figures,
 *Spare cells and the y-up ddy change* gives the attempts and what a spare plan would need to close
 them. The base slice and the base top are signed off.
 
+Release 1.3: the change with the convention carried down the spine
+-------------------------------------------------------------------
+
+Release 1.3 makes the same change (CONTROL[2], STATUS[12], bit 191 of beats 1 to n inverted under the
+y-up convention) on the same base, release 1.2's slice and top, with a patch of another structure.
+The base is not laid out again, and its files are those of release 1.2.
+
+The applied convention (``ddy_active_q``) still changes only in an idle cycle of the steering. Three
+registers carry a copy of it down the spine, and the last copy feeds the four port FIFOs. A quad
+accepted in or after the idle cycle reaches a port FIFO no sooner than 38 cycles later, so the copy
+always equals the convention when a beat enters a FIFO. Each FIFO keeps, for each of its two slices,
+a flag that says whether the slice's next beat is its beat 0, and inverts bit 191 of a beat of the
+y-up convention as it writes the beat into an entry. The arbiters are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flip-flop
+     - Clock leaf
+   * - ``u_ring.access_wdata[2]``
+     - ``spare_003_ff0``
+     - ``ring_clk``, ``clkbuf_leaf_4_ring_clk``
+   * - ``u_regs.ddy_up`` (CONTROL[2])
+     - ``spare_010_ff0``
+     - ``clkbuf_leaf_9_clk_tap_north_3``
+   * - ``u_steer.ddy_active_q`` (STATUS[12])
+     - ``spare_019_ff0``
+     - ``clkbuf_leaf_16_clk_tap_north_3``
+   * - ``ddy_copy_q[0]``, north of the second slice row
+     - ``spare_018_ff0``
+     - ``clkbuf_leaf_8_clk_tap_row1_3``
+   * - ``ddy_copy_q[1]``, between the third and fourth rows
+     - ``spare_017_ff0``
+     - ``clkbuf_leaf_6_clk_tap_row2_3``
+   * - ``ddy_copy_q[2]``, south band
+     - ``spare_022_ff0``
+     - ``clkbuf_leaf_4_clk_tap_south_3``
+   * - ``u_port0`` flags ``near_first``, ``far_first``
+     - ``spare_004_ff1``, ``spare_004_ff0``
+     - ``clkbuf_leaf_1_clk_tap_south_3``
+   * - ``u_port1`` flags
+     - ``spare_016_ff0``, ``spare_016_ff1``
+     - ``clkbuf_leaf_2_clk_tap_row3_3``
+   * - ``u_port2`` flags
+     - ``spare_031_ff0``, ``spare_031_ff1``
+     - ``clkbuf_leaf_11_clk_tap_south_3``
+   * - ``u_port3`` flags
+     - ``spare_034_ff1``, ``spare_034_ff0``
+     - ``clkbuf_leaf_14_clk_tap_south_3``
+
+Every clock leaf in the table is a leaf of the ungated tree below the trunk taps, so each register
+loads at every edge. A spare flip-flop has no reset pin and gives its value inverted on QN. The flags,
+``ddy_up`` and ``ddy_active_q`` are reset through their D logic. The copy registers have no reset and
+are cleared by the convention itself: the steering clears ``ddy_active_q`` in the first cycle of a core
+reset, and three edges later the copy is 0, within the eight cycles of the shortest core reset. The
+mapping's register map (``eco_register_map.json`` beside its report) gives the instance and polarity
+of every changed register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - spare cells used
+     - 14 flip-flops; 172 gates and buffers: 50 BUF, 51 INV, 22 NAND2, 21 NOR2, 12 AOI21, 11 OAI21,
+       4 XOR2, 1 XNOR2
+   * - nets
+     - 172 new nets, 91 nets of the base with changed pins, 263 nets routed; every other net's wiring
+       unchanged
+   * - masks changed
+     - 13: M1 (via pads on cell pins), M2 to M7, V1 to V6; V7, M8, V8, M9 and every base layer unchanged
+   * - scan chains
+     - unchanged; the used spare flip-flops keep CLK, SE, SI and QN on their chains
+
+The change routes the changed nets whole on M2 to M7. 55 of the 91 changed base nets only gain a pin,
+but a route that tried to keep their base wiring rerouted the four whose trunks run on M6 and M7 (run
+record *Spare cells and the y-up ddy change*).
+
+Power-up reset order
+~~~~~~~~~~~~~~~~~~~~
+
+The simulation of the changed top's netlist from unknown register values found an issue of the base
+design since release 1.0. If ``rst_n`` and ``ring_rst_n`` are asserted together at power-up and
+``rst_n`` is released after the eight ``clk`` cycles that the interface allows, the core leaves reset
+before the ring node's reset has reached its registers (at the third ``ring_clk`` edge). In that time
+the ring node's request flag holds its power-up value, and the core can take it as a request and
+perform a random access, which can write CONTROL (the tile size and, from release 1.2, CONTROL[2]).
+The RTL simulation does not show this, because an unknown request reads as no request there. Until a
+revision closes it, chip integration must either release ``rst_n`` only after ``ring_rst_n`` has been
+low for at least three ``ring_clk`` edges, or write CONTROL after power-up before the first quad.
+
 Limitations and what was not checked
 ------------------------------------
 

@@ -111,3 +111,98 @@ A spare plan that closes such a change would need more repeaters than gates in e
 buffers of the larger size, for example), and spare flip-flops on the arbiters' output side of the
 spine, so that the flags and the flip can stand by the registers that they read. Both would have to
 be in the base before the change.
+
+Second topology: the convention carried down the spine
+------------------------------------------------------
+
+Release 1.3 keeps the release 1.2 base and changes the patch. The steering's applied convention
+(``u_steer.ddy_active_q``) is copied down the spine through three registers, ``ddy_copy_q[0]`` to
+``ddy_copy_q[2]``, one about every 170 um, and the last copy, in the south band between the port
+FIFOs, feeds all four FIFOs. The flags that say whether the next beat of a slice is its beat 0 stand
+by each port FIFO and load from the beat's slice and last bits as the FIFO writes the beat. The
+arbiters are not changed. Release 1.2's eco-3 also had the flags at the FIFO, and missed by 0.798 ns
+for two reasons that this topology removes: its flip read the convention register in the north band
+in the same cycle, about 480 um away, and the release 1.2 record gives the flags' own misses to the
+late arbiter outputs that they read at the FIFO. Here no path crosses the die in one cycle, and the
+flags read the copy of the slice and last bits that arrives earliest (next item).
+
+The runs below (t1 to t42, in a build folder of their own) each mapped the patch, routed it and ran the
+sign-off command's ``slack`` and ``electrical`` checks on the changed top, about four minutes a run.
+The topology and the patch stayed the same throughout; the runs changed how the mapping chooses cut
+nets and places gates on spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 30
+
+   * - Runs
+     - What changed
+     - Worst setup at SS
+     - Cause of the worst miss
+   * - t1
+     - the release 1.2 mapping on the new patch, stages on named spares
+     - -283 ps; hold -3.8 ps; 57 slew pins
+     - ring side: request word to ``ddy_up`` through gates spread over the north band; flop outputs and
+       base nets driving long new wires
+   * - t2
+     - a load farther than 10 um from a base net joins it through a spare buffer by the net
+     - -252 ps; 29 slew pins
+     - the last copy register drove 52 fF to the four FIFOs, its buffers taken by other nets
+   * - t5 to t8
+     - gate placement weights inputs as much as outputs (was a tenth); moves and swaps of gates
+       after the greedy placement
+     - -218 ps
+     - port 0's flag logic needed a third AOI21 and took one in a channel group 122 um away
+   * - t9 to t14
+     - each unit mapped with several area tables, the set that fits the spares in reach chosen for
+       each group of neighbouring units
+     - -154 ps
+     - port 0 and port 1 together needed more AOI21 than the four groups west of the spine hold
+   * - t15 to t20
+     - the base's timing of every net (``make change-joins``) in the choice of cut nets; an optimal
+       assignment of each gate type to spares
+     - -97 ps; hold -11 ps
+     - hold: the ring spare read the ``ring_in_data[2]`` port ahead of its hold buffer
+   * - t21, t22
+     - port 1's flags in the spine's south groups, where its arbiter's nets pass
+     - -24 ps
+     - the last gate of ``access_rdata[12]`` 100 um from its register: the groups by the ring node full
+   * - t25 to t30
+     - ``ddy_up`` and ``ddy_active_q`` in the steering groups; port nets and nets of low hold slack
+       count as poor cut nets; arrival compared with the earliest copy of the signal
+     - -3 ps; hold +7.8 ps
+     - read data registers: taps of long base nets without a buffer
+   * - t31, t32
+     - gates fed by nets of little base slack weigh more in placement; a repeater only between the two
+       ends of a wire
+     - +53 ps; 11 slew pins
+     - slew: tap and flop buffers taken by repeaters of other nets first
+   * - t33 to t36
+     - buffers of the new registers taken before any net is built; a signal with ample setup slack
+       taken as late as it comes at FF, after the base's hold buffers
+     - +50 ps; 1 slew pin at 0.32003 ns
+     - a long tap of the reset in the north band
+   * - t41, t42
+     - buffers at the taps of base nets taken before any net is built
+     - +33 and +56 ps; hold +6.6 and +7.4 ps; no slew or capacitance pin over
+     - met; t42 is the committed setting
+   * - t37 to t40
+     - stages of 45 and 40 um, wider driver span, other register sites (tried between t36 and t41)
+     - -82 to +50 ps
+     - more slew pins; not kept
+
+The committed mapping is ``make change-top`` with the settings of ``eco/eco.mk``. Before the spares are
+assigned, the mapping counts the repeaters that each route from a new register needs (a buffer by
+the flip-flop, which also drives its scan chain, and one every 50 um) against the free buffers and
+inverter pairs of the groups along it. In t42 the longest routes were the two copy stages (168 um,
+4 repeaters needed, 14 to 16 buffers and 7 to 8 inverter pairs along each), and no route needed more
+than its groups hold. The table is in the map report (``REPEATER BUDGET``), and the join points with
+their base timing in its ``JOIN POINTS``.
+
+One attempt was made to keep the base wiring of the changed nets whose only change is a pin that
+joins them (55 of the 91 changed base nets), routing only the new connections on M2 to M5: the
+scratch session carried those nets with their base wiring and the new pins. The router kept the
+whole base wiring of 34 of them, and ripped up and rerouted most of the other 21, among them the four
+with wiring on M6 and M7 (``net63957`` kept 1 of its 62 wire paths). A net whose old wiring does not
+survive the session cannot keep its upper trunk, so the change routes the changed nets whole on M2 to
+M7, as in release 1.2, and changes the same 13 masks.

@@ -106,21 +106,29 @@ ddy convention
 
 CONTROL[2] (``ddy_up`` in ``qai_regs``) is written with the tile size and taken into ``ddy_active_q``
 of the steering in the same idle cycle. STATUS[12] reads ``ddy_active_q``, and STATUS[1] is 1 while
-either field differs from the value in use. The convention is applied on the way from each arbiter to
-its port FIFO:
+either field differs from the value in use. The convention is applied where each beat enters its port
+FIFO:
 
-- Each arbiter keeps a flag for each of its two slices, "the next beat of this slice is beat 0". The
-  flags start at 1 in reset and follow the beats in the arbiter's output register: a beat of slice s
-  loads the flag of s with its ``last`` bit.
-- ``out_flip`` is ``ddy_active`` and not the flag of the beat's slice, and the port FIFO inverts bit 191
-  of the beat with it as it takes the beat in.
+- Three registers (``ddy_copy_q``) carry a copy of ``ddy_active_q`` down the spine, one about every
+  170 um, and the last copy feeds the four port FIFOs. The copy has no reset of its own: the steering
+  clears ``ddy_active_q`` in the first cycle of a core reset, and the copy follows three cycles later.
+- Each port FIFO keeps a flag for each of its two slices, "the next beat of this slice is beat 0". The
+  flags start at 1 in reset, and a beat of slice s that the FIFO writes loads the flag of s with the
+  beat's ``last`` bit.
+- As it writes a beat into an entry, the FIFO inverts bit 191 when the copy is 1 and the flag of the
+  beat's slice is 0.
 
-A beat enters the FIFO one cycle after it has left its slice. The last beat of a quad leaves its slice
-at least two cycles before the slot counts can read zero (the slice registers the retirement and the
-tracker the counts), so the idle cycle never falls between a beat's exit from the slice and its entry
-to the FIFO, and every beat of a burst takes the convention of its quad. The ten flip-flops and their
-logic were added to the routed top as a metal-only change on spare cells (integration notes, section
-Release 1.2).
+The convention changes only in an idle cycle, when no quad is in the block and every beat of an older
+quad has entered its port FIFO (the last beat of a quad leaves its slice at least two cycles before
+the slot counts can read zero, and enters its FIFO one cycle after it leaves). A quad accepted in or
+after the idle cycle needs at least 38 cycles to bring its beat 0 to a FIFO (5 to its issue in the
+merge window, 31 to beat 0 in the output stage, 2 through the arbiter into the FIFO), so the copy,
+three cycles behind, equals the convention whenever a beat is written, and every beat of a burst
+takes the convention of its quad. The bench measures the same 38 cycles, and checks the copy at every
+write into a FIFO. The registers and their logic were added to the routed top as a metal-only change
+on spare cells (integration notes, section Release 1.3). Release 1.2 kept the flags on the arbiters'
+output registers and read ``ddy_active_q`` at the FIFOs in the same cycle, which missed setup by
+0.389 ns across the 480 um from the north band to the south band.
 
 Slot tracker
 ------------
