@@ -135,6 +135,11 @@ if { $mode eq "shift" } {
   set sdc_file [need_file [file join $sdc_dir $top.$mode.sdc]]
   read_sdc $sdc_file
 }
+# Constraints of a changed top that add to its level's (the spare flip-flops of the ring domain)
+foreach extra [expr { [info exists ::env(TARGETS_SDC_EXTRA)] ? $::env(TARGETS_SDC_EXTRA) : "" }] {
+  source [need_file $extra]
+  append sdc_file " $extra"
+}
 set_propagated_clock [all_clocks]
 read_spef $spef
 puts $report "\[constraints\]"

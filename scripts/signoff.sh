@@ -68,7 +68,8 @@ step change_scan_shift_top make scan-sim-top CHECKS_BUILD=build/checks_change \
 step change_reset_simulation make reset-sim CHECKS_BUILD=build/checks_change CHECKS_RTL_DIR=build/eco/src/rtl \
   CHECKS_TB_DIR=build/eco/src/tb
 step change_flat_timing make -j4 flat-timing TARGETS_BUILD=build/targets_change TARGETS_THREADS=2 \
-  TARGETS_FLAT_TOP_NETLIST=$change_netlist TARGETS_TOP_PARASITICS=build/signoff/qai_top_eco/parasitics
+  TARGETS_FLAT_TOP_NETLIST=$change_netlist TARGETS_TOP_PARASITICS=build/signoff/qai_top_eco/parasitics \
+  TARGETS_SDC_EXTRA=$PWD/constraints/qai_top_eco.ring.sdc
 step change_targets make check-targets TARGETS_BUILD=build/targets_change \
   TARGETS_TOP_NETLIST=build/eco/pd4/qai_top/results/asap7/qai_top/base/6_change_final.v \
   TARGETS_TOP_SIGNOFF=build/signoff/qai_top_eco/report.json
