@@ -1103,7 +1103,7 @@ def exchange_gates(order, placed, gate_kind, gate_pins, users, driver_of, assign
     holder = {spare.name: name for name, spare in placed.items()}
 
     def total(names):
-        return sum(cost(name, placed[name]) for name in names)
+        return sum(cost(name, placed[name]) for name in sorted(names))
 
     # Each type is first given its best assignment as a whole, the other gates held, so that one
     # gate can take a spare that another gives up for the next best group.
