@@ -56,13 +56,15 @@ handoff-eco: eco-handoff-sdc
 
 # MAPPING ONTO SPARES AND THE PATCHED DEF
 # scripts/eco_map.py writes the connection edits; the router's session applies them to the
-# base DEF and writes the patched DEF that scripts/eco_route.mk routes.
+# base DEF and writes the patched DEF that scripts/eco_route.mk routes. The hash seed is fixed,
+# so that the mapping repeats exactly: with a random one, two runs took different spares of one
+# group where their costs tied.
 ECO_MAP_OUT ?= $(PNR_BUILD)/eco/map
 
 .PHONY: eco-map eco-patch
 eco-map: eco-synth
 	rm -rf $(ECO_MAP_OUT)
-	$(PNR_PYTHON) $(PNR_ROOT)/scripts/eco_map.py --out $(ECO_MAP_OUT) --patched-def $(ECO_MAP_OUT)/patched.def \
+	PYTHONHASHSEED=0 $(PNR_PYTHON) $(PNR_ROOT)/scripts/eco_map.py --out $(ECO_MAP_OUT) --patched-def $(ECO_MAP_OUT)/patched.def \
 	  $(ECO_MAP_ARGS) > $(ECO_MAP_OUT).log 2>&1 || { tail -20 $(ECO_MAP_OUT).log; exit 1; }
 	grep -E 'differ|new registers|mapped|repeater budget' $(ECO_MAP_OUT).log | cut -c1-300
 
