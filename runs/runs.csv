@@ -108,3 +108,19 @@ top-signoff-7,top sign-off on the final base with --record: 28 passed; levels fa
 change-paths-2,make change-paths on eco-8's layouts with port drivers and loads: changed ends before and after; the ring spare's hold +93.3 ps (release-4's report: -15.6 ps from ideal inputs),,,,,,
 release-4,make signoff from a clean checkout of 8e70b4e (release 1.2): 23 of 25 steps pass; SIGNOFF PASS for the base slice and top with --release; the changed top fails slack (-0.389 ns SS; -3.4 ps FF) and electrical; its flat timing fails with it,-0.389,-3.992,-0.003,0,0,
 change-targets-2,target check of the changed top on a netlist without fill (6_change_final.v from eco-database on eco-8's layout): 27,771 cells; RVT 84.9%; 0 SLVT,,,,,,
+t1,change of the second topology mapped with release 1.2's mapper (copy stages on named spares); slack and electrical only: setup -283 ps (ring side); 57 slew pins,-0.283,,-0.004,0,,
+t2,taps beyond 10 um through a buffer by the base net: 29 slew pins (last copy stage unbuffered),-0.252,,0.006,0,,
+t8,gate placement weighting inputs and outputs alike; moves and swaps after the greedy placement: port 0's flag logic in a channel group,-0.195,,-0.003,0,,
+t14,per-unit mappings chosen against the spares in reach: port 0 and port 1 short of AOI21 west of the spine,-0.154,,0.006,0,,
+t20,base net timing (change-joins) in the cut choice; optimal assignment per gate type; hold at the ring spare from the port net,-0.116,,-0.011,0,,
+t22,port 1's flags in the spine's south groups: setup -24 ps at access_rdata[12],-0.024,,0.004,0,,
+t29,register fields in the steering groups; port nets and low-hold nets as poor cut nets; arrival against the earliest copy,-0.017,,0.008,0,,
+t31,placement weights from base slack; repeaters only between the ends of a wire: setup met; 11 slew pins,0.053,,0.007,0,,
+t36,flop buffers before any net; copy after the hold buffers where setup is ample: 1 slew pin at 0.32003 ns,0.050,,0.006,0,,
+t42,tap buffers before any net (committed setting): slack and electrical pass,0.056,,0.007,0,,
+keep-wiring-1,route of the t42 change on M2 to M5 keeping the base wiring of nets that only gain a pin: 34 of 55 kept whole; the 4 with M6/M7 trunks rerouted,,,,,,
+change-signoff-13,whole --release sign-off of the t42 change in the work tree: 30 passed; record failed on the renewed slack (then --only slack;design;size;routing;power --record),0.057,0.000,0.007,0,0,4086.6
+change-checks-13,own checks of the changed top in the work tree: all pass but change_flat_timing (the ring spare's crossing timed as synchronous hold; fixed: +0.2 ps) and change_reset_netlist_together (power-up order; pending),,,,,,
+release-5a,make signoff from a clean checkout of c171a90: stopped in its third step to take the change's ring constraints into the changed top's flat timing (bc5e230),,,,,,
+release-5,make signoff from a clean checkout of bc5e230: every base step passed (SIGNOFF PASS slice and top; flat +58.4/+4.9 ps) and change_top; stopped in change_signoff when its mapping was found to take spare_023_nandl where the work tree took spare_023_nand1 (hash seed; fixed in d0605aa),,,,,,
+release-6,make signoff from a clean checkout of d0605aa (release 1.3): 29 of 30 steps pass in 66 min; SIGNOFF PASS for the base slice and top and the changed top with --release; the changed top's netlist reset simulation with both resets together fails (pending),0.057,0.000,0.007,0,0,4086.6
