@@ -54,16 +54,16 @@ The base
 --------
 
 The base is release 1.2's: no file that the base's build reads has changed since 8e70b4e. The command
-below, over the RTL, bench, cases, the base's constraints, flow settings and scripts, the tools' build
-files, the base's design descriptions and sign-off configurations and the Makefile, prints nothing:
+below, over the RTL, bench, cases, the base's constraints, flow settings and scripts, the tools folder
+without the change's own make files, the base's design descriptions and sign-off configurations and
+the Makefile, prints nothing:
 
 .. code-block:: text
 
-   git diff 8e70b4e -- rtl tb tests/cases constraints/qai_slice* constraints/qai_top.* flow/qai_slice \
-     flow/qai_top flow/*.tcl flow/*.py flow/platform flow/scan tools/synth.mk tools/synth.tcl tools/pnr.mk \
-     tools/pnr_top.mk tools/hooks tools/equivalence.mk tools/eqcheck tools/checks.mk tools/handoff.mk \
-     tools/leakage.mk designs/qai_slice.json designs/qai_top.json signoff/qai_slice.toml \
-     signoff/qai_top.toml signoff/qai_top.power.toml Makefile
+   git diff 8e70b4e -- rtl tb tests/cases ':(glob)constraints/qai_slice*' ':(glob)constraints/qai_top.*' \
+     flow/qai_slice flow/qai_top ':(glob)flow/*.tcl' ':(glob)flow/*.py' flow/platform flow/scan tools \
+     ':!tools/eco*.mk' ':!tools/change_checks.mk' ':!tools/README.rst' designs/qai_slice.json \
+     designs/qai_top.json signoff/qai_slice.toml signoff/qai_top.toml signoff/qai_top.power.toml Makefile
 
 Two own-check scripts changed: ``scripts/flat_timing.tcl`` and ``scripts/targets.mk`` take an extra
 constraint file that only the changed top's flat timing sets. The base's flat timing read no extra
