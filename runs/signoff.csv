@@ -61,3 +61,20 @@ qai_top_eco,setup_slack_ns,0.056556
 qai_top_eco,synth_cells,15518
 qai_top_eco,timed_endpoints,31160
 qai_top_eco,wire_length_um,858106
+qai_top_eco2,bench_cycles,8460
+qai_top_eco2,bench_measure_end_ns,9190
+qai_top_eco2,bench_measure_start_ns,1190
+qai_top_eco2,bench_quad_attrs_clustered_per_kcycle,1371
+qai_top_eco2,bench_quad_attrs_n0_per_kcycle,1000
+qai_top_eco2,bench_quad_attrs_n7_per_kcycle,2000
+qai_top_eco2,bench_quad_attrs_per_kcycle,2000
+qai_top_eco2,bench_quad_attrs_sender_ahead_per_kcycle,2000
+qai_top_eco2,excepted_endpoints,1036
+qai_top_eco2,exceptions,15
+qai_top_eco2,hold_slack_ns,0.007482
+qai_top_eco2,max_delays_ns,8.15917
+qai_top_eco2,period_ns,1.25
+qai_top_eco2,power_mw,247.071
+qai_top_eco2,setup_slack_ns,0.056618
+qai_top_eco2,synth_cells,15551
+qai_top_eco2,wire_length_um,859000

@@ -78,14 +78,49 @@ step change_leakage make -j3 leakage LEAKAGE_OUT=build/targets_change LEAKAGE_RU
   LEAKAGE_NETLIST_qai_top=$change_netlist LEAKAGE_SPEF_qai_top=build/eco/pd4/qai_top/views/qai_top_slow.spef
 step change_bench_rtl make change-bench-rtl
 step change_bench_netlist make change-bench-netlist
-# The power-up order with both resets together fails on the base's ring request (pending list).
+# The power-up order with both resets together fails on the base's ring request (pending list for
+# release 1.3's top, fixed in release 1.4).
 step change_reset_netlist make change-reset-netlist CHANGE_RESET_AFTER_RING=1
 step change_reset_netlist_together make change-reset-netlist CHANGE_RESET_AFTER_RING=0
+
+# SECOND METAL-ONLY CHANGE: THE POWER-UP RESET ORDER
+# Built from its own copy of the sources and its own make file on release 1.3's routed top, which
+# the steps above built from files that equal release 1.3's commit.
+change2_def=build/eco2/route/final.def
+change2_netlist=build/eco2/pd4/qai_top/results/asap7/qai_top/base/6_change.v
+eco2="make -f eco2/eco2.mk"
+step change2_unchanged $eco2 change2-unchanged
+step change2_top $eco2 change2-top
+step change2_signoff signoff run signoff/qai_top_eco2.toml --release --out build/signoff/qai_top_eco2
+step change2_paths $eco2 change2-paths
+step change2_scan_shift_top make scan-sim-top CHECKS_BUILD=build/checks_change2 \
+  SCAN_TOP_DEF=$change2_def SCAN_TOP_CHAINS=build/pd4/qai_top/scan_chains.txt \
+  SCAN_SLICE_DEF=build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def SCAN_SLICE_CHAINS=build/pd3/qai_slice/scan_chains.txt \
+  SCAN_SLICE_LEF=build/pd3/qai_slice/views/qai_slice.lef
+step change2_reset_simulation make reset-sim CHECKS_BUILD=build/checks_change2 CHECKS_RTL_DIR=build/eco2/src/rtl \
+  CHECKS_TB_DIR=build/eco2/src/tb
+step change2_reset_rtl $eco2 change2-reset-rtl
+step change2_reset_rtl_13 $eco2 change2-reset-rtl-13
+step change2_flat_timing make -j4 flat-timing TARGETS_BUILD=build/targets_change2 TARGETS_THREADS=2 \
+  TARGETS_FLAT_TOP_NETLIST=$change2_netlist TARGETS_TOP_PARASITICS=build/signoff/qai_top_eco2/parasitics \
+  TARGETS_SDC_EXTRA=$PWD/constraints/qai_top_eco.ring.sdc
+step change2_targets make check-targets TARGETS_BUILD=build/targets_change2 \
+  TARGETS_TOP_NETLIST=build/eco2/pd4/qai_top/results/asap7/qai_top/base/6_change_final.v \
+  TARGETS_TOP_SIGNOFF=build/signoff/qai_top_eco2/report.json
+step change2_cell_classes make cell-classes-qai_top TARGETS_BUILD=build/targets_change2 TARGETS_CELLS_DEF_qai_top=$change2_def
+step change2_leakage make -j3 leakage LEAKAGE_OUT=build/targets_change2 LEAKAGE_RUN=leakage-change2 \
+  LEAKAGE_NETLIST_qai_top=$change2_netlist LEAKAGE_SPEF_qai_top=build/eco2/pd4/qai_top/views/qai_top_slow.spef
+step change2_bench_rtl $eco2 change2-bench-rtl
+step change2_bench_netlist $eco2 change2-bench-netlist
+step change2_reset_netlist $eco2 change2-reset-netlist
+# Release 1.3's netlist must fail the power-up sequence with the fault itself.
+step change2_reset_netlist_13 $eco2 change2-reset-netlist-13
 
 # DIGESTS OF THE ROUTED LAYOUTS
 step digests sha256sum build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def \
   build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.gds build/pd4/qai_top/results/asap7/qai_top/base/6_eco.def \
-  build/pd4/qai_top/results/asap7/qai_top/base/6_final.gds $change_def build/eco/route/final.gds
+  build/pd4/qai_top/results/asap7/qai_top/base/6_final.gds $change_def build/eco/route/final.gds \
+  $change2_def build/eco2/route/final.gds
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
