@@ -30,6 +30,7 @@ function_lane() {
   step slice_function signoff run signoff/qai_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
   step top_function signoff run signoff/qai_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
   step reset_simulation make reset-sim
+  step reset_order_rtl make -f eco2/eco2.mk change2-reset-rtl change2-reset-rtl-13 CHANGE2_RESET_JOBS=2
 }
 
 # SLICE THROUGH PLACEMENT, THEN THE TOP
@@ -68,8 +69,8 @@ for result in "$logs"/*.result; do
   fi
 done
 echo "ci: $passed passed, $failed failed"
-if [ "$passed" -ne 15 ] || [ "$failed" -ne 0 ]; then
+if [ "$passed" -ne 16 ] || [ "$failed" -ne 0 ]; then
   [ "$failed" -ne 0 ] && echo "ci: failed steps: ${failures[*]}"
-  [ "$passed" -ne 15 ] && echo "ci: expected 15 passing steps"
+  [ "$passed" -ne 16 ] && echo "ci: expected 16 passing steps"
   exit 1
 fi
