@@ -301,7 +301,8 @@ were found and fixed in the plan, and the netlist runs of the change found a six
        four-state reset simulation of the changed top's netlist; the RTL hides it.
      - serious
      - Open in the base since release 1.0. The integration notes require ``rst_n`` to be released only
-       after the ring reset has reached the node, or CONTROL to be written after power-up.
+       after the ring reset has reached the node, or CONTROL to be written after power-up. Closed in
+       release 1.4 (L10 to L14).
      - ``make change-reset-netlist`` (fails in that order, listed on the pending list).
 
 Two smaller points were fixed with L4 to L8: the crossing entry of the change names the one
@@ -315,6 +316,65 @@ defined: whenever a beat enters a port FIFO, every stage of ``ddy_copy_q`` must 
 exceed the number of stages. The sign-off command's runs do not define it, since they also compile the
 bench against a flattened netlist whose registers have other names. ``make change-bench-rtl`` and
 ``make change-bench-netlist`` run all twelve runs with it.
+
+Late change, power-up reset order
+---------------------------------
+
+Release 1.4 changes release 1.3's routed top once more in metal alone, to close L9. ``ring_rst_n``
+also enters the core domain through a two-flop synchronizer on spare flip-flops, and the core holds
+the acknowledge of ring accesses high while it sees the ring reset (plan, section Power-up reset
+order). The plan of the change was read once before work, for faults at power-up, at resets of one
+domain and in the checks that are to show the fault and its fix. Five faults were found and fixed in
+the plan. The runs named below are targets of release 1.4's own make file, run as
+``make -f eco2/eco2.mk`` with the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L10
+     - A free reset order cannot be delivered. A core that leaves reset before ``ring_rst_n`` falls
+       cannot tell the ring node's power-up values from a real request.
+     - serious
+     - The interface asks for the resets to overlap at power-up and on the return from shift:
+       ``ring_rst_n`` is low no later than the ``clk`` edge at which ``rst_n`` rises, and the order is
+       otherwise free.
+     - ``change2-reset-rtl`` and ``change2-reset-netlist``.
+   * - L11
+     - Register checks after reset and power-up patterns of all ones or all zeros cannot show the
+       fault on the RTL, where an unknown request reads as no request.
+     - serious
+     - The reset runs count the accesses that the core performs from power-up, and a directed case
+       starts from the worst power-up state: the node in REQUEST for a write of CONTROL, the request
+       synchronizer at 1, the acknowledge at 0 and the core's reset path at 0.
+     - ``change2-reset-rtl`` on release 1.4, and ``change2-reset-rtl-13``, which must fail on
+       release 1.3's RTL.
+   * - L12
+     - A new patch in ``eco/`` would rebuild release 1.3's top with both changes, unnoticed, because
+       ``eco/eco.mk`` applies every ``eco/*.patch``.
+     - serious
+     - Release 1.4 has its own copy and make file in ``eco2/``, and a check that the files read by
+       release 1.3's build are unchanged.
+     - The build of release 1.4 by ``eco2/eco2.mk`` and that check.
+   * - L13
+     - A fix through the ring node's own reset synchronizer loses the race. It reaches the node at the
+       second or third ``ring_clk`` edge, after the fifth ``clk`` edge at which the core leaves reset.
+     - serious
+     - The pin has a synchronizer of its own on ``clk``, and the acknowledge is set at the third
+       ``clk`` edge after the pin falls (the fourth with a metastable first stage).
+     - ``change2-reset-rtl`` and ``change2-reset-netlist`` with the ring reset falling at the latest
+       edge allowed (``ring_latest``).
+   * - L14
+     - The expected failure of release 1.3's top would pass on any failure, a broken bench included.
+     - moderate
+     - The run on release 1.3 passes only on the fault's own failure: a nonzero access count, or
+       CONTROL's fields unknown.
+     - ``change2-reset-rtl-13`` and ``change2-reset-netlist-13``.
 
 Results
 -------

@@ -368,14 +368,18 @@ A ring reset alone keeps the node a register stage. Words in transit pass one ``
 later as usual, and a read or write request for node 12 leaves as a busy response, which the
 requester must send again. The access in progress is abandoned without a response, but the core may
 still perform it, so a write may take effect. After the reset the node answers busy until it has
-seen the old acknowledge low, one or two ``ring_clk`` cycles in practice.
+seen the old acknowledge low. From release 1.4 the core holds the acknowledge high while it sees the
+ring reset, so it starts no access then, and a request at the first edge of normal operation can
+still get a busy response.
 
 Reset sequence
 ~~~~~~~~~~~~~~
 
 #. Start both clocks, then assert both resets. The ring reset must be applied at power-up, because
    the core's acknowledge of a ring access has no reset of its own and is cleared only through the
-   ring node's request.
+   ring node's request. From release 1.4, ``ring_rst_n`` must be low no later than the ``clk`` edge
+   at which ``rst_n`` rises, and either may fall or rise first. Release 1.3's top needs the ring reset
+   held for three ``ring_clk`` edges before ``rst_n`` is released (Power-up reset order).
 #. Reset the quad and plane senders and the shader cores' attribute receivers with ``rst_n``. No
    transfer is then held on a link across a core reset, and no burst is resumed after one.
 #. Hold ``rst_n`` low for at least eight ``clk`` cycles and ``ring_rst_n`` for at least four
@@ -886,9 +890,72 @@ design since release 1.0. If ``rst_n`` and ``ring_rst_n`` are asserted together 
 before the ring node's reset has reached its registers (at the third ``ring_clk`` edge). In that time
 the ring node's request flag holds its power-up value, and the core can take it as a request and
 perform a random access, which can write CONTROL (the tile size and, from release 1.2, CONTROL[2]).
-The RTL simulation does not show this, because an unknown request reads as no request there. Until a
-revision closes it, chip integration must either release ``rst_n`` only after ``ring_rst_n`` has been
-low for at least three ``ring_clk`` edges, or write CONTROL after power-up before the first quad.
+The RTL simulation does not show this, because an unknown request reads as no request there. Release
+1.3's top keeps the issue. Release 1.4 closes it (below), and its reset rule replaces the ring-first
+order that chip integration needed with release 1.3.
+
+Release 1.4: the power-up reset order
+-------------------------------------
+
+Release 1.4 is a second metal-only change, made on release 1.3's routed top, which is treated as
+fabricated: its cells, placement, clock tree, fill and every layer but M1 to M4 and V1 to V3 stay as
+release 1.3 built them. Release 1.3's top is still built with the ddy patches alone, and release 1.4
+has its own copy of the sources (the frozen sources, the ddy patches, then ``eco2/``), its own
+synthesis and its own make file (``make -f eco2/eco2.mk``).
+
+``ring_rst_n`` also enters the core domain, through a two-flop synchronizer on ``clk`` of its own
+(``u_ring_reset_core``). While it shows the ring reset, the register block holds ``access_ack``
+high, so that the core starts no access. A request of the ring node that is still high when the hold
+ends keeps the acknowledge high until it falls, so neither a power-up value nor an abandoned access
+of the node is ever performed. A core reset alone does not touch the hold, and an access that the
+node sent before it is still performed once. The rule that goes with it is in the interface
+specification (*Clocks, resets and modes*): at power-up and on the return from ``shift`` both resets
+are applied, and ``ring_rst_n`` is low no later than the ``clk`` edge at which ``rst_n`` rises.
+Within that the order is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flip-flop
+     - Clock leaf
+   * - ``u_ring_reset_core.meta_q``
+     - ``spare_001_ff0``
+     - ``clkbuf_leaf_0_clk_tap_row0_3``
+   * - ``u_ring_reset_core.sync_q``
+     - ``spare_001_ff1``
+     - ``clkbuf_leaf_0_clk_tap_row0_3``
+   * - ``u_regs.access_ack`` (new D logic)
+     - unchanged register
+     - unchanged
+
+Both stages are flip-flops of spare group 001 on the west edge of the top, next to each other on an
+ungated leaf of the ``clk`` tree, beside the buffers of the ``ring_rst_n`` pin's net. The first stage
+takes the pin's last net (from the input buffer to the ring reset synchronizer), which is routed on
+M1 to M4. A spare flip-flop has no reset pin: the stages take the pin's value at the first two
+``clk`` edges after ``ring_rst_n`` falls, from any value, and ``access_ack`` is high one edge later,
+within the three ``clk`` edges that the shortest ring reset (32 ``clk`` cycles) far exceeds. The path
+from the pin to the first stage is bounded by the port's own constraints on ``ring_rst_n`` (a maximum
+delay and no hold check), and the rest are paths of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - spare cells used
+     - 2 flip-flops; 10 gates and buffers: 5 BUF, 3 INV, 1 NOR2, 1 AOI21
+   * - nets
+     - 10 new nets, 12 nets of release 1.3's top with changed pins, 22 nets routed; every other net's
+       wiring unchanged
+   * - masks changed against release 1.3
+     - 7: M1 (via pads on cell pins), M2, M3, M4, V1, V2, V3; every other layer unchanged
+   * - scan chains
+     - unchanged; the used spare flip-flops keep CLK, SE, SI and QN on their chains
+
+The new logic takes about 600 um of wire on M2 to M4 between the register block and the west edge,
+because release 1.3 used the spare inverters, NOR gates and buffers by the register block. Five of
+the 16 connections exceed the 50 um stage.
 
 Limitations and what was not checked
 ------------------------------------

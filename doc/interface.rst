@@ -36,7 +36,12 @@ asserted at any time. Each is synchronized in its own domain and reaches the por
 the pin, so ``rst_n`` must be held low for at least eight ``clk`` cycles and ``ring_rst_n`` for at
 least four ``ring_clk`` cycles, with the clock running. A shorter pulse can end before the ready and
 valid outputs have fallen, and a sender that leaves reset at the pin could then see a stale ready.
-At power-up both resets must be applied with both clocks running.
+
+At power-up and on the return from ``shift`` mode, when every register may hold any value, both
+resets must be applied with both clocks running, and ``ring_rst_n`` must be low no later than the
+``clk`` edge at which ``rst_n`` rises. Within that rule the order is free, and either reset may fall
+or rise first. A core that left reset before it had seen the ring reset could take the ring node's
+power-up state for a request and perform a random access, a write of CONTROL among them.
 
 In ``func`` mode ``scan_en`` is held low. In ``shift`` mode it is high, both clocks run at 100 MHz and
 every register of the block is part of a scan chain, so no output in this specification holds during
@@ -629,6 +634,12 @@ so the node treats the words that it samples at the rising edges of ``ring_clk``
 after ``ring_rst_n`` falls to the second edge after it rises as a node in reset. The reset ends at that
 second edge, and the third edge after the rise is the first of normal operation.
 
+The core domain sees the pin through two flip-flops of its own on ``clk``. From the third ``clk``
+edge after ``ring_rst_n`` falls to the third edge after it rises (the fourth in either case if the
+first flip-flop goes metastable), the core holds the acknowledge of ring accesses high and starts no
+access. That is the only effect of a ring reset on the core domain, whose registers and traffic are
+not affected.
+
 In reset the node stays one register stage. Every full slot is passed on one cycle later as in
 normal operation, except that a read or write request for node 12 leaves as a busy response. The ring
 has no ready, so no word that arrives while the node is in reset is lost, and a request sent then is
@@ -636,13 +647,16 @@ answered and can be repeated.
 
 A ring reset abandons the access in progress and any response waiting for a slot, including an access
 that a request at the first or second edge after ``ring_rst_n`` falls has started. No response is sent
-for it, but the core may still perform the access, so a write may take effect. The core domain and
-its traffic are not affected.
+for it. The core may still perform the access if it starts it before it holds the acknowledge, so a
+write may take effect. An access that the core had not started by then is never performed, and no
+request that reaches the node in reset leads to an access.
 
-After the reset the node answers busy until it has seen the acknowledge of the abandoned access low,
-one or two ``ring_clk`` cycles in practice, and then accepts requests again. A request in the first
-cycle after a ring reset ends (at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises) gets
-either that busy response or a normal response.
+The acknowledge is therefore high through every ring reset. If the node's request is still high when
+the core stops holding it, the acknowledge falls only after the core has seen the request low. After
+the reset the node answers busy until it has seen the acknowledge low. A request in the first cycle
+after a ring reset ends (at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises) gets
+either a busy response or a normal response, and a request from the fourth edge on is served
+normally.
 
 Meeting on one resource
 -----------------------

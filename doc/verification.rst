@@ -877,6 +877,62 @@ unused, and one valid bit that the slice's layout removed because it feeds only 
 names them and reads them as 0. With a flipped polarity of ``ddy_up`` or a wrong instance for an
 arbiter flag in a stand-in map, the netlist variant failed.
 
+Late change: power-up reset order
+---------------------------------
+
+Release 1.4's bench part (``eco2/reset_order_bench.patch``) is applied after release 1.3's, both to
+release 1.4's sources and to a copy of release 1.3's sources without the fix. It gives the top reset
+testbench a choice of reset sequences (``+sequence``), a phase of ``ring_clk`` to the pins
+(``+ring_phase_ps``, six phases over the 10 ns period, none on a ``clk`` edge) and, on the RTL, a
+directed power-up state (``+powerup``). Every run counts the accesses that the core starts from the
+moment its reset has reached the register block until the bench's first ring request, and the count
+must be 0. A start is a rise of ``access_ack`` while the register block's start condition was not
+known to be false, so that the acknowledge that release 1.4 holds during a ring reset is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - What it drives
+   * - ``together``
+     - both resets fall at 0, each held for its minimum, so ``rst_n`` rises first
+   * - ``ring_latest``
+     - ``ring_rst_n`` falls at the ``clk`` edge at which ``rst_n`` rises
+   * - ``ring_first``, ``core_first``
+     - one reset first, overlapping the other
+   * - ``core_before``, ``core_after``
+     - a core reset alone during an access, before and after the core performs it
+   * - ``ring_mid``, ``both_mid``
+     - a ring reset alone, and both resets, during an access
+   * - ``shift``
+     - ``scan_en`` high with random scan data on both clocks, then both resets together
+   * - ``default``
+     - the bench's earlier power-up and reset sequence
+
+The power-up states are ``worst`` (the node in REQUEST for a write of CONTROL with a value other than
+its reset value, both request synchronizer stages at 1, the node's acknowledge synchronizer at 0,
+``access_ack`` at 0 and the core's reset path at 0), ``ones``, ``zeros``, a seeded ``random`` state and
+``x``. ``scripts/reset_runs.py`` runs every combination and judges each run. A run without a result,
+a compile error or a time-out is a miss.
+
+The bench's acknowledge check (``access_rdata`` and ``access_error`` known while ``access_ack`` is
+high) assumed that the acknowledge rises only with a started access. Release 1.4 raises it during a
+ring reset with no access and no data, while the node is in reset and captures nothing. In its
+original form the check failed in 54 of 300 RTL runs and 48 of 60 netlist runs of release 1.4, all
+from unknown start states, with no other error. For release 1.4 (``QAI_RING_RESET_CORE``) it now skips
+an acknowledge that rises while the core sees the ring reset, until that acknowledge falls. Release
+1.3's runs keep the check exactly as it was.
+
+The runs on release 1.3 show the fault. On the RTL, ``together`` from ``worst`` starts one access at
+17.5 ns (the sixth ``clk`` edge after ``rst_n`` rises) at all six phases. On the netlist from unknown
+values the count stays 0, and the fault shows instead as CONTROL's tile size unknown after the
+reset, in every order but ``ring_first`` and ``shift``. ``change2-reset-rtl-13`` and
+``change2-reset-netlist-13`` pass only on these failures, and fail on a pass, a compile error or a run
+without a result. Scratch copies with one fault each failed the new checks: ``rst_n_q`` stuck at 1,
+starts delayed until the core is ready, ``access_ack`` cleared by the core reset, a node that keeps
+its waiting response through reset, and a node that skips HOLD. A deposit on a net instead of a
+register stopped the run.
+
 Not covered
 -----------
 

@@ -159,7 +159,8 @@ list below is timed as a same-period path and fails visibly. Each crossing below
      - Bound
      - Why the bound is enough
    * - ``rst_n``, ``ring_rst_n`` ports
-     - first stage of the reset synchronizer
+     - first stage of the reset synchronizer, and for ``ring_rst_n`` also of ``u_ring_reset_core``
+       on ``clk``
      - port budget + 625 ps
      - asserted at any time, two flops settle it
    * - ``access_req`` (ring)

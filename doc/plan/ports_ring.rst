@@ -160,14 +160,17 @@ neighbours. The held data registers have no reset, so they stay stable for a cor
 still in the middle of the access. The core side finishes on its own: if it saw the request it does
 the access, then lowers the acknowledge when it sees the request low.
 
-The core reacts within four ``clk`` cycles (5 ns), so after a ring reset the acknowledge of an
-abandoned access is low within one ``ring_clk`` cycle. The node still waits for it, answering busy.
+The core holds ``access_ack`` high while it sees the ring reset (Power-up reset order, below), so the
+acknowledge is high through every ring reset and falls at the third or fourth ``clk`` edge after the
+pin rises, within one ``ring_clk`` cycle. The node waits to see it low, answering busy.
 The HOLD cycle guards the case where the acknowledge rises just after a ring reset. A request
 accepted in the first cycle after the reset could otherwise raise ``access_req`` while the
 synchronizer still shows the old acknowledge and capture a response that belongs to the abandoned
 access. With HOLD, the node looks for the acknowledge only from the cycle after ``access_req`` rises,
 by which time the old acknowledge has been sampled low. The unit testbench checks that every captured
-acknowledge was preceded by a low one after ``access_req`` rose.
+acknowledge was preceded by a low one after ``access_req`` rose. Since release 1.4 the old
+acknowledge can no longer rise after a ring reset, because no access starts while the core sees the
+reset, and HOLD is kept as it is.
 
 Core reset
 ~~~~~~~~~~
@@ -176,13 +179,109 @@ Core reset
 slice reports reset done. It falls two cycles after the core reset reaches the registers, so the node
 answers errors from about three ``ring_clk`` cycles after a core reset starts.
 
-``access_ack`` has no reset. It is set by an access and cleared only when the synchronized request is
-low, in reset as well. Clearing it with the core reset would let the core repeat an access done just
+``access_ack`` has no reset. It is set by an access or while the core sees the ring reset, and
+cleared only when the synchronized request is low and no ring reset is seen, in a core reset as well.
+Clearing it with the core reset would let the core repeat an access done just
 before the reset and change ``access_rdata`` while the ring side, which may already have sampled the
 old acknowledge, captures it. With the acknowledge held,
 an access accepted before a core reset is done exactly once, before the reset or in the first cycle
 after it, and its response is always the data of that access. Because the acknowledge has no reset,
-the ring reset must be applied at power-up, which clears ``access_req`` and with it the acknowledge.
+the ring reset must be applied at power-up. It sets the acknowledge and clears ``access_req``, so the
+acknowledge is known and low after it.
+
+Power-up reset order
+~~~~~~~~~~~~~~~~~~~~
+
+Every register is reset synchronously, and the ring node's reset reaches its registers only at the
+third ``ring_clk`` edge after ``ring_rst_n`` falls. The core is faster. ``u_regs`` leaves reset at the
+fifth ``clk`` edge after ``rst_n`` rises (two synchronizer stages, the level-1 register, the north
+band's level-2 register and ``u_regs.rst_n_q``) and can start an access at the sixth. With both
+resets asserted together and ``rst_n`` released at 10 ns, after its eight cycles, that is 16.25 ns and
+17.5 ns, while the node's registers clear at 20 to 30 ns by the phase of the clocks and ``req_sync``
+falls two ``clk`` edges later. With ``access_req`` powered up high and ``access_ack`` low, the core
+then performs an access at a random address, a write of CONTROL among them (design review, L9).
+Release 1.3 and earlier rely on the integration notes' order, ring reset first.
+
+Release 1.4 closes this in the top alone. ``ring_rst_n`` also enters the core domain through a
+two-flop synchronizer of its own (``u_ring_reset_core``, output ``ring_rst_core_n``), and ``u_regs``
+holds the acknowledge high while that output is low. The acknowledge now loads
+``start || (access_ack && req_sync) || !ring_rst_core_n``, where ``start`` is still
+``req_sync && !access_ack && rst_n_q``.
+
+- No request of a node in reset (a power-up value or an abandoned access) can start an access while
+  the core sees the ring reset, because ``start`` needs the acknowledge low.
+- A request still high when the ring reset ends keeps the acknowledge high until it falls, so a stale
+  request is never started. The first access needs a new rise of ``req_sync`` while the acknowledge
+  is low, and there is no race at the release.
+- A core reset alone changes nothing on the ring side, because the pin stays high. An access sent
+  before a core reset is still performed in the first cycle after it, or not repeated if the core had
+  performed it (interface specification, Core reset).
+- A ring reset alone still abandons the access in progress. The core performs no access that it had
+  not started when it saw the ring reset.
+
+The interface asks for the two resets to overlap: ``ring_rst_n`` must be low no later than the
+``clk`` edge at which ``rst_n`` rises, and within that the order is free. The budget counts ``clk``
+edges from that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Core reset path
+     - Ring reset seen by the core
+   * - 1
+     - ``rst_n`` synchronizer, first stage
+     - ``u_ring_reset_core``, first stage low
+   * - 2
+     - ``rst_n`` synchronizer, second stage
+     - second stage low (third edge if the first stage goes metastable)
+   * - 3
+     - level-1 register
+     - ``access_ack`` set (fourth edge with a metastable first stage)
+   * - 4
+     - north band's level-2 register
+     -
+   * - 5
+     - ``u_regs.rst_n_q`` high
+     -
+   * - 6
+     - earliest start
+     -
+
+The acknowledge is high two edges before the first possible start, one edge with a metastable first
+stage. A fix through the ring node's own reset synchronizer loses this race. It reaches the node at
+the second or third ``ring_clk`` edge, 10 to 30 ns after the pin, against the core's five ``clk``
+edges (6.25 ns).
+
+The two stages are the two flip-flops of one spare group on the ungated ``clk``, near the register
+block. The pin enters the synchronizer directly, so the existing ``set_max_delay`` and hold false
+path from the ``ring_rst_n`` port cover the new path. The gating is an OR into the D input of
+``access_ack``, behind both synchronizers, and no gate combines an asynchronous pin with a ring-domain
+register ahead of a synchronizer. The spare flip-flops have no reset. They take the pin's value at
+the first two ``clk`` edges after ``ring_rst_n`` falls, starting from X, and ``access_ack`` is set at
+the next edge, far inside the shortest ring reset of four ``ring_clk`` cycles (32 ``clk`` cycles in ``func``).
+
+Each part of the circuit is set by one case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it decides
+   * - both resets together at the worst ``ring_clk`` phase, ``rst_n`` released first
+     - the core needs a hold of its own, and the five-edge budget above
+   * - ``ring_rst_n`` falling at the latest edge the rule allows (``ring_latest``)
+     - a synchronizer of two stages, which leaves the margin in the table
+   * - a core reset alone during an access
+     - the hold acts on the acknowledge and only while the ring reset is seen, not on the request. A
+       hold that waited until the synchronized request had been seen low would lose the access that
+       the node sent before the core reset.
+   * - a ring reset alone, and both resets, during an access
+     - the acknowledge is held, not cleared. A cleared acknowledge would let the request, high until
+       the node's reset reaches it, start the access for the first time or again.
+   * - the return from ``shift``
+     - the rule covers shift as well, because every register, the new stages included, then holds
+       a shifted value
 
 Registers
 ~~~~~~~~~

@@ -310,7 +310,7 @@ When the reset is asserted, ``quad_ready`` and ``plane_ready`` are cleared at th
 level-3 registers go low, the sixth edge that samples the pin low. The slot counts, skid buffers,
 credits and stage valid bits are cleared together. The plane stores keep stale rows, so the sender
 must load every slot again before quads name it. The ring reset has its own synchronizer on
-``ring_clk``.
+``ring_clk``, and from release 1.4 a second one on ``clk`` for the core side (Power-up reset order).
 
 Slot-and-link model
 -------------------
