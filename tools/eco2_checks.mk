@@ -115,3 +115,12 @@ change2-reset-netlist-13: change2-sources $(call change2_reset_netlist_files,$(C
 	  change2_reset_netlist_command,$(CHANGE2_RESET_SRC_13),$(CHANGE2_RESET_NETLISTS_13),,$(CHANGE2_RESET_BUILD)/netlist_runs_13),--cross \
 	  sequence=together --cross "ring_phase_ps=$(CHANGE2_RESET_PHASES)") || failed=1; \
 	[ -z "$$failed" ] || { echo "change2-reset-netlist-13: failed"; exit 1; }
+
+# RESET SIMULATION OF THE PATCHED RTL
+# The project's reset simulation (make reset-sim) on release 1.4's copy, with the define that tells
+# the bench that the core holds the acknowledge while it sees the ring reset.
+.PHONY: change2-reset-sim
+change2-reset-sim: change2-sources
+	$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/Makefile reset-sim CHECKS_BUILD=$(CHECKS_ROOT)/build/checks_change2 \
+	  CHECKS_RTL_DIR=$(CHANGE2_RESET_SRC)/rtl CHECKS_TB_DIR=$(CHANGE2_RESET_SRC)/tb \
+	  CHECKS_SIM="$(CHECKS_SIM) +define+QAI_RING_RESET_CORE"
