@@ -97,8 +97,7 @@ step change2_scan_shift_top make scan-sim-top CHECKS_BUILD=build/checks_change2 
   SCAN_TOP_DEF=$change2_def SCAN_TOP_CHAINS=build/pd4/qai_top/scan_chains.txt \
   SCAN_SLICE_DEF=build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.def SCAN_SLICE_CHAINS=build/pd3/qai_slice/scan_chains.txt \
   SCAN_SLICE_LEF=build/pd3/qai_slice/views/qai_slice.lef
-step change2_reset_simulation make reset-sim CHECKS_BUILD=build/checks_change2 CHECKS_RTL_DIR=build/eco2/src/rtl \
-  CHECKS_TB_DIR=build/eco2/src/tb
+step change2_reset_simulation $eco2 change2-reset-sim
 step change2_reset_rtl $eco2 change2-reset-rtl
 step change2_reset_rtl_13 $eco2 change2-reset-rtl-13
 step change2_flat_timing make -j4 flat-timing TARGETS_BUILD=build/targets_change2 TARGETS_THREADS=2 \
