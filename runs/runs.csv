@@ -124,3 +124,10 @@ change-checks-13,own checks of the changed top in the work tree: all pass but ch
 release-5a,make signoff from a clean checkout of c171a90: stopped in its third step to take the change's ring constraints into the changed top's flat timing (bc5e230),,,,,,
 release-5,make signoff from a clean checkout of bc5e230: every base step passed (SIGNOFF PASS slice and top; flat +58.4/+4.9 ps) and change_top; stopped in change_signoff when its mapping was found to take spare_023_nandl where the work tree took spare_023_nand1 (hash seed; fixed in d0605aa),,,,,,
 release-6,make signoff from a clean checkout of d0605aa (release 1.3): 29 of 30 steps pass in 66 min; SIGNOFF PASS for the base slice and top and the changed top with --release; the changed top's netlist reset simulation with both resets together fails (pending),0.057,0.000,0.007,0,0,4086.6
+r14-map-1,work tree: release 1.4's mapping on release 1.3's routed top (eco_map_base.py); 1 changed point (access_ack); residual AO221 mapped to 5 gates; resubstitution proved but not taken for a one-cell cone; sync on spare_001_ff0/ff1; 16 connections; 6 over 50 um,,,,,,
+r14-route-1,work tree: route of 22 nets on M2 to M4; first try stopped on release 1.3's DEF text (pins on one line); base of the comparison written again by the router's session; then 0 violations; 7 of 42 GDS layers differ from release 1.3's (M1 to M4 and V1 to V3),,,,,,
+r14-signoff-1,work tree: whole sign-off of qai_top_eco2: 30 passed; record failed (no row yet); then --only bench;slack;design;size;routing;power;exceptions --record wrote 17 figures,0.057,0.000,0.007,0,0,4086.6
+r14-crossing-trial,work tree: spare_001_ff0's clock moved to a ring_clk leaf in a copy of the DEF; --only crossings fails (1 unlisted crossing spare_001_ff0 to spare_001_ff1; stage 1 of ring_rst_n feeds a flip-flop of another clock),,,,,,
+r14-flat-1,work tree: flat timing of the release 1.4 top with its slices: +54.8 ps SS func; +283.0 ps SS shift; +0.5 ps FF (worst quad_data[16] to u_steer.entry_data_q[16] as in release 1.3),0.055,,0.0005,,,
+r14-hold-analysis,work tree: release 1.3's flat hold at FF (+0.2 ps): 67 ends within 5 ps of the worst; all base paths (quad_data and plane_data into u_steer and u_tracker); capture clock +6.5 to +7.0 ps from 3.2 to 3.8 fF of coupling of four unchanged clk_tap_north_3 clock nets to new wires of the ddy change; none made by the change,,,,,,
+r14-reset-1,work tree: change2-reset-rtl 300 runs pass after the acknowledge check skips an acknowledge held by the ring reset (54 X-start runs missed in its original form); -rtl-13 6 runs show the fault (1 access at 17.5 ns); change2-reset-netlist 120 runs pass; -netlist-13 shows CONTROL unknown,,,,,,

@@ -69,6 +69,9 @@ qai_top_eco2,bench_quad_attrs_n0_per_kcycle,1000
 qai_top_eco2,bench_quad_attrs_n7_per_kcycle,2000
 qai_top_eco2,bench_quad_attrs_per_kcycle,2000
 qai_top_eco2,bench_quad_attrs_sender_ahead_per_kcycle,2000
+qai_top_eco2,cell_area_um2,4086.64
+qai_top_eco2,core_area_um2,131990
+qai_top_eco2,die_area_um2,135302
 qai_top_eco2,excepted_endpoints,1036
 qai_top_eco2,exceptions,15
 qai_top_eco2,hold_slack_ns,0.007482
@@ -77,4 +80,5 @@ qai_top_eco2,period_ns,1.25
 qai_top_eco2,power_mw,247.071
 qai_top_eco2,setup_slack_ns,0.056618
 qai_top_eco2,synth_cells,15551
+qai_top_eco2,timed_endpoints,31170
 qai_top_eco2,wire_length_um,859000
