@@ -120,6 +120,9 @@ step digests sha256sum build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.
   build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.gds build/pd4/qai_top/results/asap7/qai_top/base/6_eco.def \
   build/pd4/qai_top/results/asap7/qai_top/base/6_final.gds $change_def build/eco/route/final.gds \
   $change2_def build/eco2/route/final.gds
+# The GDS merge writes the run's date into the file, so the GDS are also compared with the dates zeroed.
+step gds_digests python3 scripts/gds_digest.py build/pd3/qai_slice/results/asap7/qai_slice/base/6_final.gds \
+  build/pd4/qai_top/results/asap7/qai_top/base/6_final.gds build/eco/route/final.gds build/eco2/route/final.gds
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
