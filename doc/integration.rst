@@ -935,8 +935,13 @@ takes the pin's last net (from the input buffer to the ring reset synchronizer),
 M1 to M4. A spare flip-flop has no reset pin: the stages take the pin's value at the first two
 ``clk`` edges after ``ring_rst_n`` falls, from any value, and ``access_ack`` is high one edge later,
 within the three ``clk`` edges that the shortest ring reset (32 ``clk`` cycles) far exceeds. The path
-from the pin to the first stage is bounded by the port's own constraints on ``ring_rst_n`` (a maximum
-delay and no hold check), and the rest are paths of ``clk``.
+from the pin to the first stage is bounded by the port's own constraints on ``ring_rst_n`` in
+``constraints/qai_top.ring.sdc`` (``set_max_delay`` of the reset bound from the port, and a false
+path for hold from it), and the rest are paths of ``clk``. The comment there still says that the pin
+feeds only the ring reset synchronizer; the file is read by release 1.3's build and is kept as it is.
+The sign-off configuration's reset entry for ``ring_rst_n`` names both first stages,
+``u_ring_reset_sync.stage_q`` and ``spare_001_ff0``. A copy of the layout with ``spare_001_ff0`` on a
+leaf of ``ring_clk`` failed the crossing check.
 
 .. list-table::
    :header-rows: 1
@@ -953,9 +958,25 @@ delay and no hold check), and the rest are paths of ``clk``.
    * - scan chains
      - unchanged; the used spare flip-flops keep CLK, SE, SI and QN on their chains
 
+Each changed mask has its cause: M1 holds the via pads on the pins of the twelve spares and of the
+register that change, V1 to V3 and M2 to M4 hold the routes of the 22 changed nets, which the route
+keeps to M2 to M4. The first stage takes the pin's last net, which runs on M1 to M4 only. The two
+nets of the pin before it run up to M6 and M7, and taking one of them, which lies closer to the
+spare group, would have changed V4, M5, V5 and M6 as well, since a net that gains a pin is routed
+again whole.
+
+.. image:: images/qai_top_eco2.png
+   :width: 260
+   :alt: release 1.4 top, spares and wires of release 1.3's change in blue and of release 1.4's in orange
+
+The picture marks the spares and wires of release 1.3's change in blue and of release 1.4's in
+orange. Grey marks are unused spares.
+
 The new logic takes about 600 um of wire on M2 to M4 between the register block and the west edge,
-because release 1.3 used the spare inverters, NOR gates and buffers by the register block. Five of
-the 16 connections exceed the 50 um stage.
+because release 1.3 used the spare inverters, NOR gates and buffers by the register block. Six of
+the 16 connections exceed the 50 um stage, and the worst slew of the top is now 0.319 ns at SS, at
+the input of ``spare_019_invl``, 108 um from the inverter of the acknowledge that drives it (limit
+0.32 ns, release-7).
 
 Limitations and what was not checked
 ------------------------------------

@@ -131,3 +131,5 @@ r14-crossing-trial,work tree: spare_001_ff0's clock moved to a ring_clk leaf in 
 r14-flat-1,work tree: flat timing of the release 1.4 top with its slices: +54.8 ps SS func; +283.0 ps SS shift; +0.5 ps FF (worst quad_data[16] to u_steer.entry_data_q[16] as in release 1.3),0.055,,0.0005,,,
 r14-hold-analysis,work tree: release 1.3's flat hold at FF (+0.2 ps): 67 ends within 5 ps of the worst; all base paths (quad_data and plane_data into u_steer and u_tracker); capture clock +6.5 to +7.0 ps from 3.2 to 3.8 fF of coupling of four unchanged clk_tap_north_3 clock nets to new wires of the ddy change; none made by the change,,,,,,
 r14-reset-1,work tree: change2-reset-rtl 300 runs pass after the acknowledge check skips an acknowledge held by the ring reset (54 X-start runs missed in its original form); -rtl-13 6 runs show the fault (1 access at 17.5 ns); change2-reset-netlist 120 runs pass; -netlist-13 shows CONTROL unknown,,,,,,
+release-7,make signoff from a clean checkout of ce777a4 (release 1.4): 43 of 46 steps pass in 122 min; SIGNOFF PASS slice; base top and release 1.3 top with --release (DEFs equal release-6's; GDS equal with dates zeroed); release 1.4 top 30 passed and record failed on 4 figures not recorded; its reset simulation lacked the bench's define; release 1.3's together run fails (pending),0.057,0.000,0.007,0,0,4086.6
+release-7b,in release-7's build folder at eb05cfd: signoff run signoff/qai_top_eco2.toml --release: SIGNOFF PASS (31 passed); make -f eco2/eco2.mk change2-reset-sim: RESET PASS (3 slice and 3 top runs),0.057,0.000,0.007,0,0,4086.6
