@@ -125,13 +125,17 @@ def pixel_slots(descriptor):
             for pixel in range(4)]
 
 
-def quad_beats(descriptor, planes):
+def quad_beats(descriptor, planes, ddy_up=False):
     """The n + 1 beats (192-bit integers) of a merged quad, in port order.
 
     planes is a PlaneStore. A quad without coverage makes no beat. Beat 0
     carries the descriptor with every helper pixel's slot field set to the
     slot it used, then w of pixels 0 to 3. Beat k carries attribute k of
     pixels 0 to 3, then ddx and ddy.
+
+    ddy_up is the convention that the quad was accepted with (STATUS[12]). It
+    inverts the sign bit of ddy in beats 1 to n and nothing else, so +0 leaves
+    as -0 and a NaN stays a NaN.
     """
     quad = decode_quad(descriptor)
     if quad["coverage"] == 0:
@@ -150,6 +154,8 @@ def quad_beats(descriptor, planes):
         else:
             ddx = arith.sub(values[1], values[0])
             ddy = arith.sub(values[2], values[0])
+            if ddy_up:
+                ddy ^= arith.SIGN_BIT
             beat = 0
             for lane, value in enumerate(values + [ddx, ddy]):
                 beat |= value << (32 * lane)

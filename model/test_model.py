@@ -105,3 +105,37 @@ def test_pixel_value_matches_operators():
     assert model.pixel_value(records, 100, 50, 3, 0) == w
     value = arith.plane_eval(word(3.0), word(1.0), word(-7.0), 100, 50, 3)
     assert model.pixel_value(records, 100, 50, 3, 1) == arith.mul(value, w)
+
+
+def test_ddy_up_inverts_only_the_sign_of_ddy():
+    # rows of 1/w at +1 and -1, so pixel 2 has w = -1 and pixel 3 too
+    store = store_with(3, [
+        (0, word(-2.0), word(1.0 + 2.0 * 0.5), model.MODE_PERSPECTIVE),
+        (word(1.0), 0, word(5.0), model.MODE_LINEAR),
+        (0, 0, 0, model.MODE_PERSPECTIVE),
+        (0, 0, 0x7FC00001, model.MODE_LINEAR),
+        (word(0.5), word(-0.75), word(2.0), model.MODE_LINEAR),
+    ])
+    descriptor = model.encode_quad(0, 0, 0xF, [3] * 4, 4, 0x55)
+    down = model.quad_beats(descriptor, store)
+    up = model.quad_beats(descriptor, store, ddy_up=True)
+    assert len(up) == len(down) == 5
+
+    # beat 0 carries w of pixel 3 (here -1) in the sign bit of ddy
+    assert (down[0] >> 191) == 1
+    assert up[0] == down[0]
+    for beat in range(1, 5):
+        assert up[beat] ^ down[beat] == 1 << 191
+
+    ddy = [(beats[1:][k] >> 160) & 0xFFFFFFFF for beats in (down, up) for k in range(4)]
+    assert ddy[0:4] == [0x00000000, 0x80000000, arith.CANONICAL_NAN, word(-0.75)]
+    assert ddy[4:8] == [0x80000000, 0x00000000, arith.CANONICAL_NAN ^ 0x80000000, word(0.75)]
+    assert arith.is_nan(ddy[6])
+
+
+def test_ddy_up_leaves_a_burst_of_one_beat():
+    store = store_with(4, [(0, 0, word(-0.5), model.MODE_PERSPECTIVE)])
+    descriptor = model.encode_quad(5, 6, 0b0100, [0, 0, 4, 0], 0, 0x7)
+    beats = model.quad_beats(descriptor, store, ddy_up=True)
+    assert beats == model.quad_beats(descriptor, store)
+    assert len(beats) == 1 and beats[0] >> 191 == 1

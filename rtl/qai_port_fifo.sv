@@ -8,6 +8,7 @@ module qai_port_fifo (
   input  logic [191:0] in_data,
   input  logic         in_last,
   input  logic         in_slice,
+  input  logic         ddy_copy,
   output logic         credit_return,
 
   output logic         attr_valid,
@@ -32,6 +33,10 @@ module qai_port_fifo (
   logic [1:0]         entry_write;
   logic [1:0]         entry_gclk;
   logic               out_gclk;
+  logic               near_first;
+  logic               far_first;
+  logic               in_flip;
+  logic [191:0]       entry_in;
 
   // RESET
   always_ff @(posedge clk) begin
@@ -68,6 +73,28 @@ module qai_port_fifo (
     end
   end
 
+  // DDY CONVENTION
+  // Under the y-up convention the sign bit of ddy (bit 191) is inverted in every beat but beat 0
+  // as the beat is written into an entry. The flags say whether the next beat of each slice is
+  // its beat 0: a burst's last beat sets the flag of its slice, any other beat clears it. ddy_copy
+  // is the convention in use, carried down the spine (qai_top), and it is steady whenever a beat
+  // is written.
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      near_first <= 1'b1;
+      far_first <= 1'b1;
+    end else if (push) begin
+      if (in_slice) begin
+        far_first <= in_last;
+      end else begin
+        near_first <= in_last;
+      end
+    end
+  end
+
+  assign in_flip = ddy_copy && !(in_slice ? far_first : near_first);
+  assign entry_in = {in_data[191] ^ in_flip, in_data[190:0]};
+
   // ENTRIES
   // The gate is the only enable of the data registers. While it is open for reset or scan
   // shift they load their inputs, which nothing reads then.
@@ -83,7 +110,7 @@ module qai_port_fifo (
     logic [ENTRY_WIDTH-1:0] data_q;
 
     always_ff @(posedge entry_gclk[i]) begin
-      data_q <= {in_slice, in_last, in_data};
+      data_q <= {in_slice, in_last, entry_in};
     end
 
     assign entry_data[i] = data_q;

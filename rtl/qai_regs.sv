@@ -4,6 +4,7 @@ module qai_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ring_rst_n,    // ring_rst_n synchronized to clk
 
   input  logic        access_req,
   input  logic        access_write,
@@ -16,6 +17,7 @@ module qai_regs
   input  logic        block_idle,
   input  logic        tile_pending,
   input  logic [1:0]  tile_active,
+  input  logic        ddy_active,
   input  logic [7:0]  slice_reset_done,
 
   input  logic        quad_accept,
@@ -25,6 +27,7 @@ module qai_regs
   input  logic [3:0]  beats_sent,
 
   output logic [1:0]  tile_size_code,
+  output logic        ddy_up,
   output logic        core_ready
 );
 
@@ -33,6 +36,7 @@ module qai_regs
   logic        start;
   logic        refused;
   logic [31:0] read_value;
+  logic        change_pending;
   logic        clear;
 
   logic        quad_event;
@@ -74,11 +78,17 @@ module qai_regs
 
   // The acknowledge has no reset and falls only with the request. A core reset then
   // neither repeats a finished access nor changes access_rdata while the ring side reads it.
+  // While the ring reset is seen it is held high, so that no request of a node in reset starts an
+  // access: at power-up the node's request is an unknown value until the node's own reset reaches
+  // it, and an access that a ring reset abandons is not started later. A request still high when
+  // the ring reset ends keeps the acknowledge high until it falls, so it is never started either.
   always_ff @(posedge clk) begin
-    access_ack <= start || (access_ack && req_sync);
+    access_ack <= start || (access_ack && req_sync) || !ring_rst_n;
   end
 
   // DECODE
+  assign change_pending = tile_pending || (ddy_up != ddy_active);
+
   always_comb begin
     read_value = 32'd0;
     refused = access_write;
@@ -87,11 +97,11 @@ module qai_regs
         read_value = ID_VALUE;
       end
       REG_CONTROL: begin
-        read_value = {30'd0, tile_size_code};
+        read_value = {29'd0, ddy_up, tile_size_code};
         refused = access_write && (access_wdata[1:0] == 2'd3);
       end
       REG_STATUS: begin
-        read_value = {20'd0, slice_reset_done, tile_active, tile_pending, block_idle};
+        read_value = {19'd0, ddy_active, slice_reset_done, tile_active, change_pending, block_idle};
       end
       REG_COUNTER_CLEAR: begin
         refused = 1'b0;
@@ -128,8 +138,10 @@ module qai_regs
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       tile_size_code <= 2'd1;
+      ddy_up <= 1'b0;
     end else if (start && access_write && !refused && (access_addr == REG_CONTROL)) begin
       tile_size_code <= access_wdata[1:0];
+      ddy_up <= access_wdata[2];
     end
   end
 

@@ -17,9 +17,11 @@ module qai_steer
 
   // CONTROL AND STATUS
   input  logic [1:0]             tile_size_code,
+  input  logic                   ddy_up,
   output logic                   block_idle,
   output logic                   tile_pending,
   output logic [1:0]             tile_active,
+  output logic                   ddy_active,
   output logic                   quad_accept,        // registered pulse per quad accepted
 
   // SLOT TRACKER
@@ -264,20 +266,24 @@ module qai_steer
   // TILE SIZE CHANGE
   // A new tile size is taken only while nothing is in the block, so that one position never
   // maps to two slices. Quads in the output and spine stages are already counted in the slot
-  // counts, and the stage valids cover the cycle that the registered zero flag lags.
+  // counts, and the stage valids cover the cycle that the registered zero flag lags. The ddy
+  // convention is taken in the same cycle, when no beat of an older quad is left in a slice.
   logic idle;
   logic idle_q;
+  logic ddy_active_q;
 
   assign idle = (count_q == 2'd0) & (out_valid_q == '0) & (row_valid_q == '0) & counts_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       tile_active_q <= 2'd1;
+      ddy_active_q <= 1'b0;
       idle_q <= 1'b0;
     end else begin
       idle_q <= idle;
       if (idle) begin
         tile_active_q <= tile_size_code;
+        ddy_active_q <= ddy_up;
       end
     end
   end
@@ -285,6 +291,7 @@ module qai_steer
   assign block_idle = idle_q;
   assign tile_active = tile_active_q;
   assign tile_pending = tile_size_code != tile_active_q;
+  assign ddy_active = ddy_active_q;
 
   // ACCEPT PULSE
   logic quad_accept_q;

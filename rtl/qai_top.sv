@@ -81,6 +81,20 @@ module qai_top
     .rst_sync_n (ring_rst_sync_n)
   );
 
+  // RING RESET SEEN BY THE CORE
+  // The ring reset pin also enters the core domain through two clk flip-flops of its own. While
+  // it is low the core holds access_ack high (qai_regs), so that the node's request, a power-up
+  // value or an abandoned access while the node is in reset, never starts an access. The pin is
+  // taken before the ring domain's synchronizer, which reaches the node's registers only at the
+  // third ring_clk edge, later than the core can leave a core reset applied with it.
+  logic ring_rst_core_n;
+
+  qai_sync u_ring_reset_core (
+    .clk      (clk),
+    .async_in (ring_rst_n),
+    .sync_out (ring_rst_core_n)
+  );
+
   // SCAN PORTS OF THE SLICES
   // Slice chains run up to 560 um between a slice and the scan pins, longer than a func cycle
   // allows. Outside shift the slices' scan inputs and these scan outputs are held low, so the
@@ -110,9 +124,11 @@ module qai_top
   // STEERING
   logic        link_enable;
   logic [1:0]  tile_size_code;
+  logic        ddy_up;
   logic        block_idle;
   logic        tile_pending;
   logic [1:0]  tile_active;
+  logic        ddy_active;
   logic        quad_accept;
   logic [2:0]  plane_seq_next;
   logic [2:0]  plane_release_seq;
@@ -134,9 +150,11 @@ module qai_top
     .slice_reset_done  (slice_reset_done),
     .link_enable       (link_enable),
     .tile_size_code    (tile_size_code),
+    .ddy_up            (ddy_up),
     .block_idle        (block_idle),
     .tile_pending      (tile_pending),
     .tile_active       (tile_active),
+    .ddy_active        (ddy_active),
     .quad_accept       (quad_accept),
     .plane_seq_next    (plane_seq_next),
     .plane_release_seq (plane_release_seq),
@@ -413,6 +431,24 @@ module qai_top
   // The top's own chains are stitched after placement, like the slices'.
   assign scan_out[35:32] = 4'b0000;
 
+  // DDY CONVENTION COPY
+  // The convention in use is read by the port FIFOs in the south band through a copy that is
+  // DDY_STAGES cycles behind ddy_active, one register every third of the way down the spine.
+  // ddy_active changes only in an idle cycle, when no quad is in the block and every beat of an
+  // older quad is in a port FIFO. A quad accepted in or after that cycle reaches a port FIFO no
+  // sooner than 38 cycles after its acceptance (5 to its issue in the merge window, 31 from issue
+  // to beat 0 in the output stage, 2 through the arbiter's register into the FIFO), so every
+  // stage holds the convention in use whenever a beat enters a FIFO. The stages have no reset: the
+  // steering clears ddy_active in the first cycle of a core reset, which lasts at least eight
+  // cycles, so they are clear before it ends.
+  localparam int DDY_STAGES = 3;
+
+  logic [DDY_STAGES-1:0] ddy_copy_q;
+
+  always_ff @(posedge clk) begin
+    ddy_copy_q <= {ddy_copy_q[DDY_STAGES-2:0], ddy_active};
+  end
+
   // PORT ARBITERS AND FIFOS
   logic [3:0]             arb_valid;
   logic [3:0][BEAT_W-1:0] arb_data;
@@ -452,6 +488,7 @@ module qai_top
     .in_data       (arb_data[0]),
     .in_last       (arb_last[0]),
     .in_slice      (arb_slice[0]),
+    .ddy_copy      (ddy_copy_q[DDY_STAGES-1]),
     .credit_return (port_credit[0]),
     .attr_valid    (attr_valid[0]),
     .attr_data     (attr_data[0]),
@@ -487,6 +524,7 @@ module qai_top
     .in_data       (arb_data[1]),
     .in_last       (arb_last[1]),
     .in_slice      (arb_slice[1]),
+    .ddy_copy      (ddy_copy_q[DDY_STAGES-1]),
     .credit_return (port_credit[1]),
     .attr_valid    (attr_valid[1]),
     .attr_data     (attr_data[1]),
@@ -522,6 +560,7 @@ module qai_top
     .in_data       (arb_data[2]),
     .in_last       (arb_last[2]),
     .in_slice      (arb_slice[2]),
+    .ddy_copy      (ddy_copy_q[DDY_STAGES-1]),
     .credit_return (port_credit[2]),
     .attr_valid    (attr_valid[2]),
     .attr_data     (attr_data[2]),
@@ -557,6 +596,7 @@ module qai_top
     .in_data       (arb_data[3]),
     .in_last       (arb_last[3]),
     .in_slice      (arb_slice[3]),
+    .ddy_copy      (ddy_copy_q[DDY_STAGES-1]),
     .credit_return (port_credit[3]),
     .attr_valid    (attr_valid[3]),
     .attr_data     (attr_data[3]),
@@ -638,6 +678,7 @@ module qai_top
   qai_regs u_regs (
     .clk              (clk),
     .rst_n            (north_rst_n),
+    .ring_rst_n       (ring_rst_core_n),
     .access_req       (access_req),
     .access_write     (access_write),
     .access_addr      (access_addr),
@@ -648,6 +689,7 @@ module qai_top
     .block_idle       (block_idle),
     .tile_pending     (tile_pending),
     .tile_active      (tile_active),
+    .ddy_active       (ddy_active),
     .slice_reset_done (slice_reset_done),
     .quad_accept      (quad_accept),
     .plane_accept     (plane_accept),
@@ -655,6 +697,7 @@ module qai_top
     .stall_events     (slice_stall_event),
     .beats_sent       (beats_sent),
     .tile_size_code   (tile_size_code),
+    .ddy_up           (ddy_up),
     .core_ready       (core_ready)
   );
 

@@ -37,9 +37,10 @@ class Triangle:
 
 
 class Case:
-    def __init__(self, name, seed, slots=SLOTS, lookahead=None):
+    def __init__(self, name, seed, slots=SLOTS, lookahead=None, ddy_table=False):
         self.name = name
         self.lookahead = lookahead
+        self.ddy_table = ddy_table
         self.random = random.Random(seed)
         self.slots = slots
         self.triangles = []
@@ -140,11 +141,21 @@ class Case:
         self.phase_start = end
 
     # EXPECTED VALUES
-    def expected(self, triangle, x, y):
+    def store_of(self, triangle):
         store = qai_model.PlaneStore()
         for a, b, c, header in triangle.records:
             store.write(a | (b << 32) | (c << 64) | (header << 96))
-        return model_pixels(triangle, x, y, store)
+        return store
+
+    def expected(self, triangle, x, y):
+        return model_pixels(triangle, x, y, self.store_of(triangle))
+
+    def ddy_up_words(self, word, triangle):
+        """ddy of beats 1 to 7 of a quad under the y-up convention, 0 past n."""
+        if triangle is None:
+            return [0] * 7
+        beats = qai_model.quad_beats(word, self.store_of(triangle), ddy_up=True)
+        return [(beat >> 160) & 0xFFFFFFFF for beat in beats[1:]] + [0] * (8 - len(beats))
 
     def write(self, path):
         for triangle in self.triangles:
@@ -180,6 +191,10 @@ class Case:
                     words += pass_values
             owner = NONE if triangle is None else triangle.index
             words[quad_base + 5 * i:quad_base + 5 * i + 5] = [word & 0xFFFFFFFF, word >> 32, owner, control, offset]
+        if self.ddy_table:
+            words[12] = len(words)
+            for word, triangle, _ in self.quads:
+                words += self.ddy_up_words(word, triangle)
         words.append(VECTOR_MARKER)
         lookahead = NONE if self.lookahead is None else self.lookahead
         words[0:12] = [VECTOR_MARKER, len(self.triangles), len(self.planes), len(self.quads), len(self.phases),
@@ -651,6 +666,101 @@ def registers(seed):
     return case
 
 
+def ddy_values(case, rnd):
+    """Planes whose ddy is +0, -0, a NaN, an overflow or an ordinary number, with w of both signs, in every slice.
+
+    The first triangle's 1/w is +1 on pixel row 0 and -1 on row 1, so a perspective attribute of 0 is +0 on
+    pixel 0 and -0 on pixel 2, and w of pixel 3 sets bit 191 of beat 0. Bursts of n = 0 come with both signs
+    of w.
+    """
+    nan, signed_nan, huge = 0x7FC00001, 0xFFC00001, 0x7F400000
+    for target in range(8):
+        x, y = free_position(case, (0, 0, 2048, 2048), target)
+        rows = (0, fp32(-2.0), fp32(4.0 * y + 2.0), PERSPECTIVE)
+        planes = [rows, (fp32(1.0), 0, fp32(5.0), LINEAR), (0, 0, 0, PERSPECTIVE), (0, 0, nan, LINEAR),
+                  (0, 0, signed_nan, LINEAR), (0, 0, huge, PERSPECTIVE), (0, fp32(1.5), fp32(-3.0), LINEAR),
+                  (0, fp32(-0.75), fp32(100.0), LINEAR)]
+        triangle = case.triangle(7, rnd.getrandbits(15), (0, 0), planes=planes)
+        case.quad(triangle, x, y, 0xF)
+
+        # The values above must come out of the model as intended.
+        ddy = [beat >> 160 for beat in qai_model.quad_beats(case.quads[-1][0], case.store_of(triangle))]
+        assert ddy[0] >> 31 == 1, "w of pixel 3 is not negative"
+        assert ddy[1:6] == [0x00000000, 0x80000000, qai_arith.CANONICAL_NAN, qai_arith.CANONICAL_NAN, 0xFF800000], \
+            f"ddy {[hex(value) for value in ddy]}"
+
+        x, y = free_position(case, (0, 0, 2048, 2048), target)
+        planes = [(0, 0, fp32(-0.5), PERSPECTIVE), (0, 0, fp32(2.0), FLAT), (0, fp32(1.0), 0, PERSPECTIVE),
+                  (fp32(0.25), fp32(0.5), fp32(-1.0), LINEAR)]
+        triangle = case.triangle(3, rnd.getrandbits(15), (0, 0), planes=planes)
+        case.quad(triangle, x, y, coverage_of(rnd, 0.3))
+
+        for inverse in (0.25, -0.25):
+            x, y = free_position(case, (0, 0, 2048, 2048), target)
+            triangle = case.triangle(0, rnd.getrandbits(15), (0, 0), planes=[(0, 0, fp32(inverse), PERSPECTIVE)])
+            case.quad(triangle, x, y, coverage_of(rnd, 0.3))
+
+        cells = [free_position(case, (0, 0, 2048, 2048), target) for _ in range(2)]
+        triangle = case.triangle(2, rnd.getrandbits(15), centre_of(cells), special_rate=0.3)
+        for x, y in cells:
+            case.quad(triangle, x, y, coverage_of(rnd, 0.3))
+
+
+def ddy_switch_traffic(case, rnd, triangles):
+    """Small draws over every slice, with a long gap now and then so that the block can go idle."""
+    for _ in range(triangles):
+        count = 0 if rnd.random() < 0.1 else rnd.randrange(1, 8)
+        cells = [free_position(case, (2048, 0, 2048, 2048)) for _ in range(rnd.randrange(1, 5))]
+        triangle = case.triangle(count, rnd.getrandbits(15), centre_of(cells), special_rate=0.05)
+        for x, y in cells:
+            gap = rnd.randrange(250, 400) if rnd.random() < 0.04 else rnd.choice((0, 0, 0, 0, 2, 5, 20))
+            case.quad(triangle, x, y, coverage_of(rnd, 0.6), gap=gap)
+
+
+def ddy_up(seed):
+    """Traffic for the y-up ddy convention.
+
+    Phases 0 and 1 hold the same kinds of special planes, and phase 2 is the traffic across which the
+    convention is switched. Phases 3 to 18 are pairs for one port: a quad for each of its slices, whose last
+    beat the port holds, and two quads for each slice that follow the switch. Phases 19 to 22 keep the block
+    busy, with four quads of n = 7 for every slice and then one more quad for each.
+    """
+    case = Case("ddy_up", seed, ddy_table=True)
+    rnd = case.random
+    for _ in range(2):
+        ddy_values(case, rnd)
+        case.end_phase()
+
+    ddy_switch_traffic(case, rnd, 300)
+    case.end_phase()
+
+    counts = ((1, 3), (7, 0), (3, 7), (2, 1), (6, 4), (0, 5), (4, 6), (7, 7))
+    for round_index, pair in enumerate(counts):
+        port = round_index % 4
+        for side, count in enumerate(pair):
+            x, y = free_position(case, (4096, 0, 1024, 1024), port + 4 * side)
+            case.quad(case.triangle(count, rnd.getrandbits(15), (2 * x, 2 * y)), x, y, 0xF)
+        case.end_phase()
+        for _ in range(2):
+            for side in range(2):
+                x, y = free_position(case, (4096, 0, 1024, 1024), port + 4 * side)
+                triangle = case.triangle(rnd.randrange(1, 8), rnd.getrandbits(15), (2 * x, 2 * y))
+                case.quad(triangle, x, y, coverage_of(rnd, 0.6))
+        case.end_phase()
+
+    for _ in range(2):
+        triangle = case.triangle(7, rnd.getrandbits(15), (5000, 1000))
+        for _ in range(4):
+            for target in range(8):
+                case.quad(triangle, *free_position(case, (4096, 1024, 1024, 1024), target), 0xF)
+        case.end_phase()
+        triangle = case.triangle(3, rnd.getrandbits(15), (5000, 1000))
+        for target in range(8):
+            case.quad(triangle, *free_position(case, (4096, 1024, 1024, 1024), target), 0xF)
+        case.end_phase()
+    return case
+
+
 # SUBTRACTION VECTORS
 def subtraction(seed, count):
     rnd = random.Random(seed)
@@ -704,6 +814,7 @@ def main():
         empty_quads(12, 600),
         read_stall(13),
         one_free_entry(14),
+        ddy_up(15),
     ]
     for case in cases:
         case.write(out / f"{case.name}.hex")

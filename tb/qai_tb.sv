@@ -139,6 +139,7 @@ module qai_tb;
   int quad_base;
   int phase_base;
   int plane_lookahead = 1 << 30;              // triangles the plane sender may run ahead of the quad sender
+  int ddy_table_base = 0;                     // model's ddy under the y-up convention, 0 where the file has none
 
   function automatic int triangle_plane_first(input int triangle);
     return int'(vectors[triangle_base + 4 * triangle]);
@@ -190,13 +191,26 @@ module qai_tb;
     return int'(vectors[phase_base + 4 * phase + field]);
   endfunction
 
+  function automatic logic [31:0] model_ddy_up(input int quad, input int pass);
+    return vectors[ddy_table_base + 7 * quad + pass - 1];
+  endfunction
+
   // Per-triangle progress of the senders
   int triangle_planes_sent [];
   int triangle_quads_sent [];
 
+  // Case files are named under tests/cases, and +cases=FOLDER reads them from another copy.
+  string cases_folder = "tests/cases";
+
+  function automatic string case_file(input string path);
+    if (path.len() > 11 && path.substr(0, 10) == "tests/cases") return {cases_folder, path.substr(11, path.len() - 1)};
+    return path;
+  endfunction
+
   task automatic load_vectors(input string path);
     int total;
 
+    path = case_file(path);
     for (int i = 0; i < VECTOR_WORDS; i++) begin
       vectors[i] = '0;
     end
@@ -219,8 +233,12 @@ module qai_tb;
       $finish;
     end
     plane_lookahead = vectors[11] == NONE ? 1 << 30 : int'(vectors[11]);
+    ddy_table_base = int'(vectors[12]);
     triangle_planes_sent = new[triangle_count];
     triangle_quads_sent = new[triangle_count];
+    quad_accept_cycle = new[quad_count];
+    quad_window = new[quad_count];
+    quad_ddy = new[quad_count];
     $display("vectors %s: %0d triangles, %0d plane records, %0d quads, %0d phases, plane lookahead %0d",
              path, triangle_count, plane_count, quad_count, phase_count, plane_lookahead);
   endtask
@@ -265,6 +283,29 @@ module qai_tb;
     return int'(column[2:0] ^ {row[0], row[2:1]});
   endfunction
 
+  // DDY CONVENTION EXPECTATION
+  // A quad accepted outside a change window carries ddy_settled. A window opens when the bench queues a
+  // write that changes CONTROL[2] and closes when a read of STATUS shows the new convention in use. The
+  // change takes effect at an idle cycle that the bench cannot see, so a quad accepted inside the window
+  // may carry either convention. All its beats must carry the same one, and the window's quads switch
+  // once, old before new, in acceptance order. A STATUS read that still shows the old convention makes
+  // every quad accepted before the read old. A sender that needs the new convention at a given quad stops
+  // before it and waits for the change to show, so that quad falls after the window.
+  logic ddy_settled = 1'b0;
+  int ddy_window = -1;                        // open window, -1 for none
+  logic ddy_window_to [$];
+  longint ddy_window_old_until [$];           // quads accepted before this cycle carry the old convention
+  longint ddy_window_last_old [$];            // latest acceptance seen with the old convention
+  longint ddy_window_first_new [$];           // earliest acceptance seen with the new convention
+  longint quad_accept_cycle [];
+  int quad_window [];
+  logic quad_ddy [];                          // ddy_settled when the quad was accepted
+  longint ddy_beats [2] = '{0, 0};            // beats 1 to n checked under each convention
+  longint ddy_window_quads [2] = '{0, 0};     // window quads seen with the old and the new convention
+  longint ddy_special [2][4];                 // ddy of +0, -0, NaN and infinity checked under each convention
+  longint ddy_negative_w3 = 0;                // beats 0 with bit 191 set of quads under the y-up convention
+  longint ddy_single_beats = 0;               // n = 0 bursts of quads under the y-up convention
+
   // BENCH STATE OF THE CORE DOMAIN
   typedef int index_queue[$];
   index_queue pending [bit [25:0]];           // fragments outstanding at each position, oldest first
@@ -278,6 +319,7 @@ module qai_tb;
   int burst_count [8];
   logic [63:0] burst_descriptor [8];
   int burst_owner [8][4];
+  logic burst_ddy [8];
 
   longint quads_accepted = 0;
   longint planes_accepted = 0;
@@ -306,6 +348,7 @@ module qai_tb;
   int ready_percent [4] = '{100, 100, 100, 100};
   int ready_hold [4] = '{0, 0, 0, 0};
   int ready_hold_left [4] = '{0, 0, 0, 0};
+  longint port_beat_limit [4] = '{-1, -1, -1, -1}; // beats a port may take in all, -1 for no limit
 
   // Observations
   int reset_low_edges = 0;
@@ -456,6 +499,10 @@ module qai_tb;
                        pixel, data[64 + 32 * pixel +: 32], expected));
       end
     end
+    if (burst_ddy_allowed(receiver) == 2'b10) begin
+      if (data[191]) ddy_negative_w3++;
+      if (count == 0) ddy_single_beats++;
+    end
     if (count == 0) retire(receiver);
   endtask
 
@@ -482,9 +529,11 @@ module qai_tb;
       end
       ddx = subtract(expected[1], expected[0]);
       ddy = subtract(expected[2], expected[0]);
+      expect_ddy(receiver, pass, data[191], ddy);
       if (data[159:128] != ddx || data[191:160] != ddy) begin
-        fail($sformatf("quad (%0d, %0d) attribute %0d: ddx %h ddy %h, expected %h %h", field_x(descriptor),
-                       field_y(descriptor), pass, data[159:128], data[191:160], ddx, ddy));
+        fail($sformatf("quad (%0d, %0d) attribute %0d: ddx %h ddy %h, expected %h %h (ddy convention %0d)",
+                       field_x(descriptor), field_y(descriptor), pass, data[159:128], data[191:160], ddx, ddy,
+                       burst_ddy[receiver]));
       end
     end
     if (last || pass >= burst_count[receiver]) begin
@@ -496,14 +545,107 @@ module qai_tb;
     end
   endtask
 
+  // Conventions that the quads of a burst allow, bit c for convention c
+  function automatic logic [1:0] burst_ddy_allowed(input int receiver);
+    logic [1:0] allowed;
+
+    allowed = 2'b11;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      int quad;
+
+      quad = burst_owner[receiver][pixel];
+      if (quad_window[quad] < 0 || quad_accept_cycle[quad] < ddy_window_old_until[quad_window[quad]]) begin
+        allowed &= 2'b01 << quad_ddy[quad];
+      end
+    end
+    return allowed;
+  endfunction
+
+  task automatic ddy_record(input int quad, input logic convention);
+    int window;
+    longint accepted;
+
+    window = quad_window[quad];
+    accepted = quad_accept_cycle[quad];
+    if (window < 0) return;
+    if (convention == quad_ddy[quad]) begin
+      ddy_window_quads[0]++;
+      if (accepted > ddy_window_first_new[window]) begin
+        fail($sformatf("quad %0d accepted at cycle %0d carries the old ddy convention, one accepted at cycle %0d the new",
+                       quad, accepted, ddy_window_first_new[window]));
+      end
+      if (accepted > ddy_window_last_old[window]) ddy_window_last_old[window] = accepted;
+    end
+    else begin
+      ddy_window_quads[1]++;
+      if (accepted < ddy_window_last_old[window]) begin
+        fail($sformatf("quad %0d accepted at cycle %0d carries the new ddy convention, one accepted at cycle %0d the old",
+                       quad, accepted, ddy_window_last_old[window]));
+      end
+      if (accepted < ddy_window_first_new[window]) ddy_window_first_new[window] = accepted;
+    end
+  endtask
+
+  // ddy expected in beat pass of a burst. Beat 1 fixes the burst's convention: the one its quads allow, or
+  // for window quads the one it shows, and every later beat must keep it.
+  task automatic expect_ddy(input int receiver, input int pass, input logic sign, inout logic [31:0] ddy);
+    logic [31:0] turned;
+    int single;
+    int class_index;
+
+    if (pass == 1) begin
+      logic [1:0] allowed;
+
+      allowed = burst_ddy_allowed(receiver);
+      if (allowed == 2'b00) begin
+        fail($sformatf("port %0d slice %0d: a burst joins quads accepted under both ddy conventions", receiver % 4,
+                       receiver / 4));
+        allowed = 2'b11;
+      end
+      burst_ddy[receiver] = allowed == 2'b11 ? sign ^ ddy[31] : allowed[1];
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        if (pixel == 0 || burst_owner[receiver][pixel] != burst_owner[receiver][pixel - 1]) begin
+          ddy_record(burst_owner[receiver][pixel], burst_ddy[receiver]);
+        end
+      end
+    end
+
+    // The model's own ddy under the y-up convention, for a quad that did not fold
+    turned = {~ddy[31], ddy[30:0]};
+    single = burst_owner[receiver][0];
+    for (int pixel = 1; pixel < 4; pixel++) begin
+      if (burst_owner[receiver][pixel] != single) single = -1;
+    end
+    if (ddy_table_base != 0 && single >= 0 && model_ddy_up(single, pass) != turned) begin
+      fail($sformatf("quad %0d attribute %0d: the model gives ddy %h under the y-up convention, the bench %h", single,
+                     pass, model_ddy_up(single, pass), turned));
+    end
+
+    ddy_beats[burst_ddy[receiver]]++;
+    class_index = ddy[30:0] == 31'd0 ? int'(ddy[31]) : is_nan(ddy) ? 2 : is_infinite(ddy) ? 3 : -1;
+    if (class_index >= 0) ddy_special[burst_ddy[receiver]][class_index]++;
+    if (burst_ddy[receiver]) ddy = turned;
+  endtask
+
   task automatic take_beat(input int port);
     int receiver;
+    bit first;
 
     receiver = port + 4 * int'(attr_slice[port]);
     beats_accepted++;
-    if (!burst_active[receiver]) start_burst(receiver, attr_data[port], attr_last[port]);
+    first = !burst_active[receiver];
+    if (first) start_burst(receiver, attr_data[port], attr_last[port]);
     else continue_burst(receiver, attr_data[port], attr_last[port]);
+`ifdef QAI_DDY_CHECK
+    ddy_copy_beat(port, receiver, first);
+`endif
   endtask
+
+  // The copy assertion reads registers inside the block, which a netlist names otherwise, so it is
+  // compiled only on request (+define+QAI_DDY_CHECK).
+`ifdef QAI_DDY_CHECK
+  `include "qai_ddy_check.svh"
+`endif
 
   // Sender rules
   function automatic bit triangle_dead(input logic [31:0] triangle);
@@ -571,6 +713,9 @@ module qai_tb;
     quad = quad_word(index);
     triangle = quad_triangle(index);
     quads_accepted++;
+    quad_accept_cycle[index] = cycle;
+    quad_window[index] = ddy_window;
+    quad_ddy[index] = ddy_settled;
     if (triangle != NONE) begin
       owner = int'(triangle);
       if (triangle_planes_sent[owner] != triangle_plane_count(owner)) begin
@@ -603,6 +748,8 @@ module qai_tb;
     quad_presenting = 1'b0;
     tile_code = 2'd1;
     tile_code_other = 2'd1;
+    ddy_settled = 1'b0;
+    ddy_window = -1;
     quads_accepted = 0;
     planes_accepted = 0;
     beats_accepted = 0;
@@ -719,7 +866,8 @@ module qai_tb;
       for (int port = 0; port < 4; port++) begin
         logic ready;
 
-        if (port_stopped[port] || quad_next <= port_hold_quad) begin
+        if (port_stopped[port] || quad_next <= port_hold_quad ||
+            port_beat_limit[port] >= 0 && port_beats[port] >= port_beat_limit[port]) begin
           ready = 1'b0;
         end
         else if (ready_hold_left[port] > 0) begin
@@ -1456,7 +1604,7 @@ module qai_tb;
     int count;
     int mismatches;
 
-    $readmemh("tests/cases/fsub.hex", fsub_vectors);
+    $readmemh(case_file("tests/cases/fsub.hex"), fsub_vectors);
     if (fsub_vectors[0] != FSUB_MARKER) begin
       fail("tests/cases/fsub.hex is not a subtraction vector file");
       return;
@@ -1985,8 +2133,443 @@ module qai_tb;
     if (passed_words == 0) fail("no ring word passed through the node");
   endtask
 
+  // DDY CONVENTION
+  // The tests below reach the registers through one process. The simulator inlines every task call, and
+  // the ring tasks are large.
+  logic service_write;
+  logic [7:0] service_address;
+  logic [31:0] service_data;
+  logic [47:0] service_response;
+  bit service_busy = 0;
+
+  initial begin
+    forever begin
+      wait (service_busy);
+      ring_access_retry(service_write, service_address, service_data, service_response);
+      service_busy = 0;
+    end
+  end
+
+  // Access a register and check the kind of answer: read data, write acknowledge, or an error.
+  task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                 input bit refused, output logic [31:0] value);
+    logic [2:0] expected;
+
+    service_write = write;
+    service_address = address;
+    service_data = data;
+    service_busy = 1;
+    wait (!service_busy);
+    expected = refused ? 3'b111 : write ? 3'b101 : 3'b100;
+    if (service_response[47:45] != expected) begin
+      fail($sformatf("%s of register %h with %h answered %h, expected opcode %b", write ? "write" : "read", address,
+                     data, service_response, expected));
+    end
+    value = service_response[31:0];
+  endtask
+
+  task automatic compare_counters();
+    logic [7:0] address [4] = '{8'h04, 8'h05, 8'h06, 8'h08};
+    longint expected [4];
+    logic [31:0] value;
+
+    expected = '{quads_accepted, planes_accepted, folds_seen, beats_accepted};
+    foreach (address[i]) begin
+      register_access(1'b0, address[i], 32'd0, 0, value);
+      if (value != expected[i][31:0]) fail($sformatf("counter %h reads %0d, expected %0d", address[i], value, expected[i]));
+    end
+  endtask
+
+  // Queue a write of CONTROL, opening a change window when it changes CONTROL[2].
+  task automatic write_control(input logic [31:0] value);
+    logic [31:0] answer;
+
+    if (value[2] != ddy_settled) begin
+      if (ddy_window >= 0) fail("bench error: CONTROL[2] written again before the last change showed in STATUS");
+      ddy_window = ddy_window_to.size();
+      ddy_window_to.push_back(value[2]);
+      ddy_window_old_until.push_back(0);
+      ddy_window_last_old.push_back(-1);
+      ddy_window_first_new.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    end
+    if (value[1:0] != tile_code) tile_code_other = value[1:0];
+    register_access(1'b1, 8'h01, value, 0, answer);
+  endtask
+
+  // Read STATUS and follow the convention that it shows.
+  task automatic read_status(output logic [31:0] value);
+    longint asked;
+
+    asked = cycle;
+    register_access(1'b0, 8'h02, 32'd0, 0, value);
+    if (value[31:13] != 19'd0) fail($sformatf("STATUS %h: bits 31 to 13 are not 0", value));
+    if (ddy_window >= 0 && value[12] == ddy_window_to[ddy_window]) begin
+      ddy_settled = value[12];
+      ddy_window = -1;
+    end
+    else if (ddy_window >= 0) begin
+      ddy_window_old_until[ddy_window] = asked;
+    end
+    else if (value[12] != ddy_settled) begin
+      fail($sformatf("STATUS %h shows ddy convention %0d with %0d written and applied", value, value[12], ddy_settled));
+    end
+    if (!value[1] && value[3:2] != tile_code) begin
+      tile_code = value[3:2];
+      tile_code_other = value[3:2];
+    end
+  endtask
+
+  // Poll STATUS until no change is pending and the convention in use is the given one.
+  task automatic wait_applied(input logic convention, input int reads, input string what, output logic [31:0] value);
+    for (int read = 0; read < reads; read++) begin
+      read_status(value);
+      if (!value[1] && value[12] == convention) return;
+      repeat (10) @(negedge clk);
+    end
+    fail($sformatf("%s: STATUS %h after %0d reads, expected ddy convention %0d in use and no change pending", what,
+                   value, reads, convention));
+
+    // Check the beats that follow against the convention that was written.
+    if (ddy_window >= 0) begin
+      ddy_settled = ddy_window_to[ddy_window];
+      ddy_window = -1;
+    end
+  endtask
+
+  // An idle of -1 leaves STATUS[0] unchecked.
+  task automatic expect_status(input logic [31:0] value, input int idle, input logic pending, input logic [1:0] code,
+                               input logic convention, input string what);
+    if (idle >= 0 && value[0] != idle[0] || value[1] != pending || value[3:2] != code || value[12] != convention) begin
+      fail($sformatf("%s: STATUS %h, expected idle %0d, change pending %b, tile_size code %0d, ddy convention %0d",
+                     what, value, idle, pending, code, convention));
+    end
+  endtask
+
+  // Leave out the triangles before a phase, whose records and quads were never sent.
+  task automatic skip_to_phase(input int phase);
+    dead_below = plane_triangle(phase_field(phase, 0));
+  endtask
+
+  task automatic expect_control(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+
+    register_access(1'b0, 8'h01, 32'd0, 0, value);
+    if (value != expected) fail($sformatf("%s: CONTROL reads %h, expected %h", what, value, expected));
+  endtask
+
+  // Stop the quad sender after the quad that it presents.
+  task automatic stop_quads(output int resume_stop);
+    @(negedge clk);
+    resume_stop = quad_stop;
+    quad_stop = quad_presenting ? quad_next + 1 : quad_next;
+    while (quad_presenting) @(negedge clk);
+  endtask
+
+  // Start another test of a list from a core reset, with the bench's knobs at their defaults.
+  task automatic next_test(input string name);
+    while (accepted_request >= 0 || slot_words.size() != 0) @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
+    @(negedge clk);
+    plane_stop = plane_next;
+    quad_stop = quad_next;
+    core_reset(10);
+    while (quad_ready !== 1'b1) @(negedge clk);
+    repeat (20) @(negedge clk);
+    dead_below = 0;
+    port_hold_quad = -1;
+    port_stopped = '0;
+    stop_after_quad = '{-1, -1, -1, -1};
+    port_beat_limit = '{-1, -1, -1, -1};
+    ready_percent = '{100, 100, 100, 100};
+    ready_hold = '{0, 0, 0, 0};
+    ready_hold_left = '{0, 0, 0, 0};
+    ddy_beats = '{0, 0};
+    ddy_window_quads = '{0, 0};
+    foreach (ddy_special[convention, kind]) ddy_special[convention][kind] = 0;
+    ddy_negative_w3 = 0;
+    ddy_single_beats = 0;
+    $display("test %s", name);
+  endtask
+
+  // Steps of the register test: a write and the CONTROL and STATUS that follow, or a refused write and the
+  // unchanged CONTROL. STATUS is polled until the change shows, the block being idle.
+  typedef struct {
+    logic [31:0] write;
+    bit refused;
+    logic [31:0] control;
+    logic [1:0] code;
+    logic convention;
+  } register_step_t;
+
+  task automatic test_ddy_register();
+    logic [31:0] value;
+    register_step_t steps [] = '{
+      '{32'h0000_0005, 0, 32'h0000_0005, 2'd1, 1'b1},
+      '{32'hFFFF_FFF9, 0, 32'h0000_0001, 2'd1, 1'b0},
+      '{32'hFFFF_FFFE, 0, 32'h0000_0006, 2'd2, 1'b1},
+      '{32'h0000_0001, 0, 32'h0000_0001, 2'd1, 1'b0},
+      '{32'h0000_0007, 1, 32'h0000_0001, 2'd1, 1'b0},
+      '{32'hFFFF_FFFF, 1, 32'h0000_0001, 2'd1, 1'b0},
+      '{32'h0000_0005, 0, 32'h0000_0005, 2'd1, 1'b1},
+      '{32'h0000_0003, 1, 32'h0000_0005, 2'd1, 1'b1},
+      '{32'hFFFF_FFFB, 1, 32'h0000_0005, 2'd1, 1'b1},
+      '{32'h0000_0001, 0, 32'h0000_0001, 2'd1, 1'b0}
+    };
+
+    ring_background = 1;
+    expect_control(32'h0000_0001, "after reset");
+    read_status(value);
+    expect_status(value, 1, 1'b0, 2'd1, 1'b0, "idle after reset");
+    foreach (steps[i]) begin
+      string what;
+
+      what = $sformatf("write of %h", steps[i].write);
+      if (steps[i].refused) what = {"refused ", what};
+      if (steps[i].refused) register_access(1'b1, 8'h01, steps[i].write, 1, value);
+      else write_control(steps[i].write);
+      expect_control(steps[i].control, what);
+      if (steps[i].refused) repeat (100) @(negedge clk);
+      else wait_applied(steps[i].convention, 20, what, value);
+      read_status(value);
+      expect_status(value, 1, 1'b0, steps[i].code, steps[i].convention, what);
+    end
+  endtask
+
+  // The ports are held, so the block stays busy while the change waits, and quads sent then still flow.
+  task automatic pending_change(input int busy_phase, input logic [31:0] control, input string what);
+    logic [31:0] value;
+    logic [1:0] old_code;
+    logic old_convention;
+    bit accepted;
+
+    old_code = tile_code;
+    old_convention = ddy_settled;
+    port_stopped = 4'hF;
+    send_held(busy_phase, 4000, accepted);
+    if (!accepted) fail($sformatf("%s: quads to keep the block busy not accepted", what));
+    write_control(control);
+    expect_control(control, what);
+    read_status(value);
+    expect_status(value, 0, 1'b1, old_code, old_convention, {what, ", block busy"});
+    send_held(busy_phase + 1, 4000, accepted);
+    if (!accepted) fail($sformatf("%s: quads sent while the change waits were not accepted", what));
+    repeat (200) @(negedge clk);
+    read_status(value);
+    expect_status(value, 0, 1'b1, old_code, old_convention, {what, ", block still busy"});
+    port_stopped = 4'h0;
+    wait_drained(what);
+    repeat (50) @(negedge clk);
+    read_status(value);
+    expect_status(value, 1, 1'b0, control[1:0], control[2], {what, ", block idle"});
+    compare_counters();
+  endtask
+
+  task automatic test_ddy_pending();
+    load_vectors("tests/cases/ddy_up.hex");
+    skip_to_phase(19);
+    ring_background = 1;
+    pending_change(19, 32'h0000_0005, "CONTROL[2] set while busy");
+    pending_change(21, 32'h0000_0002, "CONTROL[2] cleared and tile_size changed while busy");
+    $display("pending changes: %0d and %0d beats checked under ddy conventions 0 and 1", ddy_beats[0], ddy_beats[1]);
+    if (ddy_beats[0] == 0 || ddy_beats[1] == 0) fail("pending changes: beats of one ddy convention were not seen");
+  endtask
+
+  // Switch the convention now and then over traffic with back-pressure on every port. Every other switch is
+  // made with the quad sender stopped until STATUS shows the change, the others with quads flowing.
+  task automatic switch_under_traffic(input int phase, output int switches);
+    logic [31:0] value;
+    int resume_stop;
+    int reads;
+    bit waited;
+
+    ready_percent = '{70, 45, 85, 55};
+    ready_hold = '{60, 120, 0, 40};
+    start_phase(phase);
+    switches = 0;
+    while (!phase_drained()) begin
+      repeat (150 + random_next() % 600) @(negedge clk);
+      if (phase_drained()) break;
+      waited = switches % 2 == 1;
+      if (waited) stop_quads(resume_stop);
+      write_control({29'd0, !ddy_settled, 2'd1});
+      reads = 0;
+      while (ddy_window >= 0) begin
+        read_status(value);
+        if (phase_drained() || waited) reads++;
+        if (reads > 20) begin
+          fail($sformatf("switch %0d: STATUS %h, the change did not apply with the block idle", switches, value));
+          ddy_settled = ddy_window_to[ddy_window];
+          ddy_window = -1;
+        end
+      end
+      if (waited) quad_stop = resume_stop;
+      switches++;
+    end
+    wait_drained("traffic with switches");
+    ready_percent = '{100, 100, 100, 100};
+    ready_hold = '{0, 0, 0, 0};
+  endtask
+
+  // Hold the last beat of two quads on a port, one for each of its slices, switch the convention, and send
+  // two quads to each slice behind it. The block is idle with only that beat left, so the change applies.
+  task automatic held_beat_round(input int round, input int phase, output bit applied);
+    logic [31:0] value;
+    int port;
+    logic target;
+    longint total;
+    longint start;
+    bit accepted;
+
+    port = round % 4;
+    target = !ddy_settled;
+    applied = 0;
+    @(negedge clk);
+    port_stopped[port] = 1'b1;
+    send_held(phase, 2000, accepted);
+    if (!accepted) fail($sformatf("held beat round %0d: quads not accepted", round));
+    total = phase_beats(phase_field(phase, 2), phase_field(phase, 3));
+    write_control({29'd0, target, 2'd1});
+    port_beat_limit[port] = port_beats[port] + total - 1;
+    port_stopped[port] = 1'b0;
+    start = cycle;
+    while (!(port_beats[port] == port_beat_limit[port] && attr_valid[port] === 1'b1)) begin
+      @(negedge clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("held beat round %0d: port %0d took %0d of %0d beats", round, port,
+                       port_beats[port] - (port_beat_limit[port] - total + 1), total));
+        break;
+      end
+    end
+    repeat (20) @(negedge clk);
+    wait_applied(target, 20, $sformatf("held beat round %0d, last beat held on port %0d", round, port), value);
+    applied = ddy_window < 0 && attr_valid[port] === 1'b1 && port_beats[port] == port_beat_limit[port];
+    send_held(phase + 1, 2000, accepted);
+    if (!accepted) fail($sformatf("held beat round %0d: quads after the switch not accepted", round));
+    repeat (100) @(negedge clk);
+    port_beat_limit[port] = -1;
+    wait_drained($sformatf("held beat round %0d", round));
+  endtask
+
+  task automatic test_ddy_switch();
+    int switches;
+    int held;
+    bit applied;
+
+    load_vectors("tests/cases/ddy_up.hex");
+    skip_to_phase(2);
+    ring_background = 1;
+    switch_under_traffic(2, switches);
+    $display("switches under traffic: %0d, window quads with the old and the new convention %0d and %0d, beats %0d and %0d",
+             switches, ddy_window_quads[0], ddy_window_quads[1], ddy_beats[0], ddy_beats[1]);
+    if (switches < 6) fail($sformatf("only %0d switches under traffic", switches));
+    if (ddy_beats[0] == 0 || ddy_beats[1] == 0) fail("switches under traffic: beats of one ddy convention were not seen");
+
+    held = 0;
+    for (int round = 0; round < 8; round++) begin
+      held_beat_round(round, 3 + 2 * round, applied);
+      held += applied;
+    end
+    $display("switches with the last beat of a quad held on its port: %0d of 8", held);
+    if (held != 8) fail($sformatf("the change applied with a beat held on the port in %0d of 8 rounds", held));
+    compare_counters();
+  endtask
+
+  task automatic test_ddy_values();
+    logic [31:0] value;
+    string names [4] = '{"+0", "-0", "NaN", "infinity"};
+
+    load_vectors("tests/cases/ddy_up.hex");
+    write_control(32'h0000_0005);
+    wait_applied(1'b1, 20, "y-up convention while idle", value);
+    run_phase(0);
+    write_control(32'h0000_0001);
+    wait_applied(1'b0, 20, "y-down convention while idle", value);
+    run_phase(1);
+    for (int convention = 0; convention < 2; convention++) begin
+      $display("ddy convention %0d: %0d beats, ddy of +0 %0d, -0 %0d, NaN %0d, infinity %0d", convention,
+               ddy_beats[convention], ddy_special[convention][0], ddy_special[convention][1],
+               ddy_special[convention][2], ddy_special[convention][3]);
+      for (int kind = 0; kind < 4; kind++) begin
+        if (ddy_special[convention][kind] == 0) fail($sformatf("no ddy of %s under convention %0d", names[kind], convention));
+      end
+    end
+    $display("y-up convention: %0d beats 0 with bit 191 set, %0d bursts of n = 0", ddy_negative_w3, ddy_single_beats);
+    if (ddy_negative_w3 == 0 || ddy_single_beats == 0) fail("y-up convention: no beat 0 with w of pixel 3 negative or no n = 0 burst");
+    compare_counters();
+  endtask
+
+  // A core reset in mid-traffic with the y-up convention in use, then one while a change waits.
+  task automatic test_ddy_reset();
+    logic [31:0] value;
+    int stop_quad;
+    bit cut_found;
+    bit accepted;
+    longint up_beats;
+    longint down_beats;
+
+    load_vectors("tests/cases/mixed.hex");
+    ring_background = 1;
+    write_control(32'h0000_0005);
+    wait_applied(1'b1, 20, "y-up convention before the traffic", value);
+    start_phase(0);
+    stop_quad = quad_stop;
+    repeat (400) @(negedge clk);
+    cut_found = 0;
+    while (!cut_found) begin
+      @(negedge clk);
+      for (int receiver = 0; receiver < 8; receiver++) begin
+        if (burst_active[receiver] && !burst_broken[receiver] && burst_count[receiver] >= 3 &&
+            burst_beat[receiver] == 2) begin
+          cut_found = 1;
+        end
+      end
+    end
+    burst_was_cut = 0;
+    up_beats = ddy_beats[1];
+    core_reset_and_resume(8, stop_quad, 0);
+    if (!burst_was_cut) fail("the core reset did not cut a burst");
+    if (up_beats == 0) fail("no beat under the y-up convention before the core reset");
+    expect_control(32'h0000_0001, "after a core reset with CONTROL[2] set");
+    read_status(value);
+    expect_status(value, -1, 1'b0, 2'd1, 1'b0, "after a core reset with CONTROL[2] set");
+    down_beats = ddy_beats[0];
+    wait_drained("traffic after the core reset");
+    $display("core reset with the y-up convention: %0d beats under it before, %0d under convention 0 after",
+             up_beats, ddy_beats[0] - down_beats);
+    if (ddy_beats[1] != up_beats) fail("beats under the y-up convention after the core reset");
+    if (ddy_beats[0] == down_beats) fail("no beat checked after the core reset");
+    compare_counters();
+
+    // Core reset while the change waits for the block to go idle
+    load_vectors("tests/cases/ddy_up.hex");
+    skip_to_phase(19);
+    port_stopped = 4'hF;
+    send_held(19, 4000, accepted);
+    if (!accepted) fail("quads to keep the block busy not accepted");
+    write_control(32'h0000_0005);
+    read_status(value);
+    expect_status(value, 0, 1'b1, 2'd1, 1'b0, "change waiting before the core reset");
+    core_reset(10);
+    while (quad_ready !== 1'b1) @(negedge clk);
+    port_stopped = 4'h0;
+    expect_control(32'h0000_0001, "after a core reset with a change waiting");
+    repeat (100) @(negedge clk);
+    read_status(value);
+    expect_status(value, 1, 1'b0, 2'd1, 1'b0, "after a core reset with a change waiting");
+    down_beats = ddy_beats[0];
+    up_beats = ddy_beats[1];
+    skip_to_phase(20);
+    run_phase(20);
+    if (ddy_beats[0] == down_beats || ddy_beats[1] != up_beats) begin
+      fail("traffic after a core reset with a change waiting did not carry convention 0 alone");
+    end
+    compare_counters();
+  endtask
+
   // MAIN SEQUENCE
   longint limit_cycles = 400000;
+
+  string tests [$];
 
   initial begin
     int seed;
@@ -1996,7 +2579,11 @@ module qai_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = 32'h2545_F491 ^ seed;
     end
+    void'($value$plusargs("cases=%s", cases_folder));
     $display("test %s, clk period %0.3f ns, ring_clk period %0.2f ns", test_name, period_ns, RING_PERIOD_NS);
+`ifndef QAI_DDY_CHECK
+    $display("ddy copy assertion: not compiled in this run (QAI_DDY_CHECK not defined)");
+`endif
     check_subtract();
 
     rst_n = 1'b0;
@@ -2008,7 +2595,30 @@ module qai_tb;
     repeat (60) @(negedge clk);
     $display("first ready %0d cycles after rst_n rose", first_ready_edge);
 
-    case (test_name)
+    // A comma-separated list runs its tests in turn, each after a core reset.
+    tests.push_back("");
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") tests.push_back("");
+      else tests[tests.size() - 1] = {tests[tests.size() - 1], test_name.substr(i, i)};
+    end
+    foreach (tests[i]) begin
+      if (i > 0) next_test(tests[i]);
+      run_test(tests[i]);
+    end
+
+`ifdef QAI_DDY_CHECK
+    ddy_copy_report();
+`endif
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d quads, %0d plane records, %0d beats, %0d bursts, %0d folds", quads_accepted, planes_accepted,
+             beats_accepted, bursts_seen, folds_seen);
+    if (error_count != 0) $display("BENCH FAIL: %0d errors", error_count);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": sustained("tests/cases/workload.hex", "quad_attrs_per_kcycle", 0);
       "sustain_n7": sustained("tests/cases/sustain_n7.hex", "quad_attrs_n7_per_kcycle", 0);
       "sustain_n0": sustained("tests/cases/sustain_n0.hex", "quad_attrs_n0_per_kcycle", 0);
@@ -2025,16 +2635,14 @@ module qai_tb;
       "resets": test_resets();
       "short_reset": test_short_reset();
       "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
+      "ddy_register": test_ddy_register();
+      "ddy_pending": test_ddy_pending();
+      "ddy_switch": test_ddy_switch();
+      "ddy_values": test_ddy_values();
+      "ddy_reset": test_ddy_reset();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-
-    $display("FIGURE cycles %0d", cycle);
-    $display("%0d quads, %0d plane records, %0d beats, %0d bursts, %0d folds", quads_accepted, planes_accepted,
-             beats_accepted, bursts_seen, folds_seen);
-    if (error_count != 0) $display("BENCH FAIL: %0d errors", error_count);
-    else $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
   // Watchdog
   always @(posedge clk) begin

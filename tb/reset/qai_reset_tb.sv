@@ -1,4 +1,4 @@
-// Four-state reset test of the top: reset from X, a core reset in mid-traffic and a ring reset alone.
+// Four-state reset test of the top: power-up in several reset orders, and resets in mid-traffic and during ring accesses.
 `timescale 1ns / 1ps
 `include "qai_reset_checks.svh"
 module qai_reset_tb;
@@ -31,6 +31,8 @@ module qai_reset_tb;
   logic [47:0]  ring_in_data = '0;
   logic         ring_out_valid;
   logic [47:0]  ring_out_data;
+  logic         scan_en = 1'b0;
+  logic [35:0]  scan_in = '0;
   logic [35:0]  scan_out;
 
   qai_top dut (
@@ -70,17 +72,32 @@ module qai_reset_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .scan_en        (1'b0),
-    .scan_in        ('0),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
   // CLOCKS
   // The ring clock starts a third of a period late, so its edges never meet the core's.
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // +ring_phase_ps=N puts its first rising edge N ps after time 0 instead. A phase that is a
+  // multiple of 625 ps puts its edges on the core's and is refused. Both clocks run at 100 MHz
+  // in shift.
+  localparam real SHIFT_PERIOD = 10.0;
+
+  bit shift_clock = $test$plusargs("sequence=shift");
+  int ring_phase_ps = 0;
+
+  always #((shift_clock ? SHIFT_PERIOD : CLK_PERIOD) / 2) clk = ~clk;
 
   initial begin
-    #(RING_PERIOD / 3);
+    if ($value$plusargs("ring_phase_ps=%d", ring_phase_ps)) begin
+      if (ring_phase_ps <= 0 || ring_phase_ps > 10000 || ring_phase_ps % 625 == 0)
+        $fatal(1, "RESET FAIL qai_top: +ring_phase_ps=%0d is not in 1 to 10000 or meets a clk edge", ring_phase_ps);
+      #(ring_phase_ps / 1000.0);
+      ring_clk = 1'b1;
+    end else begin
+      #(RING_PERIOD / 3);
+    end
     forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
   end
 
@@ -278,6 +295,7 @@ module qai_reset_tb;
   endtask
 
   bit watch_outputs = 1'b0;
+  bit watch_ring = 1'b0;
 
   always @(negedge clk) begin
     if (watch_outputs) begin
@@ -286,8 +304,10 @@ module qai_reset_tb;
       `EXPECT_KNOWN(attr_valid)
       `EXPECT_KNOWN(attr_last)
       `EXPECT_KNOWN(attr_slice)
-      `EXPECT_KNOWN(ring_out_valid)
       `EXPECT_KNOWN(scan_out)
+    end
+    if (watch_ring) begin
+      `EXPECT_KNOWN(ring_out_valid)
     end
   end
 
@@ -326,8 +346,28 @@ module qai_reset_tb;
   logic [31:0] rdata_before;
   logic        error_before;
 
+  // A core that sees the ring reset (QAI_RING_RESET_CORE) raises the acknowledge from the second clk
+  // edge after ring_rst_n falls to the second after it rises, with no access and no data, while the
+  // node is in reset and captures nothing. An acknowledge that rises then is not checked until it
+  // falls. The core's synchronizer is modelled here from the pin, so that a netlist needs no name of it.
+  bit          ack_held = 1'b0;
+`ifdef QAI_RING_RESET_CORE
+  logic [1:0]  ring_reset_seen;
+  logic        ring_reset_seen_before;
+
+  always @(posedge clk)
+    ring_reset_seen <= {ring_reset_seen[0], ring_rst_n};
+`endif
+
   always @(negedge clk) begin
-    if (watch_outputs && dut.u_regs.access_ack === 1'b1) begin
+`ifdef QAI_RING_RESET_CORE
+    if (dut.u_regs.access_ack !== 1'b1)
+      ack_held = 1'b0;
+    else if (ack_before !== 1'b1 && (ring_reset_seen[1] === 1'b0 || ring_reset_seen_before === 1'b0))
+      ack_held = 1'b1;
+    ring_reset_seen_before = ring_reset_seen[1];
+`endif
+    if (watch_outputs && dut.u_regs.access_ack === 1'b1 && !ack_held) begin
       if ($isunknown({dut.u_regs.access_rdata, dut.u_regs.access_error}) ||
           ack_before === 1'b1 && {dut.u_regs.access_rdata, dut.u_regs.access_error} !== {rdata_before, error_before}) begin
         failures++;
@@ -338,6 +378,86 @@ module qai_reset_tb;
     ack_before = dut.u_regs.access_ack;
     rdata_before = dut.u_regs.access_rdata;
     error_before = dut.u_regs.access_error;
+  end
+
+  // ACCESS STARTS
+  // An access starts where access_ack rises. A change from 0 to X or from X to 1 is counted as an
+  // unknown start. A core that sees the ring reset also raises the acknowledge to hold off the
+  // node's request, with no access, so a rise counts only where the start condition of u_regs
+  // (request synchronized, acknowledge low, out of reset) was not known to be false the cycle
+  // before. Nothing is counted in shift, where these registers only shift.
+  localparam int CORE_RESET_DEPTH = 5;   // two synchronizer stages, level 1, level 2 and rst_n_q
+
+  int   starts = 0;
+  logic ack_seen = 1'bx;
+  logic start_seen = 1'bx;
+
+  // The window counts the starts after a core reset has taken effect. It opens once rst_n has been
+  // low for the depth of the reset path and rst_n_q of u_regs is seen 0. An access started before
+  // that is cleared by the reset and is not counted. The depth matters from a deposited or scanned
+  // state, which can hold a 0 anywhere in the path ahead of the pin's.
+  bit window_armed = 1'b1;
+  bit window_open = 1'b0;
+  int window_starts = 0;
+  int pin_low_edges = 0;
+
+  always @(posedge clk)
+    pin_low_edges = rst_n === 1'b0 ? pin_low_edges + 1 : 0;
+
+  always @(negedge clk) begin
+    if (scan_en !== 1'b0) begin
+      window_armed = 1'b1;
+      window_open = 1'b0;
+      window_starts = 0;
+      ack_seen = 1'bx;
+      start_seen = 1'bx;
+    end else begin
+      if (start_seen !== 1'b0 && (ack_seen === 1'b0 && dut.u_regs.access_ack !== 1'b0 ||
+                                  $isunknown(ack_seen) && dut.u_regs.access_ack === 1'b1)) begin
+        starts++;
+        if (window_open) begin
+          window_starts++;
+          $display("RESET access started at %0t after the core reset: access_ack %b to %b", $realtime, ack_seen,
+                   dut.u_regs.access_ack);
+        end
+      end
+      if (window_armed && pin_low_edges >= CORE_RESET_DEPTH && dut.u_regs.rst_n_q === 1'b0) begin
+        window_armed = 1'b0;
+        window_open = 1'b1;
+      end
+      ack_seen = dut.u_regs.access_ack;
+      start_seen = dut.u_regs.u_sync_req.sync_q && !dut.u_regs.access_ack && dut.u_regs.rst_n_q;
+    end
+  end
+
+  task automatic arm_start_window();
+    window_armed = 1'b1;
+    window_open = 1'b0;
+    window_starts = 0;
+  endtask
+
+  // The first window runs from power-up to the first ring request.
+  bit powerup_reported = 1'b0;
+
+  task automatic report_powerup_accesses();
+    if (powerup_reported)
+      return;
+    powerup_reported = 1'b1;
+    $display("RESET power-up accesses started: %0d", window_starts);
+    if (!window_open) begin
+      failures++;
+      $display("RESET ERROR %0t the core reset did not reach u_regs before the first ring request", $time);
+    end else if (window_starts != 0) begin
+      failures++;
+      $display("RESET ERROR %0t %0d accesses started after the power-up reset, before any ring request", $time,
+               window_starts);
+    end
+    window_open = 1'b0;
+  endtask
+
+  final begin
+    if (!powerup_reported)
+      $display("RESET power-up accesses started: %0d, no ring request sent", window_starts);
   end
 
   // TOP UNITS
@@ -358,6 +478,7 @@ module qai_reset_tb;
     `EXPECT_CLEAR(dut.u_steer.out_valid_q)
     `EXPECT_CLEAR(dut.u_steer.row_valid_q)
     `EXPECT_VALUE(dut.u_steer.tile_active_q, 2'd1)
+    `EXPECT_CLEAR(dut.u_steer.ddy_active_q)
     `EXPECT_KNOWN(dut.u_steer.idle_q)
     `EXPECT_CLEAR(dut.u_steer.quad_accept_q)
 
@@ -389,6 +510,8 @@ module qai_reset_tb;
     `EXPECT_CLEAR(dut.u_arb2.far_turn)
     `EXPECT_CLEAR(dut.u_arb3.far_turn)
 
+    `EXPECT_CLEAR(dut.ddy_copy_q)
+
     `EXPECT_CLEAR(dut.u_port0.entry_valid)
     `EXPECT_CLEAR(dut.u_port1.entry_valid)
     `EXPECT_CLEAR(dut.u_port2.entry_valid)
@@ -397,8 +520,13 @@ module qai_reset_tb;
     `EXPECT_CLEAR({dut.u_port1.write_ptr, dut.u_port1.read_ptr, dut.u_port1.credit_return, dut.u_port1.beat_sent})
     `EXPECT_CLEAR({dut.u_port2.write_ptr, dut.u_port2.read_ptr, dut.u_port2.credit_return, dut.u_port2.beat_sent})
     `EXPECT_CLEAR({dut.u_port3.write_ptr, dut.u_port3.read_ptr, dut.u_port3.credit_return, dut.u_port3.beat_sent})
+    `EXPECT_VALUE({dut.u_port0.near_first, dut.u_port0.far_first}, 2'b11)
+    `EXPECT_VALUE({dut.u_port1.near_first, dut.u_port1.far_first}, 2'b11)
+    `EXPECT_VALUE({dut.u_port2.near_first, dut.u_port2.far_first}, 2'b11)
+    `EXPECT_VALUE({dut.u_port3.near_first, dut.u_port3.far_first}, 2'b11)
 
     `EXPECT_VALUE(dut.u_regs.tile_size_code, 2'd1)
+    `EXPECT_CLEAR(dut.u_regs.ddy_up)
     `EXPECT_VALUE(dut.u_regs.core_ready, 1'b1)
     `EXPECT_CLEAR({dut.u_regs.quad_event, dut.u_regs.plane_event, dut.u_regs.fold_event, dut.u_regs.stall_event,
                    dut.u_regs.beat_event})
@@ -501,6 +629,7 @@ module qai_reset_tb;
 
   task automatic ring_request(logic [2:0] opcode, logic [7:0] address, logic [31:0] value);
     @(negedge ring_clk);
+    report_powerup_accesses();
     ring_in_valid = 1'b1;
     ring_in_data = {opcode, 5'd12, address, value};
     @(negedge ring_clk);
@@ -518,6 +647,19 @@ module qai_reset_tb;
         return;
       end
       waited++;
+    end
+  endtask
+
+  task automatic ring_write_control(logic [31:0] value);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_request(RING_WRITE, REG_CONTROL, value);
+      ring_wait_response(40);
+      if (ring_response[47:45] != RING_BUSY)
+        break;
+    end
+    if (ring_response !== {RING_WRITE_ACK, 5'd12, REG_CONTROL, 32'd0}) begin
+      failures++;
+      $display("RESET ERROR %0t ring write of CONTROL returned %h", $time, ring_response);
     end
   endtask
 
@@ -585,7 +727,7 @@ module qai_reset_tb;
     repeat (offset) @(posedge clk);
     #0.1;
     rst_n = 1'b0;
-    repeat (8) @(posedge clk);
+    repeat (reset_width(8)) @(posedge clk);
     #0.1;
     rst_n = 1'b1;
     waited = 0;
@@ -604,21 +746,429 @@ module qai_reset_tb;
     end
   endtask
 
+  // POWER-UP ORDERS
+  // +sequence=NAME applies the first reset in one of these orders. Each reset is held for its
+  // shortest width, counted in rising edges of its own clock, unless the order needs it longer.
+  //   together     both fall at time 0, rst_n rises first
+  //   ring_latest  rst_n low from time 0, ring_rst_n falls where rst_n rises
+  //   ring_first   ring_rst_n first, rst_n falls once the node is in reset and rises last
+  //   core_first   rst_n first, ring_rst_n falls during it and rises last
+  //   shift        random scan shift on both clocks, then together
+  // The cases core_before, core_after, ring_mid and both_mid start together and add resets during
+  // an access after the first reset. Without +sequence the first reset is the original one.
+  string order = "default";
+  int    shift_cycles = 2100;     // past the longest scan chain of the layout
+
+  function automatic int order_number(string name);
+    case (name)
+      "default":     return 0;
+      "together":    return 1;
+      "ring_latest": return 2;
+      "ring_first":  return 3;
+      "core_first":  return 4;
+      "shift":       return 5;
+      "core_before": return 6;
+      "core_after":  return 7;
+      "ring_mid":    return 8;
+      "both_mid":    return 9;
+      default:       return -1;
+    endcase
+  endfunction
+
+  task automatic core_reset_release(int edges);
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    check_core_outputs(1'b0);
+    watch_outputs = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_release(int edges);
+    repeat (edges) @(posedge ring_clk);
+    @(negedge ring_clk);
+    `EXPECT_CLEAR(ring_out_valid)
+    watch_ring = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // The RTL has no chains, so only a netlist is loaded by the shift.
+  task automatic shift_random();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_en = 1'b1;
+    fork
+      repeat (shift_cycles) begin
+        @(negedge clk);
+        scan_in[34:0] = 35'({$urandom, $urandom});
+      end
+      forever begin
+        @(negedge ring_clk);
+        scan_in[35] = 1'($urandom);
+      end
+    join_any
+    disable fork;
+    scan_en = 1'b0;
+    scan_in = '0;
+    shift_clock = 1'b0;
+  endtask
+
+  // POWER-UP STATES
+  // The directed states name RTL registers, so they stand in a header of their own that only RTL
+  // runs include (QAI_RESET_POWERUP). Without +powerup, or with +powerup=x, the run starts from X,
+  // and a netlist always does.
+  string       powerup = "";
+  int unsigned powerup_seed;
+
+`ifdef QAI_RESET_POWERUP
+  `include "qai_reset_powerup.svh"
+`endif
+
+  task automatic apply_powerup();
+    if (powerup == "" || powerup == "x")
+      return;
+`ifdef QAI_RESET_POWERUP
+    deposit_powerup();
+`else
+    $fatal(1, "RESET FAIL qai_top: +powerup=%s needs the RTL and QAI_RESET_POWERUP", powerup);
+`endif
+  endtask
+
+  task automatic powerup_resets();
+    case (order)
+      "ring_latest": begin
+        ring_rst_n = 1'b1;
+        core_reset_release(8);
+        ring_rst_n = 1'b0;
+        ring_reset_release(4);
+      end
+      "ring_first": begin
+        rst_n = 1'b1;
+        repeat (3) @(posedge ring_clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        ring_reset_release(1);
+        core_reset_release(8);
+      end
+      "core_first": begin
+        ring_rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+        ring_rst_n = 1'b0;
+        fork
+          core_reset_release(4);
+          ring_reset_release(4);
+        join
+      end
+      default: begin
+        // A directed state is deposited as shift ends, where it stands for the state that the scan
+        // load leaves.
+        if (order == "shift") begin
+          shift_random();
+          apply_powerup();
+          rst_n = 1'b0;
+          ring_rst_n = 1'b0;
+        end
+        fork
+          core_reset_release(8);
+          ring_reset_release(4);
+        join
+      end
+    endcase
+  endtask
+
+  // RESETS DURING AN ACCESS
+  // Each case writes CONTROL from the ring and collects the words that leave the ring. Starts are
+  // counted from the request on, and the window counts those after a core reset took effect.
+  localparam logic [31:0] CONTROL_WRITE = 32'd5;     // tile size code 1, y-up ddy convention
+  localparam logic [2:0]  CONTROL_RESET = 3'b001;
+
+  function automatic logic [2:0] control_value();
+    return {dut.u_regs.ddy_up, dut.u_regs.tile_size_code};
+  endfunction
+
+  task automatic expect_control(logic [2:0] value, string label);
+    if (control_value() !== value) begin
+      failures++;
+      $display("RESET ERROR %0t %s: CONTROL[2:0] = %b, expected %b", $time, label, control_value(), value);
+    end
+  endtask
+
+  task automatic expect_starts(int seen, int expected, string label);
+    if (seen != expected) begin
+      failures++;
+      $display("RESET ERROR %0t %s: %0d accesses started, expected %0d", $time, label, seen, expected);
+    end
+  endtask
+
+  task automatic expect_write_response(int words, string label);
+    if (ring_words.size() != words ||
+        words != 0 && ring_words[0] !== {RING_WRITE_ACK, 5'd12, REG_CONTROL, 32'd0}) begin
+      failures++;
+      $display("RESET ERROR %0t %s: %0d ring words, expected %0d, first %h", $time, label, ring_words.size(), words,
+               ring_words.size() == 0 ? 48'hx : ring_words[0]);
+    end
+  endtask
+
+  task automatic start_collecting();
+    ring_words.delete();
+    ring_word_cycles.delete();
+    collect_ring = 1'b1;
+  endtask
+
+  task automatic wait_ring_words(int limit, int settle);
+    int waited = 0;
+    while (ring_words.size() == 0 && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    repeat (settle) @(negedge ring_clk);
+    collect_ring = 1'b0;
+  endtask
+
+  task automatic wait_ack_rise(int limit);
+    int waited = 0;
+    while (dut.u_regs.access_ack !== 1'b1 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Core reset in effect before the node takes the request. The node still sees the core ready,
+  // so the access waits in the core for the end of the reset and is performed in the first cycle
+  // after it.
+  task automatic core_reset_before_access();
+    int starts_before;
+    int waited = 0;
+    int release_cycle = -1;
+    int ack_cycle = -1;
+    wait_core_ready(100);
+    start_collecting();
+    starts_before = starts;
+    @(negedge clk);
+    rst_n = 1'b0;
+    while (dut.u_regs.rst_n_q !== 1'b0 && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    fork
+      ring_request(RING_WRITE, REG_CONTROL, CONTROL_WRITE);
+      begin
+        int held = 0;
+        while (dut.u_ring.access_req !== 1'b1 && held < 100) begin
+          @(negedge clk);
+          held++;
+        end
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        while (dut.u_regs.rst_n_q !== 1'b1 && held < 200) begin
+          @(negedge clk);
+          held++;
+        end
+        release_cycle = cycle;
+        wait_ack_rise(20);
+        ack_cycle = cycle;
+      end
+    join
+    wait_ring_words(60, 4);
+    expect_write_response(1, "core reset before the core performed a write");
+    expect_starts(starts - starts_before, 1, "core reset before the core performed a write");
+    if (ack_cycle != release_cycle + 1) begin
+      failures++;
+      $display("RESET ERROR %0t access_ack rose %0d cycles after u_regs left reset, expected 1", $time,
+               ack_cycle - release_cycle);
+    end
+    expect_control(CONTROL_WRITE[2:0], "core reset before the core performed a write");
+    $display("RESET core reset before the core performed a write: access_ack %0d cycle after the reset, %0d errors",
+             ack_cycle - release_cycle, failures);
+  endtask
+
+  // Core reset once the core has performed the write: the response leaves, the write is not
+  // repeated and the reset clears CONTROL.
+  task automatic core_reset_after_access(int offset);
+    int starts_before;
+    wait_core_ready(100);
+    start_collecting();
+    starts_before = starts;
+    fork
+      ring_request(RING_WRITE, REG_CONTROL, CONTROL_WRITE);
+    join_none
+    wait_ack_rise(200);
+    repeat (offset) @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_release(8);
+    wait_ring_words(60, 4);
+    wait_core_ready(100);
+    expect_write_response(1, $sformatf("core reset %0d cycles after a write", offset));
+    expect_starts(starts - starts_before, 1, $sformatf("core reset %0d cycles after a write", offset));
+    expect_control(CONTROL_RESET, $sformatf("core reset %0d cycles after a write", offset));
+    $display("RESET core reset %0d cycles after the core performed a write: %0d errors", offset, failures);
+  endtask
+
+  // The ring reset falls between the node's accept and access_req (delay -1), or at the first or
+  // second falling ring_clk edge after access_ack rises (delay 0 or 1), before the node takes the
+  // acknowledge or while its response waits for a slot. Either way the access is abandoned and no
+  // response leaves. A core that sees the ring reset (QAI_RING_RESET_CORE) never starts it in the
+  // first case.
+  task automatic ring_reset_during_access(int delay);
+    int         starts_before;
+    int         seen;
+    logic [2:0] control_before;
+    string      label;
+    label = delay < 0 ? "ring reset before the core performed a write" :
+                        $sformatf("ring reset %0d ring cycles after the core performed a write", delay);
+    wait_core_ready(100);
+    control_before = control_value();
+    start_collecting();
+    starts_before = starts;
+    if (delay >= 0) begin
+      fork
+        ring_request(RING_WRITE, REG_CONTROL, CONTROL_WRITE);
+      join_none
+      wait_ack_rise(200);
+      repeat (delay + 1) @(negedge ring_clk);
+    end else begin
+      ring_request(RING_WRITE, REG_CONTROL, CONTROL_WRITE);
+      `EXPECT_VALUE(dut.u_ring.state, 2'd1)
+    end
+    ring_rst_n = 1'b0;
+    ring_reset_release(4);
+    wait_ring_words(8, 0);
+    seen = starts - starts_before;
+    expect_write_response(0, label);
+    if (delay >= 0) begin
+      expect_starts(seen, 1, label);
+      expect_control(CONTROL_WRITE[2:0], label);
+    end else begin
+`ifdef QAI_RING_RESET_CORE
+      expect_starts(seen, 0, label);
+`endif
+      if (seen > 1) begin
+        failures++;
+        $display("RESET ERROR %0t %s: %0d accesses started", $time, label, seen);
+      end
+      expect_control(seen == 1 ? CONTROL_WRITE[2:0] : control_before, label);
+    end
+    $display("RESET %s: %0d accesses started, %0d errors", label, seen, failures);
+  endtask
+
+  // Both resets at once, as the rule for the order allows. The access is abandoned, no access
+  // starts after the core reset took effect, and CONTROL holds its reset value.
+  task automatic both_resets_during_access(bit performed);
+    int starts_before;
+    wait_core_ready(100);
+    start_collecting();
+    starts_before = starts;
+    if (performed) begin
+      fork
+        ring_request(RING_WRITE, REG_CONTROL, CONTROL_WRITE);
+      join_none
+      wait_ack_rise(200);
+      @(negedge ring_clk);
+    end else begin
+      ring_request(RING_WRITE, REG_CONTROL, CONTROL_WRITE);
+      `EXPECT_VALUE(dut.u_ring.state, 2'd1)
+    end
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    arm_start_window();
+    fork
+      core_reset_release(8);
+      ring_reset_release(4);
+    join
+    wait_ring_words(8, 0);
+    wait_core_ready(100);
+    if (!window_open) begin
+      failures++;
+      $display("RESET ERROR %0t both resets during an access: the core reset did not reach u_regs", $time);
+    end
+    expect_write_response(0, performed ? "both resets after the core performed a write" :
+                                         "both resets before the core performed a write");
+    expect_starts(window_starts, 0, performed ? "both resets after the core performed a write, after the core reset" :
+                                                "both resets before the core performed a write, after the core reset");
+    expect_control(CONTROL_RESET, performed ? "both resets after the core performed a write" :
+                                              "both resets before the core performed a write");
+    $display("RESET both resets %s the core performed a write: %0d accesses started after the core reset, %0d errors",
+             performed ? "after" : "before", window_starts, failures);
+    window_open = 1'b0;
+  endtask
+
   // The core reset comes once this many beats have been taken (+reset_after=N).
   int reset_after = 24;
 
+  // +core_reset_cycles=N holds rst_n low for exactly N clk edges at every core reset, the first
+  // one included. Without it the first reset lasts eight ring cycles and the others keep their widths.
+  // +core_reset_after_ring=1 starts the first core reset only once the ring node is in reset, so
+  // that the core leaves reset with the ring side known.
+  int core_reset_cycles = 0;
+  bit core_reset_after_ring = 0;
+
+  function automatic int reset_width(int usual);
+    return core_reset_cycles > 0 ? core_reset_cycles : usual;
+  endfunction
+
   initial begin
     void'($value$plusargs("reset_after=%d", reset_after));
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("core_reset_after_ring=%d", core_reset_after_ring));
+    void'($value$plusargs("sequence=%s", order));
+    void'($value$plusargs("shift_cycles=%d", shift_cycles));
+    void'($value$plusargs("powerup=%s", powerup));
+    if (order_number(order) < 0)
+      $fatal(1, "RESET FAIL qai_top: no sequence %s", order);
+
+    // Without +powerup_seed the seed follows the sequence and the ring phase, so that every run of
+    // a list draws its own state.
+    begin
+      int phase;
+      phase = 0;
+      void'($value$plusargs("ring_phase_ps=%d", phase));
+      powerup_seed = 10000 * order_number(order) + phase;
+    end
+    void'($value$plusargs("powerup_seed=%d", powerup_seed));
+    if (order != "shift")
+      apply_powerup();
 
     // RESET FROM UNKNOWN STATE
-    // Both resets stay low for eight ring cycles, long enough for either domain's synchronizer.
-    repeat (8) @(negedge ring_clk);
-    @(negedge clk);
-    check_core_outputs(1'b0);
-    `EXPECT_CLEAR(ring_out_valid)
-    watch_outputs = 1'b1;
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    // Both resets stay low for eight ring cycles, long enough for either domain's synchronizer,
+    // unless the core reset is given its own width.
+    if (order != "default") begin
+      powerup_resets();
+      $display("RESET first reset in the order %s, ring_clk first rising at %0d ps%s", order,
+               ring_phase_ps > 0 ? ring_phase_ps : int'(1000 * (RING_PERIOD / 3 + RING_PERIOD / 2)),
+               powerup == "" ? "" : $sformatf(", power-up state %s", powerup));
+    end else if (core_reset_cycles > 0) begin
+      if (core_reset_after_ring) begin
+        rst_n = 1'b1;
+        repeat (4) @(negedge ring_clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+      end
+      fork
+        begin
+          repeat (core_reset_cycles) @(negedge clk);
+          check_core_outputs(1'b0);
+          watch_outputs = 1'b1;
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (8) @(negedge ring_clk);
+          `EXPECT_CLEAR(ring_out_valid)
+          watch_ring = 1'b1;
+          ring_rst_n = 1'b1;
+        end
+      join
+      $display("RESET first core reset %0d clk cycles%s", core_reset_cycles,
+               core_reset_after_ring ? ", after the ring node's" : ", with the ring reset");
+    end else begin
+      repeat (8) @(negedge ring_clk);
+      @(negedge clk);
+      check_core_outputs(1'b0);
+      `EXPECT_CLEAR(ring_out_valid)
+      watch_outputs = 1'b1;
+      watch_ring = 1'b1;
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    end
     wait_core_ready(100);
     check_core_outputs(1'b1);
     check_top_clear();
@@ -626,6 +1176,32 @@ module qai_reset_tb;
     repeat (4) @(negedge ring_clk);
     check_ring_clear();
     $display("RESET first reset checked at %0t, %0d errors", $time, failures);
+
+    // RESETS DURING AN ACCESS
+    case (order)
+      "core_before": core_reset_before_access();
+      "core_after": begin
+        core_reset_after_access(0);
+        core_reset_after_access(3);
+      end
+      "ring_mid": begin
+        ring_reset_during_access(-1);
+        ring_reset_during_access(0);
+        ring_reset_during_access(1);
+      end
+      "both_mid": begin
+        both_resets_during_access(1'b0);
+        both_resets_during_access(1'b1);
+      end
+      default: ;
+    endcase
+
+    // The y-up ddy convention is taken before the traffic, so that the core reset must clear it.
+    ring_write_control(32'd5);
+    repeat (20) @(negedge clk);
+    `EXPECT_VALUE(dut.u_regs.ddy_up, 1'b1)
+    `EXPECT_VALUE(dut.u_steer.ddy_active_q, 1'b1)
+    `EXPECT_VALUE(dut.ddy_copy_q, '1)
 
     // TRAFFIC AND A CORE RESET BETWEEN TWO BEATS OF A BURST
     fork
@@ -649,7 +1225,7 @@ module qai_reset_tb;
     $display("RESET core reset at %0t after %0d of %0d beats, %0d bursts open", $time, beats_taken,
              beats_expected - folded_beats, bursts_open());
     clear_receivers();
-    repeat (4) @(negedge clk);
+    repeat (reset_width(4)) @(negedge clk);
     rst_n = 1'b1;
 
     // STATE AFTER THE CORE RESET
@@ -705,7 +1281,7 @@ module qai_reset_tb;
       shortest = 1000;
       longest = 0;
       rst_n = 1'b0;
-      repeat (8) @(negedge clk);
+      repeat (reset_width(8)) @(negedge clk);
       rst_n = 1'b1;
       foreach (offsets[i]) begin
         read_quads_across_reset(offsets[i], window);

@@ -32,6 +32,7 @@ module qai_ring_node_tb;
   logic        block_idle = 1'b1;
   logic        tile_pending = 1'b0;
   logic [1:0]  tile_active = 2'd2;
+  logic        ddy_active = 1'b0;
   logic        slice_rst_q = 1'b0;
   logic [7:0]  slice_reset_done = 8'd0;
   logic        quad_accept = 1'b0;
@@ -40,6 +41,7 @@ module qai_ring_node_tb;
   logic [7:0]  stall_events = 8'd0;
   logic [3:0]  beats_sent = 4'd0;
   logic [1:0]  tile_size_code;
+  logic        ddy_up;
 
   int          errors = 0;
   int          first_busy = 0;
@@ -83,6 +85,7 @@ module qai_ring_node_tb;
     .block_idle       (block_idle),
     .tile_pending     (tile_pending),
     .tile_active      (tile_active),
+    .ddy_active       (ddy_active),
     .slice_reset_done (slice_reset_done),
     .quad_accept      (quad_accept),
     .plane_accept     (plane_accept),
@@ -90,6 +93,7 @@ module qai_ring_node_tb;
     .stall_events     (stall_events),
     .beats_sent       (beats_sent),
     .tile_size_code   (tile_size_code),
+    .ddy_up           (ddy_up),
     .core_ready       (core_ready)
   );
 
@@ -303,6 +307,26 @@ module qai_ring_node_tb;
     write_expect("refused CONTROL code", REG_CONTROL, 32'd3, 1'b1);
     read_expect("CONTROL after refusal", REG_CONTROL, 32'd2);
     read_expect("STATUS", REG_STATUS, 32'h0000_0ff9);
+
+    // ddy convention: STATUS[1] while CONTROL[2] differs from the convention in use
+    write_expect("write CONTROL[2]", REG_CONTROL, 32'hffff_fffe, 1'b0);
+    if (ddy_up !== 1'b1) begin
+      $error("ddy_up %b after writing CONTROL[2]", ddy_up);
+      errors++;
+    end
+    read_expect("CONTROL with bit 2", REG_CONTROL, 32'd6);
+    read_expect("STATUS with the y-up convention waiting", REG_STATUS, 32'h0000_0ffb);
+    @(negedge clk) ddy_active = 1'b1;
+    read_expect("STATUS with the y-up convention in use", REG_STATUS, 32'h0000_1ff9);
+    write_expect("refused CONTROL code with bit 2 clear", REG_CONTROL, 32'd3, 1'b1);
+    read_expect("CONTROL after refusal with bit 2 clear", REG_CONTROL, 32'd6);
+    write_expect("clear CONTROL[2]", REG_CONTROL, 32'hffff_fffa, 1'b0);
+    read_expect("CONTROL after clearing bit 2", REG_CONTROL, 32'd2);
+    read_expect("STATUS with the y-down convention waiting", REG_STATUS, 32'h0000_1ffb);
+    @(negedge clk) ddy_active = 1'b0;
+    write_expect("refused CONTROL code with bit 2 set", REG_CONTROL, 32'd7, 1'b1);
+    read_expect("CONTROL after refusal with bit 2 set", REG_CONTROL, 32'd2);
+    read_expect("STATUS after the ddy changes", REG_STATUS, 32'h0000_0ff9);
     read_expect("COUNTER_CLEAR reads 0", REG_COUNTER_CLEAR, 32'd0);
     access(RING_READ, 8'h09, 32'd0, response);
     expect_response("unmapped read", response, RING_ERROR, 8'h09, 32'd0);
@@ -382,7 +406,9 @@ module qai_ring_node_tb;
       errors++;
     end
 
-    // Error responses while the core is in reset, and from the first cycle after it.
+    // Error responses while the core is in reset, and from the first cycle after it. CONTROL[2] is set
+    // first, and the reset must clear it.
+    write_expect("CONTROL[2] before a core reset", REG_CONTROL, 32'd6, 1'b0);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (4) send_slot(1'b0, 48'd0);
