@@ -48,11 +48,7 @@ include tools/handoff.mk
 include tools/leakage.mk
 include scripts/repeaters.mk
 include formal/mutants/proofs.mk
-include eco/eco.mk
-include tools/eco_synth.mk
-include scripts/eco_route.mk
-include tools/eco.mk
-include tools/eco_top.mk
+include scripts/dropin.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: test

@@ -1,2 +1,0 @@
-source [file join [file dirname [info script]] qai_top.view.sdc]
-source [file join [file dirname [info script]] qai_top_eco.ring.sdc]
