@@ -3,28 +3,31 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# SPARE GROUP CONTENT
-# Each group holds these cells by suffix. Gates take their inputs from the group's tie cell
-# (net spare_NNN_low, since a Verilog reader keeps cells and nets in one name space) and
-# leave their outputs open. The flip-flops are working scan flip-flops, so that a later
-# change rewires only their D pin and the loads of QN.
-set spare_cells {
-  inv0  INVx2_ASAP7_75t_R
-  inv1  INVx2_ASAP7_75t_R
-  invl  INVx2_ASAP7_75t_L
-  buf2  BUFx2_ASAP7_75t_R
-  buf4  BUFx4_ASAP7_75t_R
-  nand0 NAND2x1_ASAP7_75t_R
-  nand1 NAND2x1_ASAP7_75t_R
-  nandl NAND2x1_ASAP7_75t_L
-  nor0  NOR2x1_ASAP7_75t_R
-  nor1  NOR2x1_ASAP7_75t_R
-  aoi   AOI21x1_ASAP7_75t_R
-  oai   OAI21x1_ASAP7_75t_R
-  xor   XOR2x1_ASAP7_75t_R
-  xnor  XNOR2x1_ASAP7_75t_R
-  ff0   SDFHx1_ASAP7_75t_R
-  ff1   SDFHx1_ASAP7_75t_R
+# GROUP CONTENT
+# QAI_SPARE_CELLS gives the cells of every group as suffix and master pairs, and
+# QAI_SPARE_ANCHOR_CELLS those that an anchored group holds besides. Gates take their inputs
+# from the group's tie cell (net spare_NNN_low, since a Verilog reader keeps cells and nets in
+# one name space) and leave their outputs open. The flip-flops are working scan flip-flops, so
+# that a later change rewires only their D pin and the loads of QN.
+set spare_cells $::env(QAI_SPARE_CELLS)
+set anchor_cells {}
+if { [info exists ::env(QAI_SPARE_ANCHOR_CELLS)] } {
+  set anchor_cells $::env(QAI_SPARE_ANCHOR_CELLS)
+}
+set suffixes {}
+foreach cells [list $spare_cells $anchor_cells] {
+  if { [llength $cells] % 2 } {
+    utl::error FLW 783 "spare cells are not suffix and master pairs: $cells"
+  }
+  foreach {suffix master_name} $cells {
+    if { [$db findMaster $master_name] eq "NULL" } {
+      utl::error FLW 781 "no spare master $master_name"
+    }
+    if { $suffix in $suffixes || $suffix in {tie low} } {
+      utl::error FLW 784 "spare suffix $suffix is not unique"
+    }
+    lappend suffixes $suffix
+  }
 }
 set tie_master TIELOx1_ASAP7_75t_R
 set group_count $::env(QAI_SPARE_GROUPS)
@@ -57,6 +60,15 @@ proc in_channel { x y } {
   return [expr { $below && $above }]
 }
 
+proc on_macro { x y } {
+  foreach box $::qai_macro_boxes {
+    if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # OCCUPIED BINS
 # The level's own cells outside the channels are counted in bins. Groups are seeded over the
 # occupied bins and then drawn toward the cells, so that the logic that a change joins has
@@ -87,8 +99,18 @@ foreach key [lsort [dict keys $bins]] {
   lappend points [list [expr { $bx * $bin + $bin / 2 }] [expr { $by * $bin + $bin / 2 }]]
   lappend weights [dict get $bins $key]
 }
-if { [llength $points] < $group_count } {
-  utl::error FLW 780 "[llength $points] occupied bins for $group_count spare groups"
+
+# Groups go to bins whose centre lies clear of the macros and channels. Global placement
+# leaves cells over a macro's edge, and the legalizer pushed a group on such a bin into the
+# channel beyond.
+set sites {}
+foreach point $points {
+  if { ![on_macro {*}$point] && ![in_channel {*}$point] } {
+    lappend sites $point
+  }
+}
+if { [llength $sites] < $group_count } {
+  utl::error FLW 780 "[llength $sites] occupied bins for $group_count spare groups"
 }
 
 proc nearest { x y centres } {
@@ -106,12 +128,70 @@ proc nearest { x y centres } {
   return [list $best $best_distance]
 }
 
+# ANCHORED GROUPS
+# A group stands at the centre of the cells of each unit in QAI_SPARE_ANCHORS, and
+# QAI_SPARE_SPINE groups stand evenly down the die's vertical centre line between the bands,
+# where changes have needed more spares than an even spread leaves there. Each moves to the
+# nearest bin that can take a group.
+set anchors {}
+set patterns {}
+if { [info exists ::env(QAI_SPARE_ANCHORS)] } {
+  set patterns $::env(QAI_SPARE_ANCHORS)
+}
+set unit_sums [lrepeat [llength $patterns] {0 0 0}]
+if { [llength $patterns] } {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] ne "CORE" } {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set index 0
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        set box [$inst getBBox]
+        lassign [lindex $unit_sums $index] sx sy count
+        lset unit_sums $index [list [expr { $sx + ([$box xMin] + [$box xMax]) / 2 }] \
+          [expr { $sy + ([$box yMin] + [$box yMax]) / 2 }] [expr { $count + 1 }]]
+      }
+      incr index
+    }
+  }
+}
+foreach pattern $patterns sum $unit_sums {
+  lassign $sum sx sy count
+  if { $count == 0 } {
+    utl::error FLW 785 "no cell matches spare anchor $pattern"
+  }
+  lappend anchors [lindex $sites [lindex [nearest [expr { $sx / $count }] [expr { $sy / $count }] $sites] 0]]
+}
+if { [info exists ::env(QAI_SPARE_SPINE)] && $::env(QAI_SPARE_SPINE) > 0 } {
+  set core [$block getCoreArea]
+  set spine_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+  set low [expr { [$core yMin] + round($::env(QAI_SOUTH_BAND) * $dbu) }]
+  set high [expr { [$core yMax] - round($::env(QAI_NORTH_BAND) * $dbu) }]
+  set count $::env(QAI_SPARE_SPINE)
+  for { set step 0 } { $step < $count } { incr step } {
+    set y [expr { $low + (2 * $step + 1) * ($high - $low) / (2 * $count) }]
+    lappend anchors [lindex $sites [lindex [nearest $spine_x $y $sites] 0]]
+  }
+}
+set fixed [llength $anchors]
+if { $fixed > $group_count } {
+  utl::error FLW 786 "$fixed anchored spare groups for $group_count groups"
+}
+
 # GROUP CENTRES
-# Farthest-point seeds, then Lloyd rounds over the occupied bins weighted by their cells.
-# Each centre ends on the nearest occupied bin, so that no group lands on a macro.
-set first [lindex $points [expr { [llength $points] / 2 }]]
-set centres [list $first]
-set distances [lmap point $points { expr { abs([lindex $point 0] - [lindex $first 0]) + abs([lindex $point 1] - [lindex $first 1]) } }]
+# The anchored groups, then farthest-point seeds, then Lloyd rounds over the occupied bins
+# weighted by their cells, in which the anchored groups stay put. Each centre then moves to
+# the nearest bin that can take a group.
+set centres $anchors
+if { $fixed == 0 } {
+  set centres [list [lindex $points [expr { [llength $points] / 2 }]]]
+}
+set distances [lmap point $points {
+  lindex [nearest {*}$point $centres] 1
+}]
 while { [llength $centres] < $group_count } {
   set far 0
   set index 0
@@ -135,20 +215,24 @@ for { set round 0 } { $round < 12 } { incr round } {
     lset sums $index [list [expr { $sx + $weight * [lindex $point 0] }] [expr { $sy + $weight * [lindex $point 1] }] \
       [expr { $count + $weight }]]
   }
+  set index 0
   set centres [lmap sum $sums centre $centres {
     lassign $sum sx sy count
-    expr { $count > 0 ? [list [expr { $sx / $count }] [expr { $sy / $count }]] : $centre }
+    expr { [incr index] > $fixed && $count > 0 ? [list [expr { $sx / $count }] [expr { $sy / $count }]] : $centre }
   }]
 }
-set centres [lmap centre $centres { lindex $points [lindex [nearest {*}$centre $points] 0] }]
+set index 0
+set centres [lmap centre $centres {
+  list {*}[lindex $sites [lindex [nearest {*}$centre $sites] 0]] [expr { [incr index] <= $fixed }]
+}]
 set centres [lsort -integer -index 0 [lsort -integer -index 1 $centres]]
 
 # CELLS
-# The first spare flip-flop takes the clock port of the group's nearest register. The second
-# takes the clock of the nearest register of another clock where one lies within
-# QAI_SPARE_CLOCK_REACH um, as by the ring node, where a change can need a register of
-# either domain; else the same clock. The tree is then built to each as to its neighbours,
-# and the chains take it by location after this step.
+# The flip-flops of a group take turns between the clock port of the group's nearest register
+# and that of the nearest register of another clock where one lies within
+# QAI_SPARE_CLOCK_REACH um, as by the ring node, where a change can need a register of either
+# domain; else all take the first. The tree is then built to each as to its neighbours, and
+# the chains take it by location after this step.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set reach 0
 if { [info exists ::env(QAI_SPARE_CLOCK_REACH)] } {
@@ -159,9 +243,10 @@ foreach flop $flops {
   dict lappend flops_by_port [clock_port [[lindex $flop 0] findITerm CLK]] [lrange $flop 1 2]
 }
 set spare_names {}
+set spare_flops {}
 set group 0
 foreach centre $centres {
-  lassign $centre x y
+  lassign $centre x y anchored
   set prefix [format "spare_%03d" $group]
   set tie_net [odb::dbNet_create $block "${prefix}_low"]
   set tie [odb::dbInst_create $block [$db findMaster $tie_master] "${prefix}_tie"]
@@ -176,15 +261,17 @@ foreach centre $centres {
   if { [llength $by_distance] > 1 && [lindex $by_distance 1 1] <= $reach } {
     set second_port [lindex $by_distance 1 0]
   }
-  set clock_nets [dict create ff0 [[$block findBTerm $first_port] getNet] ff1 [[$block findBTerm $second_port] getNet]]
-  lappend spare_names "${prefix}_tie"
-  foreach {suffix master_name} $spare_cells {
+  set clock_nets [list [[$block findBTerm $first_port] getNet] [[$block findBTerm $second_port] getNet]]
+  set group_cells $spare_cells
+  if { $anchored } {
+    set group_cells [concat $spare_cells $anchor_cells]
+  }
+  set members [list $tie]
+  set turn 0
+  foreach {suffix master_name} $group_cells {
     set master [$db findMaster $master_name]
-    if { $master eq "NULL" } {
-      utl::error FLW 781 "no spare master $master_name"
-    }
     set inst [odb::dbInst_create $block $master "${prefix}_$suffix"]
-    lappend spare_names "${prefix}_$suffix"
+    lappend members $inst
     foreach mterm [$master getMTerms] {
       if { [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT" } {
         continue
@@ -192,7 +279,10 @@ foreach centre $centres {
       set pin [$mterm getName]
       set iterm [$inst findITerm $pin]
       switch -- $pin {
-        CLK { $iterm connect [dict get $clock_nets $suffix] }
+        CLK {
+          $iterm connect [lindex $clock_nets [expr { [incr turn] % 2 == 0 }]]
+          lappend spare_flops $inst
+        }
         SE { $iterm connect $scan_enable }
         SI { }
         default { $iterm connect $tie_net }
@@ -200,11 +290,11 @@ foreach centre $centres {
     }
   }
   set offset 0
-  foreach name [lrange $spare_names end-[expr { [llength $spare_cells] / 2 }] end] {
-    set inst [$block findInst $name]
+  foreach inst $members {
     $inst setLocation [expr { $x + $offset }] $y
     $inst setPlacementStatus PLACED
     incr offset [[$inst getMaster] getWidth]
+    lappend spare_names [$inst getName]
   }
   incr group
 }
@@ -212,7 +302,7 @@ foreach centre $centres {
 # Repair and sizing leave spare gates and ties alone. The flip-flops stay free, because
 # the tree builder stops at a fixed sink.
 foreach name $spare_names {
-  if { ![string match *_ff? $name] } {
+  if { [$block findInst $name] ni $spare_flops } {
     set_dont_touch [get_cells $name]
   }
 }
@@ -221,5 +311,5 @@ set farthest 0
 foreach point $points {
   set farthest [expr { max($farthest, [lindex [nearest {*}$point $centres] 1]) }]
 }
-utl::info FLW 782 [format "%d spare groups of %d cells, farthest occupied bin %.1f um from a group" \
-  $group_count [expr { [llength $spare_cells] / 2 + 1 }] [expr { double($farthest) / $dbu }]]
+utl::info FLW 782 [format "%d spare groups (%d anchored) of %d spare cells, farthest occupied bin %.1f um from a group" \
+  $group_count $fixed [llength $spare_names] [expr { double($farthest) / $dbu }]]

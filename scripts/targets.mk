@@ -86,8 +86,9 @@ cell-classes-%:
 	$(TARGETS_PYTHON) $(TARGETS_ROOT)/scripts/cell_classes.py --level $* --def $(TARGETS_CELLS_DEF_$*) \
 	  --netlist $(TARGETS_CELLS_NETLIST_$*) --json $(TARGETS_BUILD)/cells_$*.json | tee $(TARGETS_BUILD)/cells_$*.txt
 
-# Spare cells of both levels: counts by master, area, and the farthest cell of each level
-# from the centre of a spare group.
+# Spare cells of both levels: counts by master and area, the free spares of each kind with the
+# farthest cell from one, and the free spare flip-flops nearest the register block on each clock.
+# Each level's layout is checked against the spare settings of its config.mk.
 TARGETS_SPARE_LEFS ?= $(TARGETS_ROOT)/build/platform/asap7_noslvt/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                       $(TARGETS_ROOT)/build/platform/asap7_noslvt/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
@@ -96,5 +97,7 @@ TARGETS_SPARE_LEFS ?= $(TARGETS_ROOT)/build/platform/asap7_noslvt/lef/asap7sc7p5
 spare-report:
 	mkdir -p $(TARGETS_BUILD)
 	$(TARGETS_PYTHON) $(TARGETS_ROOT)/scripts/spare_report.py --level qai_slice=$(TARGETS_CELLS_DEF_qai_slice) \
-	  --level qai_top=$(TARGETS_CELLS_DEF_qai_top) $(addprefix --lef ,$(TARGETS_SPARE_LEFS)) \
+	  --level qai_top=$(TARGETS_CELLS_DEF_qai_top) --config qai_slice=$(TARGETS_ROOT)/flow/qai_slice/config.mk \
+	  --config qai_top=$(TARGETS_ROOT)/flow/qai_top/config.mk --register-block qai_top=u_regs --clocks clk,ring_clk \
+	  $(addprefix --lef ,$(TARGETS_SPARE_LEFS)) \
 	  --txt $(TARGETS_BUILD)/spares.txt --json $(TARGETS_BUILD)/spares.json

@@ -50,11 +50,19 @@ export LAYER_PARASITICS_FILE = $(QAI_FLOW)/qai_slice/wire_rc.tcl
 export QAI_SCAN_CHAINS      = 0:clk 1:clk 2:clk 3:clk
 export QAI_SYNC_FIRST_STAGE = *meta_q* *stage_q?0?*
 
-# Spare cells for later metal-only changes: groups of 17 (flow/spares.tcl), spread over
-# the rows around the register files in bins of QAI_SPARE_BIN um.
-# 24 groups are about 1.5% of the slice's cells.
+# Spare cells for later metal-only changes (flow/spares.tcl): 24 groups of 16 and a tie cell,
+# about 1.5% of the slice's cells, spread over the rows around the register files in bins of
+# QAI_SPARE_BIN um. The cells, their names and order are those of the base layout, which any
+# change to them would move.
 export QAI_SPARE_GROUPS = 24
 export QAI_SPARE_BIN    = 5
+export QAI_SPARE_CELLS  = inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R invl INVx2_ASAP7_75t_L \
+                          buf2 BUFx2_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R \
+                          nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R nandl NAND2x1_ASAP7_75t_L \
+                          nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R \
+                          aoi AOI21x1_ASAP7_75t_R oai OAI21x1_ASAP7_75t_R \
+                          xor XOR2x1_ASAP7_75t_R xnor XNOR2x1_ASAP7_75t_R \
+                          ff0 SDFHx1_ASAP7_75t_R ff1 SDFHx1_ASAP7_75t_R
 
 export POST_GLOBAL_PLACE_TCL = $(QAI_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(QAI_FLOW)/checks.tcl
