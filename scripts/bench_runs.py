@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--command", required=True, help="simulator command with its sources, before the bench files")
     parser.add_argument("--with-design-files", action="store_true", help="compile the design's own files too")
     parser.add_argument("--only", action="append", metavar="TEST", help="run only the runs with this +test= value")
+    parser.add_argument("--add-run", action="append", default=[], metavar="PLUSARGS",
+                        help="a run beside the design's own, unless it lists the same plusargs")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run may take")
     parser.add_argument("--expect", action="append", default=[], metavar="REGEX", help="a line every log must hold")
@@ -50,7 +52,9 @@ def main():
 
     design = json.loads(Path(args.design).read_text())
     bench = design["bench"]
-    runs = [(run_name(plusargs), plusargs) for plusargs in bench["plusargs"]]
+    listed = list(bench["plusargs"])
+    listed += [plusargs for plusargs in args.add_run if plusargs.split() not in [run.split() for run in listed]]
+    runs = [(run_name(plusargs), plusargs) for plusargs in listed]
     if args.only:
         runs = [run for run in runs if run[0] in args.only]
         missing = set(args.only) - {run[0] for run in runs}

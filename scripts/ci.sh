@@ -30,7 +30,7 @@ function_lane() {
   step slice_function signoff run signoff/qai_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
   step top_function signoff run signoff/qai_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
   step reset_simulation make reset-sim
-  step reset_order_rtl make -f eco2/eco2.mk change2-reset-rtl change2-reset-rtl-13 CHANGE2_RESET_JOBS=2
+  step reset_order_rtl make reset-order-rtl ORDER_JOBS=2
 }
 
 # SLICE THROUGH PLACEMENT, THEN THE TOP

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import re
 import sys
 import textwrap
@@ -37,6 +36,14 @@ FOLD_MONITOR = """  `define WATCH_FOLDS(number) \\
       end \\
       head_before[number] = dut.u_slice``number.u_window.head_data; \\
     end
+"""
+
+
+# The directed power-up states force RTL registers. A release on a netlist's flip-flop would give it
+# back its unknown value, so the netlist variant keeps QAI_RESET_POWERUP but has no deposit.
+POWERUP_STUB = """  task automatic deposit_powerup();
+    $fatal(1, "RESET FAIL qai_top: +powerup=%s needs the RTL, the netlist has no directed power-up state", powerup);
+  endtask
 """
 
 
@@ -126,18 +133,17 @@ class Rtl:
 class Binder:
     def __init__(self, args):
         self.rtl = Rtl(args.rtl)
-        self.registers = {TOP: read_registers(args.change_registers), SLICE: read_registers(args.slice_registers)}
+        self.registers = {TOP: read_registers(args.registers), SLICE: read_registers(args.slice_registers)}
         self.instances = {TOP: read_instances(args.netlist, TOP)}
         if args.slice_netlist:
             self.instances[SLICE] = read_instances(args.slice_netlist, SLICE)
-        self.map = read_map(args.map)
         self.accepted_removed = set(args.accept_removed or [])
         self.unbound = []
         self.removed = []
         self.notes = []
 
     def bits(self, unit, path):
-        """Bits of one register, MSB first, as (instance, pin, inverted, kind) or None for a removed bit."""
+        """Bits of one register, MSB first, as (instance, pin, inverted) or None for a removed bit."""
         if (unit, path) in PORT_ALIASES:
             target = PORT_ALIASES[(unit, path)]
             self.notes.append(f"alias {path} = {target} ({unit})")
@@ -172,27 +178,16 @@ class Binder:
         if instances is None:
             self.unbound.append(f"{bit_name} ({unit}): no netlist given for {unit}")
             return None
-        synthesis_name = entry["instance"]
-        if unit == TOP and synthesis_name in self.map:
-            target = self.map[synthesis_name]
-            instance, pin, inverted, kind = target["instance"], target["pin"], target["inverted"], "changed"
-        else:
-            if entry["pin"] != "QN" or entry["polarity"] != "inverted":
-                self.unbound.append(f"{bit_name} ({unit}): report gives pin {entry['pin']} {entry['polarity']}")
-                return None
-            instance, pin, inverted, kind = synthesis_name, "QN", True, "base"
-        if instance not in instances:
-            if kind == "changed":
-                where = "the map's instance"
-            elif unit == TOP:
-                where = "not in the register map, and instance"
-            else:
-                where = "instance"
-            return self.missing(unit, bit_name, f"{where} {instance} is not in the netlist")
-        if pin not in instances[instance][1]:
-            self.unbound.append(f"{bit_name} ({unit}): {instance} ({instances[instance][0]}) has no pin {pin}")
+        instance = entry["instance"]
+        if entry["pin"] != "QN" or entry["polarity"] != "inverted":
+            self.unbound.append(f"{bit_name} ({unit}): report gives pin {entry['pin']} {entry['polarity']}")
             return None
-        return instance, pin, inverted, kind
+        if instance not in instances:
+            return self.missing(unit, bit_name, f"instance {instance} is not in the netlist")
+        if "QN" not in instances[instance][1]:
+            self.unbound.append(f"{bit_name} ({unit}): {instance} ({instances[instance][0]}) has no pin QN")
+            return None
+        return instance, "QN", True
 
     def missing(self, unit, bit_name, reason):
         if bit_name in self.accepted_removed:
@@ -213,24 +208,10 @@ class Binder:
             if bit is None:
                 terms.append("1'b0")
                 continue
-            instance, pin, inverted, _ = bit
+            instance, pin, inverted = bit
             terms.append(f"{'~' if inverted else ''}{hierarchy}.{reference(instance)}.{pin}")
         text = terms[0] if len(terms) == 1 else "{" + ", ".join(terms) + "}"
         return text, len(terms), high, low
-
-
-def read_map(path):
-    path = Path(path)
-    if not path.is_file():
-        raise BindingError(f"no register map {path}")
-    entries = json.loads(path.read_text())
-    result = {}
-    for name, target in entries.items():
-        if not isinstance(target, dict) or not {"instance", "pin", "inverted"} <= set(target):
-            raise BindingError(f"{path}: entry {name} lacks instance, pin or inverted")
-        result[name] = {"instance": target["instance"].lstrip("\\").rstrip(), "pin": target["pin"],
-                        "inverted": bool(target["inverted"])}
-    return result
 
 
 def fail_if_unbound(binder, what):
@@ -263,8 +244,8 @@ def copy_map(args):
         if value[1] != 1:
             raise BindingError(f"ddy copy names: {name} has {value[1]} bits")
     lines = [
-        f"// Netlist names of the copy assertion, from {args.map}.",
-        f"`define QAI_DDY_BINDING \"the netlist {Path(args.netlist).name} and {Path(args.map).name}\"",
+        f"// Written by scripts/netlist_bindings.py from {Path(args.netlist).name} and {Path(args.registers).name}.",
+        f"`define QAI_DDY_BINDING \"the netlist {Path(args.netlist).name} and {Path(args.registers).name}\"",
         f"`define QAI_DDY_STAGES {copy[1]}",
         f"`define QAI_DDY_COPY {copy[0]}",
         f"`define QAI_DDY_ACTIVE ({active[0]})",
@@ -346,14 +327,20 @@ def reset_bench(args):
         raise BindingError(f"{args.bench}: no scan_out check found")
     binder.notes.append(f"scan_out checked on bits 31 to 0 only ({count} checks), chains 32 to 35 are not gated")
 
-    declarations = []
-    signals = {}
     if args.rtl_names:
         fail_if_unbound(binder, "reset bench names")
         Path(args.output).parent.mkdir(parents=True, exist_ok=True)
         Path(args.output).write_text(bench)
         print(f"reset bench names: RTL names kept, written to {args.output}")
         return
+
+    bench, count = re.subn(r'^[ \t]*`include "qai_reset_powerup\.svh"\n', POWERUP_STUB, bench, flags=re.M)
+    if count != 1:
+        raise BindingError(f"{args.bench}: {count} includes of qai_reset_powerup.svh, expected one")
+    binder.notes.append("directed power-up states left out, +powerup other than x stops the run")
+
+    declarations = []
+    signals = {}
     for path in sorted(set(re.findall(r"\bdut\.([A-Za-z_]\w*(?:\.[A-Za-z_]\w*)*)", bench))):
         head, _, rest = path.partition(".")
         if SLICE_INSTANCE.match(head) and rest:
@@ -385,8 +372,8 @@ def reset_bench(args):
     instance_end = re.search(r"^  qai_top dut \(.*?^  \);\n", bench, re.M | re.S)
     if not instance_end:
         raise BindingError(f"{args.bench}: no qai_top dut instance")
-    block = ["", "  // NETLIST REGISTERS", f"  // From {Path(args.netlist).name}, {Path(args.map).name} and the synthesis reports,"
-             " each register at the pin and polarity that they give.", *declarations]
+    block = ["", "  // NETLIST REGISTERS", f"  // From {Path(args.netlist).name} and the synthesis reports, each register at the"
+             " pin and polarity that they give.", *declarations]
     bench = bench[:instance_end.end()] + "\n".join(block) + "\n" + bench[instance_end.end():]
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text(bench)
@@ -396,11 +383,10 @@ def reset_bench(args):
 def main():
     parser = argparse.ArgumentParser(description="Bind RTL register names of the benches to a netlist.")
     parser.add_argument("mode", choices=("copy-map", "reset-bench"))
-    parser.add_argument("--rtl", required=True, help="RTL folder of the netlist (the patched copy)")
-    parser.add_argument("--change-registers", required=True, help="synthesis register report of that RTL's top")
+    parser.add_argument("--rtl", required=True, help="RTL folder of the netlist")
+    parser.add_argument("--registers", required=True, help="synthesis register report of the top")
     parser.add_argument("--slice-registers", required=True, help="synthesis register report of the slice")
-    parser.add_argument("--map", required=True, help="register map of the change (JSON)")
-    parser.add_argument("--netlist", required=True, help="netlist of the changed top")
+    parser.add_argument("--netlist", required=True, help="netlist of the top")
     parser.add_argument("--slice-netlist", help="netlist of the slice")
     parser.add_argument("--bench", help="reset testbench (reset-bench)")
     parser.add_argument("--checks", help="its checks header (reset-bench)")

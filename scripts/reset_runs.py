@@ -17,8 +17,8 @@ CONTROL_UNKNOWN = re.compile(r"^RESET ERROR .*u_regs[._](?:tile_size_code|ddy_up
 FIRST_ERROR = re.compile(r"^RESET ERROR.*$", re.M)
 
 
-def judge(text, code, expect):
-    """Verdict of one run against the expected outcome, with the figures that the summary shows."""
+def judge(text, code):
+    """Problems of one run, with the figures that the summary shows."""
     results = RESULT.findall(text)
     result = results[0] if results else None
     counts = COUNT.findall(text)
@@ -33,16 +33,11 @@ def judge(text, code, expect):
         problems.append("bench time-out")
     elif count is None:
         problems.append("no power-up access count")
-    elif expect == "pass":
+    else:
         if not passed or code != 0:
             problems.append(f"{result.strip()} (exit {code})")
         if count != 0:
             problems.append(f"{count} power-up accesses")
-    elif expect == "fault":
-        if passed:
-            problems.append("passed, the fault was expected")
-        elif count == 0 and not CONTROL_UNKNOWN.search(text):
-            problems.append("failed without the fault (no power-up access, CONTROL known)")
     if problems and not passed:
         errors = FIRST_ERROR.findall(text)
         if errors:
@@ -57,9 +52,6 @@ def main():
     parser.add_argument("--cross", action="append", required=True, metavar="NAME=V1,V2",
                         help="a plusarg and its values; the runs take every combination")
     parser.add_argument("--plusargs", default="", help="plusargs given to every run")
-    parser.add_argument("--expect", choices=("pass", "fault", "result"), default="pass",
-                        help="pass: RESET PASS and no power-up access; fault: a power-up access or CONTROL unknown; "
-                             "result: any result")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=900, help="seconds a run may take")
     parser.add_argument("--out", required=True)
@@ -95,31 +87,31 @@ def main():
                 process.wait()
                 code = "timeout"
         seconds = time.monotonic() - start
-        return (name, log, seconds) + judge(log.read_text(errors="replace"), code, args.expect)
+        return (name, log, seconds) + judge(log.read_text(errors="replace"), code)
 
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda run: simulate(*run), runs))
     total = time.monotonic() - start
 
-    lines = [f"# {len(results)} runs, {args.jobs} at a time, {total:.1f} s wall time in all, expected: {args.expect}",
+    lines = [f"# {len(results)} runs, {args.jobs} at a time, {total:.1f} s wall time in all",
              "# run  seconds  result  power-up accesses  CONTROL fault  verdict"]
-    missed = 0
+    failed = 0
     for name, log, seconds, problems, result, count, fault in results:
-        verdict = "as expected" if not problems else "MISS"
+        verdict = "pass" if not problems else "FAIL"
         lines.append(f"{name}  {seconds:.1f}  {result}  {'-' if count is None else count}  "
                      f"{'fault' if fault else '-'}  {verdict}")
         if problems:
-            missed += 1
+            failed += 1
             lines.append(f"#   {log}: {'; '.join(problems)}")
     counts = [count for *_, count, _ in results if count is not None]
     if counts:
         lines.append(f"# power-up accesses: {min(counts)} to {max(counts)}, "
                      f"{sum(1 for *_, fault in results if fault)} runs show the fault")
-    lines.append(f"reset runs: {len(results) - missed} as expected, {missed} missed")
+    lines.append(f"reset runs: {len(results) - failed} passed, {failed} failed")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 1 if missed or not results else 0
+    return 1 if failed or not results else 0
 
 
 if __name__ == "__main__":
