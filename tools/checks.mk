@@ -15,14 +15,13 @@ CHECKS_SIM = $(CHECKS_SIM_EXE) sim --threads $(CHECKS_THREADS) --seed 1
 .PHONY: reset-sim reset-sim-slice reset-sim-top scan-sim-slice scan-sim-top
 
 # RESET SIMULATION
-# CHECKS_RTL_DIR can point the benches at another copy of the RTL.
-CHECKS_RTL_DIR ?= $(CHECKS_ROOT)/rtl
-CHECKS_RTL_PATH = $(abspath $(CHECKS_RTL_DIR))
-CHECKS_RTL = $(CHECKS_RTL_PATH)/qai_pkg.sv $(filter-out %/qai_pkg.sv,$(sort $(wildcard $(CHECKS_RTL_PATH)/*.sv))) \
-             $(sort $(wildcard $(CHECKS_RTL_PATH)/macros/*.v)) $(CHECKS_ROOT)/tb/unit/ICGx2_ASAP7_75t_R.sv
-# CHECKS_TB_DIR can point them at another copy of the bench (the late change's).
-CHECKS_TB_DIR ?= tb
-RESET_SIM = cd $(CHECKS_ROOT) && $(CHECKS_SIM) +incdir+$(CHECKS_TB_DIR)/reset
+CHECKS_RTL = $(CHECKS_ROOT)/rtl/qai_pkg.sv $(filter-out %/qai_pkg.sv,$(sort $(wildcard $(CHECKS_ROOT)/rtl/*.sv))) \
+             $(sort $(wildcard $(CHECKS_ROOT)/rtl/macros/*.v)) $(CHECKS_ROOT)/tb/unit/ICGx2_ASAP7_75t_R.sv
+RESET_SIM = cd $(CHECKS_ROOT) && $(CHECKS_SIM) +incdir+tb/reset
+
+# The top's reset testbench follows the design with these two: the core's own synchronizer of
+# ring_rst_n with its hold of the acknowledge, and the directed power-up states.
+RESET_TOP_DEFINES = +define+QAI_RING_RESET_CORE +define+QAI_RESET_POWERUP
 
 # The mid-traffic reset comes after these numbers of beats, one run each.
 RESET_SLICE_POINTS ?= 2 8 20
@@ -34,7 +33,7 @@ reset-sim-slice:
 	mkdir -p $(CHECKS_BUILD)
 	for beats in $(RESET_SLICE_POINTS); do \
 	  log=$(CHECKS_BUILD)/reset_slice_$$beats.log; \
-	  $(RESET_SIM) --top qai_slice_reset_tb +reset_after=$$beats $(CHECKS_RTL) $(CHECKS_TB_DIR)/reset/qai_slice_reset_tb.sv \
+	  $(RESET_SIM) --top qai_slice_reset_tb +reset_after=$$beats $(CHECKS_RTL) tb/reset/qai_slice_reset_tb.sv \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^RESET PASS' $$log || exit 1; \
 	done
@@ -43,7 +42,7 @@ reset-sim-top:
 	mkdir -p $(CHECKS_BUILD)
 	for beats in $(RESET_TOP_POINTS); do \
 	  log=$(CHECKS_BUILD)/reset_top_$$beats.log; \
-	  $(RESET_SIM) --top qai_reset_tb +reset_after=$$beats $(CHECKS_RTL) $(CHECKS_TB_DIR)/reset/qai_reset_tb.sv \
+	  $(RESET_SIM) --top qai_reset_tb $(RESET_TOP_DEFINES) +reset_after=$$beats $(CHECKS_RTL) tb/reset/qai_reset_tb.sv \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^RESET PASS' $$log || exit 1; \
 	done
@@ -119,3 +118,5 @@ scan-sim-top: $(CHECKS_BUILD)/scan_top/qai_top.v $(CHECKS_BUILD)/scan_slice/qai_
 	  > $(<D)/sim.log 2>&1 || { tail -20 $(<D)/sim.log; exit 1; }
 	grep '^SCAN ' $(<D)/sim.log
 	grep -q '^SCAN PASS' $(<D)/sim.log
+
+include $(CHECKS_ROOT)/tools/bench_checks.mk
