@@ -1,33 +1,48 @@
 source $::env(QAI_FLOW)/qai_top/clock_groups.tcl
 
 # BALANCE
-# Each group is measured at SS, and a group that is early against the target gets a
-# buffer, round by round. The target is the latest slice row at the start: the slices'
-# own insertion is the one part of the tree that the top cannot shorten. The port FIFOs'
-# gated groups read 35 to 45 ps later here than once routed and extracted, so they no
-# longer set it; a group that is still late once routed is met by the routed balance.
+# Each group is measured at SS and at FF, and a group that is early at both corners against the
+# latest group of QAI_BALANCE_TARGET gets a buffer, round by round. The slices' own insertion is
+# the one part of the tree that the top cannot shorten, so the latest slice row sets the targets.
+# The port FIFOs' gated groups and the north band's deep tree gain less speed from SS to FF than
+# the trunk's other taps, so a group on time at SS can be late at FF. A buffer gains speed as the
+# trunk does and cannot mend that, so such a group is left as it is, and the hold repair on the
+# extracted routes covers what remains.
 lassign [clock_groups] groups pad_pins
 set padded 0
 set target ""
 for { set round 0 } { $round < $::env(QAI_BALANCE_ROUNDS) } { incr round } {
   set means [dict create]
-  dict for {name pins} $groups {
-    dict set means $name [group_mean $pins slow]
-  }
-  if { $target eq "" } {
-    set target [tcl::mathfunc::max {*}[dict values [dict filter $means key clk_slice_row*]]]
-    dict for {name mean} $means {
-      utl::info FLW 774 "balance start: group $name [format %.1f $mean] ps at SS"
+  foreach scene {slow fast} {
+    dict for {name pins} $groups {
+      dict set means $scene $name [group_mean $pins $scene]
     }
   }
-  set early [dict filter $means script {name mean} { expr { $mean < $target - $::env(QAI_BALANCE_TOLERANCE) } }]
-  utl::info FLW 772 "balance round $round: target [format %.1f $target] ps, groups from [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps, [dict size $early] early"
+  if { $target eq "" } {
+    set reference [dict filter [dict get $means slow] key $::env(QAI_BALANCE_TARGET)]
+    set target [tcl::mathfunc::max {*}[dict values $reference]]
+    set fast_target [tcl::mathfunc::max {*}[dict values [dict filter [dict get $means fast] key $::env(QAI_BALANCE_TARGET)]]]
+    dict for {name mean} [dict get $means slow] {
+      utl::info FLW 774 "balance start: group $name [format %.1f $mean] ps at SS, [format %.1f [dict get $means fast $name]] ps at FF"
+    }
+  }
+  set early [dict filter [dict get $means slow] script {name mean} {
+    expr { $mean < $target - $::env(QAI_BALANCE_TOLERANCE)
+           && [dict get $means fast $name] < $fast_target - $::env(QAI_BALANCE_FAST_TOLERANCE) }
+  }]
+  set slow_means [dict values [dict get $means slow]]
+  utl::info FLW 772 "balance round $round: target [format %.1f $target] ps at SS and [format %.1f $fast_target] ps at FF, groups from [format %.1f [tcl::mathfunc::min {*}$slow_means]] to [format %.1f [tcl::mathfunc::max {*}$slow_means]] ps at SS, [dict size $early] early"
   if { [dict size $early] == 0 } {
     break
   }
   global_route -start_incremental
+  # A group within twice the tolerance gets the smaller buffer, so that it does not overshoot.
   dict for {name mean} $early {
-    pad_clock {*}[dict get $pad_pins $name] clk_pad_$padded
+    set cell $::env(QAI_PAD_BUFFER)
+    if { $mean > $target - 2 * $::env(QAI_BALANCE_TOLERANCE) } {
+      set cell $::env(QAI_ROUTED_PAD_BUFFER)
+    }
+    pad_clock {*}[dict get $pad_pins $name] clk_pad_$padded $cell
     incr padded
   }
   detailed_placement

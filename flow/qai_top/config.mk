@@ -47,7 +47,7 @@ export QAI_PIN_LAYER_WEST  = M6
 # the plane pins that stand within QAI_INNER_STRETCH of the spine. The ring node and
 # registers sit by the ring pins, and each port FIFO under its port.
 export QAI_INNER_STRETCH = 30
-export QAI_NORTH_WEST_UNITS   ?= u_ring.* u_ring_reset_sync.* u_regs.*
+export QAI_NORTH_WEST_UNITS   ?= u_ring.* u_ring_reset_sync.* u_ring_reset_core.* u_regs.*
 export QAI_NORTH_CENTRE_UNITS ?= u_steer.* u_tracker.* u_bcast.north_*
 export QAI_SOUTH_WEST_UNITS  ?= u_port0.* u_port1.*
 export QAI_SOUTH_EAST_UNITS  ?= u_port2.* u_port3.*
@@ -58,6 +58,9 @@ export QAI_TEXTURE_FIRST_AT      ?= 0.667
 export QAI_TEXTURE_SECOND_UNITS  ?= u_tex_south.*
 export QAI_TEXTURE_SECOND_AT     ?= 0.333
 export QAI_TEXTURE_REGION_HEIGHT ?= 10
+
+# The ddy convention's copy registers: about every 170 um from the steering to the port FIFOs.
+export QAI_DDY_COPY_STAGES ?= ddy_copy_q?0?* 0.70 ddy_copy_q?1?* 0.38 ddy_copy_q?2?* south
 
 export MACRO_PLACEMENT_TCL = $(QAI_FLOW)/qai_top/slices.tcl
 export TAPCELL_TCL         = $(QAI_FLOW)/tapcell.tcl
@@ -73,14 +76,37 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export QAI_SCAN_CHAINS      = 32:clk 33:clk 34:clk 35:ring_clk
 export QAI_SYNC_FIRST_STAGE = *meta_q* *stage_q?0?*
+# First and second stage of each synchronizer, placed side by side.
+export QAI_SYNC_PAIRS       = u_ring_reset_core.meta_q* u_ring_reset_core.sync_q* \
+                              u_ring_reset_sync.stage_q?0?* u_ring_reset_sync.stage_q?1?* \
+                              u_regs.u_sync_req.meta_q* u_regs.u_sync_req.sync_q* \
+                              u_ring.u_sync_ack.meta_q* u_ring.u_sync_ack.sync_q* \
+                              u_ring.u_sync_ready.meta_q* u_ring.u_sync_ready.sync_q* \
+                              u_reset_tree.u_sync.stage_q?0?* u_reset_tree.u_sync.stage_q?1?*
 
-# Spare cells for later metal-only changes: groups of 17 (flow/spares.tcl), spread over
-# the spine and the north and south bands in bins of QAI_SPARE_BIN um.
-# 36 groups are about 2% of the top's cells.
-export QAI_SPARE_GROUPS = 36
+# Spare cells for later metal-only changes (flow/spares.tcl)
+# Sized from the 198 spares that releases 1.2 to 1.4 used: each kind has at least twice that
+# use, and the buffers 1.5 times the 70 of release 1.2's first mapping. The 22 groups of 20
+# and a tie cell, with two more flip-flops in each of the 11 anchored groups, are 484 cells,
+# 2.0% of the top's placed cells.
+export QAI_SPARE_GROUPS = 22
 export QAI_SPARE_BIN    = 5
-# A group within 30 um of registers of both clocks (by the ring node) gets a spare
-# flip-flop on each.
+export QAI_SPARE_CELLS  = inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R inv2 INVx2_ASAP7_75t_R \
+                          inv3 INVx2_ASAP7_75t_R invl INVx2_ASAP7_75t_L \
+                          buf2 BUFx2_ASAP7_75t_R buf4a BUFx4_ASAP7_75t_R buf4b BUFx4_ASAP7_75t_R \
+                          buf4c BUFx4_ASAP7_75t_R buf4d BUFx4_ASAP7_75t_R \
+                          nand0 NAND2x1_ASAP7_75t_R nandl NAND2x1_ASAP7_75t_L \
+                          nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R \
+                          aoi0 AOI21x1_ASAP7_75t_R aoi1 AOI21x1_ASAP7_75t_R oai OAI21x1_ASAP7_75t_R \
+                          xor XOR2x1_ASAP7_75t_R \
+                          ff0 SDFHx1_ASAP7_75t_R ff1 SDFHx1_ASAP7_75t_R
+# Anchored groups by the register block, ring node, steering and port FIFOs, and four down the
+# spine, where the changes took most spares and wired farthest.
+export QAI_SPARE_ANCHORS      = u_regs.* u_ring.* u_steer.* u_port0.* u_port1.* u_port2.* u_port3.*
+export QAI_SPARE_SPINE        = 4
+export QAI_SPARE_ANCHOR_CELLS = ff2 SDFHx1_ASAP7_75t_R ff3 SDFHx1_ASAP7_75t_R
+# The flip-flops of a group within 30 um of registers of both clocks (by the ring node) take
+# the two clocks in turn.
 export QAI_SPARE_CLOCK_REACH = 30
 
 export POST_GLOBAL_PLACE_TCL = $(QAI_FLOW)/post_global_place.tcl
@@ -119,15 +145,22 @@ export QAI_LAYOUT_SDC        ?= $(QAI_ROOT)/constraints/qai_top.flow.sdc $(QAI_R
 export QAI_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
 export QAI_TRUNK_STEP   = 80
 
-# Register groups of the tree are padded to within the tolerance (ps) of the latest.
+# Register groups of the tree are padded to within the tolerance (ps) of the latest, at SS and at FF.
 export QAI_PAD_BUFFER        = BUFx4_ASAP7_75t_R
 export QAI_BALANCE_ROUNDS    = 12
 export QAI_BALANCE_TOLERANCE = 12
+export QAI_BALANCE_FAST_TOLERANCE = 7
+export QAI_BALANCE_TARGET = clk_slice_row*
 
 # The routed tree is balanced again with smaller buffers, one a round.
 export QAI_ROUTED_PAD_BUFFER      = BUFx2_ASAP7_75t_R
 export QAI_ROUTED_BALANCE_ROUNDS  = 4
 export QAI_SLICE_ROW_TOLERANCE    = 6
+
+# Hold is repaired once, on the extracted routes after the routed balance. Repaired on the tree
+# step's estimates as well, the top took 4,411 hold cells there for skews that the routed balance
+# then changed, and 4,423 in all; repaired on the routes alone it took 2,780 (runs r20-a, r20-d).
+export QAI_EARLY_HOLD = 0
 
 # Hold repair may use the kit's delay cells, which the platform's don't-use list bars.
 export QAI_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
