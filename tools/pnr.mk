@@ -60,7 +60,7 @@ PNR_SLICE_FLOORPLAN_SCRIPTS = $(PNR_FLOW)/qai_slice/config.mk $(PNR_SLICE_WORK)/
 PNR_SLICE_GRID_SCRIPTS = $(PNR_FLOW)/tapcell.tcl $(PNR_FLOW)/qai_slice/pdn.tcl $(PNR_FLOW)/qai_slice/post_pdn.tcl \
                          $(PNR_FLOW)/qai_slice/pins.tcl $(PNR_FLOW)/qai_slice/pin_order.txt $(PNR_FLOW)/pins.tcl \
                          $(PNR_FLOW)/scan/swap.tcl
-PNR_SLICE_PLACE_SCRIPTS = $(PNR_FLOW)/post_global_place.tcl $(PNR_FLOW)/spares.tcl $(PNR_FLOW)/scan/clock_port.tcl $(PNR_FLOW)/scan/stitch.tcl $(PNR_FLOW)/checks.tcl \
+PNR_SLICE_PLACE_SCRIPTS = $(PNR_FLOW)/post_global_place.tcl $(PNR_FLOW)/spares.tcl $(PNR_FLOW)/sync_pairs.tcl $(PNR_FLOW)/scan/clock_port.tcl $(PNR_FLOW)/scan/stitch.tcl $(PNR_FLOW)/checks.tcl \
                           $(PNR_ROOT)/tools/hooks/sdc_matches.tcl
 
 .PHONY: floorplan-slice place-slice abstract-slice picture-slice picture-top floorplan-top place-top
