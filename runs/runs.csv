@@ -133,3 +133,13 @@ r14-hold-analysis,work tree: release 1.3's flat hold at FF (+0.2 ps): 67 ends wi
 r14-reset-1,work tree: change2-reset-rtl 300 runs pass after the acknowledge check skips an acknowledge held by the ring reset (54 X-start runs missed in its original form); -rtl-13 6 runs show the fault (1 access at 17.5 ns); change2-reset-netlist 120 runs pass; -netlist-13 shows CONTROL unknown,,,,,,
 release-7,make signoff from a clean checkout of ce777a4 (release 1.4): 43 of 46 steps pass in 122 min; SIGNOFF PASS slice; base top and release 1.3 top with --release (DEFs equal release-6's; GDS equal with dates zeroed); release 1.4 top 30 passed and record failed on 4 figures not recorded; its reset simulation lacked the bench's define; release 1.3's together run fails (pending),0.057,0.000,0.007,0,0,4086.6
 release-7b,in release-7's build folder at eb05cfd: signoff run signoff/qai_top_eco2.toml --release: SIGNOFF PASS (31 passed); make -f eco2/eco2.mk change2-reset-sim: RESET PASS (3 slice and 3 top runs),0.057,0.000,0.007,0,0,4086.6
+r20-a,work tree: top laid out again from release 2.0's netlist with release 1.4's flow (old spare plan): routed; hold cells 4423 (tree step 4411); repeaters 6673; FIFO captures 1412 hold cells,0.053,0.000,0.006,,0,
+r20-b,work tree: tree groups padded when early at SS and FF against the latest group: hold cells 4642; setup +70.5 ps (flow),0.070,0.000,,,0,
+r20-c,work tree: as r20-b with the smaller pad within twice the tolerance: hold cells 4546,0.065,0.000,0.009,,0,
+r20-d,work tree: as r20-c with hold repaired only on the extracted routes: hold cells 2780; repeaters 6608; FIFO captures 682,0.070,0.000,0.005,,0,
+r20-f,work tree: as r20-d with synchronizer stages side by side: hold cells 3109,0.059,0.000,0.007,,0,
+r20-g,work tree: as r20-f with the latest slice row as targets at both corners (kept): hold cells 2678; repeaters 6625; FIFO captures 328; routed FF spread 31.0 ps (r20-a 21.4),0.086,0.000,0.006,,0,
+r20-e-signoff,work tree: signoff run signoff/qai_top.toml on r20-d's layout (same as r20-d): slack 36 of 36 and every check through power passed (run still going when recorded),,,,,,
+spine-1,spine copy: baseline of r20-d for the spine study: repeaters 6608; hold 2780,0.070,0.000,0.005,,0,
+spine-2,spine copy: 1418 long spine nets on M5 to M7 before placement repair: repeaters 6512 at global route; hold -139.1 ps at global route; not routed; not kept,0.081,,-0.139,921,,
+spine-3,spine copy: every second M5 and M7 strap pair over the spine removed: repeaters 6492; hold cells 2944; setup +59.0 ps; not kept,0.059,0.000,0.005,735,0,
