@@ -12,13 +12,45 @@ Every figure below comes from the project's scripts, settings or run records. A 
 names its run (runs/runs.csv and the records in runs/). Figures that rest on the register files'
 typical-only timing and power view are estimates.
 
+Release 2.0
+-----------
+
+Release 2.0 has the y-up ddy convention (CONTROL[2], STATUS[12]) and the core's hold of ring accesses
+during a ring reset in its RTL, and its top is laid out again from that netlist on every layer. It
+replaces a release 1.4 block in place. The only rule of the interface specification that these
+functions bring to the chip is the reset rule, and release 1.4 already has it: ``ring_rst_n`` must be
+low no later than the ``clk`` edge at which ``rst_n`` rises (section Reset sequence).
+
+.. list-table:: Release 2.0 against release 1.4
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - top outline
+     - 270.00 x 501.12 um, unchanged
+   * - slice footprint
+     - 103.84 x 103.95 um, unchanged
+   * - signal pins, pin layers and pin orders of both levels
+     - unchanged
+   * - power grid interface (M9 supply straps, assumed bumps)
+     - unchanged
+   * - port budgets and targets
+     - unchanged
+   * - registers, reset rule
+     - unchanged
+   * - layout inside the outline
+     - new on every layer, so every view of the hand-off is new
+
+The release run checks this with ``make dropin-check``, which compares the hand-off LEFs of both
+levels and the core boxes of their routed layouts with a table in ``tests/cases`` that
+``scripts/dropin_reference.py`` wrote from release 1.4's hand-off LEFs and routed DEFs. Any
+difference of die, core, pin set, pin layer, pin shape or pin order fails it.
+
 Hand-off
 --------
 
 ``make handoff`` builds both levels from the checkout and collects their views in ``build/handoff``,
-with ``MANIFEST.txt`` giving the size and SHA-256 of each file. ``make change-top`` then replaces the
-top's views with those of the changed top of release 1.2, written in the same sessions from its
-routed DEF (section Release 1.2).
+with ``MANIFEST.txt`` giving the size and SHA-256 of each file.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +80,6 @@ routed DEF (section Release 1.2).
      - ``qai_slice_<corner>.func.sdc``, ``qai_slice_<corner>.shift.sdc``, and the views' written
        ``qai_slice.model.sdc``
      - ``qai_top_<corner>.func.sdc``, ``qai_top_<corner>.shift.sdc``, and ``qai_top.model.sdc``
-   * - masks of the metal-only change
-     -
-     - ``qai_top.masks.rpt``, every GDS layer against the base top's
 
 The top's own sign-off reads the slice through exactly the hand-off's ``qai_slice.lef``,
 ``qai_slice.gds`` and the three Liberty files, and its ``levels`` check requires the slice's own
@@ -338,7 +367,8 @@ Resets
 
 Both resets are active low, can be asserted at any time and are synchronized in their own domain
 by two flip-flops. After that they act as synchronous resets, because the ASAP7 scan flip-flops have
-no asynchronous reset, so the clock must run while a reset is held.
+no asynchronous reset, so the clock must run while a reset is held. ``ring_rst_n`` also enters the
+core domain through two flip-flops of its own on ``clk``, beside the register block.
 
 .. list-table::
    :header-rows: 1
@@ -354,11 +384,12 @@ no asynchronous reset, so the clock must run while a reset is held.
      - the ring node, the texture bus
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - the ring node alone
-     - the core domain and its traffic, the registers of the ring's address map
+     - the ring node, and holds the core's acknowledge of ring accesses high while the core sees it
+     - the core's registers and traffic, the registers of the ring's address map
 
 A core reset alone drops every quad, plane record and beat in the block, a burst cut short on a
-port included, and clears the slot counts, the counters and CONTROL (tile size 16 pixels).
+port included, and clears the slot counts, the counters and CONTROL (tile size 16 pixels, ddy
+convention y down).
 ``quad_ready``, ``plane_ready`` and every ``attrK_valid`` are 0 within seven ``clk`` cycles after
 ``rst_n`` falls. The plane store then holds nothing usable, so the sender must load every slot again
 before it sends quads that name it. While the core is not ready a new ring request gets an error
@@ -368,18 +399,20 @@ A ring reset alone keeps the node a register stage. Words in transit pass one ``
 later as usual, and a read or write request for node 12 leaves as a busy response, which the
 requester must send again. The access in progress is abandoned without a response, but the core may
 still perform it, so a write may take effect. After the reset the node answers busy until it has
-seen the old acknowledge low. From release 1.4 the core holds the acknowledge high while it sees the
-ring reset, so it starts no access then, and a request at the first edge of normal operation can
-still get a busy response.
+seen the old acknowledge low. The core holds the acknowledge high while it sees the ring reset, so
+it starts no access then, and a request at the first edge of normal operation can still get a busy
+response.
 
 Reset sequence
 ~~~~~~~~~~~~~~
 
-#. Start both clocks, then assert both resets. The ring reset must be applied at power-up, because
-   the core's acknowledge of a ring access has no reset of its own and is cleared only through the
-   ring node's request. From release 1.4, ``ring_rst_n`` must be low no later than the ``clk`` edge
-   at which ``rst_n`` rises, and either may fall or rise first. Release 1.3's top needs the ring reset
-   held for three ``ring_clk`` edges before ``rst_n`` is released (Power-up reset order).
+#. Start both clocks, then assert both resets. At power-up and on the return from ``shift`` both
+   resets must be applied, and ``ring_rst_n`` must be low no later than the ``clk`` edge at which
+   ``rst_n`` rises. Either may fall or rise first. The ring reset is needed because the core's
+   acknowledge of a ring access has no reset of its own and is cleared only through the ring node's
+   request. The overlap is needed because the core can leave its reset before the ring node's reset
+   has reached the node's registers, and it must not take the node's power-up request for an access
+   (plan, section Power-up reset order).
 #. Reset the quad and plane senders and the shader cores' attribute receivers with ``rst_n``. No
    transfer is then held on a link across a core reset, and no burst is resumed after one.
 #. Hold ``rst_n`` low for at least eight ``clk`` cycles and ``ring_rst_n`` for at least four
@@ -443,7 +476,8 @@ side of a link is clocked at the block's mean arrival. The chip's clock tree mus
 the budget. The sign-off limits in ``signoff/qai_top.limits.toml`` repeat the same budgets, and
 sign-off holds the SDC to them.
 
-Each reset pin reaches only the first stage of its synchronizer. That path is bounded by a
+Each reset pin reaches only the first stage of its synchronizers, ``ring_rst_n`` one in each domain.
+That path is bounded by a
 ``set_max_delay -ignore_clock_latency`` of the port budget plus 625 ps plus the mean clock arrival
 of ``clk``, and has no hold check, since the reset may be asserted at any time.
 
@@ -470,7 +504,8 @@ stages with no enable and no reset. The first stage sits in the north band under
 and the second in the south band over the ``tex_out`` pins, and the wire between them runs the
 height of the spine in one cycle. Each pin has 500 ps outside the block. The two cycles (2.5 ns at
 800 MHz) count in the shader cluster's texture-return budget, and neither reset affects the bus.
-``make check-targets`` found 512 of 512 bits with exactly two stages in the final netlist.
+``make check-targets`` found 512 of 512 bits with exactly two stages in the final netlist of
+pd6-final (targets-7).
 
 Power grid
 ----------
@@ -642,9 +677,9 @@ west edge in the south band. In ``shift`` both clocks run at 100 MHz.
      - ``make scan-sim-top``, release-4
 
 The lengths include the spare flip-flops (two a group), which are working scan flip-flops on the
-chains of their clock. The scan shift simulation of release-4 shifted all 36 chains of the base top
-and of the changed top, in the order of the routed layouts' chain lists, through the scan gates and
-the eight slice netlists; the change alters no chain.
+chains of their clock. The scan shift simulation of release-4 shifted all 36 chains of that release's
+top, in the order of the routed layout's chain lists, through the scan gates and the eight slice
+netlists.
 
 ``scan_en`` goes high for shift and low for capture and for functional operation. It may change only
 while both clocks run at the shift rate, since the layout bounds it by the 10,000 ps shift period
@@ -738,6 +773,11 @@ previous one.
      - unchanged
      - beats sent on the four attribute ports
 
+CONTROL[2] selects the ddy convention. At 0 ddy is pixel 2 minus pixel 0, and at 1 the block sends
+bit 191 of beats 1 to n inverted, so that a shader core that takes window y upward reads ddy with its
+own sign (interface specification, *Attribute beats*). A change of either CONTROL field takes effect
+at the first idle cycle of the block, and STATUS[1] is 1 until then.
+
 An address above 0x08, a write to ID, STATUS or a counter, and a write of code 3 to CONTROL get an
 error response and change nothing. The registers live in the core domain, so a ring reset leaves
 them as they are. A write to CONTROL that the core performed before a core reset is lost to that
@@ -750,7 +790,8 @@ reset, although its response still leaves.
      - Answer
    * - ring node in reset
      - busy response, the request is not performed
-   * - an access in progress, or the acknowledge of an abandoned access still high
+   * - an access in progress, or the acknowledge still high (an abandoned access, or the core's hold
+       while it sees a ring reset)
      - busy response
    * - core domain not ready (in reset, or a slice not yet reset done)
      - error response
@@ -758,233 +799,47 @@ reset, although its response still leaves.
      - the access starts, and its response leaves in the next empty slot or in the slot of the next
        request that starts an access
 
-Release 1.2: y-up ddy as a metal-only change
---------------------------------------------
+Earlier releases
+----------------
 
-Release 1.2 adds CONTROL[2] (``ddy_up``) and STATUS[12] to the register ring (see Register ring and
-the interface specification). With CONTROL[2] at 1, bit 191 of beats 1 to n leaves inverted, so a
-shader core that takes window y upward reads ddy with its own sign. With CONTROL[2] at 0 the block is
-release 1.1 bit for bit. A core reset clears both fields.
-
-The slice and the base top were laid out with spare cells (plan, section Spare cells) and signed off
-as the base. The change was then made on the base's routed top by wiring spare cells alone: no cell
-was added, moved, resized or removed, and the fill is unchanged. The hand-off's ``qai_top/`` holds
-the changed top; ``qai_slice/`` is the base slice, which the change does not touch.
+Each release is built from its own release commit, as the README describes (*Releases*). Release 1.4
+has the same ports, registers and reset rule as release 2.0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Figure
-   * - new registers on spare flip-flops
-     - 11: ``ddy_up``, the applied convention, eight beat-0 flags (two an arbiter), and
-       ``access_wdata[2]`` of the ring node on a spare flip-flop of ``ring_clk``
-   * - spare gates used
-     - 227 of the top's 504 spare gates and buffers: 70 BUF, 68 INV, 52 NAND2, 21 NOR2, 8 AOI21,
-       3 OAI21, 4 XOR2, 1 XNOR2
-   * - nets
-     - 227 new nets, 99 nets of the base with changed pins, 326 nets routed; every other net's wiring
-       unchanged
-   * - masks changed
-     - 13: M1 (via pads on cell pins), M2 to M7, V1 to V6; V7, M8, V8, M9 and every base layer unchanged
-   * - scan chains
-     - unchanged; the used spare flip-flops keep CLK, SE, SI and QN on their chains
-
-The change routes on M2 to M7 because some of the nets whose pins change are long nets of the base
-(the arbiters' output registers drive the port FIFOs through repeater chains of up to 400 um) whose
-wiring reaches M7, and a net whose pins change is routed again whole. ``qai_top.masks.rpt`` in the
-hand-off lists every layer of the GDS with its number of differing shapes.
-
-The changed top does not meet setup at SS: its release run read -0.389 ns at SS on the paths from the
-applied convention's register in the north band to bit 191 of the port FIFOs in the south band, with
-125 pins over the slew limit, and 3.4 ps of hold missed at FF where the change put an XOR into a
-port's data path. These items stand open in the pending list with their figures, and the run record
-*Spare cells and the y-up ddy change* gives the attempts and what a spare plan would need to close
-them. The base slice and the base top are signed off.
-
-Release 1.3: the change with the convention carried down the spine
--------------------------------------------------------------------
-
-Release 1.3 makes the same change (CONTROL[2], STATUS[12], bit 191 of beats 1 to n inverted under the
-y-up convention) on the same base, release 1.2's slice and top, with a patch of another structure.
-The base is not laid out again, and its files are those of release 1.2.
-
-The applied convention (``ddy_active_q``) still changes only in an idle cycle of the steering. Three
-registers carry a copy of it down the spine, and the last copy feeds the four port FIFOs. A quad
-accepted in or after the idle cycle reaches a port FIFO no sooner than 38 cycles later, so the copy
-always equals the convention when a beat enters a FIFO. Each FIFO keeps, for each of its two slices,
-a flag that says whether the slice's next beat is its beat 0, and inverts bit 191 of a beat of the
-y-up convention as it writes the beat into an entry. The arbiters are unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Spare flip-flop
-     - Clock leaf
-   * - ``u_ring.access_wdata[2]``
-     - ``spare_003_ff0``
-     - ``ring_clk``, ``clkbuf_leaf_4_ring_clk``
-   * - ``u_regs.ddy_up`` (CONTROL[2])
-     - ``spare_010_ff0``
-     - ``clkbuf_leaf_9_clk_tap_north_3``
-   * - ``u_steer.ddy_active_q`` (STATUS[12])
-     - ``spare_019_ff0``
-     - ``clkbuf_leaf_16_clk_tap_north_3``
-   * - ``ddy_copy_q[0]``, north of the second slice row
-     - ``spare_018_ff0``
-     - ``clkbuf_leaf_8_clk_tap_row1_3``
-   * - ``ddy_copy_q[1]``, between the third and fourth rows
-     - ``spare_017_ff0``
-     - ``clkbuf_leaf_6_clk_tap_row2_3``
-   * - ``ddy_copy_q[2]``, south band
-     - ``spare_022_ff0``
-     - ``clkbuf_leaf_4_clk_tap_south_3``
-   * - ``u_port0`` flags ``near_first``, ``far_first``
-     - ``spare_004_ff1``, ``spare_004_ff0``
-     - ``clkbuf_leaf_1_clk_tap_south_3``
-   * - ``u_port1`` flags
-     - ``spare_016_ff0``, ``spare_016_ff1``
-     - ``clkbuf_leaf_2_clk_tap_row3_3``
-   * - ``u_port2`` flags
-     - ``spare_031_ff0``, ``spare_031_ff1``
-     - ``clkbuf_leaf_11_clk_tap_south_3``
-   * - ``u_port3`` flags
-     - ``spare_034_ff1``, ``spare_034_ff0``
-     - ``clkbuf_leaf_14_clk_tap_south_3``
-
-Every clock leaf in the table is a leaf of the ungated tree below the trunk taps, so each register
-loads at every edge. A spare flip-flop has no reset pin and gives its value inverted on QN. The flags,
-``ddy_up`` and ``ddy_active_q`` are reset through their D logic. The copy registers have no reset and
-are cleared by the convention itself: the steering clears ``ddy_active_q`` in the first cycle of a core
-reset, and three edges later the copy is 0, within the eight cycles of the shortest core reset. The
-mapping's register map (``eco_register_map.json`` beside its report) gives the instance and polarity
-of every changed register.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - spare cells used
-     - 14 flip-flops; 172 gates and buffers: 50 BUF, 51 INV, 22 NAND2, 21 NOR2, 12 AOI21, 11 OAI21,
-       4 XOR2, 1 XNOR2
-   * - nets
-     - 172 new nets, 91 nets of the base with changed pins, 263 nets routed; every other net's wiring
-       unchanged
-   * - masks changed
-     - 13: M1 (via pads on cell pins), M2 to M7, V1 to V6; V7, M8, V8, M9 and every base layer unchanged
-   * - scan chains
-     - unchanged; the used spare flip-flops keep CLK, SE, SI and QN on their chains
-
-The change routes the changed nets whole on M2 to M7. 55 of the 91 changed base nets only gain a pin,
-but a route that tried to keep their base wiring rerouted the four whose trunks run on M6 and M7 (run
-record *Spare cells and the y-up ddy change*).
-
-Power-up reset order
-~~~~~~~~~~~~~~~~~~~~
-
-The simulation of the changed top's netlist from unknown register values found an issue of the base
-design since release 1.0. If ``rst_n`` and ``ring_rst_n`` are asserted together at power-up and
-``rst_n`` is released after the eight ``clk`` cycles that the interface allows, the core leaves reset
-before the ring node's reset has reached its registers (at the third ``ring_clk`` edge). In that time
-the ring node's request flag holds its power-up value, and the core can take it as a request and
-perform a random access, which can write CONTROL (the tile size and, from release 1.2, CONTROL[2]).
-The RTL simulation does not show this, because an unknown request reads as no request there. Release
-1.3's top keeps the issue. Release 1.4 closes it (below), and its reset rule replaces the ring-first
-order that chip integration needed with release 1.3.
-
-Release 1.4: the power-up reset order
--------------------------------------
-
-Release 1.4 is a second metal-only change, made on release 1.3's routed top, which is treated as
-fabricated: its cells, placement, clock tree, fill and every layer but M1 to M4 and V1 to V3 stay as
-release 1.3 built them. Release 1.3's top is still built with the ddy patches alone, and release 1.4
-has its own copy of the sources (the frozen sources, the ddy patches, then ``eco2/``), its own
-synthesis and its own make file (``make -f eco2/eco2.mk``).
-
-``ring_rst_n`` also enters the core domain, through a two-flop synchronizer on ``clk`` of its own
-(``u_ring_reset_core``). While it shows the ring reset, the register block holds ``access_ack``
-high, so that the core starts no access. A request of the ring node that is still high when the hold
-ends keeps the acknowledge high until it falls, so neither a power-up value nor an abandoned access
-of the node is ever performed. A core reset alone does not touch the hold, and an access that the
-node sent before it is still performed once. The rule that goes with it is in the interface
-specification (*Clocks, resets and modes*): at power-up and on the return from ``shift`` both resets
-are applied, and ``ring_rst_n`` is low no later than the ``clk`` edge at which ``rst_n`` rises.
-Within that the order is free.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Spare flip-flop
-     - Clock leaf
-   * - ``u_ring_reset_core.meta_q``
-     - ``spare_001_ff0``
-     - ``clkbuf_leaf_0_clk_tap_row0_3``
-   * - ``u_ring_reset_core.sync_q``
-     - ``spare_001_ff1``
-     - ``clkbuf_leaf_0_clk_tap_row0_3``
-   * - ``u_regs.access_ack`` (new D logic)
-     - unchanged register
-     - unchanged
-
-Both stages are flip-flops of spare group 001 on the west edge of the top, next to each other on an
-ungated leaf of the ``clk`` tree, beside the buffers of the ``ring_rst_n`` pin's net. The first stage
-takes the pin's last net (from the input buffer to the ring reset synchronizer), which is routed on
-M1 to M4. A spare flip-flop has no reset pin: the stages take the pin's value at the first two
-``clk`` edges after ``ring_rst_n`` falls, from any value, and ``access_ack`` is high one edge later,
-within the three ``clk`` edges that the shortest ring reset (32 ``clk`` cycles) far exceeds. The path
-from the pin to the first stage is bounded by the port's own constraints on ``ring_rst_n`` in
-``constraints/qai_top.ring.sdc`` (``set_max_delay`` of the reset bound from the port, and a false
-path for hold from it), and the rest are paths of ``clk``. The comment there still says that the pin
-feeds only the ring reset synchronizer; the file is read by release 1.3's build and is kept as it is.
-The sign-off configuration's reset entry for ``ring_rst_n`` names both first stages,
-``u_ring_reset_sync.stage_q`` and ``spare_001_ff0``. A copy of the layout with ``spare_001_ff0`` on a
-leaf of ``ring_clk`` failed the crossing check.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - spare cells used
-     - 2 flip-flops; 10 gates and buffers: 5 BUF, 3 INV, 1 NOR2, 1 AOI21
-   * - nets
-     - 10 new nets, 12 nets of release 1.3's top with changed pins, 22 nets routed; every other net's
-       wiring unchanged
-   * - masks changed against release 1.3
-     - 7: M1 (via pads on cell pins), M2, M3, M4, V1, V2, V3; every other layer unchanged
-   * - scan chains
-     - unchanged; the used spare flip-flops keep CLK, SE, SI and QN on their chains
-
-Each changed mask has its cause: M1 holds the via pads on the pins of the twelve spares and of the
-register that change, V1 to V3 and M2 to M4 hold the routes of the 22 changed nets, which the route
-keeps to M2 to M4. The first stage takes the pin's last net, which runs on M1 to M4 only. The two
-nets of the pin before it run up to M6 and M7, and taking one of them, which lies closer to the
-spare group, would have changed V4, M5, V5 and M6 as well, since a net that gains a pin is routed
-again whole.
-
-.. image:: images/qai_top_eco2.png
-   :width: 260
-   :alt: release 1.4 top, spares and wires of release 1.3's change in blue and of release 1.4's in orange
-
-The picture marks the spares and wires of release 1.3's change in blue and of release 1.4's in
-orange. Grey marks are unused spares.
-
-The new logic takes about 600 um of wire on M2 to M4 between the register block and the west edge,
-because release 1.3 used the spare inverters, NOR gates and buffers by the register block. Six of
-the 16 connections exceed the 50 um stage, and the worst slew of the top is now 0.319 ns at SS, at
-the input of ``spare_019_invl``, 108 um from the inverter of the acknowledge that drives it (limit
-0.32 ns, release-7).
+   * - Release
+     - Commit
+     - Content
+   * - 1.0
+     - 8aad9cc
+     - the first block signed off at both levels
+   * - 1.1
+     - eb699a6
+     - release 1.0's function with fewer hold cells and repeaters, and hand-off constraints of each
+       mode and corner that source nothing
+   * - 1.2
+     - 8e70b4e
+     - the slice and top laid out again with spare cells, and the y-up ddy convention as a metal-only
+       change on the routed top, which missed setup by 0.389 ns at SS across the die
+   * - 1.3
+     - d0605aa
+     - the y-up ddy convention as a metal-only change of another structure on release 1.2's base,
+       with the convention carried down the spine on spare flip-flops. Its top needs the ring reset
+       held for three ``ring_clk`` edges before ``rst_n`` is released.
+   * - 1.4
+     - f2561c1
+     - release 1.3's top with the power-up reset order closed by a second metal-only change (the
+       core's synchronizer of the ring reset on two spare flip-flops, and the hold of the
+       acknowledge), and the reset rule of section Reset sequence
 
 Limitations and what was not checked
 ------------------------------------
 
 - The flow's timer and the sign-off timer differ on the clock of the final layouts (the top's mean
-  arrival at SS is 497.4 ps in the flow and 509.8 ps in flat timing), and the port budgets'
-  reference register is chosen by each timer on its own. The chip's clock balance should use the
-  hand-off's clock tables.
+  arrival at SS is 497.4 ps in the flow and 509.8 ps in flat timing, pd6-final and flat-7), and the
+  port budgets' reference register is chosen by each timer on its own. The chip's clock balance
+  should use the hand-off's clock tables.
 - The register files have a typical-only Liberty view and no layout of their own, so timing and
   power through them are estimates and they are empty cells in the block's GDS. The layout reads a
   copy of the plane store's LEF with its M4 supply bars moved 96 nm from the pins, so a real
@@ -996,9 +851,10 @@ Limitations and what was not checked
   fill is drawn, and sign-off's drc runs without its optional density rules.
 - Scan capture was not simulated. ``scan_en`` is timed against the 10 ns shift period only, so it
   must not switch at the functional rate.
-- Power was measured at TT for one workload, and leakage at SS was not measured.
+- Power was measured at TT for one workload. Leakage at the other corners comes from the separate
+  leakage run above, not from sign-off.
 - The top's timing model leaves out the path exceptions with ``-through`` or ``-to`` (the crossing
   bounds and the setup false path to ``scan_out[31:0]``), as the layout tool warns when it writes it.
-- The placed-instance count stays above the plan: about 267,200 standard cells without tap and end
-  cells against about 219,000, of which about 22,000 are hold buffers and 11,000 the top's setup
-  repair buffers on its long wires (run record *Clock between the levels and hold buffering*).
+- The placed-instance count stays above the plan: 252,210 standard cells without tap and end cells
+  in pd6-final against about 219,000, of which 11,490 are hold cells and 6,423 the top's setup and
+  electrical repair on its long wires (plan, section Planned size).

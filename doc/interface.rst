@@ -32,10 +32,11 @@ Clocks, resets and modes
      - ``ring_in_*``, ``ring_out_*``
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring node. Both are active low and can be
-asserted at any time. Each is synchronized in its own domain and reaches the ports some cycles after
-the pin, so ``rst_n`` must be held low for at least eight ``clk`` cycles and ``ring_rst_n`` for at
-least four ``ring_clk`` cycles, with the clock running. A shorter pulse can end before the ready and
-valid outputs have fallen, and a sender that leaves reset at the pin could then see a stale ready.
+asserted at any time. Each is synchronized in its own domain, and ``ring_rst_n`` in the core domain as
+well (section Ring reset). Each reaches the ports some cycles after the pin, so ``rst_n`` must be held
+low for at least eight ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles, with
+the clock running. A shorter pulse can end before the ready and valid outputs have fallen, and a
+sender that leaves reset at the pin could then see a stale ready.
 
 At power-up and on the return from ``shift`` mode, when every register may hold any value, both
 resets must be applied with both clocks running, and ``ring_rst_n`` must be low no later than the
@@ -488,7 +489,10 @@ and its slot leaves in the next cycle as follows, in this order of precedence:
 
    * - Condition
      - Outgoing slot
-   * - an access is in progress, or the acknowledge of an abandoned access is still high
+   * - the node is in reset
+     - busy response
+   * - an access is in progress, or the core's acknowledge is still high (an abandoned access, or the
+       core's hold during a ring reset)
      - busy response
    * - the core domain is not ready
      - error response
@@ -732,6 +736,7 @@ Ring requests
 ~~~~~~~~~~~~~
 
 The node serves one access at a time. A second request while one is in progress gets a busy
-response in its own slot, and the first access completes normally. A request while the core domain
-is not ready gets an error response, unless an access is in progress, in which case it gets busy.
-The requester must send a refused request again.
+response in its own slot, and the first access completes normally. A request that reaches the node in
+a ring reset, or while the core still holds the acknowledge after one, also gets a busy response. A
+request while the core domain is not ready gets an error response, unless one of these busy cases
+holds. The requester must send a refused request again.

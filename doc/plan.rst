@@ -50,9 +50,13 @@ Units
      - spine
      - single-beat round robin between the two slices of a row
    * - top
+     - ddy convention copy
+     - spine
+     - three registers that carry the convention in use from the steering to the port FIFOs
+   * - top
      - port FIFOs
      - south band
-     - 2-entry FIFO and output register of each attribute port
+     - 2-entry FIFO and output register of each attribute port, sign of ddy under the y-up convention
    * - top
      - texture pass-through
      - north and south bands
@@ -60,7 +64,8 @@ Units
    * - top
      - ring node and registers
      - north band, west end
-     - register ring on ``ring_clk``, control, status and counters on ``clk``
+     - register ring on ``ring_clk``, control, status and counters on ``clk``, and the core's
+       synchronizer of the ring reset
    * - slice
      - input queue and merge window
      - spine side
@@ -106,6 +111,12 @@ registers after the synchronizer) to every register of the core domain, the top'
 so the whole domain leaves reset in one cycle. Each slice returns a registered reset-done bit, and
 ``quad_ready`` and ``plane_ready`` rise only when all eight bits and the top's own are set. A reset of
 one domain alone is described in the interface specification.
+
+``ring_rst_n`` also enters the core domain through a two-flop synchronizer of its own, and while the
+core sees the ring reset it starts no ring access. The core can leave a reset applied together with
+the ring reset before the ring node's reset has reached the node's registers, so at power-up and on
+the return from ``shift`` ``ring_rst_n`` must be low no later than the ``clk`` edge at which ``rst_n``
+rises. The order is otherwise free (section Power-up reset order).
 
 Modes, scan and clock gating
 ----------------------------

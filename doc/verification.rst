@@ -819,14 +819,12 @@ Each directed hazard test was run on a scratch copy of the RTL with one fault, a
      - ``BENCH FAIL: cycle 8821: read of ID with a core reset 6 cycles after it was taken answered
        8c0000000000``
 
-Late change: y-up ddy
----------------------
+Convention of ddy
+-----------------
 
-The bench of release 1.2 is the frozen bench with the patch ``eco/ddy_up_bench.patch``, run on the
-patched copy of the RTL (``make eco-sources``) and, by the sign-off command, on the changed top's
-netlist. Its model (``eco/ddy_up_model.patch``) inverts the sign of ddy in beats 1 to n under
-convention 1, and ``tests/cases/ddy_up.hex`` from the case generator holds the model's ddy under
-both conventions. The scoreboard tracks the convention of every quad:
+Under convention 1 (CONTROL[2]) the model inverts the sign of ddy in beats 1 to n, and
+``tests/cases/ddy_up.hex`` holds the model's ddy under both conventions. The scoreboard tracks the
+convention of every quad:
 
 - a quad accepted while no change of CONTROL[2] waits must carry the convention in use,
 - a quad accepted while a change waits may carry either, since the idle cycle at which the change
@@ -835,59 +833,66 @@ both conventions. The scoreboard tracks the convention of every quad:
 - a STATUS read that still shows the old convention makes every quad accepted before it old.
 
 The five directed tests (``ddy_register``, ``ddy_pending``, ``ddy_switch``, ``ddy_values``,
-``ddy_reset``) run after ``registers`` in one run of the design description, since the sign-off
-command takes at most twelve runs. Each failed on the unpatched RTL. On the first RTL patch (flags at
-the arbiter's slice side, eco-bench-1) the run failed on six hand-made faults: the convention taken
-at once instead of at idle, beat 0 inverted, no reset of the convention, a refused write taking bit
-2, the far slice's flag tracking the near slice, and the inversion applied at the port output. On the
-final RTL (flags on the arbiter's output register, eco-bench-3) only ``out_flip`` without the flags
-was tried, and it failed on beat 0. The
-reset simulation of the patched copy checks ``ddy_up``, the applied convention and the eight flags
-after a core reset.
+``ddy_reset``) run after ``registers`` in one run of their own, which the copy check's targets below
+add to the design description's runs. The reset testbench checks ``ddy_up``, the applied convention
+and the eight beat-0 flags after a core reset.
 
-In release 1.3 the patch copies the applied convention down the spine through three registers and
-keeps the beat-0 flags by each port FIFO. The directed tests are the same and pass on it, on the RTL
-and, in the sign-off command's runs, on the changed top's netlist. The bench patch adds a check of the
-copy, compiled only under ``QAI_DDY_CHECK`` because the sign-off command also compiles the bench
-against a flattened netlist in which the registers have other names:
+Copy check
+~~~~~~~~~~
+
+The port FIFOs read the convention through ``ddy_copy_q``, three registers behind ``ddy_active_q``
+down the spine. ``tb/qai_ddy_check.svh`` checks the copy:
 
 - whenever a beat enters a port FIFO (the arbiter's ``out_valid`` and the FIFO's ``rst_n_q``), every
   stage of ``ddy_copy_q`` must equal ``ddy_active_q``,
 - the shortest time from the acceptance of the latest quad of a burst to the entry of its beat 0
-  into a FIFO must exceed the number of stages; it is printed as ``FIGURE ddy_copy_margin_cycles``.
+  into a FIFO must exceed the number of stages. It is printed as ``FIGURE ddy_copy_margin_cycles``,
+  and the shortest time from an idle cycle to a push as ``FIGURE ddy_idle_to_push_cycles``.
 
-``make change-bench-rtl`` runs the twelve runs of the change's design description with the check on
-the patched RTL, and ``make change-bench-netlist`` on the changed top's netlist, written from its
-routed DEF and read with the kit's cell models, where the names come from the mapping's register map.
-Both read 38 cycles in every run against 3 stages. With ``DDY_STAGES`` set to 60 in a scratch copy
-of the RTL the check failed in all twelve runs (``ddy copy: beat into port 2 at cycle 22260 with
-ddy_copy_q 0000...0111...1, ddy_active_q 1`` and ``a beat 0 entered its FIFO 38 cycles after its last
-quad was accepted, with 60 stages``). On release 1.2's netlist with a stand-in map, a flipped
-polarity and a wrong instance each made the netlist run fail, and a missing instance stopped it.
+The check reads registers inside the block, so it is compiled only under ``QAI_DDY_CHECK``, and the
+names come from ``tb/qai_ddy_map.svh``. ``make bench-ddy-rtl`` runs the design description's twelve
+runs and the ddy run with the check on the RTL. ``make bench-ddy-netlist`` runs the same thirteen on
+the final top netlist, written from the routed DEF (``SCAN_TOP_DEF``) by the scan simulation's rules
+and read with the kit's cell models. For it ``scripts/netlist_bindings.py copy-map`` writes a
+``qai_ddy_map.svh`` that the include path finds first, with every register read at the QN pin of the
+instance that the synthesis register report gives, inverted. A name that cannot be bound stops the
+target, and the check accepts no missing register. Every run must print which names it compiled.
 
-The reset testbench checks the copy at 0 and the eight flags at 1 after a core reset, and
-``make change-reset-netlist`` runs a netlist variant of it on the changed top, generated by
-``scripts/netlist_bindings.py`` with every register read through the register map or the base's
-naming. It starts from unknown values and makes every core reset the interface's shortest (eight
-``clk`` cycles). With the ring node in reset first it passes at all three reset points. With both
-resets asserted together it fails on the base's ring request (design review, L9), and that run stays
-in as a listed miss. Four register bits that the testbench checks are not in the netlists (two bits
-of the tracker's plane sequence counts and one valid bit of a slice stage removed by synthesis as
-unused, and one valid bit that the slice's layout removed because it feeds only itself); the target
-names them and reads them as 0. With a flipped polarity of ``ddy_up`` or a wrong instance for an
-arbiter flag in a stand-in map, the netlist variant failed.
+.. list-table::
+   :header-rows: 1
 
-Late change: power-up reset order
----------------------------------
+   * - Target
+     - Runs passed
+     - Copy margin
+     - Idle to push
+     - Wall time
+   * - ``bench-ddy-rtl``
+     - 13 of 13
+     - 38 cycles
+     - 38 cycles
+     - 7.9 s
+   * - ``bench-ddy-netlist``
+     - 13 of 13
+     - 38 cycles
+     - 38 cycles
+     - 22.1 s
 
-Release 1.4's bench part (``eco2/reset_order_bench.patch``) is applied after release 1.3's, both to
-release 1.4's sources and to a copy of release 1.3's sources without the fix. It gives the top reset
-testbench a choice of reset sequences (``+sequence``), a phase of ``ring_clk`` to the pins
-(``+ring_phase_ps``, six phases over the 10 ns period, none on a ``clk`` edge) and, on the RTL, a
-directed power-up state (``+powerup``). Every run counts the accesses that the core starts from the
-moment its reset has reached the register block until the bench's first ring request, and the count
-must be 0. A start is a rise of ``access_ack`` while the register block's start condition was not
-known to be false, so that the acknowledge that release 1.4 holds during a ring reset is not counted.
+Both ran two jobs at a time, beside layout runs on the same machine. The margin of 38 cycles against
+3 stages is the same in every run.
+
+Reset order
+-----------
+
+The interface lets the two resets come in any order, and at power-up they overlap (Clocks, resets
+and modes). The top reset testbench takes a reset sequence (``+sequence``), a phase of ``ring_clk``
+to the pins (``+ring_phase_ps``, six phases over the 10 ns period, none on a ``clk`` edge) and, on
+the RTL, a directed power-up state (``+powerup``). Every run counts the accesses that the core starts
+from the moment its reset has reached the register block until the bench's first ring request, and
+the count must be 0. A start is a rise of ``access_ack`` while the register block's start condition
+was not known to be false, so the acknowledge that the core holds high during a ring reset is not
+counted. The acknowledge check (``access_rdata`` and ``access_error`` known and stable while
+``access_ack`` is high) skips an acknowledge that rises while the core sees the ring reset, until it
+falls. Every core reset is the interface's shortest, eight ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -912,26 +917,115 @@ known to be false, so that the acknowledge that release 1.4 holds during a ring 
 The power-up states are ``worst`` (the node in REQUEST for a write of CONTROL with a value other than
 its reset value, both request synchronizer stages at 1, the node's acknowledge synchronizer at 0,
 ``access_ack`` at 0 and the core's reset path at 0), ``ones``, ``zeros``, a seeded ``random`` state and
-``x``. ``scripts/reset_runs.py`` runs every combination and judges each run. A run without a result,
-a compile error or a time-out is a miss.
+``x``. ``scripts/reset_runs.py`` runs every combination as a simulation of its own and judges each. A
+run without a result, a compile error or a time-out fails the target.
 
-The bench's acknowledge check (``access_rdata`` and ``access_error`` known while ``access_ack`` is
-high) assumed that the acknowledge rises only with a started access. Release 1.4 raises it during a
-ring reset with no access and no data, while the node is in reset and captures nothing. In its
-original form the check failed in 54 of 300 RTL runs and 48 of 60 netlist runs of release 1.4, all
-from unknown start states, with no other error. For release 1.4 (``QAI_RING_RESET_CORE``) it now skips
-an acknowledge that rises while the core sees the ring reset, until that acknowledge falls. Release
-1.3's runs keep the check exactly as it was.
+On the netlist the bench reads registers through names that ``scripts/netlist_bindings.py
+reset-bench`` binds from the synthesis register reports of the top and the slice, as for the copy
+check. The netlist variant also reads the merge window's registered fold one edge later, checks only
+``scan_out[31:0]`` (chains 32 to 35 end on the top's own flip-flops without a gate), and has no
+deposit of power-up states: a netlist run given ``+powerup`` stops with RESET FAIL, and every run
+starts from X. Four register bits that the bench checks are not in the netlists, and each is read as 0
+and named in the log (``BINDING_REMOVED``): ``plane_accept_seq_q[2]`` and ``plane_release_seq_q[2]``
+of ``u_tracker`` and ``valid[2]`` of the slice's ``u_pixel_pos.u_ctrl``, removed by synthesis as
+unused, and ``u_recip.u_ctrl.valid[5]``, which the slice's layout removed because it feeds only
+itself. Any other name that cannot be bound stops the target. A variant with the RTL names and the
+same changes runs the netlist's list on the RTL first.
 
-The runs on release 1.3 show the fault. On the RTL, ``together`` from ``worst`` starts one access at
-17.5 ns (the sixth ``clk`` edge after ``rst_n`` rises) at all six phases. On the netlist from unknown
-values the count stays 0, and the fault shows instead as CONTROL's tile size unknown after the
-reset, in every order but ``ring_first`` and ``shift``. ``change2-reset-rtl-13`` and
-``change2-reset-netlist-13`` pass only on these failures, and fail on a pass, a compile error or a run
-without a result. Scratch copies with one fault each failed the new checks: ``rst_n_q`` stuck at 1,
-starts delayed until the core is ready, ``access_ack`` cleared by the core reset, a node that keeps
-its waiting response through reset, and a node that skips HOLD. A deposit on a net instead of a
-register stopped the run.
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+     - Wall time
+   * - ``reset-order-rtl`` (CI)
+     - RTL, 10 sequences, 6 phases, 5 power-up states: 300
+     - 300 pass, no access from power-up
+     - 103.3 s
+   * - ``reset-order-rtl-together``
+     - RTL, ``together`` from ``worst``, 6 phases: 6
+     - 6 pass
+     - 2.2 s
+   * - ``reset-order-netlist`` (release run)
+     - final top netlist from X, 10 sequences, 6 phases: 60, and the RTL names variant: 60
+     - 120 pass, no access from power-up
+     - 63.2 s and 22.5 s
+
+All ran two jobs at a time, beside layout runs on the same machine.
+
+Defines
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Define
+     - What it compiles in
+     - Where it is set
+   * - ``QAI_RING_RESET_CORE``
+     - the reset testbench's model of the core's synchronizer of ``ring_rst_n`` and its hold of
+       ``access_ack``
+     - every run of the top reset testbench: the top runs of ``make reset-sim`` and every reset order
+       target, on the RTL and on the netlist (``RESET_TOP_DEFINES``)
+   * - ``QAI_RESET_POWERUP``
+     - the directed power-up states (``tb/reset/qai_reset_powerup.svh``)
+     - the same runs. The netlist variant of the bench replaces the header by a stub that stops a run
+       given ``+powerup``
+   * - ``QAI_DDY_CHECK``
+     - the copy check
+     - ``bench-ddy-rtl`` and ``bench-ddy-netlist`` only. The design descriptions leave it out, because
+       the sign-off command also compiles the bench on the flat netlist, where the RTL names do not
+       exist
+
+Deliberate faults
+-----------------
+
+The sign-off configuration of the top lists three faults (``[[fault]]``), each a patch in
+``tests/faults``. The sign-off command plants each in a copy of the project and expects its check to
+pass without it and fail with it. ``signoff run --only faults`` passed all three in 65 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Fault
+     - Caught by
+     - Line
+   * - ``ack_hold_removed``
+     - ``u_regs`` no longer holds ``access_ack`` high while it sees the ring reset (release 1.3's form)
+     - ``make reset-order-rtl-together``
+     - ``1 power-up accesses`` in all six runs, the access starting at 17.5 ns, the sixth ``clk``
+       edge after ``rst_n`` rises
+   * - ``ring_reset_one_stage``
+     - the first stage of ``u_ring_reset_core`` removed
+     - the crossings check, on the top synthesized again and written as an unplaced DEF
+       (``make crossings-def``)
+     - ``1 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to ring_rst_core_n (clk)``
+   * - ``ddy_copy_long``
+     - ``DDY_STAGES`` set to 60, more than the 38 cycles that a quad takes from its acceptance to a
+       port FIFO
+     - ``make bench-ddy-rtl``
+     - all 13 runs fail, with ``a beat 0 entered its FIFO 38 cycles after its last quad was accepted,
+       with 60 stages``
+
+The unplaced DEF has no scan chains, so the crossings check searches its shift mode too and finds
+the resets there, which are listed for the functional mode only. The entry therefore names the item
+``unlisted/func``, which passes on the clean netlist of that DEF and on the layout.
+
+The crossing entries name each synchronizer of ``ring_rst_n`` by its first stage
+(``u_ring_reset_sync.stage_q[0]`` in the ring domain and ``u_ring_reset_core.meta_q`` in the core),
+and the request and response words each in an entry of their own with the registers that capture
+them. ``signoff run --only crossings`` passed all 7 items on the base top's routed DEF.
+
+The netlist targets were seen to fail on bad inputs. On the final netlist without the list of removed
+bits the binding named the four bits as unbound and stopped, and with one copy register taken out of
+the netlist ``copy-map`` stopped on it (``tests/test_netlist_bindings.py`` keeps both cases). In a
+copy of the netlist whose core synchronizer of ``ring_rst_n`` never shows the ring reset (the
+acknowledge hold removed), ``together`` failed at all six phases with CONTROL (``tile_size_code`` and
+``ddy_up``) and the steering's applied values unknown after the reset, and ``ring_first`` passed. With
+one stage of ``ddy_copy_q`` read at the wrong polarity, ``test=workload`` on the netlist failed at its
+first push (``ddy copy: beat into port 1 at cycle 148 with ddy_copy_q 100, ddy_active_q 0``).
 
 Not covered
 -----------
@@ -958,4 +1052,5 @@ Not covered
   only by the other-tag pairs and the clustered traffic.
 - ``attrK_data`` while ``attrK_valid`` is low, which the interface leaves without meaning. Six
   surviving mutants change only that data (Coverage and mutants).
-- Gate-level runs are left to the sign-off command.
+- Gate-level runs of the whole bench are left to the sign-off command. Only the copy check and the
+  reset order runs are run on the final netlist here.

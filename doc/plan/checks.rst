@@ -72,12 +72,13 @@ datapath and holds X until the first beat.
      - quad-record and retirement FIFO pointers and counts, both beat valids, release and retire valids
    * - steering and slot tracker
      - skid counts and pointers, sequence counters, credits (4 per slice), stage valids, the 16 slot
-       counts, ``tile_active_q`` (1)
-   * - broadcast, arbiters, port FIFOs
-     - stage valids, arbiter credits (2) and turn, FIFO entry valids and pointers, output valids
+       counts, ``tile_active_q`` (1), ``ddy_active_q`` (0)
+   * - broadcast, ddy copy, arbiters, port FIFOs
+     - stage valids, the three ``ddy_copy_q`` (0), arbiter credits (2) and turn, FIFO entry valids and
+       pointers, the beat-0 flags (1), output valids
    * - registers and ring node
-     - ``tile_size_code`` (1), counters and event registers, ring state, ``access_req``,
-       ``response_waiting``, and both synchronizers known
+     - ``tile_size_code`` (1), ``ddy_up`` (0), counters and event registers, ring state,
+       ``access_req``, ``response_waiting``, and both synchronizers known
 
 The simulation shows that no control output or listed register is unknown after a reset from an
 unknown state, that a core reset in mid-traffic leaves no stale quad, beat, credit or count behind,

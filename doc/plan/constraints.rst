@@ -460,6 +460,7 @@ With eight slices the corrected plan is about 252,000 placed standard cells (252
 ``pd6-final``) and 24 register files. The hold cells and repeaters that remain, and what limits them,
 are in the run record.
 
-Release 1.2 adds the spare groups (floorplan, section Spare cells): 408 cells a slice and 612 at the
-top, tie cells included, 3,876 in all, which the plan counts on top of the table above. They are
-cells of no function until a change uses them, and the chains carry their flip-flops.
+The spare groups (floorplan, section Spare cells) add 408 cells a slice and 612 at the top, tie cells
+included, 3,876 in all, which the plan counts on top of the table above, since ``pd6-final`` was laid
+out without them. They are cells of no function until a change uses them, and the chains carry their
+flip-flops.

@@ -366,7 +366,8 @@ nothing stops the flow.
      - Units
    * - north west
      - west of the north centre
-     - ring node, ring reset synchronizer, registers (``u_ring``, ``u_ring_reset_sync``, ``u_regs``)
+     - ring node, the ring reset's synchronizers in both domains, registers (``u_ring``,
+       ``u_ring_reset_sync``, ``u_ring_reset_core``, ``u_regs``)
    * - north centre
      - the spine and 30 um on either side
      - steering, slot tracker, broadcast root (``u_steer``, ``u_tracker``, ``u_bcast.north_*``)
@@ -522,57 +523,83 @@ Spare cells
 
 Both levels carry groups of spare cells, so that a late logic change can be made in the metal layers
 alone. ``flow/spares.tcl`` adds them right after global placement, before the chains are stitched,
-and the detailed placement legalizes them with the rest. Every group holds the same cells:
+and the detailed placement legalizes them with the rest. Each level sets the content of its groups
+in its ``config.mk`` (``QAI_SPARE_CELLS``, and on the top ``QAI_SPARE_ANCHOR_CELLS`` for the anchored
+groups). Gates take their inputs from the group's TIELO net (``spare_NNN_low``) and leave their
+outputs open, and the flip-flops are SDFHx1 with D on that net.
 
-.. list-table:: Spare group
+The slice keeps the groups of its first layout: two INVx2 and one LVT INVx2, BUFx2 and BUFx4, two
+NAND2 and one LVT NAND2, two NOR2, AOI21, OAI21, XOR2, XNOR2, two flip-flops and the tie cell, 17
+cells in 24 groups (1.4% of its cells). Its placement did not change with the top's plan.
+
+We sized the top's groups from the three late changes of releases 1.2 to 1.4, which used 198 of the
+top's 612 spares, and from release 1.2's first mapping, which took 70 of the 72 spare buffers. Every
+kind has at least twice its use, and the buffers 1.5 times that peak. XNOR2 is dropped, since an
+XOR2 and a spare inverter make one.
+
+.. list-table:: Top spare group
    :header-rows: 1
 
-   * - Cells
-     - Master
-     - Connections
-   * - two inverters, one LVT inverter
-     - INVx2 (R, L)
-     - inputs on the group's TIELO net (``spare_NNN_low``), outputs open
-   * - two buffers
-     - BUFx2, BUFx4
-     - as above
-   * - two NAND2, one LVT NAND2, two NOR2
-     - NAND2x1 (R, L), NOR2x1
-     - as above
-   * - AOI21, OAI21, XOR2, XNOR2
-     - x1, RVT
-     - as above
-   * - two scan flip-flops
-     - SDFHx1
-     - D on the TIELO net, CLK on the clock of the nearest register, SE, SI and QN in a chain
-   * - tie cell
-     - TIELOx1
-     - drives ``spare_NNN_low``
+   * - Kind
+     - Used by releases 1.2 to 1.4
+     - Old group, top total
+     - New group, top total
+   * - BUF
+     - 55 (70 in release 1.2's first mapping)
+     - 2, 72
+     - 5 (one BUFx2, four BUFx4), 110
+   * - INV
+     - 54
+     - 3, 108
+     - 5 (four RVT, one LVT), 110
+   * - NAND2
+     - 22
+     - 3, 108
+     - 2 (one LVT), 44
+   * - NOR2
+     - 22
+     - 2, 72
+     - 2, 44
+   * - AOI21, OAI21
+     - 13, 11
+     - 1 and 1, 36 and 36
+     - 2 and 1, 44 and 22
+   * - XOR2, XNOR2
+     - 5
+     - 2, 72
+     - one XOR2, 22
+   * - SDFHx1
+     - 16
+     - 2, 72
+     - 2, or 4 in an anchored group, 66
+   * - all, with the tie cell
+     - 198
+     - 17, 612
+     - 21, or 23 anchored, 484
 
-The slice has 24 groups (1.4% of its cells) and the top 36 (2.0%). Their places are chosen over the
-level's own cells, counted in 5 um bins: farthest-point seeds over the occupied bins, then twelve
-Lloyd rounds weighted by the cells of each bin, and each centre then moves to the nearest occupied
-bin, so that no group lands on a macro. Bins in a channel (a gap between two macros stacked in one
-column) take no group, since a channel holds only the repeaters and hold cells of the nets that
-cross it. In the slice the groups spread over the rows around the register files, and in the top
-over the spine and the north and south bands. A first top with groups spread by area alone put ten
-of 28 groups in the channels and none in reach of the ring node's clock.
+The 22 groups come to 484 cells, about 2% of the top's placed cells before repair and 1.6% of the
+routed top's. Eleven are anchored where the changes took the most spares or wired the farthest: one
+at the centre of the cells of each of ``u_regs``, ``u_ring``, ``u_steer`` and ``u_port0`` to
+``u_port3`` (``QAI_SPARE_ANCHORS``), and four evenly down the spine between the bands
+(``QAI_SPARE_SPINE``). The other eleven spread over the level's own cells, counted in 5 um bins:
+farthest-point seeds over the occupied bins, then twelve Lloyd rounds weighted by the cells of each
+bin, with the anchors as fixed centres. A group goes only to a bin whose centre is clear of every
+macro and channel, since the legalizer pushed groups on a macro's edge into the channel (2 of the old
+plan's 36 groups stood there).
 
 - Spare gates and tie cells are ``dont_touch``, so no repair sizes, moves or removes them.
-- The spare flip-flops are working scan flip-flops. The first flip-flop of a group takes the clock
-  port of the nearest register (the ungated ``clk`` or ``ring_clk``), and the second takes the other
-  clock where a register of it lies within 30 um (``QAI_SPARE_CLOCK_REACH``, by the ring node), so
-  a change of the register ring finds a spare flip-flop of each domain. The tree is built to them as
-  to their neighbours, and any enable can later be made from spare gates.
-- They are stitched and reordered with the other flops, so a change that uses one rewires only its D
-  pin and the loads of its QN net, and changes neither the tree nor a chain. They are left free of
-  ``dont_touch`` because the tree builder stops at a fixed sink.
-- The chains keep their balance within each clock: 1,679 or 1,680 flops in each slice chain, 2,073
-  or 2,074 in each top chain on ``clk`` and 120 on ``ring_clk`` once the chains are ordered again
-  after the tree.
+- The flip-flops of a group alternate between the clock of its nearest register and the other clock
+  where a register of it lies within 30 um (``QAI_SPARE_CLOCK_REACH``). The groups by the ring node
+  and the register block therefore hold flip-flops of both ``clk`` and ``ring_clk``. Release 1.2
+  needed one ``ring_clk`` spare and release 1.4 two ``clk`` flip-flops by the register block.
+- They are working scan flip-flops, stitched and reordered with the other flops on chains of their
+  own clock, so a change that uses one rewires only its D pin and the loads of its QN net, and
+  changes neither the tree nor a chain. They are left free of ``dont_touch`` because the tree builder
+  stops at a fixed sink.
 
-``make spare-report`` counts the spares by master and level from the routed DEFs, with their area and
-the distance from the level's farthest cell to the centre of its nearest group.
+``make spare-report`` counts the spares by master and level from the routed DEFs, with their area,
+the farthest placed cell from a free spare of each kind, and the distance from the register block to
+the nearest four free spare flip-flops of each clock.
 
 Checks
 ------
@@ -658,7 +685,7 @@ the six register taps, behind the twelve gates and on ``ring_clk``, with a skew 
 a slew aim of 60 ps. The gates' own tap stays a plain net of twelve pins. Repair leaves the trunk
 as it is (``set_dont_touch``).
 
-.. list-table:: Clock sinks by tap
+.. list-table:: Clock sinks by tap, pd4 runs of the top
    :header-rows: 1
 
    * - Tap

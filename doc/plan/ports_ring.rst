@@ -93,7 +93,9 @@ Ring node and crossing
 ----------------------
 
 ``qai_ring_node`` runs on ``ring_clk`` in the north band at the west end and ``qai_regs`` on ``clk``
-beside it. Only three signals cross through two-flop synchronizers (``qai_sync``):
+beside it. Three signals cross between them through two-flop synchronizers (``qai_sync``), and a
+fourth synchronizer of the same kind takes the ring reset pin into the core domain (Power-up reset
+order, below):
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +112,9 @@ beside it. Only three signals cross through two-flop synchronizers (``qai_sync``
    * - ``core_ready``
      - registers
      - ``u_ring_node/u_sync_ready``
+   * - ``ring_rst_n``
+     - pin
+     - ``u_ring_reset_core``
 
 The data of an access cross without synchronizers, because they are held stable while the qualifier
 that the other side samples is high:
@@ -157,20 +162,21 @@ outgoing slot register is not cleared. In reset it still takes every incoming wo
 request for node 12 into a busy response. The ring has no ready, so a node that dropped words in reset
 would lose requests and words in transit whenever its synchronizer released it later than its
 neighbours. The held data registers have no reset, so they stay stable for a core side that is
-still in the middle of the access. The core side finishes on its own: if it saw the request it does
-the access, then lowers the acknowledge when it sees the request low.
+still in the middle of the access. The core side finishes on its own: if it started the access
+before it saw the ring reset, it completes it, and it lowers the acknowledge once it sees the request
+low and the ring reset gone.
 
 The core holds ``access_ack`` high while it sees the ring reset (Power-up reset order, below), so the
 acknowledge is high through every ring reset and falls at the third or fourth ``clk`` edge after the
 pin rises, within one ``ring_clk`` cycle. The node waits to see it low, answering busy.
-The HOLD cycle guards the case where the acknowledge rises just after a ring reset. A request
-accepted in the first cycle after the reset could otherwise raise ``access_req`` while the
-synchronizer still shows the old acknowledge and capture a response that belongs to the abandoned
-access. With HOLD, the node looks for the acknowledge only from the cycle after ``access_req`` rises,
-by which time the old acknowledge has been sampled low. The unit testbench checks that every captured
-acknowledge was preceded by a low one after ``access_req`` rose. Since release 1.4 the old
-acknowledge can no longer rise after a ring reset, because no access starts while the core sees the
-reset, and HOLD is kept as it is.
+
+The HOLD cycle keeps the node from capturing a response that belongs to an abandoned access. A
+request accepted in the first cycle after the reset could otherwise raise ``access_req`` while the
+synchronizer still shows the old acknowledge. With HOLD, the node looks for the acknowledge only from
+the cycle after ``access_req`` rises, by which time the old acknowledge has been sampled low. The
+core's hold already keeps an old acknowledge from rising after a ring reset, because no access starts
+while the core sees the reset, so HOLD is a second guard. The unit testbench checks that every
+captured acknowledge was preceded by a low one after ``access_req`` rose.
 
 Core reset
 ~~~~~~~~~~
@@ -198,14 +204,14 @@ fifth ``clk`` edge after ``rst_n`` rises (two synchronizer stages, the level-1 r
 band's level-2 register and ``u_regs.rst_n_q``) and can start an access at the sixth. With both
 resets asserted together and ``rst_n`` released at 10 ns, after its eight cycles, that is 16.25 ns and
 17.5 ns, while the node's registers clear at 20 to 30 ns by the phase of the clocks and ``req_sync``
-falls two ``clk`` edges later. With ``access_req`` powered up high and ``access_ack`` low, the core
-then performs an access at a random address, a write of CONTROL among them (design review, L9).
-Release 1.3 and earlier rely on the integration notes' order, ring reset first.
+falls two ``clk`` edges later. Until then the node's request holds its power-up value. With
+``access_req`` powered up high and ``access_ack`` low, a core that relied on the node alone would
+perform an access at a random address, a write of CONTROL among them (design review, L9).
 
-Release 1.4 closes this in the top alone. ``ring_rst_n`` also enters the core domain through a
+The core therefore sees the ring reset itself. ``ring_rst_n`` enters the core domain through a
 two-flop synchronizer of its own (``u_ring_reset_core``, output ``ring_rst_core_n``), and ``u_regs``
-holds the acknowledge high while that output is low. The acknowledge now loads
-``start || (access_ack && req_sync) || !ring_rst_core_n``, where ``start`` is still
+holds the acknowledge high while that output is low. The acknowledge loads
+``start || (access_ack && req_sync) || !ring_rst_core_n``, where ``start`` is
 ``req_sync && !access_ack && rst_n_q``.
 
 - No request of a node in reset (a power-up value or an abandoned access) can start an access while
@@ -249,17 +255,24 @@ edges from that edge:
      -
 
 The acknowledge is high two edges before the first possible start, one edge with a metastable first
-stage. A fix through the ring node's own reset synchronizer loses this race. It reaches the node at
-the second or third ``ring_clk`` edge, 10 to 30 ns after the pin, against the core's five ``clk``
-edges (6.25 ns).
+stage. A hold driven by the ring node's own reset synchronizer would lose this race. It reaches the
+node at the second or third ``ring_clk`` edge, 10 to 30 ns after the pin, against the core's five
+``clk`` edges (6.25 ns).
 
-The two stages are the two flip-flops of one spare group on the ungated ``clk``, near the register
-block. The pin enters the synchronizer directly, so the existing ``set_max_delay`` and hold false
-path from the ``ring_rst_n`` port cover the new path. The gating is an OR into the D input of
-``access_ack``, behind both synchronizers, and no gate combines an asynchronous pin with a ring-domain
-register ahead of a synchronizer. The spare flip-flops have no reset. They take the pin's value at
-the first two ``clk`` edges after ``ring_rst_n`` falls, starting from X, and ``access_ack`` is set at
-the next edge, far inside the shortest ring reset of four ``ring_clk`` cycles (32 ``clk`` cycles in ``func``).
+``u_ring_reset_core`` stands in the north-west region by the register block and the ring pins
+(floorplan, section Slices and units). Its two stages are placed next to each other, so that the
+first stage has nearly the whole cycle to settle, and on an ungated leaf of the ``clk`` tree, so that
+they load at every edge. The stages have no reset. They take the pin's value at the first two
+``clk`` edges after ``ring_rst_n`` falls, from any value, and ``access_ack`` is set at the next edge,
+far inside the shortest ring reset of four ``ring_clk`` cycles (32 ``clk`` cycles in ``func``). Both
+are scan flip-flops on a ``clk`` chain, and the first stage matches ``QAI_SYNC_FIRST_STAGE``, so no
+chain ends on it.
+
+The pin enters the synchronizer directly, so the port's ``set_max_delay`` of the reset bound and its
+hold false path cover the path to the first stage, which runs from the pin in the middle channel to
+the north band (constraints, section Asynchronous inputs and the ring crossing). The rest are paths
+of ``clk``. The hold is an OR into the D input of ``access_ack``, behind both synchronizers, and no
+gate combines an asynchronous pin with a ring-domain register ahead of a synchronizer.
 
 Each part of the circuit is set by one case:
 
@@ -280,17 +293,19 @@ Each part of the circuit is set by one case:
      - the acknowledge is held, not cleared. A cleared acknowledge would let the request, high until
        the node's reset reaches it, start the access for the first time or again.
    * - the return from ``shift``
-     - the rule covers shift as well, because every register, the new stages included, then holds
-       a shifted value
+     - the rule covers shift as well, because every register, the stages of ``u_ring_reset_core``
+       included, then holds a shifted value
 
 Registers
 ~~~~~~~~~
 
 ``qai_regs`` decodes the address of the held request in the access cycle. CONTROL holds the tile size
-code (reset 1) and drives ``tile_size_code`` to the steering, which applies it when the block is idle.
-A code of 3 is refused with an error. The event inputs are registered once, reduced to a count per
-cycle (up to 8 for FOLDS and STALLS, up to 4 for BEATS) and added into 32-bit counters. A clear resets
-the counters and the event registers in the same cycle.
+code (reset 1) and the ddy convention (``ddy_up``, reset 0) and drives both to the steering, which
+applies them when the block is idle. A code of 3 is refused with an error, and the convention is then
+left unchanged as well. STATUS[1] is 1 while either written field differs from the one in use, and
+STATUS[12] reads the steering's ``ddy_active_q``. The event inputs are registered once, reduced to a
+count per cycle (up to 8 for FOLDS and STALLS, up to 4 for BEATS) and added into 32-bit counters. A
+clear resets the counters and the event registers in the same cycle.
 
 Cell estimate
 -------------

@@ -35,6 +35,10 @@ The units and their places:
      - ``u_bcast``
      - north band and spine
      - spine, level 2
+   * - ``qai_top``
+     - ``ddy_copy_q[2:0]``
+     - spine, one about every 170 um, the last in the south band
+     - none, cleared through ``ddy_active_q``
 
 Quad steering
 -------------
@@ -109,26 +113,33 @@ of the steering in the same idle cycle. STATUS[12] reads ``ddy_active_q``, and S
 either field differs from the value in use. The convention is applied where each beat enters its port
 FIFO:
 
-- Three registers (``ddy_copy_q``) carry a copy of ``ddy_active_q`` down the spine, one about every
-  170 um, and the last copy feeds the four port FIFOs. The copy has no reset of its own: the steering
-  clears ``ddy_active_q`` in the first cycle of a core reset, and the copy follows three cycles later.
-- Each port FIFO keeps a flag for each of its two slices, "the next beat of this slice is beat 0". The
-  flags start at 1 in reset, and a beat of slice s that the FIFO writes loads the flag of s with the
-  beat's ``last`` bit.
+- Three registers (``ddy_copy_q``) carry a copy of ``ddy_active_q`` down the spine, and the last copy
+  feeds the four port FIFOs. The copy has no reset of its own. The steering clears ``ddy_active_q`` in
+  the first cycle of a core reset, and the copy follows three cycles later, well inside the eight
+  cycles of the shortest core reset.
+- Each port FIFO keeps a flag for each of its two slices (``near_first``, ``far_first``), which says
+  that the next beat of the slice is its beat 0. The flags start at 1 in reset, and a beat of slice s
+  that the FIFO writes loads the flag of s with the beat's ``last`` bit.
 - As it writes a beat into an entry, the FIFO inverts bit 191 when the copy is 1 and the flag of the
   beat's slice is 0.
 
-The convention changes only in an idle cycle, when no quad is in the block and every beat of an older
-quad has entered its port FIFO (the last beat of a quad leaves its slice at least two cycles before
-the slot counts can read zero, and enters its FIFO one cycle after it leaves). A quad accepted in or
-after the idle cycle needs at least 38 cycles to bring its beat 0 to a FIFO (5 to its issue in the
-merge window, 31 to beat 0 in the output stage, 2 through the arbiter into the FIFO), so the copy,
-three cycles behind, equals the convention whenever a beat is written, and every beat of a burst
-takes the convention of its quad. The bench measures the same 38 cycles, and checks the copy at every
-write into a FIFO. The registers and their logic were added to the routed top as a metal-only change
-on spare cells (integration notes, section Release 1.3). Release 1.2 kept the flags on the arbiters'
-output registers and read ``ddy_active_q`` at the FIFOs in the same cycle, which missed setup by
-0.389 ns across the 480 um from the north band to the south band.
+The steering sits in the north band and the port FIFOs in the south band, about 480 um apart, and no
+path of the block crosses that distance in one cycle. A register read at the FIFOs in the same cycle
+missed setup by 0.389 ns at SS (release 1.2's layout). The copy therefore takes three register stages,
+one about every 170 um, about the spacing of the texture bus's stages. The first two stand in the spine
+and the last in the south band at the spine, between the west and east port FIFOs, so that each
+segment is one repeated wire within a cycle.
+
+The lag of the copy is safe because the convention changes only in an idle cycle, when no quad is in
+the block and every beat of an older quad has entered its port FIFO (the last beat of a quad leaves
+its slice at least two cycles before the slot counts can read zero, and enters its FIFO one cycle
+after it leaves). A quad accepted in or after the idle cycle needs at least 38 cycles to bring its
+beat 0 to a FIFO (5 to its issue in the merge window, 31 to beat 0 in the output stage, 2 through the
+arbiter into the FIFO). The copy, three cycles behind, therefore equals the convention whenever a beat
+is written, and every beat of a burst takes the convention of its quad. A floorplan that needs more
+stages must keep the lag below those 38 cycles, and below the eight cycles of the shortest core reset
+for the clearing above. The bench measures the same 38 cycles, and checks the copy at every write into
+a FIFO.
 
 Slot tracker
 ------------
@@ -310,7 +321,7 @@ When the reset is asserted, ``quad_ready`` and ``plane_ready`` are cleared at th
 level-3 registers go low, the sixth edge that samples the pin low. The slot counts, skid buffers,
 credits and stage valid bits are cleared together. The plane stores keep stale rows, so the sender
 must load every slot again before quads name it. The ring reset has its own synchronizer on
-``ring_clk``, and from release 1.4 a second one on ``clk`` for the core side (Power-up reset order).
+``ring_clk`` and a second one on ``clk`` for the core side (Power-up reset order).
 
 Slot-and-link model
 -------------------
