@@ -376,6 +376,69 @@ the plan. The runs named below are targets of release 1.4's own make file, run a
        CONTROL's fields unknown.
      - ``change2-reset-rtl-13`` and ``change2-reset-netlist-13``.
 
+The targets named in L1 to L14 belong to the make files of releases 1.2 to 1.4, which are built
+from their own commits (README, *Rebuilding an earlier release*).
+
+Release 2.0
+-----------
+
+Release 2.0 takes both late changes into the RTL and lays the top out again as a drop-in replacement
+of release 1.4, with a spare plan from the late changes' use, a clock balance at both corners and a
+study of the spine's bus layers. The plan was read once before work, for faults at limits, errors
+and mode changes, and against the budgets. Five faults were found and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L15
+     - With ``QAI_DDY_CHECK`` in the top's design description, the sign-off command compiles the
+       bench on the flat top netlist, where the copy assertion's RTL names do not exist, so no release
+       can pass, and the bench would reach inside the design.
+     - serious
+     - The define stays out of the design descriptions. The copy check runs in the project's own
+       bench runs, on the RTL and on the final top netlist, with the netlist's names bound from its
+       registers by ``scripts/netlist_bindings.py``. A name that cannot be bound fails the run.
+     - ``make bench-ddy-rtl`` and ``make bench-ddy-netlist`` in the release run.
+   * - L16
+     - Once the patches are folded, release 1.3's RTL leaves, and the sign-off command's mutants run
+       only the design bench, which releases the ring reset first (L11), so removing the
+       acknowledge's hold or a synchronizer stage fails nothing.
+     - serious
+     - Three ``[[fault]]`` entries of the top's sign-off configuration, each a patch in
+       ``tests/faults/``: the hold removed (caught by the deciding reset order runs with a nonzero
+       access count), the first stage of ``u_ring_reset_core`` removed (caught by the crossings
+       check) and a copy of 60 stages (caught by the copy check).
+     - The sign-off command's ``faults`` check with ``--release``.
+   * - L17
+     - A drop-in comparison against the new build's own pin scripts agrees with itself whatever
+       changed, and a clean checkout of an older release fails its lock check against the new frozen
+       design.
+     - serious
+     - A table of both levels' die, core and every pin's layer, rectangle and order written from
+       release 1.4's hand-off views (``tests/cases/dropin_release_1_4.txt``), against which 2.0's
+       hand-off LEFs are compared. The README says that an older release's lock check fails.
+     - ``make dropin-check`` in the release run.
+   * - L18
+     - One spare list served the groups of both levels, so a new top mix would also change the
+       slice's 408 spares, its layout and its digests.
+     - serious
+     - The group content is a setting of each level, and the slice keeps its list.
+     - The release run's comparison of the slice's DEF and GDS digests with release-6's.
+   * - L19
+     - The clock balance at FF and faster spine buses act on the same hold class, and in one build
+       each change would hide the other.
+     - serious
+     - The balance was made and counted on the present layers first, and the layer change judged in
+       runs of its own, each kept only where repeaters and hold cells together fall.
+     - Run records *Top layout of release 2.0* and *Spine routing of the top*, and the table by class
+       in the release record.
+
 Results
 -------
 
