@@ -27,58 +27,16 @@ qai_top,bench_quad_attrs_n0_per_kcycle,1000
 qai_top,bench_quad_attrs_n7_per_kcycle,2000
 qai_top,bench_quad_attrs_per_kcycle,2000
 qai_top,bench_quad_attrs_sender_ahead_per_kcycle,2000
-qai_top,cell_area_um2,4086.64
+qai_top,cell_area_um2,4146.23
 qai_top,core_area_um2,131990
 qai_top,die_area_um2,135302
-qai_top,excepted_endpoints,1024
+qai_top,excepted_endpoints,1032
 qai_top,exceptions,13
-qai_top,hold_slack_ns,0.007733
-qai_top,max_delays_ns,8.15295
+qai_top,hold_slack_ns,0.00617
+qai_top,max_delays_ns,8.16621
 qai_top,period_ns,1.25
 qai_top,power_mw,246.993
-qai_top,setup_slack_ns,0.063499
-qai_top,synth_cells,15462
-qai_top,timed_endpoints,31138
-qai_top,wire_length_um,851744
-qai_top_eco,bench_cycles,8460
-qai_top_eco,bench_measure_end_ns,9190
-qai_top_eco,bench_measure_start_ns,1190
-qai_top_eco,bench_quad_attrs_clustered_per_kcycle,1371
-qai_top_eco,bench_quad_attrs_n0_per_kcycle,1000
-qai_top_eco,bench_quad_attrs_n7_per_kcycle,2000
-qai_top_eco,bench_quad_attrs_per_kcycle,2000
-qai_top_eco,bench_quad_attrs_sender_ahead_per_kcycle,2000
-qai_top_eco,cell_area_um2,4086.64
-qai_top_eco,core_area_um2,131990
-qai_top_eco,die_area_um2,135302
-qai_top_eco,excepted_endpoints,1032
-qai_top_eco,exceptions,15
-qai_top_eco,hold_slack_ns,0.007482
-qai_top_eco,max_delays_ns,8.16083
-qai_top_eco,period_ns,1.25
-qai_top_eco,power_mw,247.071
-qai_top_eco,setup_slack_ns,0.056556
-qai_top_eco,synth_cells,15518
-qai_top_eco,timed_endpoints,31160
-qai_top_eco,wire_length_um,858106
-qai_top_eco2,bench_cycles,8460
-qai_top_eco2,bench_measure_end_ns,9190
-qai_top_eco2,bench_measure_start_ns,1190
-qai_top_eco2,bench_quad_attrs_clustered_per_kcycle,1371
-qai_top_eco2,bench_quad_attrs_n0_per_kcycle,1000
-qai_top_eco2,bench_quad_attrs_n7_per_kcycle,2000
-qai_top_eco2,bench_quad_attrs_per_kcycle,2000
-qai_top_eco2,bench_quad_attrs_sender_ahead_per_kcycle,2000
-qai_top_eco2,cell_area_um2,4086.64
-qai_top_eco2,core_area_um2,131990
-qai_top_eco2,die_area_um2,135302
-qai_top_eco2,excepted_endpoints,1036
-qai_top_eco2,exceptions,15
-qai_top_eco2,hold_slack_ns,0.007482
-qai_top_eco2,max_delays_ns,8.15917
-qai_top_eco2,period_ns,1.25
-qai_top_eco2,power_mw,247.071
-qai_top_eco2,setup_slack_ns,0.056618
-qai_top_eco2,synth_cells,15551
-qai_top_eco2,timed_endpoints,31170
-qai_top_eco2,wire_length_um,859000
+qai_top,setup_slack_ns,0.093455
+qai_top,synth_cells,15551
+qai_top,timed_endpoints,31190
+qai_top,wire_length_um,863825
