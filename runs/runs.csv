@@ -143,3 +143,4 @@ r20-e-signoff,work tree: signoff run signoff/qai_top.toml on r20-d's layout (sam
 spine-1,spine copy: baseline of r20-d for the spine study: repeaters 6608; hold 2780,0.070,0.000,0.005,,0,
 spine-2,spine copy: 1418 long spine nets on M5 to M7 before placement repair: repeaters 6512 at global route; hold -139.1 ps at global route; not routed; not kept,0.081,,-0.139,921,,
 spine-3,spine copy: every second M5 and M7 strap pair over the spine removed: repeaters 6492; hold cells 2944; setup +59.0 ps; not kept,0.059,0.000,0.005,735,0,
+release-8,make signoff from a clean checkout of 579acd1 (release 2.0): 24 of 24 steps pass in 101 min; SIGNOFF PASS slice (29) and top (31) with --release and the three fault entries caught; slice DEF and GDS equal release-6; drop-in equal to release 1.4; hold cells 2678,0.093,0.000,0.006,0,0,4146.2
