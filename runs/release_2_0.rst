@@ -156,8 +156,9 @@ changes were made in metal alone), so the cell classes of both are one column.
    * - hold cells, input ports
      - 435
      - 745
-     - grew: both ports budget from the register nearest the mean arrival at SS, and the groups
-       spread over 31 ps at FF once routed (not traced path by path)
+     - grew; the chains keep a median of 53.1 ps of hold slack at FF through their first cell, of
+       the order of their own delay, and why they grew against release-7 was not traced (run record
+       *Hold chains of the release 2.0 top*, run hold-1)
    * - hold cells, port FIFO captures
      - 971
      - 328
@@ -166,7 +167,8 @@ changes were made in metal alone), so the cell classes of both are one column.
    * - hold cells, output ports
      - 274
      - 945
-     - grew, as the input ports
+     - grew, and not needed: every chain keeps at least 75.6 ps of hold slack at FF (run hold-1);
+       the routed repair put them in
    * - hold cells, other and scan
      - 647
      - 660

@@ -236,6 +236,32 @@ puts $report "\[summary\]"
 puts $report "wns [lindex $worst end]"
 puts $report "tns [lindex $total end]"
 
+# HOLD CHAINS
+# A study of the hold repair names the first cell of each hold chain, and gets the worst
+# early slack of the paths through it. A chain that no timed path crosses is written as
+# untimed.
+set hold_roots [expr { [info exists ::env(TARGETS_HOLD_ROOTS)] ? $::env(TARGETS_HOLD_ROOTS) : "" }]
+if { $hold_roots ne "" } {
+  step "hold chains"
+  set roots [open [need_file $hold_roots]]
+  set slacks [open [setting TARGETS_HOLD_SLACK] w]
+  while { [gets $roots line] >= 0 } {
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name/Y]
+    if { $pin eq "" } {
+      error "flat_timing: hold cell $name has no pin Y in the netlist"
+    }
+    set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1]
+    if { $ends eq {} } {
+      puts $slacks "$name untimed"
+    } else {
+      puts $slacks [format "%s %.1f" $name [get_property [lindex $ends 0] slack]]
+    }
+  }
+  close $roots
+  close $slacks
+}
+
 # CLOCK ARRIVAL AT PORT REGISTERS
 step "clock arrival"
 # Middle of the early and late rising arrival at a register's clock pin.

@@ -45,8 +45,24 @@ flat-timing-%:
 	TARGETS_SLICE_SPEF=$(TARGETS_SLICE_SPEF_$(word 1,$(subst _, ,$*))) \
 	TARGETS_SDC_DIR=$(TARGETS_ROOT)/constraints TARGETS_SDC_EXTRA="$(TARGETS_SDC_EXTRA)" \
 	TARGETS_MAX_UNANNOTATED=$(TARGETS_MAX_UNANNOTATED) \
+	TARGETS_HOLD_ROOTS="$(TARGETS_HOLD_ROOTS)" TARGETS_HOLD_SLACK=$(TARGETS_FLAT_DIR)/$*.hold_slack \
 	$(TARGETS_PYTHON) $(TARGETS_ROOT)/scripts/flat_timing.py --corner $(word 1,$(subst _, ,$*)) \
 	  --mode $(word 2,$(subst _, ,$*)) --sta $(TARGETS_STA) --threads $(TARGETS_THREADS) --report $(TARGETS_FLAT_DIR)/$*.rpt
+
+# Hold chains of the top and the slack left through each, in flat sessions of their own
+TARGETS_HOLD_DIR = $(TARGETS_BUILD)/hold
+
+.PHONY: hold-slack
+
+hold-slack:
+	mkdir -p $(TARGETS_HOLD_DIR)
+	$(TARGETS_PYTHON) $(TARGETS_ROOT)/scripts/hold_slack.py roots --def $(TARGETS_CELLS_DEF_qai_top) \
+	  --netlist $(TARGETS_CELLS_NETLIST_qai_top) -o $(TARGETS_HOLD_DIR)/roots.txt
+	$(MAKE) -f $(TARGETS_ROOT)/scripts/targets.mk $(addprefix flat-timing-,$(TARGETS_FLAT_RUNS)) \
+	  TARGETS_ROOT=$(TARGETS_ROOT) TARGETS_BUILD=$(TARGETS_HOLD_DIR) TARGETS_HOLD_ROOTS=$(TARGETS_HOLD_DIR)/roots.txt
+	$(TARGETS_PYTHON) $(TARGETS_ROOT)/scripts/hold_slack.py summary --roots $(TARGETS_HOLD_DIR)/roots.txt \
+	  $(foreach run,$(TARGETS_FLAT_RUNS),--slack $(run)=$(TARGETS_HOLD_DIR)/flat/$(run).hold_slack) \
+	  -o $(TARGETS_HOLD_DIR)/hold_slack.txt
 
 # Inputs of the target check
 TARGETS_SLICE_WORK      ?= $(TARGETS_ROOT)/build/pd2/qai_slice
