@@ -46,6 +46,7 @@ include tools/checks.mk
 include scripts/targets.mk
 include tools/handoff.mk
 include tools/leakage.mk
+include tools/hold_trim.mk
 include scripts/repeaters.mk
 include formal/mutants/proofs.mk
 include scripts/dropin.mk

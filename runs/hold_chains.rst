@@ -67,12 +67,52 @@ So the repair step saw worse hold than the final layout has, on both port classe
 clock arrivals of the routed balance before it and the extraction that it reads are the next things
 to compare.
 
+Removal on a copy (run hold-2)
+------------------------------
+
+``make hold-trim`` takes the chains of the listed classes (here the output ports) out of a copy of
+release-8's routed top (``flow/qai_top/hold_trim.tcl``), routes the 676 changed nets again, fills the
+gaps, and runs the sign-off command's timing and electrical checks on the result with the top's
+configuration. The release's own layout is not touched.
+
+.. code-block:: text
+
+   [INFO FLW-0803] 676 chains, 945 hold cells to remove
+   [INFO DRT-0199]   Number of violations = 0.
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   figures: setup_slack_ns=0.093455 hold_slack_ns=0.006193 timed_endpoints=31190
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release-8 top
+     - Run hold-2
+   * - hold cells (input ports, outputs, other and scan)
+     - 2,678 (745, 945, 988)
+     - 1,733 (745, 0, 988)
+   * - placed cells, less tap and end cells
+     - 28,179
+     - 27,234
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +93.5 ps, +6.2 ps
+     - +93.5 ps, +6.2 ps
+
+The worst setup and hold paths are elsewhere, so neither moved. With the output cells gone the top has
+fewer hold cells than release-7's base top (2,327).
+
 What was not done
 -----------------
 
-- No cell was removed. The 945 output cells could go, and part of the input and other chains, once
-  each chain's own delay is read from the timer rather than estimated. The layout must then be routed,
-  extracted and signed off again. That is an ECO stage on the routed top for the next release, and it
-  would change the top's DEF, GDS and every figure of release 2.0's record.
+- Run hold-2 is a study. The release's layout keeps its 945 output hold cells, and hold-2's layout
+  was not taken through flat timing, power, IR, DRC, LVS or the rest of sign-off. Taking the chains
+  out belongs in the flow of the next release, as a stage after the routed repair, and it will change
+  the top's DEF, GDS and every figure of release 2.0's record.
+- The input ports' and other chains were not trimmed. Each chain's own delay must be read from the
+  timer first, since many of them are needed at least in part.
 - The two paths of the cause, and the 13.4 ps of an HB1xp67 cell, were timed with scratch scripts
-  that are not in the repository. The tables above come from ``make hold-slack``.
+  that are not in the repository. The tables above come from ``make hold-slack`` and
+  ``make hold-trim``.

@@ -145,3 +145,4 @@ spine-2,spine copy: 1418 long spine nets on M5 to M7 before placement repair: re
 spine-3,spine copy: every second M5 and M7 strap pair over the spine removed: repeaters 6492; hold cells 2944; setup +59.0 ps; not kept,0.059,0.000,0.005,735,0,
 release-8,make signoff from a clean checkout of 579acd1 (release 2.0): 24 of 24 steps pass in 101 min; SIGNOFF PASS slice (29) and top (31) with --release and the three fault entries caught; slice DEF and GDS equal release-6; drop-in equal to release 1.4; hold cells 2678,0.093,0.000,0.006,0,0,4146.2
 hold-1,make hold-slack on release-8's build folder: hold chains of the routed top by path class with the worst early slack through each in the four flat sessions; the 945 cells on the attribute outputs keep at least 75.6 ps at FF and are not needed; input-port chains median 53.1 ps; no cell removed,,,0.006,,,
+hold-2,make hold-trim on release-8's build folder: the 945 output-port hold cells taken out of a copy of the routed top and 676 nets routed again with 0 violations; sign-off timing and electrical pass with setup +93.5 ps and hold +6.2 ps; hold cells 1733; study only,0.093,0.000,0.006,,0,
