@@ -16,7 +16,8 @@ module qai_port_fifo (
   output logic         attr_last,
   output logic         attr_slice,
   input  logic         attr_ready,
-  output logic         beat_sent
+  output logic         beat_sent,
+  output logic         path_busy          // registered, for the steering's idle condition
 );
 
   localparam int ENTRY_WIDTH = 194;   // data, last, slice
@@ -150,6 +151,17 @@ module qai_port_fifo (
       attr_valid <= pop || (attr_valid && !attr_ready);
       credit_return <= pop;
       beat_sent <= attr_valid && attr_ready;
+    end
+  end
+
+  // PATH BUSY
+  // A beat is in the arbiter's output register, an entry or the output register. The beat moves
+  // from one to the next in the same edge, so the flag has no gap while it is on its way.
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      path_busy <= 1'b0;
+    end else begin
+      path_busy <= in_valid || (entry_valid != 2'b00) || attr_valid;
     end
   end
 

@@ -29,6 +29,7 @@ module qai_steer
   input  logic [2:0]             plane_release_seq,
   input  logic [1:0][3:0]        pending_slot,       // slots of the plane skid entries, head first
   input  logic                   counts_zero,
+  input  logic                   ports_busy,         // a beat on its way to a port, four cycles late
   output logic [1:0]             quad_waiting,       // quads in the skid
   output logic                   quad_leave,
   output logic                   leave_valid,
@@ -264,15 +265,18 @@ module qai_steer
   end
 
   // TILE SIZE CHANGE
-  // A new tile size is taken only while nothing is in the block, so that one position never
-  // maps to two slices. Quads in the output and spine stages are already counted in the slot
-  // counts, and the stage valids cover the cycle that the registered zero flag lags. The ddy
-  // convention is taken in the same cycle, when no beat of an older quad is left in a slice.
+  // A new tile size is taken only while no pixel is in the block or on its way to the pins, so
+  // that pixels at one position never leave through two slices out of order. Quads in the output
+  // and spine stages are already counted in the slot counts, and the stage valids cover the cycle
+  // that the registered zero flag lags. A beat taken from a slice in cycle t shows in ports_busy
+  // from cycle t+5 until it has left its pin, and its quad's last pixel cannot clear counts_zero
+  // before cycle t+7. The ddy convention is taken in the same cycle.
   logic idle;
   logic idle_q;
   logic ddy_active_q;
 
-  assign idle = (count_q == 2'd0) & (out_valid_q == '0) & (row_valid_q == '0) & counts_zero;
+  assign idle = (count_q == 2'd0) & (out_valid_q == '0) & (row_valid_q == '0) & counts_zero
+              & !ports_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin

@@ -134,6 +134,7 @@ module qai_top
   logic [2:0]  plane_release_seq;
   logic [1:0][3:0] pending_slot;
   logic        counts_zero;
+  logic        ports_busy;
   logic [1:0]  quad_waiting;
   logic        quad_leave;
   logic        leave_valid;
@@ -160,6 +161,7 @@ module qai_top
     .plane_release_seq (plane_release_seq),
     .pending_slot      (pending_slot),
     .counts_zero       (counts_zero),
+    .ports_busy        (ports_busy),
     .quad_waiting      (quad_waiting),
     .quad_leave        (quad_leave),
     .leave_valid       (leave_valid),
@@ -434,13 +436,13 @@ module qai_top
   // DDY CONVENTION COPY
   // The convention in use is read by the port FIFOs in the south band through a copy that is
   // DDY_STAGES cycles behind ddy_active, one register every third of the way down the spine.
-  // ddy_active changes only in an idle cycle, when no quad is in the block and every beat of an
-  // older quad is in a port FIFO. A quad accepted in or after that cycle reaches a port FIFO no
-  // sooner than 38 cycles after its acceptance (5 to its issue in the merge window, 31 from issue
-  // to beat 0 in the output stage, 2 through the arbiter's register into the FIFO), so every
-  // stage holds the convention in use whenever a beat enters a FIFO. The stages have no reset: the
-  // steering clears ddy_active in the first cycle of a core reset, which lasts at least eight
-  // cycles, so they are clear before it ends.
+  // ddy_active changes only in an idle cycle, when no quad is in the block and no beat of an older
+  // quad is left between a slice and the pins. A quad accepted in or after that cycle reaches a
+  // port FIFO no sooner than 38 cycles after its acceptance (5 to its issue in the merge window, 31
+  // from issue to beat 0 in the output stage, 2 through the arbiter's register into the FIFO), so
+  // every stage holds the convention in use whenever a beat enters a FIFO. The stages have no
+  // reset: the steering clears ddy_active in the first cycle of a core reset, which lasts at least
+  // eight cycles, so they are clear before it ends.
   localparam int DDY_STAGES = 3;
 
   logic [DDY_STAGES-1:0] ddy_copy_q;
@@ -461,6 +463,7 @@ module qai_top
   logic [3:0][BEAT_W-1:0] attr_data;
   logic [3:0]             attr_last;
   logic [3:0]             attr_slice;
+  logic [3:0]             port_busy;
 
   qai_port_arb u_arb0 (
     .clk           (clk),
@@ -495,7 +498,8 @@ module qai_top
     .attr_last     (attr_last[0]),
     .attr_slice    (attr_slice[0]),
     .attr_ready    (attr_ready[0]),
-    .beat_sent     (beats_sent[0])
+    .beat_sent     (beats_sent[0]),
+    .path_busy     (port_busy[0])
   );
 
   qai_port_arb u_arb1 (
@@ -531,7 +535,8 @@ module qai_top
     .attr_last     (attr_last[1]),
     .attr_slice    (attr_slice[1]),
     .attr_ready    (attr_ready[1]),
-    .beat_sent     (beats_sent[1])
+    .beat_sent     (beats_sent[1]),
+    .path_busy     (port_busy[1])
   );
 
   qai_port_arb u_arb2 (
@@ -567,7 +572,8 @@ module qai_top
     .attr_last     (attr_last[2]),
     .attr_slice    (attr_slice[2]),
     .attr_ready    (attr_ready[2]),
-    .beat_sent     (beats_sent[2])
+    .beat_sent     (beats_sent[2]),
+    .path_busy     (port_busy[2])
   );
 
   qai_port_arb u_arb3 (
@@ -603,7 +609,8 @@ module qai_top
     .attr_last     (attr_last[3]),
     .attr_slice    (attr_slice[3]),
     .attr_ready    (attr_ready[3]),
-    .beat_sent     (beats_sent[3])
+    .beat_sent     (beats_sent[3]),
+    .path_busy     (port_busy[3])
   );
 
   // PORT PINS
@@ -630,6 +637,23 @@ module qai_top
   assign attr3_last = attr_last[3];
   assign attr3_slice = attr_slice[3];
   assign attr_ready[3] = attr3_ready;
+
+  // PORT PATH BUSY COPY
+  // The steering takes a tile size or ddy change only while no beat is between an arbiter and
+  // its pins, since a held port would otherwise let a later quad at the same position leave
+  // first through another slice's port. The four flags are joined in the south band and carried
+  // up the spine through BUSY_STAGES registers, so the steering sees a beat four cycles after it
+  // entered an arbiter's output register. The stages have no reset, since the FIFOs clear their
+  // flags in the second cycle of a core reset, which lasts at least eight cycles.
+  localparam int BUSY_STAGES = 3;
+
+  logic [BUSY_STAGES-1:0] ports_busy_q;
+
+  always_ff @(posedge clk) begin
+    ports_busy_q <= {ports_busy_q[BUSY_STAGES-2:0], |port_busy};
+  end
+
+  assign ports_busy = ports_busy_q[BUSY_STAGES-1];
 
   // TEXTURE PASS-THROUGH
   logic [511:0] tex_mid;
@@ -700,5 +724,15 @@ module qai_top
     .ddy_up           (ddy_up),
     .core_ready       (core_ready)
   );
+
+  // IDLE CHECK
+  // block_idle and the FIFOs' busy flags both show the cycle before, so a change never applies
+  // while a beat is between an arbiter and its pins.
+  always_ff @(posedge clk) begin
+    if (check_rst_n_q && checks_armed_q == {4{16'hA5C3}}) begin
+      assert (!(block_idle && (port_busy != 4'b0000)))
+        else $error("qai_top: idle while a beat is on its way to a port");
+    end
+  end
 
 endmodule
