@@ -722,7 +722,8 @@ def ddy_up(seed):
 
     Phases 0 and 1 hold the same kinds of special planes, and phase 2 is the traffic across which the
     convention is switched. Phases 3 to 18 are pairs for one port: a quad for each of its slices, whose last
-    beat the port holds, and two quads for each slice that follow the switch. Phases 19 to 22 keep the block
+    beat the port holds, and two quads for each slice sent behind it, one while the switch waits for the held
+    beat and one after it has applied. Phases 19 to 22 keep the block
     busy, with four quads of n = 7 for every slice and then one more quad for each.
     """
     case = Case("ddy_up", seed, ddy_table=True)

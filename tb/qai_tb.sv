@@ -370,6 +370,10 @@ module qai_tb;
   longint measure_end_cycle = -1;
   longint measure_end_beats = 0;
   bit burst_was_cut = 0;
+  bit order_watch = 0;                        // note the bursts that leave at order_position
+  bit [25:0] order_position;
+  int order_ports [$];
+  longint order_cycles [$];
 
   // Retired pixels leave the per-slot count, which must never go below zero.
   task automatic retire(input int receiver);
@@ -634,6 +638,10 @@ module qai_tb;
     receiver = port + 4 * int'(attr_slice[port]);
     beats_accepted++;
     first = !burst_active[receiver];
+    if (first && order_watch && attr_data[port][25:0] == order_position) begin
+      order_ports.push_back(port);
+      order_cycles.push_back(cycle);
+    end
     if (first) start_burst(receiver, attr_data[port], attr_last[port]);
     else continue_burst(receiver, attr_data[port], attr_last[port]);
 `ifdef QAI_DDY_CHECK
@@ -2410,19 +2418,71 @@ module qai_tb;
     ready_hold = '{0, 0, 0, 0};
   endtask
 
-  // Hold the last beat of two quads on a port, one for each of its slices, switch the convention, and send
-  // two quads to each slice behind it. The block is idle with only that beat left, so the change applies.
-  task automatic held_beat_round(input int round, input int phase, output bit applied);
+  // Send quads first to stop - 1 with the plane records of their triangles and wait until the last is accepted.
+  task automatic send_quads(input int first, input int stop, input int timeout, output bit accepted);
+    int last_triangle;
+    longint start;
+
+    @(negedge clk);
+    last_triangle = int'(quad_triangle(stop - 1));
+    port_hold_quad = -1;
+    plane_next = triangle_plane_first(int'(quad_triangle(first)));
+    plane_stop = triangle_plane_first(last_triangle) + triangle_plane_count(last_triangle);
+    quad_next = first;
+    quad_stop = stop;
+    start = cycle;
+    accepted = 1;
+    while (quad_next < quad_stop || quad_presenting || plane_next < plane_stop || plane_presenting) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        accepted = 0;
+        return;
+      end
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
+  // Read STATUS while a port holds a beat. The block must read busy and the change still wait.
+  task automatic expect_waiting(input int port, input logic convention, input int reads, input string what,
+                                output bit waited);
+    logic [31:0] value;
+
+    waited = 1;
+    for (int read = 0; read < reads && waited; read++) begin
+      repeat (10) @(negedge clk);
+      read_status(value);
+      if (value[0] || !value[1] || value[3:2] != tile_code || value[12] != convention) begin
+        expect_status(value, 0, 1'b1, tile_code, convention, what);
+        waited = 0;
+      end
+    end
+    if (attr_valid[port] !== 1'b1 || port_beats[port] != port_beat_limit[port]) begin
+      fail($sformatf("%s: port %0d no longer holds its beat", what, port));
+      waited = 0;
+    end
+  endtask
+
+  // Hold the last beat of two quads on a port, one for each of its slices, and switch the convention. The
+  // held beat keeps the block busy, so the change waits, and the quad sent to each slice meanwhile leaves
+  // with the old convention. Once the port is released the change applies, and the next quad for each
+  // slice leaves with the new one.
+  task automatic held_beat_round(input int round, input int phase, output bit waited);
     logic [31:0] value;
     int port;
+    logic old_convention;
     logic target;
     longint total;
     longint start;
+    longint held_beats;
+    longint window_quads [2];
+    int split;
     bit accepted;
+    string what;
 
     port = round % 4;
+    old_convention = ddy_settled;
     target = !ddy_settled;
-    applied = 0;
+    what = $sformatf("held beat round %0d, last beat held on port %0d", round, port);
     @(negedge clk);
     port_stopped[port] = 1'b1;
     send_held(phase, 2000, accepted);
@@ -2441,19 +2501,38 @@ module qai_tb;
       end
     end
     repeat (20) @(negedge clk);
-    wait_applied(target, 20, $sformatf("held beat round %0d, last beat held on port %0d", round, port), value);
-    applied = ddy_window < 0 && attr_valid[port] === 1'b1 && port_beats[port] == port_beat_limit[port];
-    send_held(phase + 1, 2000, accepted);
-    if (!accepted) fail($sformatf("held beat round %0d: quads after the switch not accepted", round));
-    repeat (100) @(negedge clk);
+
+    // Only the held beat left
+    expect_waiting(port, old_convention, 4, {what, ", nothing else in the block"}, waited);
+
+    // One quad for each slice while the change waits
+    window_quads = ddy_window_quads;
+    split = phase_field(phase + 1, 2) + 2;
+    send_quads(phase_field(phase + 1, 2), split, 2000, accepted);
+    if (!accepted) fail($sformatf("held beat round %0d: quads sent while the change waits not accepted", round));
+    if (waited) expect_waiting(port, old_convention, 2, {what, ", quads behind it"}, waited);
+
+    // Release, then the change applies
+    held_beats = port_beats[port];
     port_beat_limit[port] = -1;
-    wait_drained($sformatf("held beat round %0d", round));
+    wait_applied(target, 20, {what, ", port released"}, value);
+    if (value[1] || value[12] != target || port_beats[port] <= held_beats) waited = 0;
+    if (ddy_window_quads[0] - window_quads[0] != 2 || ddy_window_quads[1] != window_quads[1]) begin
+      fail($sformatf("%s: window quads with the old and the new convention %0d and %0d, expected 2 and 0",
+                     what, ddy_window_quads[0] - window_quads[0], ddy_window_quads[1] - window_quads[1]));
+      waited = 0;
+    end
+
+    // One more quad for each slice under the new convention
+    send_quads(split, phase_field(phase + 1, 3), 2000, accepted);
+    if (!accepted) fail($sformatf("held beat round %0d: quads after the switch not accepted", round));
+    wait_drained(what);
   endtask
 
   task automatic test_ddy_switch();
     int switches;
-    int held;
-    bit applied;
+    int waited_rounds;
+    bit waited;
 
     load_vectors("tests/cases/ddy_up.hex");
     skip_to_phase(2);
@@ -2464,13 +2543,16 @@ module qai_tb;
     if (switches < 6) fail($sformatf("only %0d switches under traffic", switches));
     if (ddy_beats[0] == 0 || ddy_beats[1] == 0) fail("switches under traffic: beats of one ddy convention were not seen");
 
-    held = 0;
+    waited_rounds = 0;
     for (int round = 0; round < 8; round++) begin
-      held_beat_round(round, 3 + 2 * round, applied);
-      held += applied;
+      held_beat_round(round, 3 + 2 * round, waited);
+      waited_rounds += waited;
     end
-    $display("switches with the last beat of a quad held on its port: %0d of 8", held);
-    if (held != 8) fail($sformatf("the change applied with a beat held on the port in %0d of 8 rounds", held));
+    $display("switches that waited for a beat held on its port and applied after it left: %0d of 8", waited_rounds);
+    if (waited_rounds != 8) begin
+      fail($sformatf("the change waited for the held beat and applied after it left in only %0d of 8 rounds",
+                     waited_rounds));
+    end
     compare_counters();
   endtask
 
@@ -2566,6 +2648,130 @@ module qai_tb;
     compare_counters();
   endtask
 
+  // TILE SIZE CHANGE BEHIND A HELD PORT
+  // Send a quad of the loaded vectors, again if it was sent before, and wait until it is accepted.
+  task automatic send_quad(input int quad, input string what);
+    longint start;
+
+    @(negedge clk);
+    quad_next = quad;
+    quad_stop = quad + 1;
+    start = cycle;
+    while (quad_next < quad_stop || quad_presenting) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: quad %0d not accepted", what, quad));
+        return;
+      end
+    end
+  endtask
+
+  // A one-beat quad waits on its held port while the tile size goes from 16 to 32 pixels, which moves its
+  // position to a slice of another port. The same quad is sent again and must leave after the first.
+  task automatic test_tile_held_port();
+    logic [31:0] value;
+    logic [31:0] control;
+    logic [63:0] word;
+    int quad;
+    int triangle;
+    int old_slice;
+    int new_slice;
+    int port;
+    longint start;
+    longint held_cycle;
+    longint release_cycle;
+
+    load_vectors("tests/cases/sustain_n0.hex");
+
+    // First fully covered n = 0 quad of a one-record triangle whose port differs at the two sizes
+    quad = -1;
+    for (int i = 0; i < quad_count && quad < 0; i++) begin
+      word = quad_word(i);
+      control = quad_control(i);
+      if (quad_triangle(i) != NONE && field_coverage(word) == 4'hF && field_count(word) == 0 &&
+          control[17:16] == 2'b00 && triangle_plane_count(int'(quad_triangle(i))) == 1 &&
+          triangle_previous(int'(quad_triangle(i))) == NONE &&
+          slice_of(field_x(word), field_y(word), 2'd1) % 4 != slice_of(field_x(word), field_y(word), 2'd2) % 4) begin
+        quad = i;
+      end
+    end
+    if (quad < 0) begin
+      fail("tile_held_port: the vectors hold no quad that changes port with the tile size");
+      return;
+    end
+    word = quad_word(quad);
+    triangle = int'(quad_triangle(quad));
+    old_slice = slice_of(field_x(word), field_y(word), 2'd1);
+    new_slice = slice_of(field_x(word), field_y(word), 2'd2);
+    port = old_slice % 4;
+    $display("quad %0d at (%0d, %0d): slice %0d on port %0d at tile size 16, slice %0d on port %0d at 32", quad,
+             field_x(word), field_y(word), old_slice, port, new_slice, new_slice % 4);
+    order_position = {field_y(word), field_x(word)};
+    order_ports.delete();
+    order_cycles.delete();
+    order_watch = 1;
+
+    // First quad, its beat held at its port
+    @(negedge clk);
+    port_stopped[port] = 1'b1;
+    plane_next = triangle_plane_first(triangle);
+    plane_stop = plane_next + 1;
+    send_quad(quad, "first quad");
+    start = cycle;
+    while (!(attr_valid[port] === 1'b1 && attr_data[port][25:0] == order_position)) begin
+      @(negedge clk);
+      if (cycle - start > 1000) begin
+        fail($sformatf("first quad's beat did not reach port %0d", port));
+        order_watch = 0;
+        return;
+      end
+    end
+    held_cycle = cycle;
+    if (attr_slice[port] !== 1'(old_slice / 4)) fail($sformatf("first quad's beat on port %0d has slice bit %b", port,
+                                                                attr_slice[port]));
+    repeat (200) @(negedge clk);
+    read_status(value);
+    expect_status(value, 0, 1'b0, 2'd1, 1'b0, "beat held at its port");
+
+    // Tile size 32 and the second quad while the beat waits
+    write_control(32'h0000_0002);
+    read_status(value);
+    expect_status(value, 0, 1'b1, 2'd1, 1'b0, "tile size 32 written with a beat held");
+    send_quad(quad, "second quad");
+    repeat (200) @(negedge clk);
+    read_status(value);
+    expect_status(value, 0, 1'b1, 2'd1, 1'b0, "second quad sent with the first one's beat held");
+
+    // Release
+    @(negedge clk);
+    release_cycle = cycle;
+    port_stopped[port] = 1'b0;
+    wait_drained("tile size change behind a held port");
+    order_watch = 0;
+    repeat (50) @(negedge clk);
+    read_status(value);
+    expect_status(value, 1, 1'b0, 2'd2, 1'b0, "held port released and drained");
+
+    // Arrival order at the position
+    if (order_ports.size() != 2) begin
+      fail($sformatf("%0d bursts left at (%0d, %0d), expected 2", order_ports.size(), field_x(word), field_y(word)));
+    end
+    else if (order_ports[0] != port) begin
+      fail($sformatf("pixels at (%0d, %0d) left out of arrival order: the second quad on port %0d at cycle %0d, the first, waiting on port %0d from cycle %0d until its release at cycle %0d, on port %0d at cycle %0d",
+                     field_x(word), field_y(word), order_ports[0], order_cycles[0], port, held_cycle, release_cycle,
+                     order_ports[1], order_cycles[1]));
+    end
+    else begin
+      $display("pixels at (%0d, %0d): first quad's burst on port %0d at cycle %0d, second on port %0d at cycle %0d",
+               field_x(word), field_y(word), order_ports[0], order_cycles[0], order_ports[1], order_cycles[1]);
+    end
+
+    // The new size steers the next quad
+    send_quad(quad, "third quad");
+    wait_drained("quad after the tile size change");
+    compare_counters();
+  endtask
+
   // MAIN SEQUENCE
   longint limit_cycles = 400000;
 
@@ -2640,6 +2846,7 @@ module qai_tb;
       "ddy_switch": test_ddy_switch();
       "ddy_values": test_ddy_values();
       "ddy_reset": test_ddy_reset();
+      "tile_held_port": test_tile_held_port();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
