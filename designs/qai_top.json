@@ -84,7 +84,7 @@
       "+test=backpressure",
       "+test=resets",
       "+test=short_reset",
-      "+test=registers"
+      "+test=registers,ddy_register,ddy_pending,ddy_switch,ddy_values,ddy_reset,tile_held_port"
     ]
   },
   "spec": "doc/interface.rst",

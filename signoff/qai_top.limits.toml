@@ -95,9 +95,10 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # THROUGHPUT
+# The required peak, 1.6 G quad-attributes/s at 800 MHz, is two beats a cycle.
 [[goal]]
 figure = "bench_quad_attrs_per_kcycle"
-min = 1800
+min = 2000
 
 # OUTLINE
 # The top outline that the slices at 52% starting utilization, the channels, spine and
