@@ -110,20 +110,22 @@ foreach {name at units} [list texture_first $::env(QAI_TEXTURE_FIRST_AT) $::env(
   set middle [expr { round([$die yMin] + $at * ([$die yMax] - [$die yMin])) }]
   unit_region $name [list $spine_west [expr { $middle - $half_height }] $spine_east [expr { $middle + $half_height }]] $units
 }
-# DDY CONVENTION COPY
-# The applied convention is copied down the spine from the steering to the port FIFOs through
-# three registers, so that no path of it crosses the die in one cycle. Left to the placer, the
-# three stood together halfway down the spine with a 240 um run on each side, so each gets a
-# strip of the spine: two at the given heights and the last in the south band between the FIFOs.
-foreach {pattern at} $::env(QAI_DDY_COPY_STAGES) {
-  regsub -all {[^0-9]} $pattern {} stage
+# SPINE COPY REGISTERS
+# The applied ddy convention is copied down the spine from the steering to the port FIFOs, and
+# the ports' busy flag up it, through three registers each, so that neither crosses the die in
+# one cycle. Left to the placer, the three ddy stages stood together halfway down the spine with
+# a 240 um run on each side, so each pair of stages gets a strip of the spine: two at the given
+# heights and the last in the south band between the FIFOs.
+set strip_index 0
+foreach {patterns at} $::env(QAI_SPINE_COPY_STAGES) {
   if { $at eq "south" } {
     set box [list $spine_west $bottom $spine_east $south_edge]
   } else {
     set middle [expr { round([$die yMin] + $at * ([$die yMax] - [$die yMin])) }]
     set box [list $spine_west [expr { $middle - $half_height }] $spine_east [expr { $middle + $half_height }]]
   }
-  unit_region ddy_copy_$stage $box $pattern
+  unit_region spine_copy_$strip_index $box $patterns
+  incr strip_index
 }
 unit_region north_centre [list [expr { $spine_west - $reach }] $north_edge [expr { $spine_east + $reach }] $top] \
   $::env(QAI_NORTH_CENTRE_UNITS)

@@ -59,8 +59,10 @@ export QAI_TEXTURE_SECOND_UNITS  ?= u_tex_south.*
 export QAI_TEXTURE_SECOND_AT     ?= 0.333
 export QAI_TEXTURE_REGION_HEIGHT ?= 10
 
-# The ddy convention's copy registers: about every 170 um from the steering to the port FIFOs.
-export QAI_DDY_COPY_STAGES ?= ddy_copy_q?0?* 0.70 ddy_copy_q?1?* 0.38 ddy_copy_q?2?* south
+# The spine's copy registers, about every 170 um between the steering and the port FIFOs: the
+# ddy convention on its way south and the ports' busy flag on its way north.
+export QAI_SPINE_COPY_STAGES ?= {ddy_copy_q?0?* ports_busy_q?2?*} 0.70 {ddy_copy_q?1?* ports_busy_q?1?*} 0.38 \
+                                {ddy_copy_q?2?* ports_busy_q?0?*} south
 
 export MACRO_PLACEMENT_TCL = $(QAI_FLOW)/qai_top/slices.tcl
 export TAPCELL_TCL         = $(QAI_FLOW)/tapcell.tcl
