@@ -78,14 +78,12 @@ reset-order-netlist: $(CHECKS_NETLISTS)
 	[ -z "$$failed" ] || { echo "reset-order-netlist: failed"; exit 1; }
 
 # DDY COPY CHECK
-# The bench's runs with the copy assertion compiled in (QAI_DDY_CHECK), the design's twelve and the
-# ddy tests after the register test. The design description leaves the define out, because the
-# sign-off command also compiles the bench on the flat netlist, where the RTL names do not exist.
+# The design's twelve bench runs with the copy assertion compiled in (QAI_DDY_CHECK); the twelfth
+# holds the ddy tests. The design description leaves the define out, because the sign-off command
+# also compiles the bench on the flat netlist, where the RTL names do not exist.
 BENCH_JOBS ?= 2
-BENCH_DDY_TESTS = registers,ddy_register,ddy_pending,ddy_switch,ddy_values,ddy_reset
 BENCH_DDY_RUNS = cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/bench_runs.py --design designs/qai_top.json \
-  --jobs $(BENCH_JOBS) --add-run "+test=$(BENCH_DDY_TESTS) +cases=tests/cases" \
-  --figure ddy_copy_margin_cycles --figure ddy_idle_to_push_cycles
+  --jobs $(BENCH_JOBS) --figure ddy_copy_margin_cycles --figure ddy_idle_to_push_cycles
 
 .PHONY: bench-ddy-rtl bench-ddy-netlist
 
