@@ -26,8 +26,8 @@ names the test or run that covers it. Results are those of the runs named in the
      - serious
      - The arbiter interleaves single beats of the two slices round robin, ``attrK_slice`` names the
        slice, and each slice holds two finished beats.
-     - Bench runs ``test=workload`` (n = 3) and ``test=sustain_n7``, each printing its figure against
-       the goal of 1,800 beats per thousand cycles.
+     - Bench runs ``test=workload`` (n = 3) and ``test=sustain_n7``, each printing its figure in beats
+       per thousand cycles. The workload's figure has the sign-off goal of 2,000.
    * - R2
      - Two quads of a small triangle go to ``u_slice0`` and none to ``u_slice4``. Strict alternation
        hands the port to the idle slice, the second burst waits for ever, and the stall spreads back to
@@ -78,8 +78,11 @@ names the test or run that covers it. Results are those of the runs named in the
      - At n = 0 eight slices need two quads a cycle and the quad link brings one, and one-quad
        triangles are limited by the plane link, so the stated peak fails.
      - moderate
-     - The peak is stated for n of 1 or more and triangles of two quads or more. The workload uses n = 3
-       and triangles of eight quads.
+     - With tiles spread evenly the peak is stated for triangles of two quads or more at n of 3 or
+       more, three quads or more at n = 2 and four or more at n = 1. At n = 0 the quad link limits the
+       block to 1.0 pass a cycle, reached with triangles of three quads or more, and with one-quad
+       triangles the plane link sets that limit from n = 3 on. The workload uses n = 3 and triangles
+       of eight quads.
      - Bench run ``test=sustain_n0``, expecting about 1,000 beats per thousand cycles.
    * - R9
      - Four 4-entry port FIFOs and their output registers need 3,864 flip-flops, more than the 3,500
@@ -228,7 +231,8 @@ change's design description), run by the sign-off command on the RTL and on the 
    * - every beat of a quad carries the convention of its quad, with changes against bursts in flight
        and interleaved beats on the ports
      - ``ddy_switch``
-     - 27 switches under random back-pressure, and eight with a quad's last beat held on the port
+     - 27 switches under random back-pressure, and eight that wait for a quad's last beat held on the port
+       and apply once it has left
    * - convention 1 inverts bit 191 in beats 1 to n only; +0 leaves as -0, NaN stays NaN
      - ``ddy_values``
      - planes giving +0, -0, NaN and infinity for ddy, beat 0 with a negative w, bursts with n = 0
@@ -385,7 +389,8 @@ Release 2.0
 Release 2.0 takes both late changes into the RTL and lays the top out again as a drop-in replacement
 of release 1.4, with a spare plan from the late changes' use, a clock balance at both corners and a
 study of the spine's bus layers. The plan was read once before work, for faults at limits, errors
-and mode changes, and against the budgets. Five faults were found and fixed in the plan.
+and mode changes, and against the budgets. Five faults were found and fixed in the plan. L20, a fault
+of the tile size change behind a held port, was fixed later in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +443,17 @@ and mode changes, and against the budgets. Five faults were found and fixed in t
        runs of its own, each kept only where repeaters and hold cells together fall.
      - Run records *Top layout of release 2.0* and *Spine routing of the top*, and the table by class
        in the release record.
+   * - L20
+     - A quad at (4572, 5167) goes to ``u_slice5`` at tile size 16 while port 1 is held, and the size
+       changes to 32, which maps the position to ``u_slice4`` on port 0. The quad's pixels retire when
+       its last beat leaves the slice, so its beats held in port 1's path do not keep the block busy,
+       and a second quad at that position leaves on port 0 before the first.
+     - serious
+     - The idle condition includes the port paths. Each port FIFO's busy flag is ORed in the south
+       band and carried up the spine through three registers (``ports_busy_q``) to the steering, and
+       STATUS[0] includes it, so a change waits until a held port has drained.
+     - Directed test ``tile_held_port`` of the top testbench, and the assertion in ``qai_top`` that
+       ``block_idle`` is never 1 while a port's busy flag is set.
 
 Results
 -------

@@ -492,7 +492,9 @@ Attribute ports
 Each attribute port is a valid/ready link on ``clk`` with 625 ps on every pin. Every output comes
 straight from the port's output register in the south band. ``attrK_ready`` drives only the pop
 logic, the three clock-gate enables of the port FIFO and a few control flip-flops, never the
-194 data and sideband bits, so its load stays small. A port carries at most one beat in two cycles.
+194 data and sideband bits, so its load stays small. A port carries at most one beat in two cycles
+on average, because each slice makes at most one beat in four cycles, and beats held in the port's
+FIFO and output register can leave in consecutive cycles.
 ``attrK_last`` and ``attrK_slice`` are 0 while the port is in reset, and ``attrK_data`` has meaning
 only with ``attrK_valid``.
 

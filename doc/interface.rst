@@ -221,7 +221,7 @@ The slices' chains run up to 560 um between a slice and the scan pins, further t
 cycle allows. An AND gate with ``scan_en`` therefore sits on each of them at the top, on
 ``scan_in[31:0]`` towards the slice and on ``scan_out[31:0]``. While ``scan_en`` is low these
 ``scan_out`` bits are 0 and the slices see 0 on their scan inputs, so the ports carry no path in
-``func`` mode. Chains 32 to 35 are not gated.
+``func`` mode. Chains 32 to 35 are not gated. While ``scan_en`` is low, ``scan_in`` has no effect.
 
 Data formats
 ------------
@@ -381,8 +381,9 @@ valid and the data stable from the cycle in which it raises valid until the tran
 does the same on its attribute ports. Ready can change in any cycle, and ``attrK_ready`` can stay low
 for any time. The quad link takes at most one quad a cycle and the plane link one record a cycle.
 
-Each attribute port carries at most one beat in two cycles, because each slice makes at most one
-beat in four cycles.
+Each attribute port carries at most one beat in two cycles on average, because each slice makes at
+most one beat in four cycles, and beats held in the port's FIFO and output register can leave in
+consecutive cycles.
 
 Sender rules
 ~~~~~~~~~~~~
@@ -452,7 +453,8 @@ The ring is a chain of nodes that passes one 48-bit word a ``ring_clk`` cycle. A
      - 32-bit word address of the register
    * - [31:0]
      - data
-     - write data, read data, or 0 in an acknowledge, busy or error response
+     - write data, read data, or 0 in an acknowledge, busy or error response. Ignored in a read
+       request.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +509,9 @@ previous one at the earliest. The node holds one response, and busy and error re
 ahead of it.
 
 The core domain is ready when it is out of reset and every slice has reported reset done. The ready
-flag crosses to ``ring_clk`` through a synchronizer, so the node sees a change two or three
-``ring_clk`` cycles late.
+flag falls at the ``clk`` edge at which ``quad_ready`` and ``plane_ready`` fall, and rises two ``clk``
+edges before they rise. It crosses to ``ring_clk`` through a synchronizer, so the node sees a change
+two or three ``ring_clk`` cycles after that edge.
 
 Registers
 ~~~~~~~~~
@@ -571,12 +574,14 @@ Registers
      - beats sent on the four attribute ports
 
 Bits not listed read as 0. Writes to CONTROL ignore bits [31:3], and a read of COUNTER_CLEAR returns
-0. The block is idle when every slot count is zero, the quad input buffer is empty and no quad is in
-the steering pipeline.
+0. The block is idle when the quad input buffer is empty, no quad is in the steering pipeline, every
+slot count is zero and no beat is on its way from a slice to the attribute pins (in a port arbiter's
+output register, a port FIFO or a port's output register). STATUS[0] shows this state, port paths
+included, so it is 0 while a beat waits on a port whose ``attrK_ready`` is low.
 
 The counters are 32 bits wide and wrap. In one ``clk`` cycle FOLDS and STALLS can count up to 8 and
-BEATS up to 4. A counter lags its events by a few ``clk`` cycles, and a clear drops the events of
-those cycles.
+BEATS up to 4. A counter lags its events by two ``clk`` cycles, and a clear also drops the events of
+those two cycles.
 
 These accesses get an error response and change nothing:
 
@@ -591,15 +596,17 @@ A write to CONTROL takes effect at the first cycle in which the block is idle, f
 the ddy convention alike. Until then STATUS[1] is 1, and STATUS[3:2] and STATUS[12] give the size
 and the convention in use. Quads keep flowing while a change is pending. A quad accepted in the idle
 cycle in which a change takes effect, or later, uses the new values. A sender that needs the new
-values to apply at a given quad must stop sending and wait for STATUS[1] to fall. Because the size
-changes only while no quad is in the block, one screen position is never in two slices at once.
+values to apply at a given quad must stop sending and wait for STATUS[1] to fall. A beat waiting
+on a held attribute port keeps the block from being idle, so a pending change also waits until every
+held port has drained. Because the size changes only while no pixel is in the block or between the
+slices and the pins, pixels at one screen position leave the pins in the order in which they
+arrived, across a change as well.
 
 A quad accepted while STATUS[12] is c leaves with convention c on every beat of its burst. This
 holds wherever the change falls against bursts still in the block or on the ports, where the beats
 of two slices interleave. The convention is applied to each beat as it enters its port FIFO, one
-cycle after it has left its slice. A pixel retires only when the last beat of its burst has left
-the slice, and the idle cycle comes at least two cycles after that, so no beat of an older quad is
-then between its slice and its port FIFO.
+cycle after it has left its slice. In the idle cycle in which the convention changes, no beat of an
+older quad is left anywhere in the block, the port FIFOs and output registers included.
 
 Resets of one domain
 --------------------

@@ -15,13 +15,14 @@ Throughput
 ----------
 
 A slice evaluates one pixel a cycle. A quad with n attributes takes 4(n + 1) cycles, pass 0 being 1/w,
-so eight slices give 2.0 quad-attribute passes a cycle, 1.6 G/s at 800 MHz. The figure holds for n of 1
-or more with tiles spread evenly and for triangles of two quads or more. At n = 0 the quad link, which
-brings one quad a cycle, limits the block to 1.0 pass a cycle, and with one-quad triangles the plane
-link sets the same limit at any n.
+so eight slices give 2.0 quad-attribute passes a cycle, 1.6 G/s at 800 MHz. With tiles spread evenly
+the figure holds for triangles of two quads or more at n of 3 or more, of three quads or more at
+n = 2 and of four quads or more at n = 1. At n = 0 the quad link, which brings one quad a cycle,
+limits the block to 1.0 pass a cycle, reached with triangles of three quads or more. With one-quad
+triangles the plane link sets that limit from n = 3 on.
 
 A port serves two slices. Each slice makes at most one beat in four cycles, so a port carries at most
-one beat in two cycles and the arbiter never limits the throughput.
+one beat in two cycles on average and the arbiter never limits the throughput.
 
 Units
 -----
@@ -54,9 +55,14 @@ Units
      - spine
      - three registers that carry the convention in use from the steering to the port FIFOs
    * - top
+     - port busy copy
+     - south band and spine
+     - three registers that carry the OR of the port FIFOs' busy flags to the steering
+   * - top
      - port FIFOs
      - south band
-     - 2-entry FIFO and output register of each attribute port, sign of ddy under the y-up convention
+     - 2-entry FIFO and output register of each attribute port, sign of ddy under the y-up convention,
+       busy flag of the port's path
    * - top
      - texture pass-through
      - north and south bands

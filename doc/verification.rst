@@ -90,7 +90,8 @@ sign-off simulator, the sum of the simulator's wall times in mut-top-5 below (``
 longest at 1.3 s, ``test=one_slice`` takes 0.8 s). The sign-off command allows no more runs, so the
 directed tests below run inside existing ones. Every run
 first checks the bench's subtraction against the model. The figures are beats per thousand ``clk``
-cycles over all four ports, measured between 10% and 90% of the run's beats.
+cycles over all four ports, measured between 10% and 90% of the run's beats. The sign-off goal on the
+workload's figure is 2,000, the required peak of 1.6 G quad-attributes/s at 800 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +166,10 @@ cycles over all four ports, measured between 10% and 90% of the run's beats.
        read as ``test=resets``, and three more with every slot full
      - R3, R4
      - pass
-   * - ``test=registers``
+   * - ``test=registers,ddy_register,ddy_pending,ddy_switch,ddy_values,ddy_reset,tile_held_port``
      - ID, reset values, every refused access, busy, tile size 16 to 32 while busy and 32 to 8 when
-       idle, counters against the bench's own counts, COUNTER_CLEAR, ring words passed through
+       idle, counters against the bench's own counts, COUNTER_CLEAR, ring words passed through, then
+       the five ddy tests (Convention of ddy) and the tile size change behind a held port
      -
      - pass
 
@@ -215,12 +217,12 @@ edge must get busy or its data. Both runs pass.
 Directed hazard tests
 ---------------------
 
-Three directed tests look at moments where a plane record, a ring word or read data could be taken
-at the wrong time. The same bench runs on the netlists at sign-off, where internal names are gone, so
-these tests see the ports only. The exact check of the core's read data against ``access_ack`` is
-made in the reset simulation, which reads ``u_regs`` by name (Reset, texture pass-through and scan
-checks). The figures below come from ``signoff run --only bench,coverage``, and
-``+test=plane_buffer_hazard`` runs the first test alone.
+Four directed tests look at moments where a plane record, a ring word, read data or a tile size
+change could be taken at the wrong time. The same bench runs on the netlists at sign-off, where
+internal names are gone, so these tests see the ports only. The exact check of the core's read data
+against ``access_ack`` is made in the reset simulation, which reads ``u_regs`` by name (Reset,
+texture pass-through and scan checks). The figures below come from
+``signoff run --only bench,coverage``, and ``+test=plane_buffer_hazard`` runs the first test alone.
 
 Plane record behind an old pixel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,6 +311,15 @@ so:
 
 ID was exact at all 48 offsets. QUADS returned its count at 13 offsets from 9 cycles on, and 0 at
 offsets 0, 3 and 6.
+
+Tile size change behind a held port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tile_held_port`` holds port 1 (``attr1_ready`` low) with beats of a quad on it and writes CONTROL
+to change the tile size from 16 to 32 pixels, which moves the quad's position to a slice on port 0.
+STATUS[1] must read 1 while the port is held. A second quad at the same position is then sent, and
+its burst must leave after the first quad's. The assertion in ``qai_top`` that the block is never
+idle while a port FIFO's busy flag is set covers the same case from inside.
 
 Coverage and mutants
 --------------------
@@ -833,9 +844,10 @@ convention of every quad:
 - a STATUS read that still shows the old convention makes every quad accepted before it old.
 
 The five directed tests (``ddy_register``, ``ddy_pending``, ``ddy_switch``, ``ddy_values``,
-``ddy_reset``) run after ``registers`` in one run of their own, which the copy check's targets below
-add to the design description's runs. The reset testbench checks ``ddy_up``, the applied convention
-and the eight beat-0 flags after a core reset.
+``ddy_reset``) run after ``registers`` in the design description's twelfth run, without the copy
+check's define. Convention 1 is therefore exercised by the sign-off bench on the RTL and at gate
+level, by coverage and mutants, and in CI. The reset testbench checks ``ddy_up``, the applied
+convention and the eight beat-0 flags after a core reset.
 
 Copy check
 ~~~~~~~~~~
@@ -851,11 +863,11 @@ down the spine. ``tb/qai_ddy_check.svh`` checks the copy:
 
 The check reads registers inside the block, so it is compiled only under ``QAI_DDY_CHECK``, and the
 names come from ``tb/qai_ddy_map.svh``. ``make bench-ddy-rtl`` runs the design description's twelve
-runs and the ddy run with the check on the RTL. ``make bench-ddy-netlist`` runs the same thirteen on
-the final top netlist, written from the routed DEF (``SCAN_TOP_DEF``) by the scan simulation's rules
-and read with the kit's cell models. For it ``scripts/netlist_bindings.py copy-map`` writes a
-``qai_ddy_map.svh`` that the include path finds first, with every register read at the QN pin of the
-instance that the synthesis register report gives, inverted. A name that cannot be bound stops the
+runs with the check on the RTL. ``make bench-ddy-netlist`` runs the same twelve on the final top netlist, written from the routed
+DEF (``SCAN_TOP_DEF``) by the scan simulation's rules and read with the kit's cell models. For it
+``scripts/netlist_bindings.py copy-map`` writes a ``qai_ddy_map.svh`` that the include path finds
+first, with every register read at the QN pin of the instance that the synthesis register report
+gives, inverted. A name that cannot be bound stops the
 target, and the check accepts no missing register. Every run must print which names it compiled.
 
 .. list-table::

@@ -39,6 +39,10 @@ The units and their places:
      - ``ddy_copy_q[2:0]``
      - spine, one about every 170 um, the last in the south band
      - none, cleared through ``ddy_active_q``
+   * - ``qai_top``
+     - ``ports_busy_q[2:0]``
+     - the places of ``ddy_copy_q``, the first in the south band
+     - none, cleared through the port FIFOs' ``path_busy``
 
 Quad steering
 -------------
@@ -98,12 +102,33 @@ only in a cycle where the block is idle:
 
 - the quad skid buffer is empty,
 - no valid bit is set in the north output stage or in the spine stage,
-- every slot count is zero (``counts_zero``, a register of the tracker).
+- every slot count is zero (``counts_zero``, a register of the tracker),
+- no beat is between a port arbiter and its pins (``ports_busy``).
 
 ``counts_zero`` is one cycle behind the counts. A quad that leaves at edge e is counted from edge e,
 shows in ``counts_zero`` from edge e + 1, and sits in the output or spine stage during both edges, so
-the stage valid bits cover the lag. Under continuous traffic the block may not become idle, and the
-change then waits. ``tile_pending`` in STATUS shows that.
+the stage valid bits cover the lag.
+
+A quad's pixels retire when its last beat leaves the slice, so the counts do not cover beats on their
+way to the pins. Without the last condition, a beat held on a port whose ``attrK_ready`` is low would
+let a quad at the same position, sent after a size change, go to another slice on another port and
+leave first. Each port FIFO therefore keeps a registered flag, ``path_busy``, which is 1 while a beat
+is in the arbiter's output register, in one of the two entries or in the output register. A beat
+moves from one to the next at one edge, so the flag has no gap. The four flags are ORed in the south
+band and carried up the spine through three registers (``ports_busy_q``, ``BUSY_STAGES`` = 3), so
+the steering sees a beat four cycles after it entered an arbiter's output register. The copy has no
+reset, because the FIFOs clear their flags in the second cycle of a core reset and the copy follows
+three cycles later, inside the eight cycles of the shortest core reset.
+
+A beat taken from a slice in cycle t shows in ``ports_busy`` from cycle t + 5 until it has left its
+pin. The last pixel of its quad cannot clear ``counts_zero`` before cycle t + 7, after the release
+register, the retirement FIFO and the retire register of the slice's output stage, and the tracker's
+retire register, per-slot sum, count and zero flag. No beat of a counted quad is therefore missed. An
+assertion in ``qai_top`` checks that ``block_idle`` is never 1 while a FIFO's ``path_busy`` is set.
+
+STATUS[0] reads the registered idle, so it includes the port paths and is 0 while a beat waits on a
+held port. Under continuous traffic, or with a port held, the block may not become idle, and the
+change then waits. STATUS[1] (``tile_pending`` for the size) shows that.
 
 ddy convention
 ~~~~~~~~~~~~~~
@@ -128,12 +153,13 @@ path of the block crosses that distance in one cycle. A register read at the FIF
 missed setup by 0.389 ns at SS (release 1.2's layout). The copy therefore takes three register stages,
 one about every 170 um, about the spacing of the texture bus's stages. The first two stand in the spine
 and the last in the south band at the spine, between the west and east port FIFOs, so that each
-segment is one repeated wire within a cycle.
+segment is one repeated wire within a cycle. The busy copy runs the other way through the same three
+places: ``ports_busy_q[0]`` in the south band at the spine, where the four flags are ORed, then
+``ports_busy_q[1]`` and ``ports_busy_q[2]`` in the two spine strips.
 
 The lag of the copy is safe because the convention changes only in an idle cycle, when no quad is in
-the block and every beat of an older quad has entered its port FIFO (the last beat of a quad leaves
-its slice at least two cycles before the slot counts can read zero, and enters its FIFO one cycle
-after it leaves). A quad accepted in or after the idle cycle needs at least 38 cycles to bring its
+the block and no beat of an older quad is left in a slice, an arbiter, a port FIFO or a port's output
+register. A quad accepted in or after the idle cycle needs at least 38 cycles to bring its
 beat 0 to a FIFO (5 to its issue in the merge window, 31 to beat 0 in the output stage, 2 through the
 arbiter into the FIFO). The copy, three cycles behind, therefore equals the convention whenever a beat
 is written, and every beat of a burst takes the convention of its quad. A floorplan that needs more
