@@ -167,9 +167,10 @@ export QAI_EARLY_HOLD = 0
 # Hold repair may use the kit's delay cells, which the platform's don't-use list bars.
 export QAI_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-# The routed top's final report read hold 0.7 ps worse than sign-off (10.8 against
-# 10.1 ps at FF), so the margin keeps that and about 4 ps for the flat view.
-export QAI_HOLD_MARGIN    = 5
+# The flat view reads hold on the ports' input paths about 4 ps worse than sign-off's timer, and
+# that timer up to 2 ps worse than the router's (attr1_ready into u_port1.attr_last: sign-off
+# +3.2 ps, flat -1.0 ps, after repair to 5 ps), so the margin keeps both and about 4 ps more.
+export QAI_HOLD_MARGIN    = 10
 export HOLD_SLACK_MARGIN  = $(QAI_HOLD_MARGIN)
 export QAI_SETUP_MARGIN   = 5
 export SETUP_SLACK_MARGIN = $(QAI_SETUP_MARGIN)
