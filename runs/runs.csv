@@ -146,3 +146,8 @@ spine-3,spine copy: every second M5 and M7 strap pair over the spine removed: re
 release-8,make signoff from a clean checkout of 579acd1 (release 2.0): 24 of 24 steps pass in 101 min; SIGNOFF PASS slice (29) and top (31) with --release and the three fault entries caught; slice DEF and GDS equal release-6; drop-in equal to release 1.4; hold cells 2678,0.093,0.000,0.006,0,0,4146.2
 hold-1,make hold-slack on release-8's build folder: hold chains of the routed top by path class with the worst early slack through each in the four flat sessions; the 945 cells on the attribute outputs keep at least 75.6 ps at FF and are not needed; input-port chains median 53.1 ps; no cell removed,,,0.006,,,
 hold-2,make hold-trim on release-8's build folder: the 945 output-port hold cells taken out of a copy of the routed top and 676 nets routed again with 0 violations; sign-off timing and electrical pass with setup +93.5 ps and hold +6.2 ps; hold cells 1733; study only,0.093,0.000,0.006,,0,
+s10-func,signoff --only lock design bench coverage mutants on release 2.1's RTL: bench 16 of 16; workload 2000 beats per kcycle; lines 100% (1224 of 1224); branches 99.8% (520 of 521); mutants 30 of 30 and control 17 of 20,,,,,,
+r21-a,top laid out again from release 2.1's netlist with the hold margin of 5 ps: sign-off setup +104.3 ps hold +3.2 ps; flat hold -1.0 ps at FF (attr1_ready to u_port1.attr_last); hold cells 2419,0.104,0.000,0.003,0,0,
+r21-b,as r21-a with the hold margin of 10 ps: sign-off setup +103.5 ps hold +8.1 ps; flat setup +59.7 ps hold +8.1 ps; hold cells 3097,0.103,0.000,0.008,0,0,
+s10-slice,signoff run qai_slice --release on the rebuilt slice (DEF and GDS equal release-6): SIGNOFF PASS (29); lines and branches 100%; mutants 27 of 30 and control 18 of 20,0.060,0.000,0.013,0,0,4654.5
+s10-record,signoff run qai_top --record on r21-b with s10-slice's run: SIGNOFF PASS (30); power 247.3 mW with the slices; cell area 4134.4 um2,0.103,0.000,0.008,0,0,4134.4
