@@ -390,7 +390,8 @@ Release 2.0 takes both late changes into the RTL and lays the top out again as a
 of release 1.4, with a spare plan from the late changes' use, a clock balance at both corners and a
 study of the spine's bus layers. The plan was read once before work, for faults at limits, errors
 and mode changes, and against the budgets. Five faults were found and fixed in the plan. L20, a fault
-of the tile size change behind a held port, was fixed later in the RTL.
+of the tile size change behind a held port, was found after release 2.0 and is fixed in release
+2.1's RTL.
 
 .. list-table::
    :header-rows: 1

@@ -12,23 +12,27 @@ Every figure below comes from the project's scripts, settings or run records. A 
 names its run (runs/runs.csv and the records in runs/). Figures that rest on the register files'
 typical-only timing and power view are estimates.
 
-Release 2.0
+Release 2.1
 -----------
 
-Release 2.0 has the y-up ddy convention (CONTROL[2], STATUS[12]) and the core's hold of ring accesses
-during a ring reset in its RTL, and its top is laid out again from that netlist on every layer. It
-replaces a release 1.4 block in place. The only rule of the interface specification that these
-functions bring to the chip is the reset rule, and release 1.4 already has it: ``ring_rst_n`` must be
-low no later than the ``clk`` edge at which ``rst_n`` rises (section Reset sequence).
+Release 2.1 has the y-up ddy convention (CONTROL[2], STATUS[12]) and the core's hold of ring accesses
+during a ring reset, as release 2.0 has, and takes a tile size or ddy change only when no beat is on
+its way to the attribute pins. Its top is laid out again on every layer, and its slice is release
+2.0's. It replaces a release 2.0 or 1.4 block in place, under the same reset rule: ``ring_rst_n``
+must be low no later than the ``clk`` edge at which ``rst_n`` rises (section Reset sequence).
 
-.. list-table:: Release 2.0 against release 1.4
+Two register behaviours differ from release 2.0. STATUS[0] reads 0 while a beat waits on a port whose
+``attrK_ready`` is low, and a CONTROL change stays pending until every held port has drained, so
+software that waits for STATUS[1] to fall must not hold a port at the same time.
+
+.. list-table:: Release 2.1 against release 2.0
    :header-rows: 1
 
    * - Item
-     - Release 2.0
+     - Release 2.1
    * - top outline
      - 270.00 x 501.12 um, unchanged
-   * - slice footprint
+   * - slice footprint and slice layout
      - 103.84 x 103.95 um, unchanged
    * - signal pins, pin layers and pin orders of both levels
      - unchanged
@@ -36,10 +40,12 @@ low no later than the ``clk`` edge at which ``rst_n`` rises (section Reset seque
      - unchanged
    * - port budgets and targets
      - unchanged
-   * - registers, reset rule
+   * - reset rule
      - unchanged
-   * - layout inside the outline
-     - new on every layer, so every view of the hand-off is new
+   * - registers
+     - STATUS[0] includes the port paths, and a pending CONTROL change waits for held ports
+   * - top layout inside the outline
+     - new on every layer, so every view of the top in the hand-off is new
 
 The release run checks this with ``make dropin-check``, which compares the hand-off LEFs of both
 levels and the core boxes of their routed layouts with a table in ``tests/cases`` that
@@ -804,8 +810,9 @@ reset, although its response still leaves.
 Earlier releases
 ----------------
 
-Each release is built from its own release commit, as the README describes (*Releases*). Release 1.4
-has the same ports, registers and reset rule as release 2.0.
+Each release is built from its own release commit, as the README describes (*Releases*). Releases
+1.4 and 2.0 have the same ports, registers and reset rule, and release 2.1 the same ports and reset
+rule.
 
 .. list-table::
    :header-rows: 1
@@ -834,6 +841,9 @@ has the same ports, registers and reset rule as release 2.0.
      - release 1.3's top with the power-up reset order closed by a second metal-only change (the
        core's synchronizer of the ring reset on two spare flip-flops, and the hold of the
        acknowledge), and the reset rule of section Reset sequence
+   * - 2.0
+     - 579acd1
+     - the changes of releases 1.3 and 1.4 in the RTL, and the top laid out again on every layer
 
 Limitations and what was not checked
 ------------------------------------

@@ -325,10 +325,10 @@ Coverage and mutants
 --------------------
 
 We ran the sign-off coverage and mutant checks for the top and for the slice with their default
-draws, on the twelve runs and the same RTL as the figures above. The figures come from the runs
-mut-slice-5 and mut-top-5 (``signoff run signoff/qai_slice.toml --only design,bench,coverage,mutants
---out build/mut/slice_new`` and the same for ``qai_top`` into ``build/mut/top_new``), which include the
-two directed cases of this section.
+draws, on the twelve runs, the twelfth with the register, ddy and held-port tests. The top's figures
+come from run s10-func (``signoff run signoff/qai_top.toml --only lock,design,bench,coverage,mutants``),
+and the slice's from the slice's sign-off run s10-slice (``signoff run signoff/qai_slice.toml
+--release``).
 
 .. list-table::
    :header-rows: 1
@@ -338,10 +338,10 @@ two directed cases of this section.
      - Result
    * - lines, ``qai_top``
      - 90%
-     - 100% (1,201 of 1,201)
+     - 100% (1,224 of 1,224)
    * - branches, ``qai_top``
      - 90%
-     - 99.8% (512 of 513)
+     - 99.8% (520 of 521)
    * - lines, ``qai_slice``
      - 90%
      - 100% (771 of 771)
@@ -353,7 +353,7 @@ two directed cases of this section.
      - 30 of 30
    * - mutants, ``qai_top``, control logic
      - 14 of 20
-     - 18 of 20
+     - 17 of 20
    * - mutants, ``qai_slice``, all modules
      - 26 of 30
      - 27 of 30
@@ -414,7 +414,8 @@ Survivors
 
 We reran both checks on the same RTL before adding the cases below (``--only design,bench,mutants``,
 logs in ``build/mut/slice_base`` and ``build/mut/top_base``). They left these survivors. The top's
-mutant 103, the same change as the slice's mutant 90, was set aside by the check and redrawn.
+mutant 103 is the same change as the slice's mutant 90. The slice's check proves it equivalent, and
+the top's check leaves it a survivor (run s10-func), without a proof on the top's copy.
 
 .. list-table::
    :header-rows: 1
