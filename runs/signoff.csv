@@ -27,16 +27,16 @@ qai_top,bench_quad_attrs_n0_per_kcycle,1000
 qai_top,bench_quad_attrs_n7_per_kcycle,2000
 qai_top,bench_quad_attrs_per_kcycle,2000
 qai_top,bench_quad_attrs_sender_ahead_per_kcycle,2000
-qai_top,cell_area_um2,4146.23
+qai_top,cell_area_um2,4134.38
 qai_top,core_area_um2,131990
 qai_top,die_area_um2,135302
 qai_top,excepted_endpoints,1032
 qai_top,exceptions,13
-qai_top,hold_slack_ns,0.00617
-qai_top,max_delays_ns,8.16621
+qai_top,hold_slack_ns,0.008067
+qai_top,max_delays_ns,8.13935
 qai_top,period_ns,1.25
-qai_top,power_mw,246.993
-qai_top,setup_slack_ns,0.093455
-qai_top,synth_cells,15551
-qai_top,timed_endpoints,31190
-qai_top,wire_length_um,863825
+qai_top,power_mw,247.284
+qai_top,setup_slack_ns,0.103446
+qai_top,synth_cells,15568
+qai_top,timed_endpoints,31218
+qai_top,wire_length_um,850046
