@@ -49,6 +49,7 @@ NAME_RULES = [
     ("repair", "remap*", r"remap\d+"),
     ("repair", "load_slew*", r"load_slew\d+"),
     ("repair", "max_length*", r"max_length\d+"),
+    ("repair", "max_cap*", r"max_cap\d+"),
     ("repair", "split*", r"split\d+"),
     ("repair", "wire*", r"wire\d+"),
     ("port", "input*", r"input\d+"),

@@ -174,6 +174,15 @@ def test_unclassified_name_fails(tmp_path):
     assert json.loads((tmp_path / "cells.json").read_text())["unclassified"] == ["mystery7"]
 
 
+def test_repair_names():
+    sys.path.insert(0, str(SCRIPT.parent))
+    import cell_classes
+
+    for name in ["max_cap65801", "max_length12", "load_slew3", "split4"]:
+        assert cell_classes.classify(name, "BUFx2_ASAP7_75t_R", set())[0] == "repair", name
+    assert cell_classes.classify("max_capacity", "BUFx2_ASAP7_75t_R", set())[0] == "unclassified"
+
+
 def test_broken_net_fails(tmp_path):
     nets = [net.replace("( hold4 Y )", "( hold4 Y") for net in NETS]
     code, output = run(tmp_path, layout(nets=nets))
