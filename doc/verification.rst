@@ -880,18 +880,18 @@ target, and the check accepts no missing register. Every run must print which na
      - Idle to push
      - Wall time
    * - ``bench-ddy-rtl``
-     - 13 of 13
+     - 12 of 12
      - 38 cycles
      - 38 cycles
-     - 7.9 s
+     - 9 s
    * - ``bench-ddy-netlist``
-     - 13 of 13
+     - 12 of 12
      - 38 cycles
      - 38 cycles
-     - 22.1 s
+     - 24 s
 
-Both ran two jobs at a time, beside layout runs on the same machine. The margin of 38 cycles against
-3 stages is the same in every run.
+The figures come from release-10's steps ``bench_ddy_rtl`` and ``bench_ddy_netlist``, which ran two
+jobs at a time. The margin of 38 cycles against 3 stages is the same in every run.
 
 Reset order
 -----------
@@ -1019,8 +1019,8 @@ pass without it and fail with it. ``signoff run --only faults`` passed all three
      - ``DDY_STAGES`` set to 60, more than the 38 cycles that a quad takes from its acceptance to a
        port FIFO
      - ``make bench-ddy-rtl``
-     - all 13 runs fail, with ``a beat 0 entered its FIFO 38 cycles after its last quad was accepted,
-       with 60 stages``
+     - fails, with ``a beat 0 entered its FIFO 38 cycles after its last quad was accepted, with 60
+       stages``
 
 The unplaced DEF has no scan chains, so the crossings check searches its shift mode too and finds
 the resets there, which are listed for the functional mode only. The entry therefore names the item

@@ -151,3 +151,6 @@ r21-a,top laid out again from release 2.1's netlist with the hold margin of 5 ps
 r21-b,as r21-a with the hold margin of 10 ps: sign-off setup +103.5 ps hold +8.1 ps; flat setup +59.7 ps hold +8.1 ps; hold cells 3097,0.103,0.000,0.008,0,0,
 s10-slice,signoff run qai_slice --release on the rebuilt slice (DEF and GDS equal release-6): SIGNOFF PASS (29); lines and branches 100%; mutants 27 of 30 and control 18 of 20,0.060,0.000,0.013,0,0,4654.5
 s10-record,signoff run qai_top --record on r21-b with s10-slice's run: SIGNOFF PASS (30); power 247.3 mW with the slices; cell area 4134.4 um2,0.103,0.000,0.008,0,0,4134.4
+release-9,make signoff from a clean checkout of a0d19d8: 21 of 24 steps pass in 44 min; SIGNOFF PASS slice (29) and top (31); cell classes, leakage and repeaters failed on five max_cap buffers that no cell class named,0.103,0.000,0.008,0,0,4134.4
+release-10,make signoff from a clean checkout of 50b872e (release 2.1): 24 of 24 steps pass in 44 min; SIGNOFF PASS slice (29) and top (31) with --release and the three fault entries caught; slice DEF and GDS equal release-6; top DEF equal to r21-b; drop-in equal to release 1.4; hold cells 3097,0.103,0.000,0.008,0,0,4134.4
+hold-3,make hold-slack on release-10's build folder: the 1142 hold cells on the attribute outputs (702 chains) keep at least 75.4 ps at FF and are not needed; input-port chains median 28.6 ps at FF; one chain untimed in each session (hold69920 in the scan_en tree, which both modes hold constant); no cell removed,,,0.008,,,
